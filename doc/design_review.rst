@@ -1,0 +1,162 @@
+HACC design review
+==================
+
+The plan was reviewed before any design work, by reading it against the requirements alone. The
+review worked concrete cases through it (ordinary operation, limits, errors and mode changes, and the
+budgets) and reported only faults that it could show with a failing case. Rows R1 to R11 come from
+that review. A second review of the corrected plan, again by reading with nothing run, gave rows S1
+to S6, and the specification now follows them.
+
+Each row names the bench run or flow run that covers it. Bench runs are selected by name on the
+testbench (workload, backpressure, core_reset, ahb_reset, shift_table, clear_window, cadence, ahb,
+decay). Whether a run passes is kept in the results table of the repository's README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 18 27 8 27 15
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The history was written back before the peak was known.
+     - W was written at e9 but the peak and confidence only exist at e10. A static echo at bin 12 was
+       compared with a stored last peak of 0 in every burst, and confidence never rose.
+     - serious
+     - Write W at e11 (D = 7, still odd) with the e10 peak and confidence. Latency becomes 12 cycles.
+     - workload
+   * - R2
+     - CLEAR and the dropped-read fallback kept window base 0.
+     - With WINDOW = 320, the first burst after power-up reported depth bin 12 instead of 332, and a
+       static scene never recovered.
+     - serious
+     - CLEAR and a dropped read take the reset path, with the window base from WINDOW and the reset
+       flag set.
+     - clear_window
+   * - R3
+     - The decay formula was wrong at both ends.
+     - At k = 0, h - (h >> 0) = 0 discarded the history (h = 600, f = 20 gave 20, not 620). Truncating
+       decay at k = 3 left a history stuck at 7.
+     - serious
+     - k = 0 disables decay, and the decrement of k = 1 to 7 no longer truncates (see S1 for its
+       final form).
+     - decay
+   * - R4
+     - Shift table beats had no index or frame identity.
+     - A table finishing two cycles late put every later burst one frame behind. A core reset after
+       beat 3 rotated every later table by four block rows. Neither was flagged.
+     - serious
+     - Each beat carries its index and a 4-bit frame number. A new frame number restarts the shadow.
+       A table becomes active only for its own frame, at the return of group 0. Otherwise the burst
+       runs with zero shifts and NOSHIFT is set.
+     - shift_table, core_reset
+   * - R5
+     - An AHB reset in mid-burst changed the running burst's configuration.
+     - The reload after ``hresetn`` dropped CLEAR at group 140 of the first burst, so 8 x 371 records
+       came from undefined SRAM contents.
+     - serious
+     - The core takes a snapshot of its configuration at START and keeps it for the whole burst.
+     - ahb_reset
+   * - R6
+     - A handshake could complete as the core reset began.
+     - ``shift_ready`` stayed high until the edge after ``rst_n`` fell, so a beat was taken and lost.
+     - serious
+     - The plan gated ``depth_valid``, ``shift_ready`` and ``burst_req`` with the asynchronously
+       asserted reset. S5 replaces this gating (see below).
+     - core_reset
+   * - R7
+     - The bump plan could not meet the IR budget.
+     - VDD and VSS alternating on a 50 µm grid gave each rail one point per 5,000 µm², about 2.1% on
+       VSS from the SRAMs and macro alone, and 5 to 7% at the macro's pins.
+     - serious
+     - Each rail's points at most 50 µm apart, modelled as pad-sized sources, with a denser VDD/VSS
+       field beside the VDDA points over the macro. The grid is fixed only after an early IR run.
+     - early IR on the placed top
+   * - R8
+     - Back-pressure broke the 512-cycle merge.
+     - One cycle of ``depth_ready`` low stopped the sequencer for a pair, giving 514 cycles.
+     - serious
+     - The FIFO covers the credit round trip plus one pair (19 entries). The 512-cycle merge is
+       required with ``depth_ready`` high, and back-pressure lengthens the burst without losing,
+       repeating or reordering records.
+     - workload, backpressure
+   * - R9
+     - Beats orphaned by a short core reset were accepted.
+     - Group 300 returned after a reset and was taken as group 0, and the credit count went below
+       zero.
+     - minor
+     - A returned beat is accepted only while requests are outstanding.
+     - core_reset
+   * - R10
+     - The top's planned cell count is too low.
+     - T1, T2, the FIFO and the shift table alone hold about 11,000 flops against a plan of 15,000
+       cells.
+     - minor
+     - The first synthesis counts the cells and the sizes are derived again. Nothing is padded or cut.
+     - first synthesis
+   * - R11
+     - Back-to-back bursts could break the bank schedule or the table switch.
+     - An odd gap at the burst boundary made group 511's write meet group 3's read. The table could
+       switch under the last groups of the previous burst.
+     - minor
+     - The even-gap rule holds across bursts, and the table switches at the return of group 0.
+     - cadence, shift_table
+   * - S1
+     - Rounding the decay up stops weak echoes from accumulating.
+     - At k = 3 with one count a burst in bin 20, the decrement (1 + 7) >> 3 = 1 erases it every burst,
+       so the bin stays at 1. A single noise count in bin 3 then ties and wins the peak. At k = 7 the
+       bin also stays at 1 where about 128 is right.
+     - serious
+     - The constant 2^k - 1 is replaced by the low k bits of the burst counter, so the average
+       decrement is exactly h / 2^k. The bin settles at 8 for k = 3.
+     - decay
+   * - S2
+     - After a core reset in mid-burst the depth stream stays misaligned.
+     - The engine took 100 of 512 words, the rest never came, and the next burst started at group 0,
+       which the engine, counting words, stored as group 100 from then on.
+     - serious
+     - ``depth_first`` marks the word with group 0's records, and the engine restarts its count on it.
+     - core_reset
+   * - S3
+     - A core reset separates HACC's frame numbers from the motion estimator's.
+     - Comparing modulo 16 drops every later table, and a plain comparison applies each table 12
+       frames late.
+     - serious
+     - A 4-bit FRAME is written in CTRL with START, and tables are matched against it.
+     - core_reset, shift_table
+   * - S4
+     - Changing WINDOW merges fresh counts into a history with another base.
+     - With a stored base of 1000 and WINDOW 1016, an echo at 1020 is reported as 1004, 0.3 m off, and
+       the error persists.
+     - serious
+     - A pixel takes the reset path whenever its stored base differs from the burst's WINDOW.
+     - clear_window
+   * - S5
+     - Asynchronous reset gating breaks the macro's input setup.
+     - ``rst_n`` falling 500 ps after an edge drops ``burst_req`` less than 389 ps before the next
+       capture edge, inside the 580 ps setup. The macro has no reset and can capture a metastable
+       request.
+     - serious
+     - Reset is synchronized for assertion as well as release. State clears, and ``burst_req``,
+       ``depth_valid`` and ``shift_ready`` fall from registers, on one clock edge.
+     - core_reset, placed timing
+   * - S6
+     - STATUS.BUSY still reads 0 right after START.
+     - START crosses to ``clk`` and BUSY crosses back, about 6 ns. The host reads BUSY = 0, believes
+       the burst is done, and its next START is ignored.
+     - serious
+     - BUSY is set in ``hclk`` when the START write is accepted and cleared only by the core's
+       end-of-burst report or a core reset.
+     - ahb
+
+S5 replaces the asynchronous gating of R6. That gating let the handshake outputs fall at any point in
+a cycle, and ``burst_req`` goes to a macro that captures it with 580 ps setup and has no reset of its
+own. With the synchronized reset every output still falls at the reset edge, so no port takes a
+transfer while the logic behind it is in reset. A transfer that completed before that edge is lost
+with the reset, like everything else in flight.
+
+S4 and S6 are the worst of the serious findings, because their wrong results are silent. One shifts
+the depths and the other loses a burst.

@@ -1,0 +1,188 @@
+HACC integration notes
+======================
+
+HACC is placed once for each of the SoC's eight zones. Each copy contains its zone's readout macro as a
+black box and talks to three neighbours: the host over AHB-Lite, the point-cloud engine on the depth
+port and the motion estimator on the shift port. These notes give what HACC assumes about the macro
+and what the neighbours and the chip must do. The ports themselves are in the interface document
+(``doc/interface.rst``).
+
+Readout macro
+-------------
+
+The readout macro ``zone_readout`` belongs to the sensor and arrives late, so we build and sign off
+HACC with black-box views written from its agreed figures. It is placed as ``u_readout`` on the north
+edge of the top, centred on the spine, with its pins on its south face. The real macro must drop in
+without any change to HACC, so it must meet every figure below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Width
+     - Dir
+     - Meaning
+   * - ``clk``
+     - 1
+     - in
+     - core clock, from the top's tree
+   * - ``burst_req``
+     - 1
+     - in
+     - a group is requested this cycle
+   * - ``pixel_addr``
+     - 9
+     - in
+     - the group g requested
+   * - ``readout_valid``
+     - 1
+     - out
+     - ``readout_data`` holds a requested group
+   * - ``readout_data``
+     - 2,048
+     - out
+     - eight lanes of 32 fresh 8-bit counts, lane s in ``[256*s +: 256]``
+   * - ``VDD``
+     -
+     - supply
+     - digital supply, from the core grid
+   * - ``VDDA``
+     -
+     - supply
+     - quiet supply, same voltage, separate net
+   * - ``VSS``
+     -
+     - supply
+     - ground, common to the macro and the core
+
+Timing
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - request capture
+     - ``burst_req`` and ``pixel_addr`` are captured at a rising edge of ``clk``, one request a cycle
+       at most
+   * - input setup
+     - 580 ps
+   * - input hold
+     - 0 ps (assumed by the views)
+   * - data return
+     - the requested group with ``readout_valid`` high, launched from the second edge after the
+       capture edge, so exactly 2 cycles after capture
+   * - clock-to-output, maximum
+     - 580 ps on ``readout_data`` and ``readout_valid``
+   * - clock-to-output, minimum
+     - 50 ps (assumed by the views)
+   * - order
+     - groups return in request order, one a cycle, with the gaps of the requests
+   * - reset
+     - none, so a request captured before a core reset still returns its data
+
+The setup and clock-to-output figures are 65% of the core period and are the macro's own. The hold
+and minimum clock-to-output figures are our assumption. If the real macro has more hold or less than
+50 ps minimum clock-to-output, the top's hold fixing must be redone. HACC relies on the fixed
+two-cycle return. A macro that adds an odd gap shorter than 7 cycles between returns makes the slices
+drop reads, which STATUS.CADENCE reports.
+
+Views
+~~~~~
+
+The views are in ``views/zone_readout``: a LEF abstract, Liberty at the slow, typical and fast
+corners, and a Verilog stub. The testbench uses its own behavioural model of the macro.
+
+The LEF outline is 160 x 40 µm with every signal pin on the south face. Its 2,060 signal pins on
+160 µm come to an average pitch of 78 nm, and the LEF fixes their layers. The macro obstructs routing
+layers M1 to M7 over its whole area.
+
+Placement and routing rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* No cell is placed within 8 µm of the macro's edges.
+* Only M8 and M9 power straps cross the macro. No signal is routed over it.
+* T1 and the request registers are placed in the strip just south of the keep-out, so that the
+  macro's data and request paths stay within their third of the period.
+
+Supplies
+~~~~~~~~
+
+``VDD`` is fed from the top's core grid. ``VDDA`` is a separate net at the same voltage, with its own
+M8/M9 straps and bump points over the macro, and is never strapped to ``VDD``, on any layer. ``VSS``
+is common to the macro and the core. LVS must keep ``VDDA`` distinct from ``VDD``.
+
+The macro draws 40 mW from ``VDD`` and 15 mW from ``VDDA``. Static IR at its pins is limited to 2.0%
+on each net. The sign-off check of the top draws the 40 mW figure from each of the macro's nets, which
+is safe for ``VDDA``. The project's own IR script checks each net at its own figure.
+
+Bump map
+~~~~~~~~
+
+The top's power grid assumes that the chip gives each rail (``VDD``, ``VSS`` and ``VDDA``) bump points
+at most 50 µm apart over HACC, with ``VDD`` and ``VSS`` interleaved, and ``VDDA`` points over the
+macro. Each point is modelled as a pad-sized source on the M9 strap under it. A chip bump map that is
+sparser than this invalidates the IR results and must be checked again at the top.
+
+Slice views
+-----------
+
+The slice ``hacc_slice`` is hardened once and placed eight times. The top is built from its views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - LEF
+     - 111 x 223 µm abstract with every signal pin on the east edge, power pins on its M6 straps,
+       obstructions on M1 to M6 only, so the top may route M7 over it
+   * - Liberty
+     - slow and fast corners, timing to and from the pins with the clock's insertion delay
+   * - netlist
+     - the routed Verilog netlist, scan chains stitched
+   * - SPEF
+     - parasitics of the routed slice, for flat timing at the top
+   * - GDS
+     - the layout, merged into the top's GDS
+   * - SDC
+     - the slice's own constraints for the functional and shift modes
+
+The slice's port budgets are 444.5 ps input and output delay in functional mode (half the period) and
+2.5 ns in shift mode, with a 0 ps minimum. West slices are placed R0 and east slices MY. In the top
+the slices are ``g_slice[0].u_slice`` to ``g_slice[7].u_slice``.
+
+Neighbours
+----------
+
+Host
+~~~~
+
+* Use CTRL.CLEAR for the first burst after power-up and after every core reset.
+* Write the frame number of each burst into CTRL.FRAME together with START, and give the same number
+  to the motion estimator.
+* Wait for STATUS.BUSY = 0 before the next START. A START written while BUSY = 1 is ignored.
+* After a core reset, wait for STATUS.CORE_RESET = 0 before starting a burst.
+* Start no AHB transfer in the first two ``hclk`` cycles after ``hresetn`` rises, because the slave is
+  still in reset then and ignores it.
+* Hold ``rst_n`` and ``hresetn`` low for at least two periods of their clocks, and keep ``test_mode``
+  and ``scan_en`` at 0 in functional mode.
+
+Point-cloud engine
+~~~~~~~~~~~~~~~~~~
+
+The engine takes depth words with ``depth_valid`` and ``depth_ready``. It must restart its pixel count
+on every word with ``depth_first``. That word is group 0, and the n-th word after it is group n. A
+core reset can cut a burst short, and the next burst starts again at group 0, so counting words alone
+would shift every later pixel. Word g, lane s, is the pixel at row g[8:3], column 8s + g[2:0] of the
+zone. Holding ``depth_ready`` high keeps the merge at 512 cycles a burst.
+
+Motion estimator
+~~~~~~~~~~~~~~~~
+
+The estimator sends the table for frame F as eight beats of 64 bits, each with its beat index and
+the frame number F in the spare bits. F is the number that the host writes into CTRL.FRAME for that
+burst, not a count of the estimator's own, because a core reset restarts HACC's frame count. The
+table must be complete before group 0 of burst F returns from the macro, or the burst runs without
+shifts. After a core reset the whole table must be sent again.

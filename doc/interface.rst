@@ -1,0 +1,429 @@
+HACC interface
+==============
+
+The host programs HACC over AHB-Lite and starts one burst at a time. During a burst HACC reads the
+zone from its readout macro, takes the block shifts for that frame from the motion estimator, and
+streams 512 depth words of eight records each to the point-cloud engine. This document gives every
+top port and register and what is seen at them, including the cases where two requests meet on one
+address or resource. The function behind them is in the specification (``doc/specification.rst``).
+
+Ports
+-----
+
+All ports are on the south edge. The budget is the external delay in the port's clock. For an input it is
+the latest arrival after the clock edge, and for an output the time the receiver needs before its
+capture edge. The minimum (hold) external delay is 0 ps on every port. Inputs are driven by a
+``BUFx4_ASAP7_75t_L`` and outputs load 10 fF, in every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Width
+     - Dir
+     - Clock
+     - Budget
+     - Meaning
+   * - ``clk``
+     - 1
+     - in
+     -
+     - 888.9 ps period
+     - core clock
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - synchronized
+     - core reset, active low
+   * - ``hclk``
+     - 1
+     - in
+     -
+     - 2.0 ns period
+     - AHB-Lite clock, asynchronous to ``clk``
+   * - ``hresetn``
+     - 1
+     - in
+     - async
+     - synchronized in ``hclk``
+     - AHB reset, active low
+   * - ``hsel``
+     - 1
+     - in
+     - ``hclk``
+     - 1.0 ns
+     - slave select
+   * - ``htrans``
+     - 2
+     - in
+     - ``hclk``
+     - 1.0 ns
+     - transfer type (NONSEQ and SEQ are transfers, IDLE and BUSY are not)
+   * - ``hwrite``
+     - 1
+     - in
+     - ``hclk``
+     - 1.0 ns
+     - write when high
+   * - ``hsize``
+     - 3
+     - in
+     - ``hclk``
+     - 1.0 ns
+     - transfer size, only word (010) is legal
+   * - ``haddr``
+     - 12
+     - in
+     - ``hclk``
+     - 1.0 ns
+     - byte address within the register block
+   * - ``hwdata``
+     - 32
+     - in
+     - ``hclk``
+     - 1.0 ns
+     - write data, in the data phase
+   * - ``hready``
+     - 1
+     - in
+     - ``hclk``
+     - 1.0 ns
+     - previous transfer complete on the bus
+   * - ``hrdata``
+     - 32
+     - out
+     - ``hclk``
+     - 1.0 ns
+     - read data, in the data phase
+   * - ``hreadyout``
+     - 1
+     - out
+     - ``hclk``
+     - 1.0 ns
+     - low only in the first cycle of an ERROR response
+   * - ``hresp``
+     - 1
+     - out
+     - ``hclk``
+     - 1.0 ns
+     - 1 for ERROR
+   * - ``depth_data``
+     - 256
+     - out
+     - ``clk``
+     - 400 ps
+     - eight records, lane s in ``[32*s +: 32]``
+   * - ``depth_valid``
+     - 1
+     - out
+     - ``clk``
+     - 400 ps
+     - a depth word is offered
+   * - ``depth_first``
+     - 1
+     - out
+     - ``clk``
+     - 400 ps
+     - the word offered holds group 0's records
+   * - ``depth_ready``
+     - 1
+     - in
+     - ``clk``
+     - 400 ps
+     - the point-cloud engine takes the word
+   * - ``shift_data``
+     - 64
+     - in
+     - ``clk``
+     - 360 ps
+     - one shift table beat
+   * - ``shift_valid``
+     - 1
+     - in
+     - ``clk``
+     - 360 ps
+     - a beat is offered
+   * - ``shift_ready``
+     - 1
+     - out
+     - ``clk``
+     - 360 ps
+     - HACC takes the beat
+   * - ``scan_en``
+     - 1
+     - in
+     -
+     - 2.0 ns in shift mode
+     - scan shift enable and the clock gates' test enable, 0 in functional mode
+   * - ``test_mode``
+     - 1
+     - in
+     -
+     - 2.0 ns in shift mode
+     - bypasses the reset synchronizers, 0 in functional mode
+   * - ``scan_in``
+     - 39
+     - in
+     -
+     - 2.0 ns in shift mode
+     - chain inputs: [4s + c] slice s chain c (s 0..7, c 0..3), [37:32] top ``clk`` chains, [38]
+       top ``hclk`` chain
+   * - ``scan_out``
+     - 39
+     - out
+     -
+     - 2.0 ns in shift mode
+     - chain outputs, numbered as ``scan_in``
+
+In shift mode both clocks run at 5.0 ns. The functional ports carry no meaning while ``scan_en`` is
+high.
+
+Registers
+---------
+
+Registers are 32 bits wide at word offsets of a 12-bit address. Reserved bits read 0 and ignore
+writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+     - Reset value
+   * - 0x000
+     - ID
+     - RO
+     - [31:0] 0x48414301
+     - 0x48414301
+   * - 0x004
+     - CTRL
+     - RW
+     - [0] START (write 1 to start, reads 0), [1] CLEAR, [2] ENABLE, [7:4] FRAME
+     - 0x00000000
+   * - 0x008
+     - DECAY
+     - RW
+     - [2:0] k, decay by 2^-k a burst, 0 for none
+     - 0x00000003
+   * - 0x00C
+     - OCC_MASS
+     - RW
+     - [9:0] fresh sum needed for an occlusion reset
+     - 0x00000040
+   * - 0x010
+     - WINDOW
+     - RW
+     - [15:0] window base, in bins, of histories started in the next burst
+     - 0x00000000
+   * - 0x014
+     - STATUS
+     - RO, W1C on [4:2]
+     - [0] BUSY, [1] CORE_RESET, [2] CADENCE, [3] NOSHIFT, [4] BUSERR, [15:8] FRAME_COUNT
+     - sticky bits 0, BUSY 1 and FRAME_COUNT 0 until the core's first status report, CORE_RESET
+       as the core
+
+STATUS fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - BUSY
+     - 1 from the accepted START write until the core reports the end of that burst, and after
+       ``hresetn`` until the core reports that no burst is running
+   * - CORE_RESET
+     - 1 while the core is in reset
+   * - CADENCE
+     - sticky, set when a slice dropped an SRAM read because of a bank collision
+   * - NOSHIFT
+     - sticky, set when a burst ran with zero shifts because no complete table named its frame
+   * - BUSERR
+     - sticky, set when an AHB transfer got an ERROR response
+   * - FRAME_COUNT
+     - bursts completed since the core reset, modulo 256
+
+A burst
+-------
+
+The host writes DECAY, OCC_MASS and WINDOW as needed, then CTRL with ENABLE = 1, START = 1, the frame
+number in FRAME and, for the first burst after power-up or a core reset, CLEAR = 1. CLEAR stays set
+until the host writes it to 0, and applies to every burst started while it is set.
+
+The START is accepted when BUSY = 0, CORE_RESET = 0 and ENABLE is 1 after this write. BUSY is 1 from
+the cycle the write is accepted, so a STATUS read in the very next transfer returns BUSY = 1. The
+burst uses the register values as they stood when the START write was accepted, the write's own CLEAR
+and FRAME included. Writes accepted later apply from the next START.
+
+The depth words then come out in group order, one a cycle while ``depth_ready`` is high. The first
+carries ``depth_first``, and word g (counting that one as 0) holds the pixels of row g[8:3], columns
+8s + g[2:0] for lanes s = 0 to 7. With the FIFO empty, the first word is offered 15 cycles after group
+0's request and 12 cycles after the macro delivered it. BUSY falls and FRAME_COUNT advances a few ``hclk`` cycles after
+the macro delivered group 511, which is before the burst's last words have left HACC. The host can
+start the next burst then, and its words follow the previous burst's in order.
+
+The motion estimator sends the table for frame F as eight beats on the shift port, in any order. The
+table is used if its last beat is accepted before group 0 of the burst with FRAME = F reaches T1,
+which is at least 11 cycles before that burst's ``depth_first`` word is offered.
+
+Handshakes
+----------
+
+Depth port
+~~~~~~~~~~
+
+``depth_valid``, ``depth_data`` and ``depth_first`` come from registers. A word is transferred at a
+rising edge of ``clk`` at which ``depth_valid`` and ``depth_ready`` are both high. While
+``depth_valid`` is high and ``depth_ready`` low, the word and its ``depth_first`` are held unchanged.
+``depth_ready`` may be raised or dropped in any cycle, and HACC's outputs never depend on it within
+the cycle. ``depth_first`` is high only together with ``depth_valid``, on the word of group 0 and no other.
+
+Shift port
+~~~~~~~~~~
+
+``shift_ready`` comes from a register and never depends on ``shift_valid`` within the cycle. A beat
+is taken at a rising edge of ``clk`` at which both are high, and ``shift_data`` is sampled only then,
+so the estimator may change ``shift_data`` or drop ``shift_valid`` in any other cycle. ``shift_ready``
+is low while a complete table waits for its frame, and while the core is in reset.
+
+AHB-Lite port
+~~~~~~~~~~~~~
+
+The slave answers every legal transfer with OKAY and zero wait states. A transfer is a cycle with ``hsel``,
+``hready`` and ``htrans`` = NONSEQ or SEQ. Its address phase is sampled at the end of that cycle,
+and its data phase follows. IDLE and BUSY cycles get OKAY with no effect. Read data appear in the data
+phase. An ERROR takes two cycles. In the first ``hreadyout`` = 0 and ``hresp`` = 1, and in the second
+``hreadyout`` = 1 and ``hresp`` = 1.
+
+Where requests meet
+-------------------
+
+Control and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - START while BUSY = 1
+     - Ignored. The write's other fields (CLEAR, ENABLE, FRAME) are stored and apply from the next
+       accepted START. The running burst is unaffected. The response is OKAY.
+   * - START while ENABLE = 0 (after the write)
+     - Ignored. BUSY stays 0 and no burst runs. OKAY.
+   * - START while CORE_RESET = 1
+     - Ignored. BUSY stays 0. OKAY.
+   * - START accepted just before the core enters reset
+     - The START is dropped with the reset. BUSY falls when the core is seen in reset, and no burst
+       follows the release.
+   * - START in the same ``hclk`` cycle as the core's end-of-burst report
+     - The order is free, so the START is accepted or ignored. The next STATUS read tells which (BUSY =
+       1 if accepted).
+   * - Configuration write while BUSY = 1
+     - Stored. The running burst keeps its snapshot, and the next START uses the new value.
+   * - Configuration write, then START in the next transfer
+     - The burst uses the new value.
+   * - CLEAR set at START
+     - Every pixel takes the reset path. Every record of the burst has the reset flag set,
+       confidence 0 and depth bin WINDOW + peak index.
+   * - WINDOW changed between bursts
+     - In the first burst whose WINDOW differs from the stored window base (normally the previous
+       burst's WINDOW) every pixel takes the reset path, with the reset flag set and the depth bin
+       taken from the new WINDOW. Later bursts merge again.
+   * - Read and write of one SRAM bank on the same edge
+     - The write wins and the read is dropped. That pixel's record has the reset flag set, and
+       STATUS.CADENCE is set. This happens only if the macro returns beats with an odd gap shorter
+       than 7 cycles.
+   * - Write to STATUS
+     - Each 1 written to bits [4:2] clears that sticky bit. BUSY, CORE_RESET and FRAME_COUNT ignore
+       the write. OKAY.
+   * - Sticky bit set by an event in the cycle it is cleared
+     - The set wins and the bit reads 1.
+
+Shift table
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Beat with a frame number other than the shadow's
+     - The shadow restarts and holds only this beat.
+   * - Beat repeating a beat index of the same frame
+     - It overwrites that beat's eight shifts.
+   * - Beat offered while a complete table waits
+     - Not taken (``shift_ready`` is low). It is taken once group 0 of a later burst has used or
+       dropped the waiting table.
+   * - Beat offered at the edge where group 0 reaches T1
+     - If the shadow was complete, ``shift_ready`` was low and no beat is taken. If it was not
+       complete, the beat is stored after the decision, so this burst runs with zero shifts even if
+       the beat completes the table.
+   * - Table incomplete when group 0 arrives
+     - The burst runs with zero shifts and NOSHIFT is set. The partial table stays and keeps filling.
+   * - Complete table for frame F' at a burst with frame F
+     - Used if F' = F. Kept waiting if (F' - F) mod 16 is 1 to 7, and dropped otherwise. When it is
+       not used, NOSHIFT is set.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+``depth_ready`` may be low at any word, the first and the last of a burst included. The word is held
+with its ``depth_first``, later words queue behind it, and the sequencer stops requesting when the
+FIFO's free entries no longer cover the records in flight. No record is lost, repeated or reordered.
+With ``depth_ready`` held high a burst merges in 512 cycles, and every cycle of back-pressure can
+lengthen it.
+
+AHB errors
+~~~~~~~~~~
+
+An ERROR response is given to a transfer to an unmapped offset (0x018 and above), with ``hsize`` other
+than word, with ``haddr[1:0]`` not 0, or writing to ID. The transfer has no effect, read data carry no
+meaning, and STATUS.BUSERR is set. When several causes hold, the outcome is the same.
+
+Resets
+~~~~~~
+
+Each reset passes through a two-flop synchronizer in its own clock and takes effect at the third
+rising edge of that clock after the pin changes (the fourth if the pin changes within the first flop's
+setup window). A reset pulse must last at least two periods of its clock to be seen for certain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``rst_n`` falls during a burst
+     - At the reset edge ``depth_valid``, ``shift_ready`` and the macro request fall, and nothing is
+       transferred while the reset lasts. A depth word or shift beat whose handshake completes at or
+       before the reset edge counts as transferred. Every record still inside HACC is lost, and so
+       is every shift beat taken, with the table. A few ``hclk`` cycles later STATUS.CORE_RESET
+       reads 1, BUSY and FRAME_COUNT read 0, and CADENCE and NOSHIFT are cleared. BUSERR is kept.
+   * - ``rst_n`` falls during a shift table
+     - The shadow and the active table are emptied. The estimator must send all eight beats again.
+   * - AHB access while the core is in reset
+     - Served normally. Configuration writes are stored and reach the core when the reset ends.
+       START is ignored.
+   * - First cycles after ``rst_n`` rises
+     - ``shift_ready`` rises from the third edge after the pin, so a beat offered earlier waits and
+       is taken at the fourth edge at the earliest. ``depth_valid`` stays low until a burst runs.
+       CORE_RESET still reads 1 for a few ``hclk`` cycles, and a START written meanwhile is ignored.
+   * - First burst after a core reset
+     - Must use CLEAR, because the histories are not usable. It starts at group 0 with
+       ``depth_first`` on its first word. Beats that the macro returns for requests made before the
+       reset are dropped.
+   * - Transfer while ``hresetn`` is low, and in the first two ``hclk`` cycles after it rises
+     - Ignored, with ``hreadyout`` = 1 and ``hresp`` = OKAY. The transfer has no effect and read data
+       carry no meaning.
+   * - First transfer served after ``hresetn``
+     - The one whose address phase is in the third ``hclk`` cycle after the pin rises. Registers
+       read their reset values, and BUSY reads 1 until the core's first status report after the reset
+       says that no burst is running. A START written while BUSY reads 1 is ignored.
+   * - ``hresetn`` during a burst
+     - The core keeps running and every record comes out as without the reset. BUSY reads 1 until
+       that burst ends. FRAME_COUNT reads 0 until the core's first status report after the reset and
+       the core's count from then on. The next START uses the reset values unless the host writes the
+       registers again.

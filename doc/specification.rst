@@ -1,0 +1,844 @@
+HACC specification
+==================
+
+HACC is the photon histogram accumulator for one 64 x 64-pixel zone of the lidar sensor. After every
+laser burst the zone's readout macro hands over a fresh window of 32 bins (125 ps each, 8-bit counts)
+for each of the 4,096 pixels. HACC merges every fresh window into a per-pixel history held in SRAM,
+moving the history by its block's depth shift, letting it decay and resetting it when a new object
+occludes the old echo. For each pixel it then emits a 32-bit depth record. Readout is dead time for
+the sensor, so the whole zone merges in 512 cycles of the 1.125 GHz core clock.
+
+The method follows the sliding-histogram approach of "Laser Power Efficiency of Partial Histogram
+Direct Time-of-Flight Lidar Sensors" (section II.B, with the motion artefacts of section V.C). The
+macro-bin and half-offset sums used for the occlusion test come from "Untersuchungen zur
+Datenreduktion durch Sub-Histogrammbildung bei der LiDAR-Signalverarbeitung" (section 2).
+
+The ports and registers, and what is seen at them, are given in the interface document
+(``doc/interface.rst``). The readout macro's contract and what neighbouring blocks must do are in the
+integration notes (``doc/integration.rst``).
+
+Levels and names
+----------------
+
+The design has two levels. The top holds the readout macro, the spine and the south strip. The slice
+is a hardened partition of which eight copies are placed, as one master.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - Cells
+     - Contains
+   * - top
+     - ``hacc_top``
+     - 1
+     - 15,000 own cells (estimate)
+     - ``g_slice[0..7].u_slice``, ``u_readout``, sequencer, shift table, depth FIFO, AHB-Lite slave
+   * - partition
+     - ``hacc_slice``
+     - 8
+     - 26,000 (estimate)
+     - 6 x ``fakeram_256x128`` behind ``hacc_sram``
+   * - black box
+     - ``zone_readout``
+     - 1
+     - none
+     - the sensor's readout macro, instance ``u_readout``
+
+Both cell counts are the plan's estimates. The first synthesis gives the real figures, and the sizes
+below are derived again from them. The top's estimate is known to be low, because its registers
+(T1, T2, the FIFO and the shift table) alone come near 11,000 flops.
+
+SRAMs, clock gates and reset synchronizers appear only inside the wrappers ``hacc_sram``,
+``hacc_icg`` and ``hacc_sync``. The slice's bin width is the parameter ``BIN_WIDTH`` (B below),
+10 by default and legal from 8 to 10. The top never overrides it.
+
+Data flow
+---------
+
+A burst covers the zone in 512 beats. The top's readout sequencer requests pixel groups g = 0 to
+511 from the macro, one a cycle, and the macro returns each group two cycles after it captured the
+request. A beat is 2,048 bits wide and carries eight lanes of 256 bits. Lane s is
+``readout_data[256*s +: 256]`` and holds one pixel: row g[8:3], column 8s + g[2:0]. Inside a lane,
+the fresh count of bin i (0 to 31) is bits ``[8*i +: 8]``.
+
+Slice s owns lane s, so it holds the eight-column stripe s of the zone, 512 pixels. The zone is also
+cut into an 8 x 8 grid of blocks of 8 x 8 pixels, and every block has one depth shift. The block of
+lane s in beat g has block row g[8:6] and block column s, so its index is 8 g[8:6] + s. Inside the
+slice, group g's history lives in bank g[0] at row (SRAM address) g[8:1].
+
+As an example, take beat g = 77 (binary 0_0100_1101):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Bits of g
+     - Value
+   * - pixel row
+     - g[8:3]
+     - 9
+   * - pixel columns of lanes 0 to 7
+     - 8s + g[2:0]
+     - 5, 13, 21, 29, 37, 45, 53, 61
+   * - block row
+     - g[8:6]
+     - 1
+   * - blocks of lanes 0 to 7
+     - 8 g[8:6] + s
+     - 8 to 15 (all from shift table beat 1)
+   * - bank in every slice
+     - g[0]
+     - 1
+   * - SRAM row
+     - g[8:1]
+     - 38
+
+The records of beat 77 leave HACC in the depth FIFO word that follows the burst's first word
+(``depth_first``) by 77 words, with lane s in ``depth_data[32*s +: 32]``.
+
+Pipeline
+--------
+
+Every beat takes the same path, so every lane's record leaves at the same edge. Edges are counted
+from the macro's launch of the beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Place
+     - Register or action
+   * - e-3
+     - top, landing strip
+     - sequencer launches ``burst_req`` and ``pixel_addr`` = g
+   * - e-2
+     - macro
+     - captures the request
+   * - e0
+     - macro
+     - launches group g with ``readout_valid`` (580 ps clock-to-output)
+   * - e1
+     - top, landing strip
+     - T1 captures the beat and tags it with g, each lane's shift and the burst configuration
+   * - e2
+     - top, mid-spine
+     - T2
+   * - e3
+     - slice, at its pins
+     - S0, which also drives the SRAM address and chip enable for the read
+   * - e4
+     - slice
+     - SRAM read (bank g[0], row g[8:1]) and fresh sums
+   * - e5
+     - slice
+     - H1 (bank select) and fresh echo position
+   * - e6
+     - slice
+     - H2, the shifted history
+   * - e7
+     - slice
+     - decayed and merged bins, stored sums
+   * - e8
+     - slice
+     - occlusion and reset-path decision, new bins selected
+   * - e9
+     - slice
+     - first half of the peak finder
+   * - e10
+     - slice
+     - peak, confidence and metadata done, write word W and record registers loaded
+   * - e11
+     - slice and spine
+     - SRAM write of W and the top's record spine register
+   * - e12
+     - top, south strip
+     - depth FIFO head, ``depth_data`` launched
+
+The latency from the macro's data pins to the depth record at the top's south ports is 12 cycles,
+against the limit of 14, so two cycles are in reserve. Inside the slice a beat captured at its pins
+at edge t gives its record from edge t + 7 (e3 to e10), and every slice has exactly this latency.
+Stages may move inside the slice as long as this latency and the write-back distance below hold.
+Decay commutes with the shift (the zero fill decays to zero), which helps when balancing stages.
+
+Bank schedule
+-------------
+
+A pixel's history is read at e4 and written back at e11, D = 7 cycles later, in the same bank. We
+write back that late so that W carries the peak and confidence found at e10. A single-port bank can
+do one access an edge, so a read of one beat must never meet a write of an earlier beat in the same
+bank.
+
+The sequencer requests groups in pairs (even then odd) on consecutive cycles and pauses only for an
+even number of cycles, also between the last request of one burst and the first of the next. Every
+group therefore reaches each stage on a cycle whose parity, up to a fixed offset, is that of g, so
+the bank in use at an edge follows the cycle's parity. A write D = 7 cycles after its read falls on the other parity and
+so on the other bank. This is why D must be odd. With an even D, back-to-back beats would meet on
+every cycle.
+
+An odd gap shorter than D breaks the parity. Take groups 0 to 5 read at cycles 0 to 5, then a gap of
+three empty cycles, and groups 6 onwards read from cycle 9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Read (group, bank)
+     - Write (group, bank)
+     - Outcome
+   * - 7
+     - none
+     - 0, bank 0
+     -
+   * - 8
+     - none
+     - 1, bank 1
+     -
+   * - 9
+     - 6, bank 0
+     - 2, bank 0
+     - meet
+   * - 10
+     - 7, bank 1
+     - 3, bank 1
+     - meet
+   * - 11
+     - 8, bank 0
+     - 4, bank 0
+     - meet
+   * - 12
+     - 9, bank 1
+     - 5, bank 1
+     - meet
+   * - 13
+     - 10, bank 0
+     - none
+     -
+
+With a gap of two cycles instead, group 6 is read at cycle 8 in bank 0 while group 1 is written in
+bank 1, and nothing meets. In general a gap of n empty cycles makes group x's write meet the read of
+group x + D - n, which is in the same bank exactly when n is odd.
+
+When a read and a write meet anyway (only possible if the macro breaks its contract), the write wins
+and the read is dropped. That pixel takes the reset path, and the slice pulses ``collision`` for one
+cycle, which sets STATUS.CADENCE.
+
+Slice function
+--------------
+
+Each slice merges one pixel a cycle. Per beat it receives the pixel's fresh counts f[0..31] (8 bits
+each), the block's shift s (signed, 6 bits, -32 to 31) and the burst configuration that travels with
+the beat: clear, decay k (3 bits), dither (7 bits), occlusion mass (10 bits) and window (16 bits). It
+reads the stored bins h[0..31] and the metadata, and writes back the word W.
+
+Stored word
+~~~~~~~~~~~
+
+A stored word has 384 bits. SRAM k (0 to 2) of a bank holds bits ``[128*k +: 128]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[10*i +: 10]``, i = 0..31
+     - bin i, in the low B bits (the upper 10 - B bits are written 0)
+   * - [335:320]
+     - window base (16)
+   * - [341:336]
+     - last peak bin index (6, value 0 to 31)
+   * - [351:342]
+     - last peak count (10, the peak bin's value)
+   * - [359:352]
+     - confidence (8)
+   * - [367:360]
+     - frames since reset (8)
+   * - [383:368]
+     - reserved, written 0
+
+Shift
+~~~~~
+
+The stored bins move by the block's shift: ``hs[i] = h[i - s]`` where 0 <= i - s <= 31, and 0
+elsewhere. Bin i moves to bin i + s, so a positive shift moves the echo to later bins (further away).
+With s = -32 every bin is cleared.
+
+Echo position and occlusion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For both the fresh bins f and the shifted history hs we form fifteen sums. The macro-bin sums are
+M[j] = x[4j] + ... + x[4j+3] for j = 0..7, and the half-offset sums are O[j] = x[4j+2] + ... + x[4j+5]
+for j = 0..6. M[j] has position index 2j and O[j] has 2j + 1, so the positions run 0 to 14 in steps
+of half a macro-bin. The echo position is the index of the largest of the fifteen sums (lowest index
+on ties), and that sum is the largest sum.
+
+The half-offset sums catch an echo that straddles two macro-bins. With fresh counts f[22..25] = 8,
+12, 11, 7 and zero elsewhere, M[5] = 20 and M[6] = 18, but O[5] = 38, so the fresh echo position is
+11 and the fresh largest sum is 38.
+
+The echo has moved when the fresh and stored positions differ by 2 or more and the stored largest
+sum is not zero. It is an occlusion when it has moved and the fresh largest sum is at least the
+occlusion mass. Suppose the shifted history has its largest sum 400 in M[3] (position 6). Against
+the fresh window above, the positions differ by 5, so the echo has moved. With OCC_MASS at its reset
+value of 64, the fresh sum of 38 is too small and the pixel merges. A fresh sum of 64 or more would
+reset the history.
+
+Reset path
+~~~~~~~~~~
+
+A pixel takes the reset path when any of these holds:
+
+* the burst was started with CTRL.CLEAR set,
+* its SRAM read was dropped by a bank collision (its stored bins and metadata are then ignored),
+* an occlusion was found,
+* the stored window base differs from the burst's WINDOW, which happens in the first burst after
+  WINDOW is changed.
+
+On the reset path the new bins are the fresh counts, ``n[i] = min(f[i], 2^B - 1)``, and the metadata
+restarts as listed below. The record's reset flag is set.
+
+Decay and merge
+~~~~~~~~~~~~~~~
+
+Otherwise the history decays and the fresh counts are added:
+
+* ``d[i] = hs[i]`` when k = 0 (no decay),
+* ``d[i] = hs[i] - ((hs[i] + r) >> k)`` for k = 1 to 7, with ``r = dither & (2^k - 1)``,
+* ``n[i] = min(d[i] + f[i], 2^B - 1)``.
+
+The dither is the low 7 bits of the core's burst counter (8 bits, wrapping), which counts bursts
+started since the core reset and is taken into the START snapshot. The first burst after a reset
+therefore has dither 0. Over 2^k consecutive bursts r takes every value from 0 to 2^k - 1 once, and
+the decrements then add up to exactly hs[i] (for a history that stays at one value). The average
+decrement is therefore exactly hs[i] / 2^k, with neither the truncation that leaves a small history
+stuck nor the rounding up that erases a weak echo every burst. A bin fed f counts a burst settles
+near f x 2^k, and an unfed bin still reaches 0, since r = 2^k - 1 comes round every 2^k bursts.
+
+As an example, bin 20 receives one count a burst at k = 3, starting with a CLEAR burst at burst
+counter 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Burst counter
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 7
+     - 8
+     - 9
+     - 16
+     - 24
+     - 25 and later
+   * - r
+     - (reset path)
+     - 1
+     - 2
+     - 3
+     - 4
+     - 7
+     - 0
+     - 1
+     - 0
+     - 0
+     - any
+   * - bin 20 after the burst
+     - 1
+     - 2
+     - 3
+     - 4
+     - 4
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 8
+
+From 8 on, ``(8 + r) >> 3`` is 1 for every r, so each burst removes one count and adds one. At k = 7
+the same bin settles at 128.
+
+Saturation holds a bin at 2^B - 1 (1,023 for B = 10). For example d = 1,020 and f = 9 give 1,023, and
+the record's saturated flag is set.
+
+Peak, confidence and metadata
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The peak is the index of the largest new bin n[i], lowest index on ties, and the peak count is
+n[peak]. The metadata written with W are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Merge
+     - Reset path
+   * - window base
+     - stored base (equal to WINDOW)
+     - the burst's WINDOW
+   * - last peak bin, count
+     - this burst's peak and peak count
+     - this burst's peak and peak count
+   * - confidence
+     - min(confidence + 1, 255) if the stored last peak bin + s lies in 0..31 and the new peak is
+       within one bin of it, else 0
+     - 0
+   * - frames since reset
+     - min(frames + 1, 255)
+     - 1
+   * - reserved
+     - 0
+     - 0
+
+A static echo at bin 12 under a zero shift gains one confidence a burst. Under a shift of +2 the
+predicted peak is 14, and a peak at 13, 14 or 15 counts as the same target.
+
+Record
+~~~~~~
+
+The record is formed from W and sent in lane s of the depth word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:16]
+     - depth bin: window base of W + peak index, modulo 2^16
+   * - [15:6]
+     - peak count, zero-extended to 10 bits
+   * - [5:2]
+     - confidence, min(confidence of W, 15)
+   * - [1]
+     - reset flag: the pixel took the reset path
+   * - [0]
+     - saturated: some bin of W equals 2^B - 1
+
+For example, window base 1,000, peak 20 with count 517, confidence 3, merged and not saturated, gives
+the record 0x03FC_814C (depth bin 1,020). One depth bin is 125 ps of round trip, about 18.7 mm.
+
+Slice ports
+~~~~~~~~~~~
+
+Every slice port is on the east edge of the master. The inputs are the beat and its tag, registered
+in T2, and the outputs come straight from the slice's record registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, from a register in the spine (the slice registers it once more)
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable and the clock gates' test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - the slice's four scan chains (outputs tied 0 until stitched)
+   * - ``in_valid``
+     - in
+     - 1
+     - a beat for this slice
+   * - ``in_group``
+     - in
+     - 9
+     - its group g
+   * - ``in_shift``
+     - in
+     - 6
+     - the block's signed shift
+   * - ``in_fresh``
+     - in
+     - 256
+     - 32 fresh counts
+   * - ``in_clear``, ``in_decay``, ``in_dither``, ``in_occ_mass``, ``in_window``
+     - in
+     - 1, 3, 7, 10, 16
+     - the burst configuration, sampled with each beat
+   * - ``rec_valid``
+     - out
+     - 1
+     - a record is valid
+   * - ``rec_first``
+     - out
+     - 1
+     - the record is of group 0
+   * - ``rec_data``
+     - out
+     - 32
+     - the record
+   * - ``collision``
+     - out
+     - 1
+     - a read was dropped this cycle (one-cycle pulse)
+
+Top function
+------------
+
+Readout sequencer
+~~~~~~~~~~~~~~~~~
+
+A START delivered by the AHB bridge starts a burst when the sequencer is idle and the core is not in
+reset. The core then takes its snapshot: CLEAR, DECAY, OCC_MASS, WINDOW and FRAME as they stood when
+the START write was accepted, plus the dither, and the burst counter advances. The burst uses only
+this snapshot, whatever is written afterwards.
+
+The sequencer requests groups 0 to 511 (``burst_req`` high, ``pixel_addr`` = g) in pairs, even then
+odd on consecutive cycles. It requests a pair only when the depth FIFO's free entries cover every
+record in flight (requested and not yet in the FIFO) plus the pair. Pauses are therefore whole pairs, and
+between bursts the sequencer waits for the next even slot.
+
+Returned beats are tagged with g by counting returns. A returned beat is accepted only while requests
+are outstanding, so beats that a core reset orphaned are dropped. The burst ends when group 511 has
+returned to T1. The core's busy flag then falls and the frame count advances. The last records leave
+11 cycles later, or later still under back-pressure, and a new burst may already be running by then.
+
+Depth FIFO
+~~~~~~~~~~
+
+The FIFO sits in the south strip. Its words are 257 bits wide: the 256-bit depth word and the first
+flag, which is set on the word that holds group 0's records and drives ``depth_first``. Records are
+never lost, repeated or reordered, except that a core reset discards every record in flight.
+
+The depth is chosen so that ``depth_ready`` held high never stalls the sequencer. A request decided
+for edge t puts its word into the FIFO head at t + 15 (three cycles to the macro's launch and twelve
+through the pipeline). With ``depth_ready`` high the word leaves at t + 16. The pop is registered
+beside the FIFO and added to the sequencer's credit count at the next edge, so the freed entry can
+serve a request launched at t + 18. Each entry is therefore held for 18 cycles from its request, and
+a pair decision at full rate finds 17 entries still reserved and needs two more. The FIFO has 19
+entries, the output register included. With ``depth_ready`` held high it never holds more than one
+word, so it behaves as the single register e12 and adds no latency. If the pop report needs p
+registers instead of two, the depth becomes 17 + p. Note that the pop report crosses the length of
+the spine, about 950 µm, in one cycle between its two registers.
+
+While ``depth_ready`` is high, a burst merges in 512 cycles, counted from its first beat to its last
+with both included. Back-pressure lengthens the burst, because the sequencer stops at the credit
+limit.
+
+Shift table
+~~~~~~~~~~~
+
+The table holds one 6-bit signed shift for each of the 64 blocks. It is double-buffered. The active
+copy tags the beats, and a shadow copy with an 8-bit beat mask and a 4-bit frame number is filled from
+the shift port in eight beats of 64 bits.
+
+Byte i (bits [8i+7:8i]) of beat j carries the shift of block 8j + i in its low six bits. The spare
+bits of the eight bytes form ``spare[2i+1:2i] = byte i [7:6]``, where ``spare[2:0]`` is the beat index
+j, ``spare[6:3]`` is the frame number, and ``spare[15:7]`` is ignored. For beat 1 of the table for
+frame 5, spare = 0x0029, so bytes 0 to 2 carry 01, 10 and 10 in their top bits, and bytes 3 to 7 carry
+00. A shift of -3 is written as 0x3D in the low six bits.
+
+A beat whose frame number differs from the shadow's restarts the shadow, which then holds only that
+beat. A beat of the same frame is written into its slot and sets its mask bit, and a repeated beat of
+the same frame overwrites its slot. When all eight mask bits are set the shadow is complete, and
+``shift_ready`` stays low until the shadow is used or dropped.
+
+The table is switched at T1 tagging, when group 0 of a burst with frame F returns. If the shadow is
+complete and names F, it becomes the active table and the shadow is emptied. Otherwise the burst runs
+with every shift zero and STATUS.NOSHIFT is set. A complete shadow that names another frame is then
+dropped, unless it is ahead, that is (shadow frame - F) mod 16 lies in 1..7, in which case it keeps
+waiting. The decision uses the shadow as it stood before that edge. Beats of the previous burst still
+on their way to T1 keep the previous table, because group 0 is the switch point.
+
+Configuration and status crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers live in ``hclk``. Configuration crosses to ``clk`` through a request and acknowledge
+handshake, with the data held in ``hclk`` registers while it crosses, and status crosses back the
+same way. After either reset ends, the bridge reloads the core's copy of the configuration from the
+``hclk`` registers.
+
+STATUS.BUSY is kept in ``hclk``. It is set in the cycle in which a START write is accepted and cleared
+only by the core's report that this burst has ended, or while the core is in reset. A START is
+accepted only while BUSY is 0 and CORE_RESET is 0, and only if the START write itself carries
+ENABLE = 1 (every CTRL write also writes ENABLE). Setting BUSY at once closes the window of about 6 ns in which the START is still crossing
+to the core and the busy flag is crossing back.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Scan shift mode
+     - Domain
+   * - ``clk``
+     - 888.9 ps (1.125 GHz) at SS, 0.63 V, 100 C
+     - 5.0 ns (200 MHz)
+     - sequencer, spine, slices, shift table, FIFO
+   * - ``hclk``
+     - 2.0 ns (500 MHz), asynchronous to ``clk``
+     - 5.0 ns
+     - AHB-Lite slave and the register side of the bridge
+
+The clock uncertainty is 25 ps for setup and 8 ps for hold in both modes. The two clocks only meet in
+the bridge's handshakes and in the reset and status synchronizers.
+
+Each reset is asynchronous at its pin and passes through a two-flop synchronizer (``hacc_sync``) in
+its own clock, for assertion as well as release. State clears, and the core's handshake outputs fall,
+from registers on the edge at which the synchronized reset is first seen, so every output changes only
+on a clock edge. With ``test_mode`` = 1 the synchronizers are bypassed and the reset comes straight
+from the pin, so that test can control it.
+
+Core reset
+~~~~~~~~~~
+
+The core reset takes effect at the third rising edge of ``clk`` after ``rst_n`` falls (the fourth if
+the fall is within the first synchronizer flop's setup window). At that edge ``burst_req``,
+``depth_valid`` and ``shift_ready`` fall, from registers. A handshake that completed before that edge
+was taken by logic not yet in reset and is lost with it. The reset is released in the same way, at
+the third edge after ``rst_n`` rises. ``rst_n`` must be held low for at least two ``clk`` periods to
+be seen for certain. The slices receive the reset from a register in the spine and register it once
+more, so they clear two cycles after the top. Their late records reach a spine that is already in
+reset and are dropped.
+
+After the release, ``shift_ready`` rises at the third edge after ``rst_n`` rises, so the first shift
+beat can be taken at the fourth. STATUS.CORE_RESET falls in ``hclk`` a few cycles later, and only
+then is a START accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cleared by ``rst_n``
+     - Kept through ``rst_n``
+   * - sequencer and outstanding requests, T1, T2, slice pipelines, record registers, depth FIFO,
+       active and shadow shift table, burst counter (the dither restarts at 0), frame count, core busy
+       flag, core copy of the configuration (reloaded after release), a START still crossing,
+       STATUS.CADENCE and STATUS.NOSHIFT
+     - SRAM contents (kept but unusable, because a burst cut short leaves its pixels half merged), the
+       ``hclk`` configuration registers, STATUS.BUSERR
+
+The first burst after a core reset must use CTRL.CLEAR, as must the first burst after power-up.
+
+AHB reset
+~~~~~~~~~
+
+``hresetn`` takes effect and is released at the third rising edge of ``hclk`` after its pin changes.
+It returns every register to its reset value, including the sticky STATUS bits, and the slave ignores
+transfers while it lasts. A transfer in the first two ``hclk`` cycles after the pin rises is
+therefore ignored, and the first one served has its address phase in the third. The core keeps
+running, and a burst in progress completes with its snapshot. BUSY comes out of the reset set and
+stays set until the core's first status report after it says that no burst is running, so a START
+can never be accepted while a burst started before the reset is still running. FRAME_COUNT reads 0
+until that report. After the release the bridge reloads the core's configuration copy with the reset
+values, which only the next START uses.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+The design is fully scanned with one clock domain per chain. ASAP7 scan flops have no asynchronous
+reset, so every functional reset is synchronous, from the synchronizers above. Each slice has four
+chains, the top has six ``clk`` chains and one ``hclk`` chain, 39 in all. Chains are stitched by
+location after the first global placement. Shift runs at 200 MHz with ``scan_en`` high.
+
+Every clock gate is the wrapper ``hacc_icg`` around the kit's ``ICGx1_ASAP7_75t_L``. Its test enable
+is tied to ``scan_en``, so every gated register shifts in scan mode.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is sized from its cells and SRAMs at 52% utilization and made about twice as tall as
+wide, all pins on the edge that faces the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - cells
+     - plan's estimate until the first synthesis
+     - 26,000
+   * - cell area
+     - 26,000 x 0.17 µm² (assumed average: about one scan flop of 0.36 µm² in ten cells, the rest
+       adders and multiplexers)
+     - 4,420 µm²
+   * - SRAM area
+     - 6 x 16.72 x 84 µm
+     - 8,427 µm²
+   * - core area
+     - (4,420 + 8,427) / 0.52
+     - 24,706 µm²
+   * - outline
+     - width w with 2w x w = 24,706 µm²
+     - 111 x 223 µm
+
+The master has its pins on the east edge, input pins at mid-height. Its 355 signal pins take a small
+part of the 223 µm edge (4,600 M4 tracks). The six SRAMs stand in two rows of three along the west
+(outer) edge, bank 0 north and bank 1 south. They are flipped (MY) so that their pins, on one long
+edge in M4, face east, with pin channels between them. The SRAM field is about 62 µm wide, and the
+merge datapath fills the band of about 49 µm between it and the pin edge, plus the rows above and
+below the field. The slice routes M1 to M6 and has no M7 obstruction, so the top can route over it.
+West slices are placed R0 and east slices MY, so all pins face the spine.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - width
+     - 5 µm margin + 111 µm slice + 80 µm spine + 111 µm slice + 5 µm margin
+     - 312 µm
+   * - macro and keep-out
+     - 40 µm macro + 8 µm cell keep-out
+     - 48 µm
+   * - landing strip
+     - T1 (2,143 scan flops, about 780 µm²), tagging and the sequencer beside the macro's pins
+     - 14 µm
+   * - slice stack
+     - 4 x 223 µm + 3 channels x 12 µm
+     - 928 µm
+   * - south strip
+     - FIFO (19 x 257 flops, about 1,780 µm², plus its read multiplexer), shift table (780 flops),
+       AHB slave and bridge, at about 55% density over 302 µm
+     - 20 µm
+   * - south margin
+     -
+     - 5 µm
+   * - height
+     - sum of the above
+     - 1,015 µm
+
+From north to south the top contains the macro, centred on the spine with its pins on its south face
+and an 8 µm cell keep-out, then the landing strip, the four slice pairs with channels of 12 µm, and
+the south strip with the depth, shift and AHB ports.
+
+The spine width is set by routing, not by cells. Just north of T2 it carries the T1 to T2 bus south
+(2,048 data bits, eight 6-bit shifts, valid, g and 37 configuration bits, 2,143 wires), the lanes of
+the two northern pairs north from T2 (about 1,100 wires) and the northern pairs' records south (136
+wires), about 3,400 in all. An 80 µm spine offers 1,666 M5 and 1,250 M7 tracks, so at 70% use it
+carries about 2,040 of them, and the rest run on M7 over the inner 60 µm or so of the slices. Nothing
+but power crosses the macro. Slices route M1 to M6, the top M1 to M7, and M8 and M9 carry only power.
+
+Clocking
+~~~~~~~~
+
+``clk`` enters at the south edge. A trunk runs up the spine with taps at each slice pair, the landing
+strip and the macro. The top's tree is balanced against the slices' insertion delay, taken from their
+timing views. The SRAMs are clocked early enough to meet their 50 ps input hold. ``hclk`` stays in the
+south strip.
+
+Timing budgets
+--------------
+
+The core period is 888.9 ps, less 25 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Where it goes
+   * - macro data to T1
+     - 888.9 - 580 = 308.9 ps, a third of the period, or 283.9 ps after uncertainty
+     - T1's setup and the wire across the 8 µm keep-out into the landing strip
+   * - request to macro
+     - 888.9 - 580 (macro setup) - 25 = 283.9 ps
+     - clock-to-output of the request registers, placed beside the macro's pins, and their wire
+   * - SRAM read data to H1
+     - 888.9 - 218 (read data after the clock) - 25 = 645.9 ps
+     - bank select into H1, beside the SRAM field
+   * - T1 to T2
+     - one period
+     - about 470 µm down the spine
+   * - T2 to slice pins
+     - 444.5 ps (the slice's input delay)
+     - about 350 µm from mid-spine to the farthest pair's input pins
+   * - slice pins to S0
+     - 444.4 ps less uncertainty
+     - inside the slice, where S0 sits at the pins
+   * - slice record register to pins
+     - 444.4 ps less uncertainty
+     - inside the slice, where ``rec_*`` come straight from registers
+   * - slice pins to record spine register
+     - 444.5 ps (the slice's output delay)
+     - the first leg of the record's way south
+   * - record spine register to FIFO head
+     - one period
+     - the rest of the way to the south strip, up to about 550 µm for the northern pair
+   * - FIFO to ``depth_*`` ports
+     - 888.9 - 400 - 25 = 463.9 ps
+     - output register in the south strip
+
+The slice's port budgets are 50% of the period (444.5 ps) as input and output delay, in functional
+mode, with a minimum (hold) delay of 0 ps. We split evenly because each side's share must also absorb
+the skew between the top's tree and the slice's own tree, which is known only once both are built.
+The slice's own half is short (registers at the pins), so most of it is margin, and the top's half
+covers the long spine wires from T2 and to the record spine registers. Each pair's record spine
+register is placed far enough south that the second leg fits in one period. In shift mode the slice
+budgets are 50% of 5.0 ns.
+
+On the hold side the macro's views assume 0 ps hold on its inputs and at least 50 ps clock-to-output.
+
+Power
+-----
+
+The top's grid is an M8/M9 mesh fed from bump points, each rail's points at most 50 µm apart, with
+VDD and VSS interleaved so that neighbours are about 35 µm apart. A 50 µm grid over 312 x 1,015 µm
+gives 7 x 21 = 147 points a rail. Every point is modelled as a pad-sized source on the M9 strap under
+it. Around the macro the VDD/VSS field is denser, beside the VDDA points. The slice's grid ends on
+M6 straps, which are its power pins, and top M7 straps join them. VDDA has its own M8/M9 straps and
+bumps over the macro and is never joined to VDD.
+
+The static IR limit of 2.5% per core rail is split between the levels, because their drops add:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level or point
+     - Limit
+   * - top, bumps to the slice pins and top cells
+     - 2.0% per net
+   * - slice, its M6 pins to its cells
+     - 0.5% per net
+   * - macro pins, VDD and VDDA each
+     - 2.0% per net
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power
+   * - each SRAM (48 in all)
+     - 3 mW, 144 mW in all
+   * - macro, VDD (digital, from the core grid)
+     - 40 mW
+   * - macro, VDDA (quiet)
+     - 15 mW
+   * - cells
+     - from the workload's activity on the placed design
+
+At the kit's nominal 0.7 V, the macro's 15 mW on VDDA is 21 mA and 2.0% is 14 mV, so the VDDA path
+from its bumps to the macro's pins may have at most 0.65 ohm. The bump map is an integration
+assumption, and an early static IR run on the placed top checks it before the grid is fixed.
+
+Threshold voltages
+------------------
+
+LVT cells are used freely. SLVT cells may make up at most 25% of the cells of each level, and they
+are meant for the slice's history loop (SRAM read through shift, merge and write) and the bus paths
+above.

@@ -1,0 +1,86 @@
+# hacc_top: spine, shift table, AHB-Lite registers and the readout macro's interface
+kind = "block"
+kit = "asap7"
+
+# planned 15,000 cells of its own; the ceiling is twice that
+cells = 30000
+
+[limits]
+# the 2.5% core-rail budget is shared: 2.0% at the top, 0.5% inside a slice;
+# 2.0% also bounds the readout macro's pins on VDD and on its quiet supply
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# readout macro: 40 mW digital; the whole figure is drawn from each of its supply nets
+[power]
+macro_mw.zone_readout = 40.0
+
+[timing]
+max_delay_ns = 0.889
+
+# core clock, 1.125 GHz at SS 0.63 V 100 C
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.889
+uncertainty_ns = [0.008, 0.025]
+
+# AHB-Lite fabric clock, asynchronous to the core
+[[timing.clock]]
+name = "hclk"
+modes = ["func"]
+period_ns = 2.0
+uncertainty_ns = [0.008, 0.025]
+
+# scan shift at 200 MHz on every clock
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.025]
+
+# depth records to the point-cloud engine
+[[timing.port]]
+name = ["depth_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# block shifts from the motion estimator
+[[timing.port]]
+name = ["shift_*"]
+modes = ["func"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+# AHB-Lite on hclk
+[[timing.port]]
+name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hrdata*", "hreadyout", "hresp"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# scan ports and every other port while shifting
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# one burst merges the zone in 512 cycles
+[[goal]]
+figure = "bench_merge_cycles"
+max = 512
+
+# macro data pins to the depth record at the south ports
+[[goal]]
+figure = "bench_latency_cycles"
+max = 14
