@@ -1,0 +1,124 @@
+# HACC build. Tool command lines are in tools/tools.mk; see tools/README.rst.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB := $(ASAP7)/lib/NLDM
+THREADS ?= 8
+
+include tools/tools.mk
+include tools/eqcheck.mk
+
+.PHONY: all
+all: slice-place
+
+# Slice synthesis
+
+SLICE := build/hacc_slice
+SLICE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+SLICE_NETLIST := $(SLICE)/synth/hacc_slice.v
+
+# SS Liberty: every flavour for logic, LVT alone for flops and clock gates,
+# and the SRAM view last since the first file sets the units.
+SS_LIBS := $(foreach vt,LVT RVT SLVT, \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(ASAP7_LIB)/fakeram_256x128.lib
+
+# Flops that have a scan twin only; scan and clock gate cells are placed by hand.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*
+
+.PHONY: slice-synth
+slice-synth: $(SLICE_NETLIST)
+
+$(SLICE_NETLIST): $(SLICE_RTL) constraints/hacc_slice_func.sdc tools/synthesize.tcl
+	mkdir -p $(@D)
+	SYNTH_TOP=hacc_slice \
+	SYNTH_FILES="$(SLICE_RTL)" \
+	SYNTH_LIBS="$(SS_LIBS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_SDC=constraints/hacc_slice_func.sdc \
+	SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_THREADS=$(THREADS) \
+	SYNTH_REPORTS=$(@D)/reports \
+	SYNTH_NETLIST=$@ \
+	$(SYNTHESIZE) 2>&1 | tee $(@D)/synth.log
+
+# Slice layout, one flow stage a target. Each target restarts from the
+# database of the stage before it.
+
+SLICE_RESULTS := $(SLICE)/flow/results/asap7/hacc_slice/base
+SLICE_DEF := $(SLICE)/def
+SLICE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7)/lef/fakeram_256x128.lef
+
+# The platform sets its own list of cells to avoid, so ours goes on the command
+# line. Flops stay LVT.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* ICG* \
+  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
+
+# The netlist comes from our own synthesis, so the flow's synthesis results are
+# marked old (-o) and never rebuilt by the flow itself.
+SLICE_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk \
+  WORK_HOME=$(CURDIR)/$(SLICE)/flow \
+  NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  $(FLOW_TOOL_VARS) \
+  -o $(CURDIR)/$(SLICE_RESULTS)/1_2_yosys.v \
+  -o $(CURDIR)/$(SLICE_RESULTS)/1_2_yosys.sdc
+
+.PHONY: slice-floorplan slice-grid slice-place
+slice-floorplan: $(SLICE_DEF)/floorplan.def
+slice-grid: $(SLICE_DEF)/grid.def
+slice-place: $(SLICE_DEF)/place.def
+
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_NETLIST) constraints/hacc_slice_func.sdc
+	mkdir -p $(@D)
+	cp $(SLICE_NETLIST) $(@D)/1_2_yosys.v
+	cp constraints/hacc_slice_func.sdc $(@D)/1_2_yosys.sdc
+	$(SLICE_FLOW) do-1_synth
+
+$(SLICE_RESULTS)/2_3_floorplan_tapcell.odb: $(SLICE_RESULTS)/1_synth.odb flow/slice/config.mk \
+  flow/slice/floorplan.tcl flow/slice/scan_swap.tcl flow/slice/pins.tcl flow/slice/macros.tcl
+	$(SLICE_FLOW) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/2_3_floorplan_tapcell.odb flow/slice/pdn.tcl
+	$(SLICE_FLOW) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/slice/scan_stitch.tcl
+	$(SLICE_FLOW) do-place
+
+# DEF after each stage, for pictures, checks and sign-off
+$(SLICE_DEF)/floorplan.def: $(SLICE_RESULTS)/2_3_floorplan_tapcell.odb
+$(SLICE_DEF)/grid.def: $(SLICE_RESULTS)/2_floorplan.odb
+$(SLICE_DEF)/place.def: $(SLICE_RESULTS)/3_place.odb
+$(SLICE_DEF)/%.def:
+	mkdir -p $(@D)
+	LAYOUT_IN=$< LAYOUT_OUT=$@ $(PNR_SCRIPT) flow/slice/write_def.tcl
+
+# Reports on the placed slice: timing at SS, congestion, picture, own checks
+.PHONY: slice-place-report slice-image slice-check slice-early
+
+slice-place-report: $(SLICE_RESULTS)/3_place.odb
+	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/slice/report_place.tcl RUN_LOG_NAME_STEM=3_report
+
+slice-image: $(SLICE_DEF)/place.def
+	LAYOUT_LEFS="$(SLICE_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$(SLICE)/place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui flow/slice/save_image.tcl
+
+slice-check: $(SLICE_DEF)/place.def
+	python3 scripts/check_floorplan.py --def $< --config flow/slice/config.mk
+
+slice-early: $(SLICE_DEF)/place.def
+	signoff run signoff/hacc_slice.toml --early $< --out $(SLICE)/early
+
+# Top level
+-include flow/top/top.mk

@@ -1,0 +1,50 @@
+# Layout settings of hacc_slice for OpenROAD-flow-scripts
+
+SLICE_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_ROOT := $(abspath $(SLICE_DIR)/../..)
+
+export DESIGN_NAME = hacc_slice
+export DESIGN_NICKNAME = hacc_slice
+export PLATFORM = asap7
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/hacc_slice/synth/hacc_slice.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/hacc_slice_func.sdc
+
+# libraries: LVT first, so flops, taps, ties and clock buffers are LVT
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SRAM views, referenced where the kit keeps them
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# floorplan
+export FLOORPLAN_UTILIZATION = 52
+export FLOORPLAN_ASPECT_RATIO = 2
+export SRAM_CHANNEL = 5.4
+export PRE_FLOORPLAN_TCL = $(SLICE_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(SLICE_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(SLICE_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+
+# A row halo of half a channel leaves no rows in the SRAM pin channels.
+export MACRO_ROWS_HALO_X = 2.7
+export MACRO_ROWS_HALO_Y = 1
+
+# power grid
+export PDN_TCL = $(SLICE_DIR)/pdn.tcl
+
+# routing layers, M1 for cell pins only; the top level owns M7 and above
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_DIR)/scan_stitch.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.62
