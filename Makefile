@@ -11,6 +11,7 @@ THREADS ?= 8
 
 include tools/tools.mk
 include tools/eqcheck.mk
+include tools/checks.mk
 
 .PHONY: all
 all: slice-place
@@ -119,6 +120,61 @@ slice-check: $(SLICE_DEF)/place.def
 
 slice-early: $(SLICE_DEF)/place.def
 	signoff run signoff/hacc_slice.toml --early $< --out $(SLICE)/early
+
+# Slice clock tree, routing, final layout and views. Each target restarts
+# from the database of the stage before it.
+
+SLICE_VIEWS := $(SLICE)/views
+SLICE_VIEW_FILES := $(SLICE_VIEWS)/hacc_slice.lef \
+  $(foreach corner,ss tt ff,$(SLICE_VIEWS)/hacc_slice_$(corner).lib)
+
+.PHONY: slice-cts slice-route slice-final slice-views slice-route-image
+slice-cts: $(SLICE_DEF)/cts.def
+slice-route: $(SLICE_DEF)/route.def
+slice-final: $(SLICE_DEF)/final.def $(SLICE)/hacc_slice.gds
+slice-views: $(SLICE_VIEW_FILES)
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/slice/config.mk \
+  flow/slice/cts_prepare.tcl flow/slice/cts_repair.tcl constraints/hacc_slice_func.sdc
+	$(SLICE_FLOW) do-cts
+
+# global and detailed route, M2 to M6
+$(SLICE_RESULTS)/5_2_route.odb: $(SLICE_RESULTS)/4_cts.odb flow/slice/global_route.tcl \
+  flow/slice/detail_route.tcl
+	$(SLICE_FLOW) do-5_1_grt do-5_2_route
+
+# filler cells, final database and DEF, timing at both corners, GDS merged
+# with the cell layouts
+$(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.gds &: $(SLICE_RESULTS)/5_2_route.odb \
+  flow/slice/final_report.tcl
+	$(SLICE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(SLICE_FLOW) do-gds
+
+$(SLICE_DEF)/cts.def: $(SLICE_RESULTS)/4_cts.odb
+$(SLICE_DEF)/route.def: $(SLICE_RESULTS)/5_2_route.odb
+
+# The GDS was streamed from the flow's own DEF, so sign-off reads that DEF.
+$(SLICE_DEF)/final.def: $(SLICE_RESULTS)/6_final.def
+	mkdir -p $(@D)
+	cp $< $@
+
+$(SLICE)/hacc_slice.gds: $(SLICE_RESULTS)/6_final.gds
+	cp $< $@
+
+# Views for the top: the LEF abstract, and a Liberty model for each corner
+# written in a session of its own from an SDC without the driving cell.
+$(SLICE_VIEW_FILES) &: $(SLICE_RESULTS)/6_final.def constraints/hacc_slice_func.sdc flow/slice/views.tcl
+	mkdir -p $(SLICE_VIEWS)
+	grep -v set_driving_cell constraints/hacc_slice_func.sdc > $(SLICE_VIEWS)/hacc_slice_views.sdc
+	for corner in SS TT FF; do \
+	  VIEW_CORNER=$$corner VIEW_LAYOUT=$(SLICE_RESULTS)/6_final.odb VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	  VIEW_SDC=$(SLICE_VIEWS)/hacc_slice_views.sdc VIEW_DIR=$(SLICE_VIEWS) \
+	    $(PNR_SCRIPT) flow/slice/views.tcl > $(SLICE_VIEWS)/views_$$corner.log; \
+	done
+
+slice-route-image: $(SLICE_DEF)/final.def
+	LAYOUT_LEFS="$(SLICE_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$(SLICE)/route.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui flow/slice/save_image.tcl
 
 # Top level
 -include flow/top/top.mk
