@@ -115,6 +115,12 @@ slice-image: $(SLICE_DEF)/place.def
 	LAYOUT_LEFS="$(SLICE_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$(SLICE)/place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui flow/slice/save_image.tcl
 
+# Macros legal, supplies connected and every endpoint constrained; CHECK_EXTRA_SDC
+# reads a faulty constraint file on top, to see the check fail.
+.PHONY: slice-place-check
+slice-place-check: $(SLICE_RESULTS)/3_place.odb
+	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/slice/check_place.tcl RUN_LOG_NAME_STEM=3_check
+
 slice-check: $(SLICE_DEF)/place.def
 	python3 scripts/check_floorplan.py --def $< --config flow/slice/config.mk
 

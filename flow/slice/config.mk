@@ -48,3 +48,21 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_DIR)/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
+
+# clock tree; repair runs in the hook once the SDC is read again with the tree in place
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(SLICE_DIR)/cts_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SLICE_DIR)/cts_repair.tcl
+export SLICE_FUNC_SDC = $(PROJECT_ROOT)/constraints/hacc_slice_func.sdc
+
+# Hold repair aims 10 ps past zero, because hold inside a block reads a few ps
+# worse in flat timing at the top than alone.
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(SLICE_DIR)/detail_route.tcl
+
+# final report, timed at each corner on its own parasitics
+export POST_FINAL_REPORT_TCL = $(SLICE_DIR)/final_report.tcl
