@@ -1,0 +1,123 @@
+# Top level: readout views, synthesis with the slices and the readout macro as black boxes,
+# floorplan, grid, placement and their reports. Included by the Makefile.
+
+TOP := build/hacc_top
+TOP_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_NETLIST := $(TOP)/synth/hacc_top.v
+READOUT := views/zone_readout
+READOUT_VIEWS := $(READOUT)/zone_readout.lef $(foreach corner,ss tt ff,$(READOUT)/zone_readout_$(corner).lib)
+
+# slice views, written by the slice flow from its own layout
+TOP_SLICE_VIEWS ?= $(SLICE_VIEWS)
+TOP_SLICE_LEF := $(TOP_SLICE_VIEWS)/hacc_slice.lef
+TOP_SLICE_LIBS := $(foreach corner,ss tt ff,$(TOP_SLICE_VIEWS)/hacc_slice_$(corner).lib)
+
+.PHONY: top-views
+top-views: $(READOUT_VIEWS)
+
+$(READOUT_VIEWS) &: $(READOUT)/generate_views.py
+	python3 $<
+
+# Top synthesis at SS, the macros' views last since the first file sets the units
+
+TOP_SS_LIBS := $(filter-out %fakeram_256x128.lib,$(SS_LIBS)) \
+  $(TOP_SLICE_VIEWS)/hacc_slice_ss.lib $(READOUT)/zone_readout_ss.lib
+
+.PHONY: top-synth
+top-synth: $(TOP_NETLIST)
+
+$(TOP_NETLIST): $(TOP_RTL) constraints/hacc_top.sdc tools/synthesize.tcl $(TOP_SLICE_VIEWS)/hacc_slice_ss.lib $(READOUT_VIEWS)
+	mkdir -p $(@D)
+	SYNTH_TOP=hacc_top \
+	SYNTH_FILES="$(TOP_RTL)" \
+	SYNTH_LIBS="$(TOP_SS_LIBS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_SDC=constraints/hacc_top.sdc \
+	SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_THREADS=$(THREADS) \
+	SYNTH_REPORTS=$(@D)/reports \
+	SYNTH_NETLIST=$@ \
+	$(SYNTHESIZE) 2>&1 | tee $(@D)/synth.log
+
+# Top layout, one flow stage a target
+
+TOP_RESULTS := $(TOP)/flow/results/asap7/hacc_top/base
+TOP_DEF := $(TOP)/def
+TOP_FLOW_FILES := flow/top/config.mk flow/top/macro_place.tcl flow/top/keep_out_taps.tcl flow/top/pins.tcl
+
+TOP_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+  WORK_HOME=$(CURDIR)/$(TOP)/flow \
+  NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  SLICE_LEF=$(CURDIR)/$(TOP_SLICE_LEF) \
+  SLICE_LIB_SLOW=$(CURDIR)/$(TOP_SLICE_VIEWS)/hacc_slice_ss.lib \
+  $(FLOW_TOOL_VARS) \
+  -o $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v \
+  -o $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: top-floorplan top-grid top-place
+top-floorplan: $(TOP_DEF)/floorplan.def
+top-grid: $(TOP_DEF)/grid.def
+top-place: $(TOP_DEF)/place.def
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) constraints/hacc_top.sdc $(TOP_SLICE_LEF) $(READOUT_VIEWS)
+	mkdir -p $(@D)
+	cp $(TOP_NETLIST) $(@D)/1_2_yosys.v
+	cp constraints/hacc_top.sdc $(@D)/1_2_yosys.sdc
+	$(TOP_FLOW) do-1_synth
+
+$(TOP_RESULTS)/2_3_floorplan_tapcell.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOW_FILES)
+	$(TOP_FLOW) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/2_3_floorplan_tapcell.odb flow/top/pdn.tcl flow/top/quiet_supply.tcl
+	$(TOP_FLOW) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_FLOW) do-place
+
+$(TOP_DEF)/floorplan.def: $(TOP_RESULTS)/2_3_floorplan_tapcell.odb
+$(TOP_DEF)/grid.def: $(TOP_RESULTS)/2_floorplan.odb
+$(TOP_DEF)/place.def: $(TOP_RESULTS)/3_place.odb
+$(TOP_DEF)/%.def:
+	mkdir -p $(@D)
+	LAYOUT_IN=$< LAYOUT_OUT=$@ $(PNR_SCRIPT) flow/top/write_def.tcl
+
+# Reports on the placed top: timing at SS, bump map, early static IR, picture, own checks
+
+TOP_BUMPS := $(TOP)/bumps
+
+# Power of each block copy in the early IR, in mW. A slice takes its placed database's
+# estimate at TT. The readout macro takes its Liberty's 55 mW plus the 40 mW that sign-off
+# adds to it, and sign-off draws that sum from each of its three supply nets.
+TOP_IR_MW ?= hacc_slice=33.3 zone_readout=95
+
+.PHONY: top-place-report top-bumps top-ir top-image top-check top-early
+top-place-report: $(TOP_RESULTS)/3_place.odb
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/report_place.tcl RUN_LOG_NAME_STEM=3_report
+
+top-bumps: $(TOP_BUMPS)/sources.toml
+
+$(TOP_BUMPS)/sources.toml $(TOP_BUMPS)/sources.tcl &: $(TOP_DEF)/grid.def flow/top/bump_map.py
+	mkdir -p $(TOP_BUMPS)
+	python3 flow/top/bump_map.py --def $< --toml $(TOP_BUMPS)/sources.toml --tcl $(TOP_BUMPS)/sources.tcl --map $(TOP_BUMPS)/bumps.csv
+
+top-ir: $(TOP_RESULTS)/3_place.odb $(TOP_BUMPS)/sources.tcl
+	IR_SOURCES=$(CURDIR)/$(TOP_BUMPS)/sources.tcl IR_REPORT=$(CURDIR)/$(TOP)/ir_early.rpt \
+	  IR_SLICE_LIBS="$(addprefix $(CURDIR)/,$(TOP_SLICE_VIEWS)/hacc_slice_tt.lib)" \
+	  IR_READOUT_LIB=$(CURDIR)/$(READOUT)/zone_readout_tt.lib IR_BLOCK_MW="$(TOP_IR_MW)" \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/ir_early.tcl RUN_LOG_NAME_STEM=3_ir
+
+TOP_IMAGE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(READOUT)/zone_readout.lef $(TOP_SLICE_LEF)
+
+top-image: $(TOP_DEF)/place.def
+	LAYOUT_DEF=$< LAYOUT_IMAGE=$(TOP)/place.png IMAGE_LEFS="$(TOP_IMAGE_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/top/save_image.tcl > $(TOP)/image.log 2>&1
+
+top-check: $(TOP_DEF)/place.def
+	python3 scripts/top_check_floorplan.py --def $< --config flow/top/config.mk
+
+top-early: $(TOP_DEF)/place.def
+	signoff run signoff/hacc_top.toml --early $< --out $(TOP)/early
