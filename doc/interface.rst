@@ -161,7 +161,7 @@ capture edge. The minimum (hold) external delay is 0 ps on every port. Inputs ar
      - in
      -
      - 2.0 ns in shift mode
-     - bypasses the reset synchronizers, 0 in functional mode
+     - holds the request to the readout macro low during scan test, 0 in functional mode
    * - ``scan_in``
      - 39
      - in

@@ -594,8 +594,9 @@ the bridge's handshakes and in the reset and status synchronizers.
 Each reset is asynchronous at its pin and passes through a two-flop synchronizer (``hacc_sync``) in
 its own clock, for assertion as well as release. State clears, and the core's handshake outputs fall,
 from registers on the edge at which the synchronized reset is first seen, so every output changes only
-on a clock edge. With ``test_mode`` = 1 the synchronizers are bypassed and the reset comes straight
-from the pin, so that test can control it.
+on a clock edge. The synchronizer flops are scan flops, so scan test controls both resets through the
+chains and needs no bypass. With ``test_mode`` = 1 the request to the readout macro (``burst_req``) is held
+low, because the macro has no reset and would otherwise see the random requests of scan shift and capture.
 
 Core reset
 ~~~~~~~~~~

@@ -3,7 +3,6 @@
 module hacc_core_reset (
   input  logic clk,
   input  logic rst_pin_n,
-  input  logic test_mode,
   output logic core_rst_n,
   output logic slice_rst_n,
   output logic slices_live
@@ -11,11 +10,11 @@ module hacc_core_reset (
 
   logic slice_local_n;
 
-  hacc_reset_sync u_sync (
-    .clk       (clk),
-    .rst_pin_n (rst_pin_n),
-    .test_mode (test_mode),
-    .rst_n     (core_rst_n)
+  hacc_sync u_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (rst_pin_n),
+    .q     (core_rst_n)
   );
 
   // Spine register and a copy of the register each slice keeps

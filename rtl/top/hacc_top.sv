@@ -53,17 +53,16 @@ module hacc_top (
   hacc_core_reset u_core_reset (
     .clk         (clk),
     .rst_pin_n   (rst_n),
-    .test_mode   (test_mode),
     .core_rst_n  (core_rst_n),
     .slice_rst_n (slice_rst_n),
     .slices_live (slices_live)
   );
 
-  hacc_reset_sync u_bus_reset (
-    .clk       (hclk),
-    .rst_pin_n (hresetn),
-    .test_mode (test_mode),
-    .rst_n     (bus_rst_n)
+  hacc_sync u_bus_reset (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (hresetn),
+    .q     (bus_rst_n)
   );
 
   // Registers and bridge
@@ -192,9 +191,15 @@ module hacc_top (
     .burst_window    (burst_window)
   );
 
+  // The macro has no reset, so requests are held off in test mode, where scan shift and
+  // capture would otherwise show it random ones.
+  logic macro_request;
+
+  assign macro_request = burst_req & ~test_mode;
+
   zone_readout u_readout (
     .clk           (clk),
-    .burst_req     (burst_req),
+    .burst_req     (macro_request),
     .pixel_addr    (pixel_addr),
     .readout_valid (readout_valid),
     .readout_data  (readout_data)
