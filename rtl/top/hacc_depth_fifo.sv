@@ -4,7 +4,7 @@
 // keep the store from overflowing.
 
 module hacc_depth_fifo #(
-  parameter int RECORD_DEPTH = 19
+  parameter int RECORD_DEPTH = 20
 ) (
   input  logic         clk,
   input  logic         rst_n,

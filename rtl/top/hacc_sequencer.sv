@@ -5,7 +5,7 @@
 // flight plus the pair. The burst ends when group 511 has been captured in T1.
 
 module hacc_sequencer #(
-  parameter int RECORD_DEPTH = 19
+  parameter int RECORD_DEPTH = 20
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -48,6 +48,8 @@ module hacc_sequencer #(
   logic                   pair_start;
   logic                   request;
 
+  // START comes from the bridge through the mid-spine stage, so busy rises two edges after the
+  // bridge's start register and the first request leaves three or four edges after it.
   assign start_burst = start & ~busy;
   assign pair_start = busy & ~next_group[9] & even_slot & (credits >= CREDIT_BITS'(2));
   assign request = pair_start | odd_pending;
@@ -107,7 +109,8 @@ module hacc_sequencer #(
     end
   end
 
-  // Credits: free FIFO entries less the records in flight
+  // Credits: free FIFO entries less the records in flight. Pops arrive through the mid-spine stage,
+  // two edges after the word left the FIFO.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= CREDIT_BITS'(RECORD_DEPTH);

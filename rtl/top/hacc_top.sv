@@ -1,4 +1,6 @@
-// HACC top level: readout macro interface, spine, slices, depth FIFO, shift table and AHB-Lite registers
+// HACC top level: readout macro interface, spine, slices, depth FIFO, shift table and AHB-Lite registers.
+// The macro's neighbours (sequencer, T1 and the active shift table) form the north group, the ports'
+// neighbours the south group, and every signal between the two passes a register stage mid-spine.
 
 module hacc_top (
   input  logic          clk,
@@ -38,11 +40,11 @@ module hacc_top (
   output logic [38:0]   scan_out
 );
 
-  // Depth FIFO entries. A credit is taken at the edge that issues a request and comes back 17 edges
-  // later: macro capture 1, macro data 2, T1 to the head 12, pop 1, registered pop to the sequencer 1.
-  // With 17 credits out at every pair decision and 2 more for the pair, 19 entries never stall the
-  // sequencer while depth_ready is held high.
-  localparam int RECORD_DEPTH = 19;
+  // Depth FIFO entries. A credit is taken at the edge that issues a request and comes back 18 edges
+  // later: macro capture 1, macro data 2, T1 to the head 12, pop 1, mid-spine pop register 1, credit
+  // count 1. With 18 credits out at every pair decision and 2 more for the pair, 20 entries never
+  // stall the sequencer while depth_ready is held high.
+  localparam int RECORD_DEPTH = 20;
 
   // Resets
   logic core_rst_n;
@@ -50,7 +52,7 @@ module hacc_top (
   logic slices_live;
   logic bus_rst_n;
 
-  hacc_core_reset u_core_reset (
+  hacc_core_reset u_mid_reset (
     .clk         (clk),
     .rst_pin_n   (rst_n),
     .core_rst_n  (core_rst_n),
@@ -58,7 +60,7 @@ module hacc_top (
     .slices_live (slices_live)
   );
 
-  hacc_sync u_bus_reset (
+  hacc_sync u_south_bus_reset (
     .clk   (hclk),
     .rst_n (1'b1),
     .d     (hresetn),
@@ -81,7 +83,7 @@ module hacc_top (
   logic        cadence_set;
   logic        noshift_set;
 
-  hacc_ahb_regs u_regs (
+  hacc_ahb_regs u_south_regs (
     .hclk         (hclk),
     .hrst_n       (bus_rst_n),
     .hsel         (hsel),
@@ -116,12 +118,12 @@ module hacc_top (
   logic [2:0]  config_decay;
   logic [9:0]  config_occ_mass;
   logic [15:0] config_window;
-  logic        core_busy;
-  logic [7:0]  core_frame_count;
+  logic        core_busy_mid;
+  logic [7:0]  core_frame_count_mid;
   logic        cadence;
-  logic        noshift;
+  logic        noshift_mid;
 
-  hacc_bridge u_bridge (
+  hacc_bridge u_south_bridge (
     .hclk             (hclk),
     .hrst_n           (bus_rst_n),
     .ctrl_clear       (ctrl_clear),
@@ -146,10 +148,85 @@ module hacc_top (
     .config_decay     (config_decay),
     .config_occ_mass  (config_occ_mass),
     .config_window    (config_window),
-    .core_busy        (core_busy),
-    .core_frame_count (core_frame_count),
+    .core_busy        (core_busy_mid),
+    .core_frame_count (core_frame_count_mid),
     .cadence_event    (cadence),
-    .noshift_event    (noshift)
+    .noshift_event    (noshift_mid)
+  );
+
+  // Shift port and shadow table
+  logic         shadow_written;
+  logic         shadow_complete;
+  logic [3:0]   shadow_frame;
+  logic [383:0] shadow_words;
+  logic         shadow_release_mid;
+
+  hacc_shift_shadow u_south_shadow (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .shift_data      (shift_data),
+    .shift_valid     (shift_valid),
+    .shift_ready     (shift_ready),
+    .shadow_written  (shadow_written),
+    .shadow_complete (shadow_complete),
+    .shadow_frame    (shadow_frame),
+    .shadow_words    (shadow_words),
+    .shadow_release  (shadow_release_mid)
+  );
+
+  // Mid-spine control stage
+  logic         start_mid;
+  logic         config_clear_mid;
+  logic [3:0]   config_frame_mid;
+  logic [2:0]   config_decay_mid;
+  logic [9:0]   config_occ_mass_mid;
+  logic [15:0]  config_window_mid;
+  logic         record_pop;
+  logic         record_pop_mid;
+  logic         shadow_written_mid;
+  logic         shadow_complete_mid;
+  logic [3:0]   shadow_frame_mid;
+  logic [383:0] shadow_words_mid;
+  logic         core_busy;
+  logic [7:0]   core_frame_count;
+  logic         noshift;
+  logic         shadow_release;
+
+  hacc_control_pipe u_mid_control (
+    .clk                  (clk),
+    .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
+    .start                (start),
+    .config_clear         (config_clear),
+    .config_frame         (config_frame),
+    .config_decay         (config_decay),
+    .config_occ_mass      (config_occ_mass),
+    .config_window        (config_window),
+    .start_mid            (start_mid),
+    .config_clear_mid     (config_clear_mid),
+    .config_frame_mid     (config_frame_mid),
+    .config_decay_mid     (config_decay_mid),
+    .config_occ_mass_mid  (config_occ_mass_mid),
+    .config_window_mid    (config_window_mid),
+    .record_pop           (record_pop),
+    .shadow_written       (shadow_written),
+    .shadow_complete      (shadow_complete),
+    .shadow_frame         (shadow_frame),
+    .shadow_words         (shadow_words),
+    .record_pop_mid       (record_pop_mid),
+    .shadow_written_mid   (shadow_written_mid),
+    .shadow_complete_mid  (shadow_complete_mid),
+    .shadow_frame_mid     (shadow_frame_mid),
+    .shadow_words_mid     (shadow_words_mid),
+    .core_busy            (core_busy),
+    .core_frame_count     (core_frame_count),
+    .noshift              (noshift),
+    .shadow_release       (shadow_release),
+    .core_busy_mid        (core_busy_mid),
+    .core_frame_count_mid (core_frame_count_mid),
+    .noshift_mid          (noshift_mid),
+    .shadow_release_mid   (shadow_release_mid)
   );
 
   // Readout sequencer and macro
@@ -158,7 +235,6 @@ module hacc_top (
   logic          readout_valid;
   logic [2047:0] readout_data;
   logic          last_return;
-  logic          record_pop;
   logic          burst_clear;
   logic [3:0]    burst_frame;
   logic [2:0]    burst_decay;
@@ -168,21 +244,21 @@ module hacc_top (
 
   hacc_sequencer #(
     .RECORD_DEPTH (RECORD_DEPTH)
-  ) u_sequencer (
+  ) u_north_sequencer (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .start           (start),
-    .config_clear    (config_clear),
-    .config_frame    (config_frame),
-    .config_decay    (config_decay),
-    .config_occ_mass (config_occ_mass),
-    .config_window   (config_window),
+    .start           (start_mid),
+    .config_clear    (config_clear_mid),
+    .config_frame    (config_frame_mid),
+    .config_decay    (config_decay_mid),
+    .config_occ_mass (config_occ_mass_mid),
+    .config_window   (config_window_mid),
     .busy            (core_busy),
     .frame_count     (core_frame_count),
     .burst_req       (burst_req),
     .pixel_addr      (pixel_addr),
     .last_return     (last_return),
-    .record_pop      (record_pop),
+    .record_pop      (record_pop_mid),
     .burst_clear     (burst_clear),
     .burst_frame     (burst_frame),
     .burst_decay     (burst_decay),
@@ -205,7 +281,7 @@ module hacc_top (
     .readout_data  (readout_data)
   );
 
-  // T1 and shift table
+  // T1 and active shift table
   logic          accept;
   logic [8:0]    return_group;
   logic [47:0]   beat_shift;
@@ -219,7 +295,7 @@ module hacc_top (
   logic [15:0]   t1_window;
   logic [2047:0] t1_data;
 
-  hacc_capture u_capture (
+  hacc_capture u_north_capture (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
@@ -246,18 +322,20 @@ module hacc_top (
     .last_return    (last_return)
   );
 
-  hacc_shift_table u_shift_table (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .shift_data   (shift_data),
-    .shift_valid  (shift_valid),
-    .shift_ready  (shift_ready),
-    .burst_frame  (burst_frame),
-    .accept       (accept),
-    .return_group (return_group),
-    .beat_shift   (beat_shift),
-    .noshift      (noshift)
+  hacc_shift_table u_north_table (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .shadow_written  (shadow_written_mid),
+    .shadow_complete (shadow_complete_mid),
+    .shadow_frame    (shadow_frame_mid),
+    .shadow_words    (shadow_words_mid),
+    .shadow_release  (shadow_release),
+    .burst_frame     (burst_frame),
+    .accept          (accept),
+    .return_group    (return_group),
+    .beat_shift      (beat_shift),
+    .noshift         (noshift)
   );
 
   // T2
@@ -271,7 +349,7 @@ module hacc_top (
   logic [15:0]   t2_window;
   logic [2047:0] t2_data;
 
-  hacc_spine_stage u_spine (
+  hacc_spine_stage u_mid_spine (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
@@ -349,7 +427,7 @@ module hacc_top (
 
   hacc_depth_fifo #(
     .RECORD_DEPTH (RECORD_DEPTH)
-  ) u_depth_fifo (
+  ) u_south_fifo (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),

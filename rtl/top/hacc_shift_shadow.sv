@@ -1,0 +1,98 @@
+// Shift port and shadow table at the south edge. The motion estimator fills the shadow in 8 beats, each
+// tagged with its beat index and frame number, and a beat with a new frame restarts the shadow. The
+// shadow, its frame and its complete flag are copied north, where group 0 of a burst decides whether the
+// table is used or dropped, and the release comes back from there.
+
+module hacc_shift_shadow (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // motion estimator
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [63:0]  shift_data,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic         shift_valid,
+  output logic         shift_ready,
+
+  // copy for the active table
+  output logic         shadow_written,
+  output logic         shadow_complete,
+  output logic [3:0]   shadow_frame,
+  output logic [383:0] shadow_words,
+  input  logic         shadow_release
+);
+
+  logic [7:0] shadow_mask;
+
+  // Beat fields: shift in the low 6 bits of each byte, spare bits hold the beat index and frame
+  logic        beat;
+  logic [2:0]  beat_index;
+  logic [3:0]  beat_frame;
+  logic [47:0] beat_shifts;
+  logic [7:0]  beat_mask;
+  logic [7:0]  mask_next;
+
+  assign beat = shift_valid & shift_ready;
+  assign beat_index = {shift_data[14], shift_data[7:6]};
+  assign beat_frame = {shift_data[30], shift_data[23:22], shift_data[15]};
+  assign beat_mask = 8'd1 << beat_index;
+
+  for (genvar block = 0; block < 8; block++) begin : g_block
+    assign beat_shifts[6*block +: 6] = shift_data[8*block +: 6];
+  end
+
+  // The release clears the mask at the second edge after T1 captured group 0, and shift_ready rises
+  // at that edge. No beat can land before it, because shift_ready is low while the shadow is complete.
+  always_comb begin
+    mask_next = shadow_mask;
+    if (shadow_release) begin
+      mask_next = '0;
+    end else if (beat) begin
+      if (beat_frame != shadow_frame) begin
+        mask_next = beat_mask;
+      end else begin
+        mask_next = shadow_mask | beat_mask;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shadow_mask <= '0;
+      shadow_frame <= '0;
+      shadow_written <= 1'b0;
+      shift_ready <= 1'b0;
+    end else begin
+      shadow_mask <= mask_next;
+      if (beat) begin
+        shadow_frame <= beat_frame;
+      end
+      shadow_written <= beat;
+      shift_ready <= ~&mask_next;
+    end
+  end
+
+  assign shadow_complete = &shadow_mask;
+
+  // Shadow words
+  for (genvar row = 0; row < 8; row++) begin : g_shadow
+    logic row_clk;
+
+    hacc_icg u_gate (
+      .clk     (clk),
+      .en      (beat & (beat_index == 3'(row))),
+      .test_en (scan_en),
+      .gclk    (row_clk)
+    );
+
+    logic [47:0] word;
+
+    always_ff @(posedge row_clk) begin
+      word <= beat_shifts;
+    end
+
+    assign shadow_words[48*row +: 48] = word;
+  end
+
+endmodule
