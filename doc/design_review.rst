@@ -79,7 +79,7 @@ decay). Whether a run passes is kept in the results table of the repository's RE
      - Back-pressure broke the 512-cycle merge.
      - One cycle of ``depth_ready`` low stopped the sequencer for a pair, giving 514 cycles.
      - serious
-     - The FIFO covers the credit round trip plus one pair (19 entries). The 512-cycle merge is
+     - The FIFO covers the credit round trip plus one pair (20 entries). The 512-cycle merge is
        required with ``depth_ready`` high, and back-pressure lengthens the burst without losing,
        repeating or reordering records.
      - workload, backpressure

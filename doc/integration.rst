@@ -81,6 +81,9 @@ Timing
      - groups return in request order, one a cycle, with the gaps of the requests
    * - reset
      - none, so a request captured before a core reset still returns its data
+   * - test
+     - ``burst_req`` is held low while ``test_mode`` = 1, so scan shift and capture never show the
+       macro a request
 
 The setup and clock-to-output figures are 65% of the core period and are the macro's own. The hold
 and minimum clock-to-output figures are our assumption. If the real macro has more hold or less than
@@ -136,8 +139,8 @@ The slice ``hacc_slice`` is hardened once and placed eight times. The top is bui
    * - View
      - Content
    * - LEF
-     - 111 x 223 µm abstract with every signal pin on the east edge, power pins on its M6 straps,
-       obstructions on M1 to M6 only, so the top may route M7 over it
+     - 105.354 x 216.0 µm abstract with every signal pin on the east edge, power pins on its M6
+       straps, obstructions on M1 to M6 only, so the top may route M7 over it
    * - Liberty
      - slow and fast corners, timing to and from the pins with the clock's insertion delay
    * - netlist
@@ -150,8 +153,10 @@ The slice ``hacc_slice`` is hardened once and placed eight times. The top is bui
      - the slice's own constraints for the functional and shift modes
 
 The slice's port budgets are 444.5 ps input and output delay in functional mode (half the period) and
-2.5 ns in shift mode, with a 0 ps minimum. West slices are placed R0 and east slices MY. In the top
-the slices are ``g_slice[0].u_slice`` to ``g_slice[7].u_slice``.
+2.5 ns in shift mode, with a 0 ps minimum. Its inputs are driven by a ``BUFx4_ASAP7_75t_L`` and its
+outputs load 10 fF. In the top the slices are ``g_slice[0].u_slice`` to ``g_slice[7].u_slice``.
+Slices 0 to 3 form the west column (R0) and 4 to 7 the east column (MY), each north to south in lane
+order.
 
 Neighbours
 ----------
@@ -184,5 +189,7 @@ Motion estimator
 The estimator sends the table for frame F as eight beats of 64 bits, each with its beat index and
 the frame number F in the spare bits. F is the number that the host writes into CTRL.FRAME for that
 burst, not a count of the estimator's own, because a core reset restarts HACC's frame count. The
-table must be complete before group 0 of burst F returns from the macro, or the burst runs without
-shifts. After a core reset the whole table must be sent again.
+table's last beat must be taken at least 3 cycles before group 0 of burst F reaches T1, or the burst
+runs without shifts. While ``depth_ready`` is high, that point is 14 cycles before burst F's
+``depth_first`` word is offered. A table completed before the host writes START for burst F is
+always in time. After a core reset the whole table must be sent again.

@@ -261,13 +261,14 @@ and FRAME included. Writes accepted later apply from the next START.
 The depth words then come out in group order, one a cycle while ``depth_ready`` is high. The first
 carries ``depth_first``, and word g (counting that one as 0) holds the pixels of row g[8:3], columns
 8s + g[2:0] for lanes s = 0 to 7. With the FIFO empty, the first word is offered 15 cycles after group
-0's request and 12 cycles after the macro delivered it. BUSY falls and FRAME_COUNT advances a few ``hclk`` cycles after
-the macro delivered group 511, which is before the burst's last words have left HACC. The host can
-start the next burst then, and its words follow the previous burst's in order.
+0's request and 12 cycles after the macro delivered it. BUSY falls and FRAME_COUNT advances a few
+``hclk`` cycles after the macro delivered group 511, which is before the burst's last words have left
+HACC. The host can start the next burst then, and its words follow the previous burst's in order.
 
 The motion estimator sends the table for frame F as eight beats on the shift port, in any order. The
-table is used if its last beat is accepted before group 0 of the burst with FRAME = F reaches T1,
-which is at least 11 cycles before that burst's ``depth_first`` word is offered.
+table is used if its last beat is accepted at least 3 edges before T1 captures group 0 of the burst
+with FRAME = F. With the FIFO empty, that is at least 14 cycles before that burst's ``depth_first``
+word is offered.
 
 Handshakes
 ----------
@@ -356,12 +357,12 @@ Shift table
    * - Beat repeating a beat index of the same frame
      - It overwrites that beat's eight shifts.
    * - Beat offered while a complete table waits
-     - Not taken (``shift_ready`` is low). It is taken once group 0 of a later burst has used or
-       dropped the waiting table.
-   * - Beat offered at the edge where group 0 reaches T1
+     - Not taken (``shift_ready`` is low). Once group 0 of a later burst has used or dropped the
+       waiting table, ``shift_ready`` rises at the second edge after T1 captured that group 0.
+   * - Beat offered at the edge where T1 captures group 0, or at one of the two edges before
      - If the shadow was complete, ``shift_ready`` was low and no beat is taken. If it was not
-       complete, the beat is stored after the decision, so this burst runs with zero shifts even if
-       the beat completes the table.
+       complete, the beat is stored but is too late for the decision, so this burst runs with zero
+       shifts even if the beat completes the table.
    * - Table incomplete when group 0 arrives
      - The burst runs with zero shifts and NOSHIFT is set. The partial table stays and keeps filling.
    * - Complete table for frame F' at a burst with frame F

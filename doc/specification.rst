@@ -34,12 +34,12 @@ is a hardened partition of which eight copies are placed, as one master.
    * - top
      - ``hacc_top``
      - 1
-     - 15,000 own cells (estimate)
-     - ``g_slice[0..7].u_slice``, ``u_readout``, sequencer, shift table, depth FIFO, AHB-Lite slave
+     - 21,951 own cells, 11,645 flops (synthesis)
+     - ``g_slice[0..7].u_slice``, ``u_readout`` and the top's own groups (see `Groups`_)
    * - partition
      - ``hacc_slice``
      - 8
-     - 26,000 (estimate)
+     - 18,215 synthesized (4,521 flops), 23,626 routed
      - 6 x ``fakeram_256x128`` behind ``hacc_sram``
    * - black box
      - ``zone_readout``
@@ -47,13 +47,17 @@ is a hardened partition of which eight copies are placed, as one master.
      - none
      - the sensor's readout macro, instance ``u_readout``
 
-Both cell counts are the plan's estimates. The first synthesis gives the real figures, and the sizes
-below are derived again from them. The top's estimate is known to be low, because its registers
-(T1, T2, the FIFO and the shift table) alone come near 11,000 flops.
+The cell counts are measured. The slice figures come from the synthesis that fed its first layout
+and from that layout after routing, and the top's from the synthesis of its own logic with the
+slices and the macro as black boxes (run table in ``runs/index.rst``). The plan had estimated 26,000
+cells a slice and 15,000 for the top. The top's estimate was low, as the plan's review expected,
+because T1, T2, the FIFO and the shift table alone hold most of its 11,645 flops. Of the routed
+slice's 23,626 cells, 3,699 are hold buffers.
 
 SRAMs, clock gates and reset synchronizers appear only inside the wrappers ``hacc_sram``,
 ``hacc_icg`` and ``hacc_sync``. The slice's bin width is the parameter ``BIN_WIDTH`` (B below),
-10 by default and legal from 8 to 10. The top never overrides it.
+10 by default and legal from 8 to 10. The top never overrides it. We keep B = 10 because it comes
+nearest to the planned slice size: at B = 8 the first synthesis gave 16,643 cells.
 
 Data flow
 ---------
@@ -490,6 +494,50 @@ in T2, and the outputs come straight from the slice's record registers.
 Top function
 ------------
 
+Groups
+~~~~~~
+
+The top's own logic is split by place so that no path crosses the die in one cycle. The north group
+stands beside the readout macro and the south group beside the ports, and every signal between the
+two passes one register stage in the middle of the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Instances
+     - Contains
+     - Place
+   * - north
+     - ``u_north_sequencer``, ``u_north_capture``, ``u_north_table``
+     - readout sequencer, T1 with its tagging, active shift table and its copy of the shadow
+     - landing strip under the macro and the two fields beside its keep-out
+   * - mid-spine
+     - ``u_mid_spine``, ``u_mid_control``, ``u_mid_reset``
+     - T2, the control stage between the north and south groups, the core reset synchronizer and the
+       slices' reset register
+     - spine, 60 µm tall, centred on the channel between the second and third slice rows
+   * - record spine
+     - ``u_record_spine``
+     - record spine register (e11) and the gathering of the collision pulses
+     - spine, between the slices' pins and the south strip, placed by timing
+   * - south
+     - ``u_south_shadow``, ``u_south_fifo``, ``u_south_regs``, ``u_south_bridge``,
+       ``u_south_bus_reset``
+     - shift port and shadow table, depth FIFO, AHB-Lite registers, bridge and the AHB reset
+       synchronizer
+     - south strip, under the lowest slice row
+
+The control stage ``u_mid_control`` carries START with the burst configuration, the FIFO's pop
+credits and a copy of the shadow table (with its frame and complete flag) north. It carries the busy
+flag, the frame count, NOSHIFT and the table release south. Each of these arrives one edge after it
+left, and the figures below include that edge.
+
+The record spine takes ``record_valid`` and ``record_first`` from lane 3, in the southern row, so
+that no flag has to gather all eight slices in the half period after their pins. Every slice has the
+same latency, so the lanes always agree. The collision pulses are registered beside each lane and
+ORed one edge later, which CADENCE, being sticky, does not show.
+
 Readout sequencer
 ~~~~~~~~~~~~~~~~~
 
@@ -497,6 +545,10 @@ A START delivered by the AHB bridge starts a burst when the sequencer is idle an
 reset. The core then takes its snapshot: CLEAR, DECAY, OCC_MASS, WINDOW and FRAME as they stood when
 the START write was accepted, plus the dither, and the burst counter advances. The burst uses only
 this snapshot, whatever is written afterwards.
+
+The START reaches the sequencer through the mid-spine control stage, one edge after the bridge's
+start register. The sequencer's busy flag rises at the second edge after that register, and the
+first request follows at the third or fourth, depending on the pair slot.
 
 The sequencer requests groups 0 to 511 (``burst_req`` high, ``pixel_addr`` = g) in pairs, even then
 odd on consecutive cycles. It requests a pair only when the depth FIFO's free entries cover every
@@ -515,16 +567,38 @@ The FIFO sits in the south strip. Its words are 257 bits wide: the 256-bit depth
 flag, which is set on the word that holds group 0's records and drives ``depth_first``. Records are
 never lost, repeated or reordered, except that a core reset discards every record in flight.
 
-The depth is chosen so that ``depth_ready`` held high never stalls the sequencer. A request decided
-for edge t puts its word into the FIFO head at t + 15 (three cycles to the macro's launch and twelve
-through the pipeline). With ``depth_ready`` high the word leaves at t + 16. The pop is registered
-beside the FIFO and added to the sequencer's credit count at the next edge, so the freed entry can
-serve a request launched at t + 18. Each entry is therefore held for 18 cycles from its request, and
-a pair decision at full rate finds 17 entries still reserved and needs two more. The FIFO has 19
-entries, the output register included. With ``depth_ready`` held high it never holds more than one
-word, so it behaves as the single register e12 and adds no latency. If the pop report needs p
-registers instead of two, the depth becomes 17 + p. Note that the pop report crosses the length of
-the spine, about 950 µm, in one cycle between its two registers.
+The depth is chosen so that ``depth_ready`` held high never stalls the sequencer. The sequencer
+takes a credit at the edge t that launches a request, and the credit comes back 18 edges later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Edges
+     - Edge reached
+   * - macro captures the request
+     - 1
+     - t + 1
+   * - macro launches the data
+     - 2
+     - t + 3
+   * - T1 to the FIFO head
+     - 12
+     - t + 15
+   * - word leaves, pop registered beside the FIFO
+     - 1
+     - t + 16
+   * - pop passes the mid-spine control stage
+     - 1
+     - t + 17
+   * - pop added to the credit count
+     - 1
+     - t + 18
+
+A pair decision at full rate therefore finds 18 credits out and needs two more for the pair. The
+FIFO has 20 entries: 19 stored words and the output register. With ``depth_ready`` held high it never
+holds more than one word, so it behaves as the single register e12 and adds no latency. Every
+register added on the pop's way north adds one entry.
 
 While ``depth_ready`` is high, a burst merges in 512 cycles, counted from its first beat to its last
 with both included. Back-pressure lengthens the burst, because the sequencer stops at the credit
@@ -548,12 +622,18 @@ beat. A beat of the same frame is written into its slot and sets its mask bit, a
 the same frame overwrites its slot. When all eight mask bits are set the shadow is complete, and
 ``shift_ready`` stays low until the shadow is used or dropped.
 
-The table is switched at T1 tagging, when group 0 of a burst with frame F returns. If the shadow is
+The shadow sits in the south group at the shift port. The active table sits beside T1 and decides
+on a copy of the shadow, its frame and its complete flag, which passes the mid-spine stage and lags
+the shadow by two edges. A table is therefore used only if its last beat was accepted at least 3
+edges before T1 captures group 0.
+
+The table is switched at T1 tagging, when group 0 of a burst with frame F returns. If the copy is
 complete and names F, it becomes the active table and the shadow is emptied. Otherwise the burst runs
 with every shift zero and STATUS.NOSHIFT is set. A complete shadow that names another frame is then
 dropped, unless it is ahead, that is (shadow frame - F) mod 16 lies in 1..7, in which case it keeps
-waiting. The decision uses the shadow as it stood before that edge. Beats of the previous burst still
-on their way to T1 keep the previous table, because group 0 is the switch point.
+waiting. Beats of the previous burst still on their way to T1 keep the previous table, because
+group 0 is the switch point. When the table is used or dropped, the release travels back south
+through the mid-spine stage, and ``shift_ready`` rises at the second edge after T1 captured group 0.
 
 Configuration and status crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -561,13 +641,16 @@ Configuration and status crossing
 The registers live in ``hclk``. Configuration crosses to ``clk`` through a request and acknowledge
 handshake, with the data held in ``hclk`` registers while it crosses, and status crosses back the
 same way. After either reset ends, the bridge reloads the core's copy of the configuration from the
-``hclk`` registers.
+``hclk`` registers. Each status signal passes one register stage between its source and the
+bridge. Busy and end of burst, the frame count and NOSHIFT pass the mid-spine control stage, and the
+slices' collision pulses pass the record spine's per-lane registers before they are ORed into
+CADENCE.
 
 STATUS.BUSY is kept in ``hclk``. It is set in the cycle in which a START write is accepted and cleared
 only by the core's report that this burst has ended, or while the core is in reset. A START is
 accepted only while BUSY is 0 and CORE_RESET is 0, and only if the START write itself carries
-ENABLE = 1 (every CTRL write also writes ENABLE). Setting BUSY at once closes the window of about 6 ns in which the START is still crossing
-to the core and the busy flag is crossing back.
+ENABLE = 1 (every CTRL write also writes ENABLE). Setting BUSY at once closes the window of several
+``hclk`` cycles in which the START is still crossing to the core and the busy flag is crossing back.
 
 Clocks, modes and resets
 ------------------------
@@ -595,8 +678,9 @@ Each reset is asynchronous at its pin and passes through a two-flop synchronizer
 its own clock, for assertion as well as release. State clears, and the core's handshake outputs fall,
 from registers on the edge at which the synchronized reset is first seen, so every output changes only
 on a clock edge. The synchronizer flops are scan flops, so scan test controls both resets through the
-chains and needs no bypass. With ``test_mode`` = 1 the request to the readout macro (``burst_req``) is held
-low, because the macro has no reset and would otherwise see the random requests of scan shift and capture.
+chains and needs no bypass. With ``test_mode`` = 1 the request to the readout macro (``burst_req``)
+is held low, because the macro has no reset and would otherwise see the random requests of scan shift
+and capture.
 
 Core reset
 ~~~~~~~~~~
@@ -658,8 +742,8 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is sized from its cells and SRAMs at 52% utilization and made about twice as tall as
-wide, all pins on the edge that faces the spine.
+The slice is sized from its synthesized netlist and SRAMs at 52% utilization and made about twice
+as tall as wide, all pins on the edge that faces the spine.
 
 .. list-table::
    :header-rows: 1
@@ -667,30 +751,36 @@ wide, all pins on the edge that faces the spine.
    * - Item
      - Derivation
      - Value
-   * - cells
-     - plan's estimate until the first synthesis
-     - 26,000
    * - cell area
-     - 26,000 x 0.17 µm² (assumed average: about one scan flop of 0.36 µm² in ten cells, the rest
-       adders and multiplexers)
-     - 4,420 µm²
+     - the 18,215 cells of the netlist that fed the first layout (B = 10)
+     - 2,782 µm²
+   * - scan growth
+     - every flop becomes its scan twin after the floorplan
+     - 330 µm²
    * - SRAM area
      - 6 x 16.72 x 84 µm
      - 8,427 µm²
    * - core area
-     - (4,420 + 8,427) / 0.52
-     - 24,706 µm²
-   * - outline
-     - width w with 2w x w = 24,706 µm²
-     - 111 x 223 µm
+     - (2,782 + 330 + 8,427) / 0.52
+     - 22,190 µm²
+   * - core outline
+     - width w with 2w x w = 22,190 µm², w rounded to the 0.054 µm placement site and the height
+       to steps of 2.16 µm (8 rows, on the M4 pitch)
+     - 105.354 x 211.680 µm
+   * - die
+     - core plus one 2.16 µm step above and below for the edge rails and their straps
+     - 105.354 x 216.0 µm
+
+The floorplan reads 51.7% utilization. Timing and hold repair add cells, and the routed slice reads
+54.2%.
 
 The master has its pins on the east edge, input pins at mid-height. Its 355 signal pins take a small
-part of the 223 µm edge (4,600 M4 tracks). The six SRAMs stand in two rows of three along the west
-(outer) edge, bank 0 north and bank 1 south. They are flipped (MY) so that their pins, on one long
-edge in M4, face east, with pin channels between them. The SRAM field is about 62 µm wide, and the
-merge datapath fills the band of about 49 µm between it and the pin edge, plus the rows above and
-below the field. The slice routes M1 to M6 and has no M7 obstruction, so the top can route over it.
-West slices are placed R0 and east slices MY, so all pins face the spine.
+part of the 211.7 µm core edge (about 4,400 M4 tracks). The six SRAMs stand in two rows of three
+along the west (outer) edge, bank 0 flush with the north edge and bank 1 with the south edge. They
+are flipped (MY) so that their pins, on one long edge in M4, face east, with 5.4 µm pin channels
+between them. The SRAM field is about 61 µm wide, and the merge datapath fills the band of about 44
+µm between it and the pin edge, plus the 44 µm between the two banks. The slice routes M1 to M6 and
+has no M7 obstruction, so the top can route over it.
 
 Top
 ~~~
@@ -702,38 +792,46 @@ Top
      - Derivation
      - Value
    * - width
-     - 5 µm margin + 111 µm slice + 80 µm spine + 111 µm slice + 5 µm margin
-     - 312 µm
+     - 2 x 105.354 µm slice columns + 80 µm spine + about 5 µm at each side, rounded so that the
+       macro, centred on the spine, has its origin on the 0.576 µm pitch common to M3, M5 and M7
+     - 300.544 µm
    * - macro and keep-out
      - 40 µm macro + 8 µm cell keep-out
      - 48 µm
    * - landing strip
-     - T1 (2,143 scan flops, about 780 µm²), tagging and the sequencer beside the macro's pins
-     - 14 µm
+     - T1 (2,143 flops), the request registers, the active table and its copy of the shadow (about
+       770 flops). Their scan flops take about 1,060 µm², half of the 176 x 12 µm strip under the
+       macro and its keep-out.
+     - 12 µm
    * - slice stack
-     - 4 x 223 µm + 3 channels x 12 µm
-     - 928 µm
+     - 4 x 216 µm + 3 channels x 10 µm
+     - 894 µm
    * - south strip
-     - FIFO (19 x 257 flops, about 1,780 µm², plus its read multiplexer), shift table (780 flops),
-       AHB slave and bridge, at about 55% density over 302 µm
-     - 20 µm
-   * - south margin
-     -
-     - 5 µm
+     - depth FIFO (20 x 257 flops) and its read multiplexer, shadow table (384 flops), AHB slave and
+       bridge, with the FIFO's store kept out of the spine above
+     - about 32 µm
+   * - core margin
+     - 1.08 µm at the north and south edges
+     - 2.16 µm
    * - height
-     - sum of the above
-     - 1,015 µm
+     - sum of the above, on whole rows of 0.27 µm
+     - 988.2 µm
 
 From north to south the top contains the macro, centred on the spine with its pins on its south face
-and an 8 µm cell keep-out, then the landing strip, the four slice pairs with channels of 12 µm, and
-the south strip with the depth, shift and AHB ports.
+and an 8 µm cell keep-out, then the landing strip, four rows of slices with channels of 10 µm, and
+the south strip with the depth, shift and AHB ports. Slices 0 to 3 form the west column (R0) and 4
+to 7 the east column (MY), each north to south in lane order, so every slice's pins face the spine
+and no lane's bus crosses the spine's centre line. The top's own groups are placed as given under
+`Groups`_.
 
-The spine width is set by routing, not by cells. Just north of T2 it carries the T1 to T2 bus south
-(2,048 data bits, eight 6-bit shifts, valid, g and 37 configuration bits, 2,143 wires), the lanes of
-the two northern pairs north from T2 (about 1,100 wires) and the northern pairs' records south (136
-wires), about 3,400 in all. An 80 µm spine offers 1,666 M5 and 1,250 M7 tracks, so at 70% use it
-carries about 2,040 of them, and the rest run on M7 over the inner 60 µm or so of the slices. Nothing
-but power crosses the macro. Slices route M1 to M6, the top M1 to M7, and M8 and M9 carry only power.
+The spine width is set by routing, not by cells. Just north of the mid-spine stages it carries the
+T1 to T2 bus south (2,048 data bits, eight 6-bit shifts, valid, g and 37 configuration bits, 2,143
+wires), the lanes of the two northern rows north from T2 (about 1,100 wires), their records south
+(136 wires), and the control stage's wires north (the shadow copy, START with its configuration and
+the pop, 426 wires) and south (11 wires), about 3,800 in all. An 80 µm spine offers 1,666 M5 and
+1,250 M7 tracks, so at 70% use it carries about 2,040 of them, and the rest run on M7 over the inner
+80 µm or so of each slice column. Nothing but power crosses the macro. Slices route M1 to M6, the top
+M1 to M7, and M8 and M9 carry only power.
 
 Clocking
 ~~~~~~~~
@@ -765,10 +863,10 @@ The core period is 888.9 ps, less 25 ps of setup uncertainty.
      - bank select into H1, beside the SRAM field
    * - T1 to T2
      - one period
-     - about 470 µm down the spine
+     - about 450 µm down the spine
    * - T2 to slice pins
      - 444.5 ps (the slice's input delay)
-     - about 350 µm from mid-spine to the farthest pair's input pins
+     - about 340 µm from mid-spine to the input pins of the northern and southern rows
    * - slice pins to S0
      - 444.4 ps less uncertainty
      - inside the slice, where S0 sits at the pins
@@ -780,30 +878,32 @@ The core period is 888.9 ps, less 25 ps of setup uncertainty.
      - the first leg of the record's way south
    * - record spine register to FIFO head
      - one period
-     - the rest of the way to the south strip, up to about 550 µm for the northern pair
+     - the rest of the way to the south strip, about 800 µm for both legs together from the
+       northern row
    * - FIFO to ``depth_*`` ports
      - 888.9 - 400 - 25 = 463.9 ps
      - output register in the south strip
 
 The slice's port budgets are 50% of the period (444.5 ps) as input and output delay, in functional
-mode, with a minimum (hold) delay of 0 ps. We split evenly because each side's share must also absorb
-the skew between the top's tree and the slice's own tree, which is known only once both are built.
-The slice's own half is short (registers at the pins), so most of it is margin, and the top's half
-covers the long spine wires from T2 and to the record spine registers. Each pair's record spine
-register is placed far enough south that the second leg fits in one period. In shift mode the slice
-budgets are 50% of 5.0 ns.
+mode, with a minimum (hold) delay of 0 ps. Its inputs are driven by a ``BUFx4_ASAP7_75t_L`` and its
+outputs load 10 fF. We split evenly because each side's share must also absorb the skew between the
+top's tree and the slice's own tree, which is known only once both are built. The slice's own half
+is short (registers at the pins), so most of it is margin, and the top's half covers the long spine
+wires from T2 and to the record spine registers. Each lane's record spine register is placed far
+enough south that the second leg fits in one period. In shift mode the slice budgets are 50% of 5.0
+ns.
 
 On the hold side the macro's views assume 0 ps hold on its inputs and at least 50 ps clock-to-output.
 
 Power
 -----
 
-The top's grid is an M8/M9 mesh fed from bump points, each rail's points at most 50 µm apart, with
-VDD and VSS interleaved so that neighbours are about 35 µm apart. A 50 µm grid over 312 x 1,015 µm
-gives 7 x 21 = 147 points a rail. Every point is modelled as a pad-sized source on the M9 strap under
-it. Around the macro the VDD/VSS field is denser, beside the VDDA points. The slice's grid ends on
-M6 straps, which are its power pins, and top M7 straps join them. VDDA has its own M8/M9 straps and
-bumps over the macro and is never joined to VDD.
+The top's grid is an M8/M9 mesh fed from bump points, each rail's points at most 50 µm apart. VDD
+and VSS alternate on a 35 µm lattice, so each rail's points are 49.5 µm apart on the diagonal. Over
+300.5 x 988.2 µm the lattice has about 9 x 28 sites, about 125 a rail. Every point is modelled as a
+pad-sized source on the M9 strap under it. Around the macro the VDD/VSS field is denser, beside the
+VDDA points. The slice's grid ends on M6 straps, which are its power pins, and top M7 straps join
+them. VDDA has its own M8/M9 straps and bumps over the macro and is never joined to VDD.
 
 The static IR limit of 2.5% per core rail is split between the levels, because their drops add:
 
