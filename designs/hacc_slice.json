@@ -1,0 +1,24 @@
+{
+  "top": "hacc_slice",
+  "files": ["rtl/common/*.sv", "rtl/slice/*.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.8889, "target_ns": 0.8889}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "hacc_top_tb",
+    "files": ["rtl/top/*.sv", "tb/hacc_tb_pkg.sv", "tb/hacc_top_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases/*.hex"],
+    "seconds": 20,
+    "instance": "dut.g_slice[0].u_slice",
+    "plusargs": ["+test=workload", "+test=backpressure", "+test=core_reset", "+test=ahb_reset",
+                 "+test=shift_table", "+test=clear_window", "+test=cadence", "+test=ahb", "+test=decay"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/hacc_model.py",
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/slice/config.mk", "sdc": null},
+  "goal": {"figure": "bench_merge_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

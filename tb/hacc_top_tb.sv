@@ -1,0 +1,1564 @@
+`timescale 1ns/1ps
+
+// Self-checking testbench of hacc_top: every depth word against the scoreboard, and the workload against the model
+module hacc_top_tb;
+  import hacc_tb_pkg::*;
+
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CTRL = 12'h004;
+  localparam logic [11:0] DECAY = 12'h008;
+  localparam logic [11:0] OCC_MASS = 12'h00C;
+  localparam logic [11:0] WINDOW = 12'h010;
+  localparam logic [11:0] STATUS = 12'h014;
+  localparam int CASE_BURSTS = 5;
+  localparam int MAX_ERRORS = 20;
+  localparam real BUS_SKEW = 0.2;
+
+  // ports
+  logic clk = 0;
+  logic hclk = 0;
+  logic rst_n = 0;
+  logic hresetn = 0;
+  logic hsel = 0;
+  logic [1:0] htrans = 0;
+  logic hwrite = 0;
+  logic [2:0] hsize = 0;
+  logic [11:0] haddr = 0;
+  logic [31:0] hwdata = 0;
+  wire hready;
+  wire [31:0] hrdata;
+  wire hreadyout;
+  wire hresp;
+  wire [255:0] depth_data;
+  wire depth_valid;
+  wire depth_first;
+  logic depth_ready = 1;
+  logic [63:0] shift_data = 0;
+  logic shift_valid = 0;
+  wire shift_ready;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [38:0] scan_in = 0;
+  wire [38:0] scan_out;
+
+  // The bus ready is the slave's own, except in the data phase of a transfer to another slave on the bus.
+  logic other_phase = 0;
+  logic other_ready = 1;
+  assign hready = other_phase ? other_ready : hreadyout;
+
+  hacc_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(hsel),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .haddr(haddr),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hrdata(hrdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .depth_data(depth_data),
+    .depth_valid(depth_valid),
+    .depth_first(depth_first),
+    .depth_ready(depth_ready),
+    .shift_data(shift_data),
+    .shift_valid(shift_valid),
+    .shift_ready(shift_ready),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clocks
+  real clk_period = 0.8889;
+  real hclk_period = 2.0;
+  string test_name = "workload";
+  int errors = 0;
+  bit finished = 0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", clk_period));
+  end
+
+  initial begin : core_clock
+    real high;
+    #0.1;
+    high = $floor(clk_period * 500.0 + 0.5) / 1000.0;
+    forever begin
+      clk = 1;
+      #(high);
+      clk = 0;
+      #(clk_period - high);
+    end
+  end
+
+  // hclk runs at a phase that no multiple of the core period meets
+  initial begin : bus_clock
+    #0.3137;
+    forever begin
+      hclk = 1;
+      #(hclk_period / 2.0);
+      hclk = 0;
+      #(hclk_period / 2.0);
+    end
+  end
+
+  // scoreboard state
+  class Burst;
+    config_t settings;
+    int number;
+    int unsigned tag;
+    int dither;
+    bit activated;
+    bit aborted;
+    bit noshift;
+    int shifts [BLOCKS];
+    int checked;
+    int unsigned first_cycle;
+    int unsigned last_cycle;
+    int case_index = -1;
+    int resets;
+    int saturated;
+    bit after_reset;
+  endclass
+
+  Burst bursts [$];
+  int unsigned cycle = 0;
+  int unsigned orphan_tags_below = 0;
+  int unsigned activated_tags = 0;
+  int unsigned starts_expected = 0;
+  int check_index = 0;
+
+  // errors
+  function automatic void fail(input string text);
+    errors++;
+    $display("ERROR at %0.3f ns: %s", $realtime, text);
+    if (errors >= MAX_ERRORS)
+      finish_run();
+  endfunction
+
+  function automatic void finish_run();
+    if (finished)
+      return;
+    finished = 1;
+    foreach (bursts[index]) begin
+      string notes;
+      notes = "";
+      if (bursts[index].noshift)
+        notes = {notes, ", zero shifts"};
+      if (bursts[index].aborted)
+        notes = {notes, ", cut by a core reset"};
+      $display("burst %0d: frame %0d clear %b decay %0d window %0d dither %0d, %0d records, %0d pixels reset, %0d saturated%s",
+               bursts[index].number, bursts[index].settings.frame, bursts[index].settings.clear,
+               bursts[index].settings.decay, bursts[index].settings.window, bursts[index].dither, bursts[index].checked,
+               bursts[index].resets, bursts[index].saturated, notes);
+    end
+    if (model_errors != 0)
+      errors += model_errors;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+    $finish;
+  endfunction
+
+  initial begin : watchdog
+    #(150_000.0);
+    fail("watchdog: the run did not end within 150 us");
+    finish_run();
+  end
+
+  logic [383:0] history [LANES][GROUPS];
+  bit known [LANES][GROUPS];
+
+  initial
+    for (int lane = 0; lane < LANES; lane++)
+      for (int group = 0; group < GROUPS; group++)
+        known[lane][group] = 0;
+
+  int burst_counter = 0;
+  int frame_count = 0;
+  bit expect_noshift = 0;
+  bit expect_cadence = 0;
+  int shadow_mask = 0;
+  int shadow_frame = 0;
+  int shadow_shifts [BLOCKS];
+  int latency_min = 1 << 30;
+  int latency_max = 0;
+  int merge_max = 0;
+
+  // Python reference cases
+  logic [63:0] case_config [CASE_BURSTS];
+  logic [63:0] case_shift [CASE_BURSTS * 8];
+  logic [2047:0] case_fresh [CASE_BURSTS * GROUPS];
+  logic [255:0] case_records [CASE_BURSTS * GROUPS];
+
+  // shift port driver and depth port pacing
+  logic [63:0] shift_queue [$];
+  bit shift_pause = 0;
+  int ready_low_percent = 0;
+  int stall_at [$];
+  int stall_length [$];
+  int stall_left = 0;
+  int ready_low_run = 0;
+  bit hold_check = 0;
+  logic [255:0] held_data;
+  logic held_first;
+
+  // one beat offered so that its handshake falls on the edge where group 0 reaches T1
+  bit edge_beat_armed = 0;
+  bit edge_beat_live = 0;
+  int unsigned edge_beat_tag = 0;
+  int unsigned edge_beat_cycle = 0;
+  logic [63:0] edge_beat;
+
+  // core reset tracking
+  bit reset_pending = 0;
+  int unsigned reset_fall_cycle = 0;
+  int unsigned model_reset_cycle = 0;
+
+  always @(negedge rst_n) begin
+    reset_fall_cycle = cycle;
+    reset_pending = 1;
+    model_reset_cycle = 0;
+  end
+
+  // A reset takes effect at the third clk edge after the pin changes. The scoreboard resets itself after the last
+  // record of a cut burst can have left and before the first shift beat can be taken after the release.
+  always @(posedge rst_n) begin
+    if (reset_pending)
+      model_reset_cycle = (cycle + 3 > reset_fall_cycle + 4) ? cycle + 3 : reset_fall_cycle + 4;
+  end
+
+  function automatic void model_core_reset();
+    burst_counter = 0;
+    frame_count = 0;
+    expect_noshift = 0;
+    expect_cadence = 0;
+    shadow_mask = 0;
+    shadow_frame = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int group = 0; group < GROUPS; group++)
+        known[lane][group] = 0;
+    orphan_tags_below = requests_of_group0;
+    starts_expected = requests_of_group0;
+    foreach (bursts[index])
+      if (bursts[index].checked < GROUPS && !bursts[index].aborted) begin
+        if (bursts[index].after_reset) begin
+          bursts[index].dither = burst_counter;
+          burst_counter++;
+          starts_expected++;
+        end else begin
+          bursts[index].aborted = 1;
+        end
+      end
+    pair_check_restart = 1;
+  endfunction
+
+  // activation of a burst's shifts when its group 0 reaches the capture register
+  function automatic void activate(Burst burst);
+    int frame;
+    frame = int'(burst.settings.frame);
+    burst.activated = 1;
+    if (shadow_mask == 255 && shadow_frame == frame) begin
+      burst.shifts = shadow_shifts;
+      burst.noshift = 0;
+      shadow_mask = 0;
+    end else begin
+      for (int block = 0; block < BLOCKS; block++)
+        burst.shifts[block] = 0;
+      burst.noshift = 1;
+      expect_noshift = 1;
+      if (shadow_mask == 255 && !(((shadow_frame - frame) & 15) >= 1 && ((shadow_frame - frame) & 15) <= 7))
+        shadow_mask = 0;
+    end
+  endfunction
+
+  function automatic void take_shift_beat(input logic [63:0] beat);
+    logic [15:0] spare;
+    int index, frame;
+    for (int byte_index = 0; byte_index < 8; byte_index++)
+      spare[2 * byte_index +: 2] = beat[8 * byte_index + 6 +: 2];
+    index = int'(spare[2:0]);
+    frame = int'(spare[6:3]);
+    if (shadow_mask == 255)
+      fail($sformatf("shift beat %h taken while a complete table for frame %0d waits", beat, shadow_frame));
+    if (frame != shadow_frame || shadow_mask == 0) begin
+      shadow_mask = 0;
+      shadow_frame = frame;
+    end
+    for (int byte_index = 0; byte_index < 8; byte_index++)
+      shadow_shifts[8 * index + byte_index] = signed6(beat[8 * byte_index +: 6]);
+    shadow_mask |= 1 << index;
+  endfunction
+
+  function automatic string fields(input logic [31:0] record);
+    return $sformatf("%h (depth %0d, count %0d, confidence %0d, reset %b, saturated %b)", record, record[31:16],
+                     record[15:6], record[5:2], record[1], record[0]);
+  endfunction
+
+  function automatic Burst current_burst();
+    while (check_index < bursts.size() && (bursts[check_index].aborted || bursts[check_index].checked == GROUPS))
+      check_index++;
+    return check_index < bursts.size() ? bursts[check_index] : null;
+  endfunction
+
+  function automatic void check_record(input logic [255:0] word, input logic first);
+    Burst burst;
+    int group, slot, latency;
+    logic [255:0] expected;
+    burst = current_burst();
+    if (burst == null) begin
+      fail($sformatf("record %h with no burst running", word));
+      return;
+    end
+    if (!burst.activated) begin
+      fail($sformatf("record of burst %0d before its group 0 returned", burst.number));
+      return;
+    end
+    group = burst.checked;
+    slot = int'(burst.tag % SLOTS);
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [383:0] written;
+      logic [31:0] record;
+      bit undefined, dropped;
+      dropped = collided[slot][group];
+      merge_pixel(history[lane][group], known[lane][group], fresh[slot][group][256 * lane +: 256],
+                  burst.shifts[8 * (group >> 6) + lane], burst.settings, burst.dither, dropped, written, record, undefined);
+      if (undefined)
+        fail($sformatf("burst %0d without CLEAR reads an undefined history (lane %0d group %0d)", burst.number, lane, group));
+      if (dropped)
+        expect_cadence = 1;
+      history[lane][group] = written;
+      known[lane][group] = 1;
+      expected[32 * lane +: 32] = record;
+      burst.resets += record[1];
+      burst.saturated += record[0];
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      if (word[32 * lane +: 32] !== expected[32 * lane +: 32])
+        fail($sformatf("burst %0d group %0d lane %0d: expected %s, got %s", burst.number, group, lane,
+                       fields(expected[32 * lane +: 32]), fields(word[32 * lane +: 32])));
+    if (burst.case_index >= 0) begin
+      logic [255:0] reference;
+      reference = case_records[burst.case_index * GROUPS + group];
+      if (reference !== expected)
+        fail($sformatf("burst %0d group %0d: the bench and the Python model disagree: %h against %h", burst.number,
+                       group, expected, reference));
+    end
+    if (first !== (group == 0))
+      fail($sformatf("burst %0d group %0d: depth_first is %b", burst.number, group, first));
+
+    latency = int'(cycle - 1 - launch_edge[slot][group]);
+    if (latency < latency_min)
+      latency_min = latency;
+    if (latency > latency_max)
+      latency_max = latency;
+    if (group == 0)
+      burst.first_cycle = cycle;
+    burst.checked++;
+    if (burst.checked == GROUPS) begin
+      int merge;
+      burst.last_cycle = cycle;
+      merge = int'(burst.last_cycle - burst.first_cycle) + 1;
+      if (merge > merge_max)
+        merge_max = merge;
+      frame_count = (frame_count + 1) & 255;
+    end
+  endfunction
+
+  // every edge of the core clock
+  always @(posedge clk) begin
+    bit valid, ready, taken;
+    cycle++;
+
+    if (reset_pending && model_reset_cycle != 0 && cycle >= model_reset_cycle) begin
+      reset_pending = 0;
+      model_core_reset();
+    end
+
+    // depth port
+    valid = depth_valid === 1'b1;
+    ready = depth_ready === 1'b1;
+    if (outputs_defined && !rst_n_recent() && ($isunknown(depth_valid) || $isunknown(shift_ready) || $isunknown(hreadyout)))
+      fail($sformatf("unknown control output: depth_valid %b shift_ready %b hreadyout %b", depth_valid, shift_ready, hreadyout));
+    if (hold_check && !reset_pending && (!valid || depth_data !== held_data || depth_first !== held_first))
+      fail("depth_valid fell or the record changed while depth_ready was low");
+    hold_check = valid && !ready;
+    held_data = depth_data;
+    held_first = depth_first;
+    if (valid && ready && outputs_defined)
+      check_record(depth_data, depth_first);
+    if (outputs_defined && !valid && depth_first === 1'b1)
+      fail("depth_first is high without depth_valid");
+
+    // group 0 requests and returns
+    if (requests_of_group0 > starts_expected)
+      fail("a burst started without an accepted START");
+    while (activated_tags < launches_of_group0 && first_launch_edge[activated_tags % SLOTS] < cycle) begin
+      int unsigned tag;
+      bit found;
+      tag = activated_tags++;
+      found = 0;
+      if (tag < orphan_tags_below)
+        continue;
+      foreach (bursts[index])
+        if (!found && !bursts[index].aborted && bursts[index].tag == tag && !bursts[index].activated) begin
+          activate(bursts[index]);
+          found = 1;
+        end
+      if (!found)
+        fail($sformatf("group 0 of burst tag %0d returned, but no such burst is running", tag));
+    end
+
+    // shift port
+    taken = shift_valid && shift_ready === 1'b1;
+    if (taken) begin
+      take_shift_beat(shift_data);
+      if (edge_beat_live) begin
+        edge_beat_live = 0;
+        edge_beat_cycle = cycle;
+      end else begin
+        void'(shift_queue.pop_front());
+      end
+    end
+    if (!reset_pending && outputs_defined) begin
+      if (shift_ready === 1'b0 && shadow_mask != 255)
+        ready_low_run++;
+      else
+        ready_low_run = 0;
+      if (ready_low_run == 4)
+        fail($sformatf("shift_ready stays low with no complete table waiting (mask %h)", shadow_mask));
+    end else begin
+      ready_low_run = 0;
+    end
+    if (edge_beat_live && !taken) begin
+      shift_valid <= 1;
+    end else if (edge_beat_armed && requests_of_group0 > edge_beat_tag && cycle == capture_edge[edge_beat_tag % SLOTS] + 2) begin
+      edge_beat_armed = 0;
+      edge_beat_live = 1;
+      shift_valid <= 1;
+      shift_data <= edge_beat;
+    end else if (shift_queue.size() != 0 && ((shift_valid && !taken) || !shift_pause)) begin
+      shift_valid <= 1;
+      shift_data <= shift_queue[0];
+    end else begin
+      shift_valid <= 0;
+    end
+
+    // depth_ready pacing
+    if (stall_left > 0) begin
+      if (valid)
+        stall_left--;
+      depth_ready <= stall_left == 0;
+    end else if (stall_at.size() != 0 && current_burst() != null && current_burst().checked == stall_at[0]
+                 && current_burst().activated) begin
+      stall_left = stall_length[0];
+      void'(stall_at.pop_front());
+      void'(stall_length.pop_front());
+      depth_ready <= 0;
+    end else if (ready_low_percent != 0) begin
+      depth_ready <= int'(mix(cycle, 77, 5) % 100) >= ready_low_percent;
+    end else begin
+      depth_ready <= 1;
+    end
+  end
+
+  function automatic bit rst_n_recent();
+    return rst_n !== 1'b1 || reset_pending;
+  endfunction
+
+  // AHB-Lite master
+  typedef struct {
+    bit write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [2:0] size;
+    int reset_cycles;
+    int other_waits;
+  } bus_op_t;
+
+  typedef struct {
+    logic [31:0] data;
+    bit error;
+    bit two_cycle;
+  } bus_result_t;
+
+  // Pin drivers. Class methods never write the design's inputs, because Verilator then misses the change in
+  // logic that reads them. The stimulus leaves requests, and these module processes drive the pins.
+  bus_op_t bus_ops [$];
+  bus_result_t bus_results [$];
+  int unsigned bus_requests = 0;
+  int unsigned bus_served = 0;
+
+  // Inputs change a skew after the edge and outputs are sampled at it, so that no simulator can order the
+  // bench's drives ahead of the design's flip-flops.
+  task automatic run_transfers();
+    int sent, waits, other_left;
+    bit address_live, data_live, saw_first;
+    bus_op_t address_op, data_op;
+    bus_results = {};
+    sent = 0;
+    data_live = 0;
+    saw_first = 0;
+    waits = 0;
+    address_live = 0;
+    other_left = 0;
+    while (bus_results.size() < bus_ops.size() && !finished) begin
+      logic ready_now, response;
+      logic [31:0] read_data;
+      if (sent == 0 || !address_live && !data_live && sent < bus_ops.size() && bus_ops[sent].reset_cycles > 0) begin
+        ready_now = 1;
+        response = 0;
+        read_data = 0;
+      end else begin
+        @(posedge hclk);
+        ready_now = hready;
+        response = hresp;
+        read_data = hrdata;
+        if (other_phase && (hreadyout !== 1'b1 || hresp !== 1'b0))
+          fail("the slave answers during another slave's transfer");
+        #(BUS_SKEW);
+      end
+      if (ready_now === 1'b1) begin
+        if (data_live) begin
+          if (data_op.write)
+            read_data = '0;
+          if (data_op.other_waits > 0)
+            response = 0;
+          bus_results.push_back('{read_data, response === 1'b1, saw_first});
+          if (response !== 1'b0 && response !== 1'b1)
+            fail($sformatf("hresp is %b at the end of a transfer to %h", response, data_op.address));
+          if (response === 1'b1 && !saw_first)
+            fail($sformatf("ERROR to %h without its first cycle", data_op.address));
+          data_live = 0;
+          saw_first = 0;
+          waits = 0;
+          other_phase = 0;
+        end
+        if (address_live) begin
+          data_op = address_op;
+          data_live = 1;
+          hwdata = address_op.write ? address_op.data : 32'h0;
+          if (address_op.other_waits > 0) begin
+            other_left = address_op.other_waits;
+            other_phase = 1;
+            other_ready = 0;
+          end
+        end
+        address_live = 0;
+        hsel = 0;
+        htrans = 2'b00;
+        hwrite = 0;
+        haddr = 0;
+        hsize = 0;
+        if (sent < bus_ops.size() && bus_ops[sent].reset_cycles > 0 && !data_live) begin
+          hresetn = 0;
+          repeat (bus_ops[sent].reset_cycles) @(posedge hclk);
+          #0.3;
+          hresetn = 1;
+          bus_results.push_back('{32'h0, 0, 0});
+          sent++;
+        end
+        if (sent < bus_ops.size() && bus_ops[sent].reset_cycles == 0) begin
+          address_op = bus_ops[sent];
+          sent++;
+          address_live = 1;
+          hsel = address_op.other_waits == 0;
+          htrans = 2'b10;
+          hwrite = address_op.write;
+          haddr = address_op.address;
+          hsize = address_op.size;
+        end
+      end else if (ready_now === 1'b0) begin
+        if (data_op.other_waits > 0) begin
+          other_left--;
+          other_ready = other_left == 0;
+        end else if (response === 1'b1) begin
+          saw_first = 1;
+        end else begin
+          fail($sformatf("wait state on a transfer to %h: the slave has none", data_op.address));
+        end
+        if (++waits > 4) begin
+          fail("hreadyout stays low");
+          return;
+        end
+      end else begin
+        fail($sformatf("hready is %b", ready_now));
+        return;
+      end
+    end
+  endtask
+
+  initial begin : bus_transactor
+    forever begin
+      @(negedge hclk);
+      if (bus_served != bus_requests) begin
+        run_transfers();
+        bus_served = bus_requests;
+      end
+    end
+  end
+
+  // core reset pin: a level after a delay from the next clk edge, and back after hold_ns if that is not 0
+  bit reset_level;
+  real reset_delay_ns;
+  real reset_hold_ns;
+  int unsigned reset_requests = 0;
+  int unsigned reset_served = 0;
+
+  initial begin : core_reset_driver
+    forever begin
+      @(posedge clk);
+      if (reset_served != reset_requests) begin
+        #(reset_delay_ns);
+        rst_n = reset_level;
+        if (reset_hold_ns > 0) begin
+          #(reset_hold_ns);
+          rst_n = !reset_level;
+        end
+        reset_served = reset_requests;
+      end
+    end
+  end
+
+  // Stimulus and runs. A class keeps the simulator from copying these tasks into every place that calls them.
+  class Stimulus;
+
+    task bus_run(input bus_op_t ops [$], output bus_result_t results [$]);
+      int unsigned ticket;
+      bus_ops = ops;
+      ticket = ++bus_requests;
+      while (bus_served != ticket && !finished)
+        @(posedge hclk);
+      results = bus_results;
+    endtask
+
+    function bus_op_t op(input bit write, input logic [11:0] address, input logic [31:0] data = 0,
+                         input logic [2:0] size = 3'd2);
+      return '{write, address, data, size, 0, 0};
+    endfunction
+
+    // a write to another slave on the bus, which holds hready low for some cycles
+    function bus_op_t other_write(input logic [31:0] data, input int waits);
+      return '{1, CTRL, data, 3'd2, 0, waits};
+    endfunction
+
+    // hresetn low for some cycles, released mid-cycle, so that the next transfer is in the first cycle after it
+    function bus_op_t bus_reset(input int cycles);
+      return '{0, 12'h0, 32'h0, 3'd0, cycles, 0};
+    endfunction
+
+    task bus_write(input logic [11:0] address, input logic [31:0] data);
+      bus_result_t results [$];
+      bus_run('{op(1, address, data)}, results);
+      if (results.size() != 1 || results[0].error)
+        fail($sformatf("write of %h to %h failed (%0d results, error %b)", data, address, results.size(),
+                       results.size() != 0 && results[0].error));
+    endtask
+
+    task bus_read(input logic [11:0] address, output logic [31:0] data);
+      bus_result_t results [$];
+      bus_run('{op(0, address)}, results);
+      data = results.size() == 1 ? results[0].data : 'x;
+      if (results.size() != 1 || results[0].error)
+        fail($sformatf("read of %h failed", address));
+      else if ($isunknown(data))
+        fail($sformatf("read of %h gives %h", address, data));
+    endtask
+
+    task bus_expect(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask = '1);
+      logic [31:0] data;
+      bus_read(address, data);
+      if ((data & mask) !== (value & mask))
+        fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, value, mask));
+    endtask
+
+    task bus_expect_error(input bit write, input logic [11:0] address, input logic [2:0] size);
+      bus_result_t results [$];
+      bus_run('{op(write, address, 32'hFFFF_FFFF, size)}, results);
+      if (results.size() != 1 || !results[0].error || !results[0].two_cycle)
+        fail($sformatf("%s of %h with hsize %0d was not answered with a two-cycle ERROR", write ? "write" : "read",
+                       address, size));
+    endtask
+
+    task wait_clk(input int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    task wait_hclk(input int count);
+      repeat (count) @(posedge hclk);
+    endtask
+
+    // status
+    task read_status(output logic [31:0] status);
+      bus_read(STATUS, status);
+    endtask
+
+    task wait_idle();
+      logic [31:0] status;
+      int polls;
+      polls = 0;
+      do begin
+        read_status(status);
+        polls++;
+      end while (status[0] !== 1'b0 && polls < 400 && !finished);
+      if (status[0] !== 1'b0)
+        fail("STATUS.BUSY never fell");
+    endtask
+
+    // Compare STATUS with the scoreboard's view, then clear the sticky bits
+    task check_status();
+      logic [31:0] status;
+      wait_idle();
+      wait_hclk(20);
+      read_status(status);
+      if (status[1] !== 1'b0)
+        fail("STATUS.CORE_RESET reads 1 while the core runs");
+      if (status[2] !== expect_cadence)
+        fail($sformatf("STATUS.CADENCE reads %b, expected %b", status[2], expect_cadence));
+      if (status[3] !== expect_noshift)
+        fail($sformatf("STATUS.NOSHIFT reads %b, expected %b", status[3], expect_noshift));
+      if (status[15:8] !== 8'(frame_count))
+        fail($sformatf("STATUS.FRAME_COUNT reads %0d, expected %0d", status[15:8], frame_count));
+      if (status[31:16] !== 0 || status[7:5] !== 0)
+        fail($sformatf("STATUS reserved bits read %h", status));
+      bus_write(STATUS, 32'h1C);
+      expect_cadence = 0;
+      expect_noshift = 0;
+      read_status(status);
+      if (status[4:2] !== 0)
+        fail($sformatf("STATUS sticky bits read %b after clearing", status[4:2]));
+    endtask
+
+    // scene
+    int target [BLOCKS];
+    int kind [LANES][GROUPS];
+    int amplitude [LANES][GROUPS];
+    int scene_seed = 1;
+
+    localparam int NORMAL = 0;
+    localparam int WEAK = 1;
+    localparam int BRIGHT = 2;
+    localparam int EMPTY = 3;
+    localparam int OCCLUDER = 4;
+    localparam int NOISE = 5;
+    localparam int STATIC = 6;
+    localparam int SINGLE = 7;
+    localparam int FADE = 8;
+    localparam int FULL = 9;
+    localparam int DOUBLE = 10;
+
+    function void make_scene(input bit decay_scene);
+      for (int block = 0; block < BLOCKS; block++)
+        target[block] = 6 + int'(mix(scene_seed, block, 1) % 20);
+      for (int lane = 0; lane < LANES; lane++)
+        for (int group = 0; group < GROUPS; group++) begin
+          int draw;
+          draw = int'(mix(scene_seed, lane * GROUPS + group, 2) % 20);
+          amplitude[lane][group] = 20 + int'(mix(scene_seed, lane * GROUPS + group, 3) % 41);
+          if (decay_scene)
+            kind[lane][group] = draw < 8 ? STATIC : draw < 12 ? SINGLE : draw < 16 ? FADE : draw < 18 ? FULL : EMPTY;
+          else
+            kind[lane][group] = draw < 12 ? NORMAL : draw < 14 ? DOUBLE : draw < 16 ? WEAK : draw == 16 ? BRIGHT :
+                                draw == 17 ? EMPTY : draw == 18 ? OCCLUDER : NOISE;
+        end
+    endfunction
+
+    function void add_echo(inout int counts [BINS], input int size, input int center);
+      int offsets [5] = '{0, -1, 1, -2, 2};
+      int shares [5] = '{1, 2, 2, 6, 6};
+      for (int index = 0; index < 5; index++) begin
+        int bin;
+        bin = center + offsets[index];
+        if (bin >= 0 && bin < BINS) begin
+          counts[bin] += size / shares[index];
+          if (counts[bin] > 255)
+            counts[bin] = 255;
+        end
+      end
+    endfunction
+
+    function logic [255:0] scene_lane(input int lane, input int group, input int burst);
+      int counts [BINS];
+      int center, draw;
+      logic [255:0] data;
+      center = target[8 * (group >> 6) + lane];
+      draw = int'(mix(scene_seed * 977 + burst, lane * GROUPS + group, 4));
+      for (int bin = 0; bin < BINS; bin++)
+        counts[bin] = 0;
+      case (kind[lane][group])
+        NORMAL, OCCLUDER: begin
+          for (int bin = 0; bin < BINS; bin++)
+            counts[bin] = int'(mix(draw, bin, 5) % 3);
+          add_echo(counts, amplitude[lane][group] + int'(draw % 9) - 4, center);
+          if (kind[lane][group] == OCCLUDER && burst % 3 == 2)
+            add_echo(counts, 140, center >= 16 ? center - 12 : center + 12);
+        end
+        WEAK: add_echo(counts, 1 + int'(draw % 6), int'((draw >> 8) % 32));
+        DOUBLE: begin
+          add_echo(counts, 25 + int'(draw % 30), center);
+          add_echo(counts, 25 + int'((draw >> 12) % 30), (center + 3 + int'(mix(scene_seed, lane, group) % 26)) % BINS);
+        end
+        BRIGHT: add_echo(counts, 255, center);
+        NOISE: for (int bin = 0; bin < BINS; bin++) counts[bin] = int'(mix(draw, bin, 6) % 11);
+        STATIC: add_echo(counts, 40, center);
+        SINGLE: counts[center] = 1;
+        FADE: if (burst == 0) add_echo(counts, 255, center);
+        FULL: for (int bin = center - 2; bin <= center + 2; bin++) counts[bin] = 255;
+        default: ;
+      endcase
+      for (int bin = 0; bin < BINS; bin++)
+        data[8 * bin +: 8] = 8'(counts[bin]);
+      return data;
+    endfunction
+
+    function void fill_slot(input int unsigned tag, input int burst);
+      for (int group = 0; group < GROUPS; group++)
+        for (int lane = 0; lane < LANES; lane++)
+          fresh[tag % SLOTS][group][256 * lane +: 256] = scene_lane(lane, group, burst);
+    endfunction
+
+    // shift tables
+    function void queue_table(input int shifts [BLOCKS], input int frame, input bit reverse = 0,
+                              input int first = 0, input int last = 7);
+      for (int step = first; step <= last; step++)
+        shift_queue.push_back(table_beat(shifts, reverse ? 7 - step : step, frame));
+    endfunction
+
+    function void move_targets(input int shifts [BLOCKS]);
+      for (int block = 0; block < BLOCKS; block++)
+        target[block] = shifts[block] == -32 ? 3 + int'(mix(scene_seed, block, target[block]) % 26) : target[block] + shifts[block];
+    endfunction
+
+    // Most blocks move by up to two bins. One in eight jumps anywhere in the window and one in sixteen is
+    // cleared (-32), so that every lane's shifter sees every distance.
+    function void random_shifts(output int shifts [BLOCKS], input int burst);
+      for (int block = 0; block < BLOCKS; block++) begin
+        int draw, jump;
+        draw = int'(mix(scene_seed, burst, 100 + block) % 16);
+        jump = 3 + int'(mix(scene_seed, burst, 200 + block) % 26) - target[block];
+        if (draw == 0)
+          shifts[block] = -32;
+        else if (draw <= 2)
+          shifts[block] = jump;
+        else
+          shifts[block] = draw % 5 - 2;
+        if (draw > 2 && (target[block] + shifts[block] < 3 || target[block] + shifts[block] > 28))
+          shifts[block] = -shifts[block];
+      end
+    endfunction
+
+    task wait_shift_queue_empty();
+      int guard;
+      guard = 0;
+      while (shift_queue.size() != 0 && guard < 4000) begin
+        @(posedge clk);
+        guard++;
+      end
+      if (shift_queue.size() != 0)
+        fail($sformatf("%0d shift beats were never taken", shift_queue.size()));
+      wait_clk(2);
+    endtask
+
+    // bursts
+    function config_t settings(input bit clear, input int decay, input int occ_mass, input int window,
+                               input int frame);
+      config_t value;
+      value.clear = clear;
+      value.decay = 3'(decay);
+      value.occ_mass = 10'(occ_mass);
+      value.window = 16'(window);
+      value.frame = 4'(frame);
+      return value;
+    endfunction
+
+    int burst_number = 0;
+
+    // Set the configuration registers, then START with ENABLE in one CTRL write
+    task configure(input config_t value);
+      bus_write(DECAY, 32'(value.decay));
+      bus_write(OCC_MASS, 32'(value.occ_mass));
+      bus_write(WINDOW, 32'(value.window));
+    endtask
+
+    function logic [31:0] ctrl_word(input config_t value, input bit start = 1, input bit enable = 1);
+      return {24'h0, value.frame, 1'b0, enable, value.clear, start};
+    endfunction
+
+    function Burst new_burst(input config_t value, input int case_index = -1);
+      Burst burst;
+      burst = new;
+      burst.settings = value;
+      burst.number = burst_number++;
+      burst.tag = requests_of_group0;
+      burst.dither = burst_counter & 127;
+      burst.case_index = case_index;
+      burst.after_reset = reset_pending && rst_n === 1'b1;
+      burst_counter = (burst_counter + 1) & 255;
+      bursts.push_back(burst);
+      starts_expected++;
+      return burst;
+    endfunction
+
+    function void drop_burst(Burst burst);
+      burst.aborted = 1;
+      burst_counter = (burst_counter - 1) & 255;
+      starts_expected--;
+    endfunction
+
+    task wait_activated(Burst burst);
+      int guard;
+      guard = 0;
+      while (!burst.activated && !burst.aborted && guard < 600) begin
+        @(posedge clk);
+        guard++;
+      end
+      if (!burst.activated && !burst.aborted)
+        fail($sformatf("burst %0d never returned its group 0", burst.number));
+    endtask
+
+    // START a burst on scene data; shift beats pause around the START so that none meets the group-0 switch
+    task start_burst(output Burst burst, input config_t value, input int scene_burst = -1,
+                     input bit write_config = 1, input bit wait_return = 1);
+      shift_pause = 1;
+      wait_clk(2);
+      burst = new_burst(value);
+      if (scene_burst >= 0)
+        fill_slot(burst.tag, scene_burst);
+      if (write_config)
+        configure(value);
+      bus_write(CTRL, ctrl_word(value));
+      if (wait_return)
+        resume_shifts(burst);
+    endtask
+
+    task resume_shifts(Burst burst);
+      wait_activated(burst);
+      wait_clk(4);
+      shift_pause = 0;
+    endtask
+
+    task wait_done(Burst burst);
+      int guard;
+      guard = 0;
+      while (burst.checked < GROUPS && !burst.aborted && guard < 20000 && !finished) begin
+        @(posedge clk);
+        guard++;
+      end
+      if (burst.checked < GROUPS && !burst.aborted)
+        fail($sformatf("burst %0d gave %0d of %0d records", burst.number, burst.checked, GROUPS));
+    endtask
+
+    // Wait until the burst has requested the group; the readout model updates the count on the same edge
+    task wait_group(Burst burst, input int group);
+      int guard;
+      guard = 0;
+      while (!(requests_of_group0 > burst.tag && last_request_group >= group) && guard < 4000) begin
+        @(posedge clk);
+        guard++;
+      end
+      if (guard == 4000)
+        fail($sformatf("burst %0d never requested group %0d", burst.number, group));
+    endtask
+
+    // resets
+    task power_on();
+      bus_result_t results [$];
+      wait_clk(12);
+      drive_rst_n(1, 0.21);
+      bus_run('{bus_reset(1)}, results);
+      wait_clk(8);
+      outputs_defined = 1;
+      wait_idle_core();
+      wait_idle();
+    endtask
+
+    task wait_idle_core();
+      logic [31:0] status;
+      int polls;
+      polls = 0;
+      do begin
+        read_status(status);
+        polls++;
+      end while (status[1] !== 1'b0 && polls < 100);
+      if (status[1] !== 1'b0)
+        fail("STATUS.CORE_RESET stays set after rst_n");
+    endtask
+
+    task drive_rst_n(input bit level, input real delay_ns, input real hold_ns = 0);
+      reset_level = level;
+      reset_delay_ns = delay_ns;
+      reset_hold_ns = hold_ns;
+      reset_requests++;
+      while (reset_served != reset_requests)
+        @(posedge clk);
+    endtask
+
+    task core_reset(input real length_ns);
+      drive_rst_n(0, 0.13, length_ns);
+      wait_clk(6);
+    endtask
+
+    // runs
+    task run_workload();
+      Burst burst [CASE_BURSTS];
+      $readmemh("tests/cases/workload_config.hex", case_config);
+      $readmemh("tests/cases/workload_shift.hex", case_shift);
+      $readmemh("tests/cases/workload_fresh.hex", case_fresh);
+      $readmemh("tests/cases/workload_records.hex", case_records);
+      for (int index = 0; index < CASE_BURSTS; index++) begin
+        config_t value;
+        value = settings(case_config[index][36], int'(case_config[index][34:32]), int'(case_config[index][25:16]),
+                         int'(case_config[index][15:0]), int'(case_config[index][43:40]));
+        for (int beat = 0; beat < 8; beat++)
+          shift_queue.push_back(case_shift[8 * index + beat]);
+        if (index == 0)
+          wait_shift_queue_empty();
+        else
+          wait_idle();
+        burst[index] = new_burst(value, index);
+        for (int group = 0; group < GROUPS; group++)
+          fresh[burst[index].tag % SLOTS][group] = case_fresh[index * GROUPS + group];
+        configure(value);
+        bus_write(CTRL, ctrl_word(value));
+        wait_activated(burst[index]);
+      end
+      wait_done(burst[CASE_BURSTS - 1]);
+      check_status();
+      if (latency_min != latency_max)
+        fail($sformatf("latency varies from %0d to %0d cycles", latency_min, latency_max));
+      $display("FIGURE merge_cycles %0d", merge_max);
+      $display("FIGURE latency_cycles %0d", latency_max);
+    endtask
+
+    task run_backpressure();
+      int shifts [BLOCKS];
+      Burst burst;
+      make_scene(0);
+      stall_at = '{0, 256, 510, 511};
+      stall_length = '{7, 60, 5, 3};
+      start_burst(burst, settings(1, 3, 64, 320, 1), 0);
+      random_shifts(shifts, 1);
+      move_targets(shifts);
+      queue_table(shifts, 2);
+      wait_done(burst);
+      check_status();
+
+      ready_low_percent = 40;
+      start_burst(burst, settings(0, 3, 64, 320, 2), 1);
+      wait_done(burst);
+      ready_low_percent = 0;
+      check_status();
+
+      random_shifts(shifts, 2);
+      move_targets(shifts);
+      queue_table(shifts, 3);
+      wait_shift_queue_empty();
+      stall_at = '{100};
+      stall_length = '{300};
+      start_burst(burst, settings(0, 2, 64, 320, 3), 2);
+      wait_done(burst);
+      check_status();
+    endtask
+
+    task run_core_reset();
+      int shifts [BLOCKS];
+      Burst burst;
+      Burst late;
+      logic [31:0] status;
+      int polls;
+      bus_result_t results [$];
+      make_scene(0);
+
+      // a burst cut at group 200 while the next frame's table is cut after three beats
+      start_burst(burst, settings(1, 3, 64, 320, 1), 0);
+      wait_done(burst);
+      random_shifts(shifts, 1);
+      move_targets(shifts);
+      queue_table(shifts, 2);
+      wait_shift_queue_empty();
+      start_burst(burst, settings(0, 3, 64, 320, 2), 1);
+      random_shifts(shifts, 2);
+      queue_table(shifts, 3, 0, 0, 2);
+      wait_shift_queue_empty();
+      wait_group(burst, 200);
+      drive_rst_n(0, 0.13);
+      polls = 0;
+      do begin
+        read_status(status);
+        polls++;
+      end while (status[1] !== 1'b1 && polls < 20);
+      if (status[1] !== 1'b1 || status[0] !== 1'b0 || status[15:8] !== 0)
+        fail($sformatf("STATUS reads %h in core reset: CORE_RESET must be 1, BUSY and FRAME_COUNT 0", status));
+
+      // configuration written during the reset reaches the core when it ends
+      configure(settings(1, 2, 50, 400, 3));
+
+      // the rest of the cut table is offered from the first cycle after the reset, and a START then is ignored
+      queue_table(shifts, 3, 0, 3, 7);
+      shift_pause = 0;
+      drive_rst_n(1, 0.4);
+      late = new_burst(settings(1, 2, 50, 400, 3));
+      fill_slot(late.tag, 2);
+      bus_run('{op(1, CTRL, ctrl_word(late.settings)), op(0, STATUS)}, results);
+      if (results.size() != 2 || results[1].data[1:0] !== 2'b10)
+        fail($sformatf("STATUS reads %h after a START right after the core reset: CORE_RESET 1 and BUSY 0 expected",
+                       results.size() == 2 ? results[1].data : 32'hx));
+      drop_burst(late);
+      wait_clk(200);
+      if (requests_of_group0 != late.tag)
+        fail("a START written while the core was in reset started a burst");
+      wait_idle_core();
+      start_burst(late, settings(1, 2, 50, 400, 3), 2, 0);
+      wait_done(late);
+      if (!late.noshift)
+        fail("a table cut by the core reset was used");
+      check_status();
+
+      // a whole table after the reset is used
+      random_shifts(shifts, 3);
+      shifts[0] = -32;
+      move_targets(shifts);
+      queue_table(shifts, 4);
+      wait_shift_queue_empty();
+      start_burst(burst, settings(0, 3, 64, 400, 4), 3);
+      wait_done(burst);
+      if (burst.noshift)
+        fail("a table sent after the core reset was not used");
+      check_status();
+
+      // a one-cycle reset pulse with requests in flight
+      random_shifts(shifts, 4);
+      move_targets(shifts);
+      queue_table(shifts, 5);
+      wait_shift_queue_empty();
+      start_burst(burst, settings(0, 3, 64, 400, 5), 4);
+      wait_group(burst, 300);
+      shift_pause = 1;
+      core_reset(1.0);
+      wait_clk(40);
+      wait_idle_core();
+      check_status();
+      shift_pause = 0;
+      start_burst(burst, settings(1, 3, 64, 400, 6), 5);
+      wait_done(burst);
+      check_status();
+
+      // a START written just after rst_n falls is dropped with the reset, and no burst follows the release
+      drive_rst_n(0, 0.13);
+      bus_write(CTRL, ctrl_word(settings(1, 3, 64, 400, 7)));
+      wait_clk(20);
+      drive_rst_n(1, 0.3);
+      wait_clk(300);
+      wait_idle_core();
+      wait_idle();
+      start_burst(burst, settings(1, 3, 64, 400, 8), 6);
+      wait_done(burst);
+      check_status();
+    endtask
+
+    // hresetn alone at a group; the running burst keeps its snapshot and the registers return to defaults
+    task bus_reset_at(Burst burst, input int group, input config_t value);
+      bus_result_t results [$];
+      wait_group(burst, group);
+
+      // transfers in the first two cycles after the reset are ignored, the third is served
+      bus_run('{bus_reset(3), op(1, WINDOW, 32'h1111), op(1, WINDOW, 32'h2222), op(0, DECAY), op(0, WINDOW),
+                op(1, WINDOW, 32'h3333), op(0, WINDOW)}, results);
+      foreach (results[index])
+        if (results[index].error)
+          fail($sformatf("transfer %0d after hresetn ended with ERROR", index));
+      if (results.size() == 7 && (results[3].data !== 32'h3 || results[4].data !== 32'h0 || results[6].data !== 32'h3333))
+        fail($sformatf("after hresetn DECAY reads %h, WINDOW %h and then %h: expected 3, 0 and 3333",
+                       results[3].data, results[4].data, results[6].data));
+      bus_expect(ID, 32'h48414301);
+      bus_expect(CTRL, 32'h0);
+      bus_expect(DECAY, 32'h3);
+      bus_expect(OCC_MASS, 32'd64);
+      configure(value);
+    endtask
+
+    task run_ahb_reset();
+      int shifts [BLOCKS];
+      Burst burst;
+      config_t value;
+      make_scene(0);
+      start_burst(burst, settings(1, 5, 30, 16'h1234, 1), 0);
+      wait_done(burst);
+      check_status();
+      for (int step = 0; step < 3; step++) begin
+        int groups [3] = '{0, 200, 511};
+        random_shifts(shifts, step + 1);
+        move_targets(shifts);
+        queue_table(shifts, step + 2);
+        wait_shift_queue_empty();
+        value = settings(0, 5, 30, 16'h1234, step + 2);
+        start_burst(burst, value, step + 1, 1, 0);
+        bus_reset_at(burst, groups[step], value);
+        resume_shifts(burst);
+        wait_done(burst);
+        check_status();
+      end
+      random_shifts(shifts, 4);
+      move_targets(shifts);
+      queue_table(shifts, 5);
+      wait_shift_queue_empty();
+      start_burst(burst, settings(0, 5, 30, 16'h1234, 5), 4, 0);
+      wait_done(burst);
+      check_status();
+    endtask
+
+    task run_shift_table();
+      int shifts [BLOCKS];
+      int junk [BLOCKS];
+      Burst burst;
+      make_scene(0);
+      for (int block = 0; block < BLOCKS; block++)
+        junk[block] = 31 - block;
+
+      // beats in reverse order, extreme shifts
+      for (int block = 0; block < BLOCKS; block++)
+        shifts[block] = block == 3 ? -32 : block == 4 ? 31 : block == 5 ? -31 : 0;
+      queue_table(shifts, 1, 1);
+      wait_shift_queue_empty();
+      start_burst(burst, settings(1, 3, 64, 320, 1), 0);
+      if (burst.noshift)
+        fail("table 1 was not used");
+      wait_done(burst);
+      check_status();
+
+      // a partial table for another frame, then table 2 with a repeated beat
+      random_shifts(shifts, 2);
+      shifts[3] = -32;
+      shifts[4] = 31;
+      shifts[5] = -31;
+      move_targets(shifts);
+      queue_table(junk, 9, 0, 0, 2);
+      queue_table(shifts, 2, 0, 0, 4);
+      queue_table(shifts, 2, 0, 4, 7);
+      wait_shift_queue_empty();
+      start_burst(burst, settings(0, 3, 64, 320, 2), 1);
+      if (burst.noshift)
+        fail("table 2 was not used");
+      wait_done(burst);
+      check_status();
+
+      // table 3 completes after group 0 of frame 3; table 5 waits behind it, frame 4 runs without shifts
+      random_shifts(shifts, 3);
+      start_burst(burst, settings(0, 3, 64, 320, 3), 2);
+      queue_table(shifts, 3);
+      wait_group(burst, 100);
+      if (!burst.noshift)
+        fail("a late table was used");
+      wait_done(burst);
+      check_status();
+      for (int block = 0; block < BLOCKS; block++)
+        shifts[block] = 0;
+      for (int block = 0; block < BLOCKS; block++)
+        shifts[block] = block % 2 ? 1 : -1;
+      queue_table(shifts, 5);
+      start_burst(burst, settings(0, 3, 64, 320, 4), 3);
+      if (!burst.noshift)
+        fail("frame 4 used a table");
+      wait_done(burst);
+      check_status();
+      wait_shift_queue_empty();
+      move_targets(shifts);
+      start_burst(burst, settings(0, 3, 64, 320, 5), 4);
+      if (burst.noshift)
+        fail("table 5, which waited for its frame, was not used");
+      wait_done(burst);
+      check_status();
+
+      // table for a skipped frame, and one eight frames ahead
+      queue_table(junk, 6);
+      wait_shift_queue_empty();
+      start_burst(burst, settings(0, 3, 64, 320, 7), 5);
+      if (!burst.noshift)
+        fail("a table for a skipped frame was used");
+      wait_done(burst);
+      check_status();
+      queue_table(junk, 0);
+      wait_shift_queue_empty();
+      start_burst(burst, settings(0, 3, 64, 320, 8), 6);
+      if (!burst.noshift)
+        fail("a table eight frames ahead was used");
+      wait_done(burst);
+      check_status();
+
+      // The last beat of table 9 is taken at the edge where group 0 of frame 9 reaches T1: too late for
+      // frame 9, and dropped at frame 10.
+      random_shifts(shifts, 9);
+      queue_table(shifts, 9, 0, 0, 6);
+      wait_shift_queue_empty();
+      edge_beat = table_beat(shifts, 7, 9);
+      edge_beat_tag = requests_of_group0;
+      edge_beat_armed = 1;
+      start_burst(burst, settings(0, 3, 64, 320, 9), 7);
+      if (!burst.noshift)
+        fail("a table completed at the group-0 edge was used");
+      if (edge_beat_cycle != first_launch_edge[burst.tag % SLOTS] + 1)
+        fail($sformatf("the last beat was taken at cycle %0d, not at the group-0 edge %0d", edge_beat_cycle,
+                       first_launch_edge[burst.tag % SLOTS] + 1));
+      wait_done(burst);
+      check_status();
+      start_burst(burst, settings(0, 3, 64, 320, 10), 8);
+      if (!burst.noshift)
+        fail("a table for an earlier frame was used");
+      wait_done(burst);
+      check_status();
+
+      // back-to-back bursts through the frame wrap, each table sent during the burst before
+      for (int step = 0; step < 3; step++) begin
+        int frame;
+        frame = (14 + step) % 16;
+        random_shifts(shifts, 10 + step);
+        move_targets(shifts);
+        queue_table(shifts, frame);
+        if (step == 0)
+          wait_shift_queue_empty();
+        else
+          wait_idle();
+        start_burst(burst, settings(0, 3, 64, 320, frame), 9 + step, step == 0);
+        if (burst.noshift)
+          fail($sformatf("table %0d was not used", frame));
+      end
+      wait_done(burst);
+      check_status();
+    endtask
+
+    task run_clear_window();
+      int shifts [BLOCKS];
+      Burst burst;
+      int windows [6] = '{320, 320, 1000, 1000, 16'hFFF0, 5};
+      bit clears [6] = '{1, 0, 0, 0, 1, 0};
+      make_scene(0);
+      for (int step = 0; step < 6; step++) begin
+        random_shifts(shifts, step);
+        move_targets(shifts);
+        queue_table(shifts, step + 1);
+        wait_shift_queue_empty();
+        start_burst(burst, settings(clears[step], 3, 64, windows[step], step + 1), step);
+        wait_done(burst);
+        if ((clears[step] || windows[step] != windows[step > 0 ? step - 1 : 0] || step == 0) && burst.resets != GROUPS * LANES)
+          fail($sformatf("burst %0d: %0d pixels took the reset path, expected all", burst.number, burst.resets));
+        check_status();
+      end
+    endtask
+
+    task run_cadence();
+      int shifts [BLOCKS];
+      Burst burst;
+      int stall_groups [4] = '{-1, 101, 200, 300};
+      int stalls [4] = '{0, 1, 2, 3};
+      make_scene(0);
+      for (int step = 0; step < 4; step++) begin
+        random_shifts(shifts, step);
+        move_targets(shifts);
+        queue_table(shifts, step + 1);
+        wait_shift_queue_empty();
+        stall_group = stall_groups[step];
+        stall_cycles = stalls[step];
+        start_burst(burst, settings(step == 0, 3, 64, 320, step + 1), step);
+        wait_done(burst);
+        stall_group = -1;
+        stall_cycles = 0;
+        if (step != 2 && step != 0 && !expect_cadence)
+          fail("the stall made no collision in the bench's view");
+        check_status();
+      end
+    endtask
+
+    task run_ahb();
+      int shifts [BLOCKS];
+      Burst burst;
+      bus_result_t results [$];
+      logic [31:0] data;
+      make_scene(0);
+
+      // reset values
+      bus_expect(ID, 32'h48414301);
+      bus_expect(CTRL, 32'h0);
+      bus_expect(DECAY, 32'h3);
+      bus_expect(OCC_MASS, 32'd64);
+      bus_expect(WINDOW, 32'h0);
+      bus_expect(STATUS, 32'h0);
+
+      // reserved bits read 0
+      bus_write(DECAY, 32'hFFFF_FFFF);
+      bus_expect(DECAY, 32'h7);
+      bus_write(OCC_MASS, 32'hFFFF_FFFF);
+      bus_expect(OCC_MASS, 32'h3FF);
+      bus_write(WINDOW, 32'hFFFF_FFFF);
+      bus_expect(WINDOW, 32'hFFFF);
+      bus_write(CTRL, 32'hFFFF_FFF6);
+      bus_expect(CTRL, 32'hF6);
+      bus_write(CTRL, 32'h0);
+      bus_write(STATUS, 32'hFFFF_FFFF);
+      bus_expect(STATUS, 32'h0);
+      bus_run('{op(1, DECAY, 32'h5), op(1, OCC_MASS, 32'h155), op(0, DECAY), op(0, OCC_MASS), op(1, WINDOW, 32'hA5A5),
+                op(0, WINDOW)}, results);
+      if (results.size() != 6 || results[2].data !== 32'h5 || results[3].data !== 32'h155 || results[5].data !== 32'hA5A5)
+        fail("back-to-back register accesses read wrong values");
+
+      // ERROR responses, each leaving the registers unchanged
+      bus_expect_error(0, 12'h018, 2);
+      bus_expect_error(1, 12'h100, 2);
+      bus_expect_error(0, 12'hFFC, 2);
+      bus_expect_error(1, DECAY, 0);
+      bus_expect_error(0, DECAY, 1);
+      bus_expect_error(1, OCC_MASS, 3);
+      bus_expect_error(1, 12'h009, 2);
+      bus_expect_error(0, 12'h006, 2);
+      bus_expect_error(1, ID, 2);
+      bus_expect(DECAY, 32'h5);
+      bus_expect(OCC_MASS, 32'h155);
+      bus_expect(ID, 32'h48414301);
+      bus_expect(STATUS, 32'h10);
+      bus_write(STATUS, 32'h10);
+      bus_expect(STATUS, 32'h0);
+
+      // errors among back-to-back transfers: the next address phase waits through the first ERROR cycle
+      bus_run('{op(0, 12'h018), op(1, DECAY, 32'h6), op(1, ID, 32'h0), op(0, DECAY), op(1, STATUS, 32'h10), op(0, STATUS),
+                op(1, DECAY, 32'h5)}, results);
+      if (results.size() != 7 || !results[0].two_cycle || !results[0].error || results[1].error || !results[2].two_cycle
+          || !results[2].error || results[3].error || results[3].data !== 32'h6 || results[4].error || results[5].data !== 32'h0)
+        fail("wrong responses to errors among back-to-back transfers");
+
+      // A CTRL write held while hready is low must not be taken before hready rises, when hwdata still carries
+      // START and ENABLE of the write before it (to ID with an ERROR, or to another slave with wait states).
+      fill_slot(requests_of_group0, 0);
+      bus_run('{op(1, ID, 32'h5), op(1, CTRL, 32'h0), other_write(32'h5, 3), op(1, CTRL, 32'h0), op(0, CTRL)}, results);
+      if (results.size() != 5 || results[1].error || results[3].error || results[4].data !== 32'h0)
+        fail("a CTRL write behind a stalled transfer went wrong");
+      wait_clk(150);
+      bus_expect(STATUS, 32'h10, 32'h11);
+      bus_write(STATUS, 32'h10);
+
+      // START without ENABLE is ignored
+      fill_slot(requests_of_group0, 0);
+      bus_write(CTRL, 32'h13);
+      bus_write(CTRL, 32'h11);
+      wait_clk(150);
+      bus_expect(STATUS, 32'h0, 32'h1);
+      bus_write(CTRL, 32'h0);
+
+      // BUSY reads 1 in the transfer after START, and a second START is ignored
+      for (int block = 0; block < BLOCKS; block++)
+        shifts[block] = 0;
+      queue_table(shifts, 1);
+      wait_shift_queue_empty();
+      shift_pause = 1;
+      burst = new_burst(settings(1, 3, 64, 320, 1));
+      fill_slot(burst.tag, 0);
+      configure(burst.settings);
+      bus_run('{op(1, CTRL, ctrl_word(burst.settings)), op(0, STATUS)}, results);
+      if (results.size() != 2 || results[1].data[0] !== 1'b1)
+        fail("STATUS.BUSY does not read 1 in the transfer right after START");
+      bus_write(DECAY, 32'h1);
+      bus_write(CTRL, 32'h27);
+      bus_expect(CTRL, 32'h26);
+      wait_activated(burst);
+      bus_write(CTRL, 32'h25);
+      wait_done(burst);
+      check_status();
+      bus_write(DECAY, 32'h3);
+
+      // NOSHIFT and its clearing
+      start_burst(burst, settings(0, 3, 64, 320, 2), 1);
+      wait_done(burst);
+      if (!burst.noshift)
+        fail("a burst without a table used one");
+      check_status();
+    endtask
+
+    task run_decay();
+      int shifts [BLOCKS];
+      Burst burst;
+      int decays [19];
+      scene_seed = 5;
+      make_scene(1);
+      for (int block = 0; block < BLOCKS; block++) begin
+        int way;
+        way = block % 3;
+        target[block] = way == 0 ? 8 + block % 16 : way == 1 ? 5 + block % 4 : 24 + block % 4;
+      end
+      for (int step = 0; step < 19; step++)
+        decays[step] = step == 0 ? 3 : step <= 10 ? 1 : step <= 16 ? 2 : step == 17 ? 0 : 7;
+
+      for (int step = 0; step < 19; step++) begin
+        for (int block = 0; block < BLOCKS; block++)
+          shifts[block] = step == 0 ? 0 : block % 3 == 0 ? 0 : block % 3 == 1 ? 1 : -1;
+        move_targets(shifts);
+        queue_table(shifts, step & 15);
+        wait_shift_queue_empty();
+        start_burst(burst, settings(step == 0, decays[step], 64, 320, step & 15), step);
+        if (burst.noshift)
+          fail($sformatf("step %0d ran without its table", step));
+        wait_done(burst);
+        check_decay_records(step, burst);
+      end
+      check_status();
+    endtask
+
+    // Properties of the decay scene on top of the exact comparison
+    function void check_decay_records(input int step, input Burst burst);
+      int weak_low, weak_high;
+      weak_low = 1 << 30;
+      weak_high = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int group = 0; group < GROUPS; group++) begin
+          logic [383:0] word;
+          int peak_count, confidence;
+          word = history[lane][group];
+          peak_count = int'(word[351:342]);
+          confidence = int'(word[359:352]);
+          if (kind[lane][group] == STATIC && confidence != step)
+            fail($sformatf("step %0d: a static target has confidence %0d", step, confidence));
+          if (kind[lane][group] == FADE && step == 10 && peak_count != 0)
+            fail($sformatf("an unfed history still holds %0d counts after ten bursts at k = 1", peak_count));
+          if (kind[lane][group] == FULL && step >= 17 && peak_count != MAX_BIN)
+            fail($sformatf("a full bin holds %0d at k = %0d", peak_count, burst.settings.decay));
+          if (kind[lane][group] == SINGLE) begin
+            weak_low = peak_count < weak_low ? peak_count : weak_low;
+            weak_high = peak_count > weak_high ? peak_count : weak_high;
+          end
+        end
+      if (step == 16 && (weak_low < 3 || weak_high > 5))
+        fail($sformatf("one count a burst at k = 2 settles at %0d..%0d, not near 4", weak_low, weak_high));
+      if (step == 10 && (weak_low < 1 || weak_high > 3))
+        fail($sformatf("one count a burst at k = 1 settles at %0d..%0d, not near 2", weak_low, weak_high));
+    endfunction
+
+  endclass
+
+  Stimulus stimulus = new;
+
+  initial begin : main
+    stimulus.power_on();
+    case (test_name)
+      "workload": stimulus.run_workload();
+      "backpressure": stimulus.run_backpressure();
+      "core_reset": stimulus.run_core_reset();
+      "ahb_reset": stimulus.run_ahb_reset();
+      "shift_table": stimulus.run_shift_table();
+      "clear_window": stimulus.run_clear_window();
+      "cadence": stimulus.run_cadence();
+      "ahb": stimulus.run_ahb();
+      "decay": stimulus.run_decay();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    stimulus.wait_clk(30);
+    if (current_burst() != null)
+      fail($sformatf("burst %0d still waits for records", current_burst().number));
+    finish_run();
+  end
+
+endmodule
