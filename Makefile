@@ -9,12 +9,26 @@ ASAP7 := $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB := $(ASAP7)/lib/NLDM
 THREADS ?= 8
 
+# A stage is redone when the content of an input changes, not its date. Each input
+# gets a stamp under build/stamps that is rewritten only when the input's hash changes,
+# and stages depend on the stamps.
+STAMPS := build/stamps
+content = $(patsubst %,$(STAMPS)/%.sha,$(1))
+stamped = $(patsubst $(STAMPS)/%.sha,%,$(1))
+
+$(STAMPS)/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha1sum $< | cmp -s - $@ || sha1sum $< > $@
+
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 include tools/eqcheck.mk
 include tools/checks.mk
 
 .PHONY: all
-all: slice-place
+all: slice-views top-place
 
 # Slice synthesis
 
@@ -38,7 +52,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* DFFASRHQN* SDF*
 .PHONY: slice-synth
 slice-synth: $(SLICE_NETLIST)
 
-$(SLICE_NETLIST): $(SLICE_RTL) constraints/hacc_slice_func.sdc tools/synthesize.tcl
+$(SLICE_NETLIST): $(call content,$(SLICE_RTL) constraints/hacc_slice_func.sdc tools/synthesize.tcl)
 	mkdir -p $(@D)
 	SYNTH_TOP=hacc_slice \
 	SYNTH_FILES="$(SLICE_RTL)" \
@@ -81,29 +95,29 @@ slice-floorplan: $(SLICE_DEF)/floorplan.def
 slice-grid: $(SLICE_DEF)/grid.def
 slice-place: $(SLICE_DEF)/place.def
 
-$(SLICE_RESULTS)/1_synth.odb: $(SLICE_NETLIST) constraints/hacc_slice_func.sdc
+$(SLICE_RESULTS)/1_synth.odb: $(call content,$(SLICE_NETLIST) constraints/hacc_slice_func.sdc)
 	mkdir -p $(@D)
 	cp $(SLICE_NETLIST) $(@D)/1_2_yosys.v
 	cp constraints/hacc_slice_func.sdc $(@D)/1_2_yosys.sdc
 	$(SLICE_FLOW) do-1_synth
 
-$(SLICE_RESULTS)/2_3_floorplan_tapcell.odb: $(SLICE_RESULTS)/1_synth.odb flow/slice/config.mk \
-  flow/slice/floorplan.tcl flow/slice/scan_swap.tcl flow/slice/pins.tcl flow/slice/macros.tcl
+$(SLICE_RESULTS)/2_3_floorplan_tapcell.odb: $(call content,$(SLICE_RESULTS)/1_synth.odb flow/slice/config.mk \
+  flow/slice/floorplan.tcl flow/slice/scan_swap.tcl flow/slice/pins.tcl flow/slice/macros.tcl)
 	$(SLICE_FLOW) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell
 
-$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/2_3_floorplan_tapcell.odb flow/slice/pdn.tcl
+$(SLICE_RESULTS)/2_floorplan.odb: $(call content,$(SLICE_RESULTS)/2_3_floorplan_tapcell.odb flow/slice/pdn.tcl)
 	$(SLICE_FLOW) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
-$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/slice/scan_stitch.tcl
+$(SLICE_RESULTS)/3_place.odb: $(call content,$(SLICE_RESULTS)/2_floorplan.odb flow/slice/scan_stitch.tcl)
 	$(SLICE_FLOW) do-place
 
 # DEF after each stage, for pictures, checks and sign-off
-$(SLICE_DEF)/floorplan.def: $(SLICE_RESULTS)/2_3_floorplan_tapcell.odb
-$(SLICE_DEF)/grid.def: $(SLICE_RESULTS)/2_floorplan.odb
-$(SLICE_DEF)/place.def: $(SLICE_RESULTS)/3_place.odb
+$(SLICE_DEF)/floorplan.def: $(call content,$(SLICE_RESULTS)/2_3_floorplan_tapcell.odb)
+$(SLICE_DEF)/grid.def: $(call content,$(SLICE_RESULTS)/2_floorplan.odb)
+$(SLICE_DEF)/place.def: $(call content,$(SLICE_RESULTS)/3_place.odb)
 $(SLICE_DEF)/%.def:
 	mkdir -p $(@D)
-	LAYOUT_IN=$< LAYOUT_OUT=$@ $(PNR_SCRIPT) flow/slice/write_def.tcl
+	LAYOUT_IN=$(call stamped,$<) LAYOUT_OUT=$@ $(PNR_SCRIPT) flow/slice/write_def.tcl
 
 # Reports on the placed slice: timing at SS, congestion, picture, own checks
 .PHONY: slice-place-report slice-image slice-check slice-early
@@ -140,36 +154,36 @@ slice-route: $(SLICE_DEF)/route.def
 slice-final: $(SLICE_DEF)/final.def $(SLICE)/hacc_slice.gds
 slice-views: $(SLICE_VIEW_FILES)
 
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/slice/config.mk \
-  flow/slice/cts_prepare.tcl flow/slice/cts_repair.tcl constraints/hacc_slice_func.sdc
+$(SLICE_RESULTS)/4_cts.odb: $(call content,$(SLICE_RESULTS)/3_place.odb flow/slice/config.mk \
+  flow/slice/cts_prepare.tcl flow/slice/cts_repair.tcl constraints/hacc_slice_func.sdc)
 	$(SLICE_FLOW) do-cts
 
 # global and detailed route, M2 to M6
-$(SLICE_RESULTS)/5_2_route.odb: $(SLICE_RESULTS)/4_cts.odb flow/slice/global_route.tcl \
-  flow/slice/detail_route.tcl
+$(SLICE_RESULTS)/5_2_route.odb: $(call content,$(SLICE_RESULTS)/4_cts.odb flow/slice/global_route.tcl \
+  flow/slice/detail_route.tcl)
 	$(SLICE_FLOW) do-5_1_grt do-5_2_route
 
 # filler cells, final database and DEF, timing at both corners, GDS merged
 # with the cell layouts
-$(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.gds &: $(SLICE_RESULTS)/5_2_route.odb \
-  flow/slice/final_report.tcl
+$(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.gds &: $(call content,$(SLICE_RESULTS)/5_2_route.odb \
+  flow/slice/final_report.tcl)
 	$(SLICE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 	$(SLICE_FLOW) do-gds
 
-$(SLICE_DEF)/cts.def: $(SLICE_RESULTS)/4_cts.odb
-$(SLICE_DEF)/route.def: $(SLICE_RESULTS)/5_2_route.odb
+$(SLICE_DEF)/cts.def: $(call content,$(SLICE_RESULTS)/4_cts.odb)
+$(SLICE_DEF)/route.def: $(call content,$(SLICE_RESULTS)/5_2_route.odb)
 
 # The GDS was streamed from the flow's own DEF, so sign-off reads that DEF.
-$(SLICE_DEF)/final.def: $(SLICE_RESULTS)/6_final.def
+$(SLICE_DEF)/final.def: $(call content,$(SLICE_RESULTS)/6_final.def)
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(call stamped,$<) $@
 
 $(SLICE)/hacc_slice.gds: $(SLICE_RESULTS)/6_final.gds
 	cp $< $@
 
 # Views for the top: the LEF abstract, and a Liberty model for each corner
 # written in a session of its own from an SDC without the driving cell.
-$(SLICE_VIEW_FILES) &: $(SLICE_RESULTS)/6_final.def constraints/hacc_slice_func.sdc flow/slice/views.tcl
+$(SLICE_VIEW_FILES) &: $(call content,$(SLICE_RESULTS)/6_final.def constraints/hacc_slice_func.sdc flow/slice/views.tcl)
 	mkdir -p $(SLICE_VIEWS)
 	grep -v set_driving_cell constraints/hacc_slice_func.sdc > $(SLICE_VIEWS)/hacc_slice_views.sdc
 	for corner in SS TT FF; do \
@@ -184,3 +198,25 @@ slice-route-image: $(SLICE_DEF)/final.def
 
 # Top level
 -include flow/top/top.mk
+
+# Checks of every landing: model tests and the X check, the function sign-off groups,
+# the slice through placement with its own checks and equivalence, and the early
+# constraint checks at both levels.
+CI := build/ci
+
+.PHONY: test ci ci-function ci-flow ci-early
+test:
+	python3 -m pytest -q model
+	$(MAKE) xcheck
+
+ci-function:
+	signoff run signoff/hacc_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI)/hacc_top
+	signoff run signoff/hacc_slice.toml --only lock,design,bench -j $(THREADS) --out $(CI)/hacc_slice
+
+ci-flow: slice-place slice-place-check slice-check slice-eqcheck
+
+ci-early: $(SLICE_DEF)/place.def $(TOP_NETLIST)
+	signoff run signoff/hacc_slice.toml --early $(SLICE_DEF)/place.def --out $(CI)/hacc_slice.early
+	signoff run signoff/hacc_top.toml --early $(TOP_NETLIST) --out $(CI)/hacc_top.early
+
+ci: test ci-function ci-flow ci-early

@@ -19,11 +19,6 @@ sdc = ["constraints/hacc_slice_shift.sdc"]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
 
-# The slice is tested where it stands, in the top's bench, which needs the readout macro's model.
-[[macro]]
-name = "zone_readout"
-model = ["tb/zone_readout.sv"]
-
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0 }
@@ -38,3 +33,11 @@ input_pct = [0, 50]
 output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# The slice is tested where it stands, so the top's bench and its readout macro model
+# come along; the macro is not part of the slice's layout.
+[[macro]]
+name = "zone_readout"
+lef = "views/zone_readout/zone_readout.lef"
+lib = { slow = "views/zone_readout/zone_readout_ss.lib", typical = "views/zone_readout/zone_readout_tt.lib", fast = "views/zone_readout/zone_readout_ff.lib" }
+model = ["tb/zone_readout.sv"]

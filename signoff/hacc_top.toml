@@ -13,3 +13,43 @@ model = ["tb/zone_readout.sv"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
+
+# the slice, hardened once and placed eight times
+[[macro]]
+name = "hacc_slice"
+lef = "build/hacc_slice/views/hacc_slice.lef"
+gds = "build/hacc_slice/hacc_slice.gds"
+lib = { slow = "build/hacc_slice/views/hacc_slice_ss.lib", typical = "build/hacc_slice/views/hacc_slice_tt.lib", fast = "build/hacc_slice/views/hacc_slice_ff.lib" }
+
+[files]
+synth = "build/hacc_top/synth/hacc_top.v"
+def = "build/hacc_top/def/place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hacc_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hacc_top_shift.sdc"]
+
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the top's own scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+reason = "asynchronous pins, each reaching only a two-flop hacc_sync in its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_south_bridge.config_req", "u_south_bridge.config_ack", "u_south_bridge.status_req", "u_south_bridge.status_ack", "u_south_bridge.core_alive"]
+reason = "request and acknowledge of the bridge's two handshakes and the core-alive flag, each through a two-flop hacc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_south_bridge.config_hold*", "u_south_bridge.status_hold_*"]
+reason = "held in the sending domain from request to acknowledge and taken only under the synchronized request"
