@@ -198,6 +198,7 @@ slice-route-image: $(SLICE_DEF)/final.def
 
 # Top level
 -include flow/top/top.mk
+include flow/checks.mk
 
 # Checks of every landing: model tests and the X check, the function sign-off groups,
 # the slice through placement with its own checks and equivalence, and the early

@@ -1,0 +1,133 @@
+#!/usr/bin/env python3
+"""Flat timing of the top with its slices linked in, every mode at the slow and the fast corner."""
+
+import argparse
+import os
+import shlex
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+MODES = {
+    "func": ["constraints/hacc_top.sdc"],
+    "shift": ["constraints/hacc_top_shift.sdc"],
+}
+CORNERS = ["SS", "FF"]
+FIGURES = [
+    ("setup_wns", "setup WNS"),
+    ("setup_tns", "setup TNS"),
+    ("hold_wns", "worst hold"),
+    ("hold_tns", "hold TNS"),
+    ("top_to_slice_setup", "top to slice setup"),
+    ("top_to_slice_hold", "top to slice hold"),
+    ("slice_to_top_setup", "slice to top setup"),
+    ("slice_to_top_hold", "slice to top hold"),
+]
+
+
+def run_session(session, script, environment, log):
+    with open(log, "w") as stream:
+        result = subprocess.run(shlex.split(session) + [str(script)], env=environment,
+                                stdout=stream, stderr=subprocess.STDOUT)
+    return result.returncode
+
+
+def read_summary(path):
+    lines = Path(path).read_text().splitlines()
+    header = lines[0].split("\t")
+    values = lines[1].split("\t")
+    return dict(zip(header, values))
+
+
+def format_table(table):
+    widths = [max(len(line[column]) for line in table) for column in range(len(table[0]))]
+    return "\n".join("  ".join(cell.rjust(width) if column < len(widths) - 1 else cell
+                                for column, (cell, width) in enumerate(zip(line, widths))).rstrip()
+                      for line in table)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--session", required=True,
+                        help="command line of one layout session, to which the Tcl script is appended")
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--top-spef", required=True)
+    parser.add_argument("--slice-netlist", required=True)
+    parser.add_argument("--slice-spef", required=True)
+    parser.add_argument("--readout-views", default="views/zone_readout")
+    parser.add_argument("--period-scale", type=float, default=1.0,
+                        help="factor on every clock's period in every mode")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    inputs = [args.top_netlist, args.top_spef, args.slice_netlist, args.slice_spef]
+    missing = [path for path in inputs if not Path(path).is_file()]
+    if missing:
+        print("FLAT TIMING FAIL: missing " + ", ".join(missing))
+        return 1
+
+    print("top:   " + args.top_netlist + ", " + args.top_spef)
+    print("slice: " + args.slice_netlist + ", " + args.slice_spef)
+    if args.period_scale != 1.0:
+        print(f"every period scaled by {args.period_scale:g}")
+
+    rows = []
+    paths = []
+    faults = []
+    for mode, sdc in MODES.items():
+        for corner in CORNERS:
+            name = f"{mode}_{corner}"
+            environment = dict(os.environ,
+                               FLAT_MODE=mode,
+                               FLAT_CORNER=corner,
+                               FLAT_SDC=" ".join(sdc),
+                               FLAT_PERIOD_SCALE=f"{args.period_scale:g}",
+                               FLAT_READOUT_LIB=f"{args.readout_views}/zone_readout_{corner.lower()}.lib",
+                               FLAT_TOP_NETLIST=args.top_netlist,
+                               FLAT_TOP_SPEF=args.top_spef,
+                               FLAT_SLICE_NETLIST=args.slice_netlist,
+                               FLAT_SLICE_SPEF=args.slice_spef,
+                               FLAT_OUT=str(out / name))
+            summary = out / name / "summary.tsv"
+            summary.unlink(missing_ok=True)
+            start = time.monotonic()
+            code = run_session(args.session, HERE / "flat_timing.tcl", environment, out / f"{name}.log")
+            seconds = time.monotonic() - start
+            if code != 0 or not summary.is_file():
+                faults.append(f"{name}: the session ended with {code} and no figures, see {out / name}.log")
+                continue
+            figures = read_summary(summary)
+            figures["seconds"] = f"{seconds:.0f}"
+            rows.append(figures)
+            for line in (out / name / "boundary.tsv").read_text().splitlines():
+                direction, side, slack, startpoint, endpoint = line.split("\t")
+                paths.append([mode, corner, direction.replace("_", " "), side,
+                              f"{float(slack):.1f}" if slack else "-",
+                              f"{startpoint} -> {endpoint}"])
+            for key, label in FIGURES:
+                value = figures.get(key, "")
+                if value in ("", "nan"):
+                    faults.append(f"{name}: no path for {label}")
+                elif float(value) < 0:
+                    faults.append(f"{name}: {label} {value} ps")
+
+    header = ["mode", "corner"] + [label for _, label in FIGURES] + ["seconds"]
+    slacks = format_table([header] + [[row["mode"], row["corner"]] + [row.get(key, "") or "-" for key, _ in FIGURES]
+                                      + [row["seconds"]] for row in rows])
+    crossings = format_table([["mode", "corner", "direction", "check", "slack", "worst path"]] + paths)
+    text = "slack in ps\n" + slacks + "\n\nworst paths through the slice pins\n" + crossings
+    print(text)
+    (out / "summary.txt").write_text(text + "\n")
+
+    for fault in faults:
+        print("  " + fault)
+    print("FLAT TIMING " + ("FAIL" if faults else "PASS"))
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
