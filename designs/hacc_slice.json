@@ -12,7 +12,8 @@
     "seconds": 20,
     "instance": "dut.g_slice[0].u_slice",
     "plusargs": ["+test=workload", "+test=backpressure", "+test=core_reset", "+test=ahb_reset",
-                 "+test=shift_table", "+test=clear_window", "+test=cadence", "+test=ahb", "+test=decay"]
+                 "+test=shift_table", "+test=clear_window", "+test=cadence", "+test=ahb", "+test=decay",
+                 "+test=echo"]
   },
   "spec": "doc/specification.rst",
   "model": "model/hacc_model.py",

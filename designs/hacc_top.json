@@ -15,7 +15,8 @@
     "data": ["tests/cases/*.hex"],
     "seconds": 20,
     "plusargs": ["+test=workload", "+test=backpressure", "+test=core_reset", "+test=ahb_reset",
-                 "+test=shift_table", "+test=clear_window", "+test=cadence", "+test=ahb", "+test=decay"]
+                 "+test=shift_table", "+test=clear_window", "+test=cadence", "+test=ahb", "+test=decay",
+                 "+test=echo"]
   },
   "spec": "doc/specification.rst",
   "model": "model/hacc_model.py",

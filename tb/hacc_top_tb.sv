@@ -1537,6 +1537,100 @@ module hacc_top_tb;
         fail($sformatf("one count a burst at k = 1 settles at %0d..%0d, not near 2", weak_low, weak_high));
     endfunction
 
+    // Echo pairs. Each pixel holds a winner and a runner-up that would also win if the one comparison
+    // between them were lost, and the runner-up ties the winner when it comes later. The other burst holds
+    // a clean echo within one position of the runner-up and two or more from the winner, so every pixel
+    // of the second burst must take the occlusion reset. Pairs 1, 0 and 13, 14 have no such position.
+    localparam int ECHO_MASS = 16;
+
+    typedef struct {
+      bit fresh_side;
+      int winner;
+      int runner;
+    } echo_pair_t;
+
+    echo_pair_t echo_pairs [$];
+
+    function int echo_target(input int winner, input int runner);
+      return (winner - runner >= 2 || runner - winner >= 2) ? runner : 2 * runner - winner;
+    endfunction
+
+    function void make_echo_pairs();
+      echo_pairs = {};
+      for (int side = 0; side < 2; side++)
+        for (int winner = 0; winner < 15; winner++)
+          for (int runner = 0; runner < 15; runner++)
+            if (winner != runner && echo_target(winner, runner) >= 0 && echo_target(winner, runner) < 15)
+              echo_pairs.push_back('{side == 1, winner, runner});
+    endfunction
+
+    // winner by the lowest-index rule, runner-up ahead of the rest
+    function bit pair_holds(input int counts [BINS], input int winner, input int runner);
+      int totals [15];
+      int position, largest;
+      echo_position(counts, position, largest);
+      for (int index = 0; index < 15; index++)
+        totals[index] = counts[2 * index] + counts[2 * index + 1] + counts[2 * index + 2] + counts[2 * index + 3];
+      if (position != winner || largest < ECHO_MASS || totals[runner] == 0)
+        return 0;
+      if (runner > winner && totals[runner] != totals[winner])
+        return 0;
+      for (int index = 0; index < 15; index++)
+        if (index != winner && index != runner
+            && (index < runner ? totals[index] >= totals[runner] : totals[index] > totals[runner]))
+          return 0;
+      return 1;
+    endfunction
+
+    // Counts only in the two windows, drawn until the pair holds
+    function void pair_counts(output int counts [BINS], input int winner, input int runner, input int seed);
+      for (int attempt = 0; attempt < 2000; attempt++) begin
+        for (int bin = 0; bin < BINS; bin++) begin
+          bit drawn;
+          drawn = (bin >= 2 * winner && bin < 2 * winner + 4) || (bin >= 2 * runner && bin < 2 * runner + 4);
+          counts[bin] = drawn ? 4 * int'(mix(seed, attempt, bin) % 9) : 0;
+        end
+        if (pair_holds(counts, winner, runner))
+          return;
+      end
+      fail($sformatf("no counts found for the echo pair %0d, %0d", winner, runner));
+    endfunction
+
+    function void fill_echo(input int unsigned tag, input int burst);
+      for (int lane = 0; lane < LANES; lane++)
+        for (int group = 0; group < GROUPS; group++) begin
+          echo_pair_t pair;
+          int counts [BINS];
+          pair = echo_pairs[(group + 64 * lane) % echo_pairs.size()];
+          if (pair.fresh_side == (burst == 1)) begin
+            pair_counts(counts, pair.winner, pair.runner, lane * GROUPS + group);
+          end else begin
+            // clean echo at the target
+            for (int bin = 0; bin < BINS; bin++)
+              counts[bin] = 0;
+            counts[2 * echo_target(pair.winner, pair.runner) + 1] = 40;
+            counts[2 * echo_target(pair.winner, pair.runner) + 2] = 40;
+          end
+          for (int bin = 0; bin < BINS; bin++)
+            fresh[tag % SLOTS][group][256 * lane + 8 * bin +: 8] = 8'(counts[bin]);
+        end
+    endfunction
+
+    task run_echo();
+      Burst burst;
+      make_echo_pairs();
+      for (int step = 0; step < 2; step++) begin
+        burst = new_burst(settings(step == 0, 3, ECHO_MASS, 320, step + 1));
+        fill_echo(burst.tag, step);
+        configure(burst.settings);
+        bus_write(CTRL, ctrl_word(burst.settings));
+        wait_done(burst);
+        check_status();
+      end
+      if (burst.resets != GROUPS * LANES)
+        fail($sformatf("%0d of %0d pixels took the occlusion reset", burst.resets, GROUPS * LANES));
+    endtask
+
   endclass
 
   Stimulus stimulus = new;
@@ -1553,6 +1647,7 @@ module hacc_top_tb;
       "cadence": stimulus.run_cadence();
       "ahb": stimulus.run_ahb();
       "decay": stimulus.run_decay();
+      "echo": stimulus.run_echo();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     stimulus.wait_clk(30);
