@@ -151,6 +151,29 @@ decay). Whether a run passes is kept in the results table of the repository's RE
      - BUSY is set in ``hclk`` when the START write is accepted and cleared only by the core's
        end-of-burst report or a core reset.
      - ahb
+   * - S7
+     - Control paths crossed the die in one cycle.
+     - The first placed top put the sequencer, T1 capture and table switch beside the macro and the
+       depth FIFO, shift port and bridge on the south edge, 950 um apart. The pop credits, START and
+       the group-0 table switch crossed in one cycle and missed 888.9 ps by up to 340 ps.
+     - serious
+     - The north group, the south group and one register stage mid-spine (``u_mid_control``) that
+       carries START and its settings, the pop credits and a copy of the complete shadow table north,
+       and busy, frame count, NOSHIFT and the table release south. The FIFO grows to 20 entries and the
+       last table beat is due three edges before T1 captures group 0.
+     - every bench run; placed and routed timing of the top
+   * - S8
+     - The reset bypass made the reset pin a data input.
+     - Synthesis merged the test-mode bypass mux of the reset synchronizer into an OA222, so case
+       analysis on ``test_mode`` no longer blocked ``rst_n`` and the pin was timed into core registers
+       (360 ps short at the first placement).
+     - minor
+     - No bypass: the synchronizer flops are scan flops and scan controls the resets through the
+       chains. ``test_mode`` holds the macro request low instead.
+     - X check; placed timing of the top
+
+S7 and S8 came from the first placement of the top, not from a review of the plan. They change the
+architecture, and the changed plan has not yet had an independent review of its own.
 
 S5 replaces the asynchronous gating of R6. That gating let the handshake outputs fall at any point in
 a cycle, and ``burst_req`` goes to a macro that captures it with 580 ps setup and has no reset of its
