@@ -13,8 +13,15 @@ export SDC_FILE = $(TOP_ROOT)/constraints/hacc_top.sdc
 READOUT_VIEWS = $(TOP_ROOT)/views/zone_readout
 SLICE_LEF ?= $(TOP_ROOT)/build/hacc_slice/views/hacc_slice.lef
 SLICE_LIB_SLOW ?= $(TOP_ROOT)/build/hacc_slice/views/hacc_slice_ss.lib
+SLICE_LIB_FAST ?= $(TOP_ROOT)/build/hacc_slice/views/hacc_slice_ff.lib
+SLICE_GDS ?= $(TOP_ROOT)/build/hacc_slice/hacc_slice.gds
 export ADDITIONAL_LEFS = $(READOUT_VIEWS)/zone_readout.lef $(SLICE_LEF)
 export ADDITIONAL_LIBS = $(READOUT_VIEWS)/zone_readout_ss.lib $(SLICE_LIB_SLOW)
+
+# Setup is repaired at SS and hold at FF, each with its own block views
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(READOUT_VIEWS)/zone_readout_ss.lib $(SLICE_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(READOUT_VIEWS)/zone_readout_ff.lib $(SLICE_LIB_FAST)
 
 # floorplan
 # Width: two slice columns of 105.354 um, the 80 um spine and about 5 um at each side,
@@ -25,7 +32,9 @@ export ADDITIONAL_LIBS = $(READOUT_VIEWS)/zone_readout_ss.lib $(SLICE_LIB_SLOW)
 # 988.2 um in all (3,660 rows of 0.27 um).
 export DIE_AREA = 0 0 300.544 988.2
 export CORE_AREA = 1.08 1.08 299.464 987.12
+export POST_FLOORPLAN_TCL = $(TOP_ROOT)/tools/top_noise_cures.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/place_groups.tcl
 export MACRO_PLACE_HALO = 0 0
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -35,6 +44,27 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/quiet_supply.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M5
+
+# the same ranges for the hooks of stages that do not see the variables above
+export TOP_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export TOP_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+
+# Placement groups by flat instance name, as Tcl glob patterns: the north group under the
+# readout macro, the mid-spine stages between slice rows 1 and 2, the south group in the
+# strip under the slices. T2's cells of one lane (LANE stands for its index), and the
+# depth FIFO's cells of one record bit (a regular expression that captures the bit), are
+# placed by lane. The record spine joins the mid-spine stages: left free, one lane's
+# registers spread 300 um up the spine, and the tree of its clock gate reached 373 ps of
+# slew. Of the core reset's synchronizer (u_mid_reset) only the first stage is placed
+# mid-spine, 450 um from the rst_n pin, which gives the pin's path its hold in scan shift.
+# The rest is left out: its buffer tree reaches every group, and in the mid-spine region
+# it ran down and up the spine twice.
+export TOP_NORTH_CELLS = u_north_*
+export TOP_MID_CELLS = u_mid_control.* u_mid_spine.* u_record_spine.* u_mid_reset.u_sync.first_stage*
+export TOP_SOUTH_CELLS = u_south_*
+export TOP_STAGE_LANE_CELLS = u_mid_spine.g_lane\[LANE\].*
+export TOP_FIFO_BIT_CELLS = u_south_fifo\.(?:g_store\[\d+\]\.word|depth_data)\[(\d+)\]\$$_DFF_P_
 
 # placement
 export PLACE_DENSITY = 0.60
@@ -42,3 +72,34 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS = 0
 export SKIP_REPORT_METRICS = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/release_groups.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
+
+# clock tree; repair runs in the hook once the SDC is read again with the tree in place
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_prepare.tcl
+export TOP_CTS_OPTIONS = $(TOP_ROOT)/tools/top_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
+export TOP_FUNC_SDC = $(TOP_ROOT)/constraints/hacc_top.sdc
+
+# The slices' mean register arrival behind their clock pin at SS, in ps, as the slice's
+# own views report it (the model's clock port carries no driver)
+export TOP_SLICE_INSERTION = 175
+
+# Hold repair aims 10 ps past zero at the slice pins and everywhere else, since the
+# slices' views read hold a few ps better than flat timing does.
+export HOLD_SLACK_MARGIN = 10
+
+# routing; the global router may take 100 rounds, in place of the flow's 30, on the last
+# overflowing edges
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route.tcl
+
+# final layout: slice layouts merged into the GDS. The readout macro has no layout, and
+# the slices' SRAMs are the kit's empty fakeram cells.
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = zone_readout|fakeram.*
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_prepare.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl

@@ -43,7 +43,8 @@ $(TOP_NETLIST): $(TOP_RTL) constraints/hacc_top.sdc tools/synthesize.tcl $(TOP_S
 
 TOP_RESULTS := $(TOP)/flow/results/asap7/hacc_top/base
 TOP_DEF := $(TOP)/def
-TOP_FLOW_FILES := flow/top/config.mk flow/top/macro_place.tcl flow/top/keep_out_taps.tcl flow/top/pins.tcl
+TOP_FLOW_FILES := flow/top/config.mk flow/top/macro_place.tcl flow/top/place_groups.tcl \
+  flow/top/keep_out_taps.tcl flow/top/pins.tcl tools/top_noise_cures.tcl
 
 TOP_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
@@ -52,6 +53,8 @@ TOP_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   SLICE_LEF=$(CURDIR)/$(TOP_SLICE_LEF) \
   SLICE_LIB_SLOW=$(CURDIR)/$(TOP_SLICE_VIEWS)/hacc_slice_ss.lib \
+  SLICE_LIB_FAST=$(CURDIR)/$(TOP_SLICE_VIEWS)/hacc_slice_ff.lib \
+  SLICE_GDS=$(CURDIR)/$(SLICE)/hacc_slice.gds \
   $(FLOW_TOOL_VARS) \
   -o $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v \
   -o $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.sdc
@@ -73,7 +76,7 @@ $(TOP_RESULTS)/2_3_floorplan_tapcell.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOW_
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/2_3_floorplan_tapcell.odb flow/top/pdn.tcl flow/top/quiet_supply.tcl
 	$(TOP_FLOW) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/top/release_groups.tcl flow/top/place_repair.tcl
 	$(TOP_FLOW) do-place
 
 $(TOP_DEF)/floorplan.def: $(TOP_RESULTS)/2_3_floorplan_tapcell.odb
@@ -121,3 +124,48 @@ top-check: $(TOP_DEF)/place.def
 
 top-early: $(TOP_DEF)/place.def
 	signoff run signoff/hacc_top.toml --early $< --out $(TOP)/early
+
+# Top clock tree, routing and final layout. Each target restarts from the database of
+# the stage before it, and a DEF copy is kept after each stage.
+
+TOP_GDS := $(TOP)/hacc_top.gds
+
+.PHONY: top-cts top-grt top-route top-final top-route-image
+top-cts: $(TOP_DEF)/cts.def
+top-grt: $(TOP_DEF)/grt.def
+top-route: $(TOP_DEF)/route.def
+top-final: $(TOP_DEF)/final.def $(TOP_GDS)
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/top/cts_prepare.tcl tools/top_cts.tcl \
+  flow/top/cts_repair.tcl constraints/hacc_top.sdc
+	$(TOP_FLOW) do-cts
+
+# global route with repair on its parasitics, then detailed route on M2 to M7
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/top/global_route.tcl
+	$(TOP_FLOW) do-5_1_grt
+
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/top/detail_route.tcl
+	$(TOP_FLOW) do-5_2_route
+
+# filler cells, final database and DEF, timing at both corners, GDS merged with the
+# cell and slice layouts
+$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds &: $(TOP_RESULTS)/5_2_route.odb \
+  flow/top/final_prepare.tcl flow/top/final_report.tcl $(SLICE)/hacc_slice.gds
+	$(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(TOP_FLOW) do-gds
+
+$(TOP_DEF)/cts.def: $(TOP_RESULTS)/4_cts.odb
+$(TOP_DEF)/grt.def: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_DEF)/route.def: $(TOP_RESULTS)/5_2_route.odb
+
+# The GDS was streamed from the flow's own DEF, so sign-off reads that DEF.
+$(TOP_DEF)/final.def: $(TOP_RESULTS)/6_final.def
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_GDS): $(TOP_RESULTS)/6_final.gds
+	cp $< $@
+
+top-route-image: $(TOP_DEF)/final.def
+	LAYOUT_DEF=$< LAYOUT_IMAGE=$(TOP)/route.png IMAGE_LEFS="$(TOP_IMAGE_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/top/save_image.tcl > $(TOP)/route_image.log 2>&1

@@ -1,0 +1,90 @@
+# Slice clock pins and reset pin delays, then timing repair with the tree in place
+
+# Port delays count from the mean clock arrival, which the SDC works out again now that
+# the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The tree builder balances a slice's clock pin against the latest register in its view,
+# about 205 ps behind the pin at SS, while the slice's registers arrive TOP_SLICE_INSERTION
+# behind it on average. A pin that leads the top's registers by more than that gets a
+# delay buffer beside it, which adds about 29 ps at SS.
+global top_register_pins
+set top_register_pins {}
+foreach pin [all_registers -clock_pins] {
+  set inst [[ord::get_db_block] findInst [get_name [get_cells -of_objects $pin]]]
+  if {![[$inst getMaster] isBlock]} {
+    lappend top_register_pins $pin
+  }
+}
+
+proc mean_register_arrival {} {
+  global top_register_pins
+  set sum 0.0
+  set count 0
+  foreach pin $top_register_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set centre [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2.0 / $units}]
+set target [expr {[mean_register_arrival] - $::env(TOP_SLICE_INSERTION)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "hacc_slice"} continue
+  set pin [get_pins [$inst getName]/clk]
+  set lead [expr {$target - [get_property $pin arrival_max_rise]}]
+  utl::info FLW 50 [format "%s clock pin leads by %.1f ps" [$inst getName] $lead]
+  if {$lead < 15.0} continue
+  set box [[$inst findITerm clk] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+  set x [expr {$x < $centre ? $x + 2.0 : $x - 2.0}]
+  set y [expr {[$box yMin] / $units}]
+  regsub -all {\W+} [$inst getName] _ name
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [list $x $y] \
+    -buffer_name clkdelay_$name -net_name clkdelay_${name}_net]
+  [[[$block findInst [get_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+  set_dont_touch $buffer
+}
+
+# hresetn reaches its synchronizer in the south strip through the pin's own buffer alone.
+# It has no hold check in functional mode, where it is asynchronous, but in scan shift it
+# is an input of hclk timed from the mean register arrival, and there hold missed by 11 ps
+# at every corner. Three buffers ahead of the first stage give about 30 ps at FF.
+set first_stage [get_pins u_south_bus_reset.first_stage*/D]
+set box [[[$block findInst [get_name [get_cells -of_objects $first_stage]]] findITerm D] getBBox]
+for {set count 0} {$count < 3} {incr count} {
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $first_stage \
+    -location [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}]] \
+    -buffer_name bus_reset_delay$count -net_name bus_reset_delay${count}_net]
+  set_dont_touch $buffer
+}
+
+detailed_placement
+estimate_parasitics -placement
+set target [expr {[mean_register_arrival] - $::env(TOP_SLICE_INSERTION)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "hacc_slice"} {
+    utl::info FLW 51 [format "%s clock pin leads by %.1f ps with its buffer" [$inst getName] \
+      [expr {$target - [get_property [get_pins [$inst getName]/clk] arrival_max_rise]}]]
+  }
+}
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_latency -digits 1
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
