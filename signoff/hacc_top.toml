@@ -1,5 +1,5 @@
 # hacc_top: spine, shift table, AHB-Lite registers and the readout macro's interface
-include = "signoff/hacc_top.limits.toml"
+include = ["signoff/hacc_top.limits.toml", "signoff/hacc_top_bumps.toml"]
 design = "designs/hacc_top.json"
 
 # readout macro, a black box with the bench's model
@@ -23,7 +23,14 @@ lib = { slow = "build/hacc_slice/views/hacc_slice_ss.lib", typical = "build/hacc
 
 [files]
 synth = "build/hacc_top/synth/hacc_top.v"
-def = "build/hacc_top/def/place.def"
+def = "build/hacc_top/def/final.def"
+gds = "build/hacc_top/hacc_top.gds"
+
+# The bump map is generated from the top's grid by flow/top/bump_map.py; the committed
+# copy feeds the IR check and must equal the one just built.
+[[rebuilt]]
+committed = "signoff/hacc_top_bumps.toml"
+built = "build/hacc_top/bumps/sources.toml"
 
 [[mode]]
 name = "func"
@@ -37,7 +44,7 @@ sdc = ["constraints/hacc_top_shift.sdc"]
 ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0 }
 stage = "layout"
-reason = "the top's own scan flops are swapped in after the floorplan and stitched after the first global placement"
+reason = "the slices' chains exist only in their layouts, so the top's scan ports to them carry data only in the netlist"
 
 [[crossing]]
 scheme = "reset"
