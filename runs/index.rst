@@ -52,3 +52,48 @@ estimated wires and an ideal clock. A record of each run is linked from the firs
      - not run
      - 19,673 placed (18,215 synthesized)
      - 11,038 (SRAMs 8,256)
+   * - `R003 <r003-slice-route.rst>`_
+     - db5e4ca
+     - slice
+     - routed, GDS, views
+     - +33.8
+     - 0
+     - +9.0
+     - 0
+     - 0 router violations
+     - 23,626
+     - 3,596 cells in a 22,301 core
+   * - `R004 <r004-top-placement.rst>`_
+     - 0351e68
+     - top
+     - placement, before the RTL restructure
+     - -360
+     - -15,900
+     - +39.5
+     - 7 edges (trial)
+     - not run
+     - 38,224
+     - not read
+   * - `R005 <r005-slice-signoff.rst>`_
+     - c6f65f6
+     - slice
+     - whole sign-off
+     - +33.8
+     - 0
+     - +9.0
+     - 0
+     - drc passed
+     - 18,215 synthesized
+     - 3,596 cells in a 22,301 core
+   * - `R006 <r006-top-route.rst>`_
+     - 54e5daa
+     - top
+     - routed, GDS
+     - +53.3
+     - 0
+     - +8.0
+     - 5 edges, 1 track over
+     - 0 by the router, 166+ sign-off markers
+     - 43,402
+     - not read
+

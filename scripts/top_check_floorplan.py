@@ -48,7 +48,15 @@ def read_def(path):
     blockages = []
     for layer, x1, y1, x2, y2 in re.findall(r"-\s+LAYER\s+(\S+).*?RECT\s+\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", section("BLOCKAGES"), re.S):
         blockages.append((layer, float(x1) / units, float(y1) / units, float(x2) / units, float(y2) / units))
-    return die, components, pins, blockages
+    wires = []
+    for route in re.finditer(r"(?:ROUTED|NEW)\s+(M\d)\s+((?:\(\s*[\d*-]+\s+[\d*-]+(?:\s+[\d-]+)?\s*\)\s*(?:\S+_VIA\S*|V\S+)?\s*)+)", section("NETS")):
+        layer = route[1]
+        x = y = None
+        for point in re.findall(r"\(\s*([\d*-]+)\s+([\d*-]+)", route[2]):
+            x = x if point[0] == "*" else float(point[0]) / units
+            y = y if point[1] == "*" else float(point[1]) / units
+            wires.append((layer, x, y))
+    return die, components, pins, blockages, wires
 
 
 def box(component, sizes):
@@ -78,7 +86,7 @@ def main():
     if slice_lef:
         lefs.append(slice_lef.replace("$(TOP_ROOT)/", ""))
     sizes = read_sizes([path for path in lefs if Path(path).exists()])
-    die, components, pins, blockages = read_def(args.layout)
+    die, components, pins, blockages, wires = read_def(args.layout)
     centre = (die[0] + die[2]) / 2
     results = []
 
@@ -108,10 +116,18 @@ def main():
     check("readout keep-out", not intruders, "%d cells within %.0f um%s" % (
         len(intruders), KEEP_OUT, (", first " + intruders[0]) if intruders else ""))
 
-    covered = {layer for layer, x1, y1, x2, y2 in blockages
-               if x1 <= left + 1e-3 and x2 >= right - 1e-3 and y1 <= bottom + 0.6 and y2 >= top - 1e-3}
-    missing = [layer for layer in SIGNAL_LAYERS if layer not in covered]
-    check("routing blockage over readout", not missing, "missing on %s" % " ".join(missing) if missing else "M1 to M7")
+    # A routed DEF keeps no blockages, so there the signal wires themselves are checked: no wire
+    # point may lie over the macro above its 0.6 um pin strip.
+    if wires:
+        over = [(layer, x, y) for layer, x, y in wires
+                if left + 1e-3 < x < right - 1e-3 and bottom + 0.6 < y < top - 1e-3]
+        check("no signal routing over readout", not over, "%d wire points, first %s at (%.3f, %.3f)" % (
+            len(over), over[0][0], over[0][1], over[0][2]) if over else "none of %d wire points" % len(wires))
+    else:
+        covered = {layer for layer, x1, y1, x2, y2 in blockages
+                   if x1 <= left + 1e-3 and x2 >= right - 1e-3 and y1 <= bottom + 0.6 and y2 >= top - 1e-3}
+        missing = [layer for layer in SIGNAL_LAYERS if layer not in covered]
+        check("routing blockage over readout", not missing, "missing on %s" % " ".join(missing) if missing else "M1 to M7")
 
     # slices
     slices = {}

@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 SCAN_FLOP = re.compile(r"^SDF")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(CK)?INV")
 BUFFER = re.compile(r"^(BUF|HB)")
 VT_SUFFIX = re.compile(r"\b(\w+_ASAP7_75t_)(SL|L)\b")
 TOKEN = re.compile(r"""
