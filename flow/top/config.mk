@@ -33,6 +33,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(READOUT_VIEWS)/zone_readout_ff.li
 export DIE_AREA = 0 0 300.544 988.2
 export CORE_AREA = 1.08 1.08 299.464 987.12
 export POST_FLOORPLAN_TCL = $(TOP_ROOT)/tools/top_noise_cures.tcl
+# scan flops swapped in before the placement groups are made, so that the groups take them
+export PRE_MACRO_PLACE_TCL = $(TOP_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/place_groups.tcl
 export MACRO_PLACE_HALO = 0 0
@@ -72,6 +74,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS = 0
 export SKIP_REPORT_METRICS = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/release_groups.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 

@@ -44,7 +44,7 @@ $(TOP_NETLIST): $(TOP_RTL) constraints/hacc_top.sdc tools/synthesize.tcl $(TOP_S
 TOP_RESULTS := $(TOP)/flow/results/asap7/hacc_top/base
 TOP_DEF := $(TOP)/def
 TOP_FLOW_FILES := flow/top/config.mk flow/top/macro_place.tcl flow/top/place_groups.tcl \
-  flow/top/keep_out_taps.tcl flow/top/pins.tcl tools/top_noise_cures.tcl
+  flow/top/keep_out_taps.tcl flow/top/pins.tcl tools/top_noise_cures.tcl flow/top/scan_swap.tcl
 
 TOP_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
@@ -76,7 +76,8 @@ $(TOP_RESULTS)/2_3_floorplan_tapcell.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOW_
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/2_3_floorplan_tapcell.odb flow/top/pdn.tcl flow/top/quiet_supply.tcl
 	$(TOP_FLOW) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/top/release_groups.tcl flow/top/place_repair.tcl
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/top/release_groups.tcl flow/top/place_repair.tcl \
+  flow/top/scan_stitch.tcl
 	$(TOP_FLOW) do-place
 
 $(TOP_DEF)/floorplan.def: $(TOP_RESULTS)/2_3_floorplan_tapcell.odb
