@@ -211,7 +211,7 @@ test:
 	$(MAKE) xcheck
 
 ci-function:
-	signoff run signoff/hacc_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI)/hacc_top
+	signoff run signoff/hacc_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI)/hacc_top
 	signoff run signoff/hacc_slice.toml --only lock,design,bench -j $(THREADS) --out $(CI)/hacc_slice
 
 ci-flow: slice-place slice-place-check slice-check slice-eqcheck
@@ -221,3 +221,27 @@ ci-early: $(SLICE_DEF)/place.def $(TOP_NETLIST)
 	signoff run signoff/hacc_top.toml --early $(TOP_NETLIST) --out $(CI)/hacc_top.early
 
 ci: test ci-function ci-flow ci-early
+
+# Both levels to GDS, the whole sign-off of each (slice first, since the top's
+# levels check reads the slice's run), and the project's own checks.
+SIGNOFF_OUT := build/signoff
+
+.PHONY: signoff vt-share own-checks
+signoff: slice-final slice-views top-final
+	signoff run signoff/hacc_slice.toml -j $(THREADS) --out $(SIGNOFF_OUT)/hacc_slice
+	signoff run signoff/hacc_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/hacc_top
+	$(MAKE) own-checks
+
+vt-share: $(SLICE_DEF)/final.def $(TOP_DEF)/final.def
+	python3 scripts/vt_share.py $(SLICE_DEF)/final.def
+	python3 scripts/vt_share.py $(TOP_DEF)/final.def --block hacc_slice=$(SLICE_DEF)/final.def
+
+own-checks:
+	$(MAKE) xcheck
+	$(MAKE) scan-shift LEVEL=hacc_slice SCAN_LAYOUT=$(SLICE_RESULTS)/6_final.odb
+	$(MAKE) flat-timing
+	$(MAKE) macro-ir
+	$(MAKE) slice-check
+	python3 scripts/top_check_floorplan.py --def $(TOP_DEF)/final.def --config flow/top/config.mk
+	$(MAKE) vt-share
+

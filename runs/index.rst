@@ -96,4 +96,15 @@ estimated wires and an ideal clock. A record of each run is linked from the firs
      - 0 by the router, 166+ sign-off markers
      - 43,402
      - not read
+   * - `R007 <r007-top-signoff.rst>`_
+     - 54e5daa
+     - top
+     - whole sign-off (routing and DRC not read)
+     - +53.3
+     - 0
+     - +8.0
+     - 5 edges, 1 track over
+     - not read
+     - 43,402
+     - not read
 

@@ -44,7 +44,7 @@ sdc = ["constraints/hacc_top_shift.sdc"]
 ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0 }
 stage = "layout"
-reason = "the slices' chains exist only in their layouts, so the top's scan ports to them carry data only in the netlist"
+reason = "the top's flops are swapped for scan flops after the floorplan and stitched after the first global placement, and the slices' chains exist only in their layouts"
 
 [[crossing]]
 scheme = "reset"
@@ -60,3 +60,9 @@ reason = "request and acknowledge of the bridge's two handshakes and the core-al
 scheme = "qualified"
 from = ["u_south_bridge.config_hold*", "u_south_bridge.status_hold_*"]
 reason = "held in the sending domain from request to acknowledge and taken only under the synchronized request"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan data: scan_en is held at 0 in functional mode, so no flop takes it; shift mode times the chains"
