@@ -6,7 +6,7 @@ minutes from placement to GDS).
 
 The placed top of this build read +100.4 ps of setup WNS at SS with estimated wires and an ideal clock, and
 -80.9 ps on a trial global route before the tree (``report_place.tcl`` on its ``3_place.odb``); hold read
-+11.9 ps.
++11.9 ps, and the design area was 194,734 um2, 66% of the core with the slices and the macro.
 
 The tree builder, unbounded, gave 340 ps of skew; it is now bounded to 30 ps and routes the tree on M5 to M7,
 which cut the latency by about 100 ps. It balanced the slices against the latest register of their views, so a

@@ -28,7 +28,7 @@ runs named in the last column, whose records are in `runs/`. Timing is at the sl
 | Hold slack, both modes | at least 0 | +9.0 ps | +8.0 ps | R005, R006 |
 | Flat timing across both levels | at least 0 | func +28.3 ps setup, +9.3 ps hold; shift hold -41.4 ps, since fixed, not rerun | | R006 |
 | Cells (plan: slice 26,000, top 15,000) | at most 1.5 x the locked figure | 18,215 synthesized, 23,626 routed | 21,951 synthesized, 43,402 routed | R001, R003, R006 |
-| Slice utilization | 52% | 52.6% placed, 54.2% routed | | R002, R003 |
+| Utilization (the slice's target) | slice 52% | 52.6% placed, 54.2% routed | 66% placed, slices and macro included | R002, R003, R006 |
 | Placed WNS at SS (ideal clock, estimated wires) | within about 44 ps of met | +35.7 ps | +100.4 ps (-80.9 ps on a trial global route) | R002, R006 |
 | Slice shape | about twice as tall as wide | 105.4 x 216.0 um | | R003 |
 | Channels between slices | at most 12 um | | 9.98 um | `make top-check` |
