@@ -21,8 +21,8 @@ EQUIV_LIBS := $(foreach vt,LVT RVT SLVT, \
   $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
   $(EQUIV_LIB_DIR)/fakeram_256x128.lib
 
-.PHONY: slice-eqcheck
-slice-eqcheck: $(EQUIV_DIR)/job.yaml $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/hacc_slice.v \
+.PHONY: slice-equivalence
+slice-equivalence: $(EQUIV_DIR)/job.yaml $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/hacc_slice.v \
   $(EQUIV_DIR)/in/stages/ladder.txt
 	cd "$$(realpath $(EQUIV_DIR))" || exit 1; \
 	rm -f run.log report.json difference.vcd; \
@@ -35,7 +35,7 @@ slice-eqcheck: $(EQUIV_DIR)/job.yaml $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/hacc_
 # so every input is copied into in/ below the real build folder.
 
 # reference, without the scan outputs that only the layout drives
-$(EQUIV_DIR)/in/ref.v: $(EQUIV_RTL) tools/eqcheck.mk
+$(EQUIV_DIR)/in/ref.v: $(EQUIV_RTL) tools/equivalence.mk
 	mkdir -p $(@D)
 	$(SYNTH_EXE) ref --top hacc_slice $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --threads $(EQUIV_THREADS) --findings $(EQUIV_DIR)/ref_findings.txt -o $@ $(EQUIV_RTL) \
@@ -57,7 +57,7 @@ $(EQUIV_DIR)/in/stages/ladder.txt: $(EQUIV_SLICE_SYNTH)
 	mkdir -p $(@D)
 	cp -R $(EQUIV_SLICE_STAGES)/. $(@D)/
 
-$(EQUIV_DIR)/job.yaml: tools/eqcheck/hacc_slice.yaml tools/eqcheck.mk
+$(EQUIV_DIR)/job.yaml: tools/eqcheck/hacc_slice.yaml tools/equivalence.mk
 	mkdir -p $(@D)
 	sed -e "s|@LIBERTY@|$$(printf "'%s', " $(EQUIV_LIBS) | sed 's/, $$//')|" \
 	  -e "s|@THREADS@|$(EQUIV_THREADS)|" $< > $@
