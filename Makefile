@@ -24,7 +24,7 @@ $(STAMPS)/%.sha: % FORCE
 FORCE:
 
 include tools/tools.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/checks.mk
 
 .PHONY: all
@@ -214,7 +214,7 @@ ci-function:
 	signoff run signoff/hacc_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI)/hacc_top
 	signoff run signoff/hacc_slice.toml --only lock,design,bench -j $(THREADS) --out $(CI)/hacc_slice
 
-ci-flow: slice-place slice-place-check slice-check slice-eqcheck
+ci-flow: slice-place slice-place-check slice-check slice-equivalence
 
 ci-early: $(SLICE_DEF)/place.def $(TOP_NETLIST)
 	signoff run signoff/hacc_slice.toml --early $(SLICE_DEF)/place.def --out $(CI)/hacc_slice.early
