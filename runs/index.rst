@@ -99,7 +99,7 @@ estimated wires and an ideal clock. A record of each run is linked from the firs
    * - `R007 <r007-top-signoff.rst>`_
      - 54e5daa
      - top
-     - whole sign-off (routing and DRC not read)
+     - whole sign-off (DRC not read)
      - +53.3
      - 0
      - +8.0

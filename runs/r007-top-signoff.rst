@@ -3,7 +3,7 @@ R007: first whole sign-off of the top
 
 The routed top of R006 (commit 54e5daa, before the top had scan) went through the whole sign-off
 (``signoff run signoff/hacc_top.toml -j 8``, with the configuration of commit 951e6f8, which feeds the grid from the bump map as
-power sources). This record was written while the run was still in its routing and DRC checks; the lines
+power sources). This record was written while the run was still in its DRC check; the lines
 below are those it had printed by then::
 
     FAIL  structure    4 of 6 items passed, 64 s
@@ -18,9 +18,14 @@ below are those it had printed by then::
     FAIL  ir           1 of 3 items passed, 2050 s
             fail drop/VDD: 2.5454 % (at most 2), 17.8 mV at u_readout (150.272, 967.12)
             fail drop/VSS: 2.2956 % (at most 2), 16.1 mV at u_readout (150.272, 970.42)
+    PASS  routing      6 of 6 items passed, 3425 s
 
 Lock, rebuilt, size, design, placement, equiv, rtl, bench, parasitics, electrical, corners, coverage, constrained,
 exceptions, clocks, sdc, grid, macros and power passed as well.
+
+The routing check passed. The separate routing run of R006, with its 166 markers, had been stopped while the
+checker was still re-checking in smaller tiles the tiles where it had found markers; here that re-check ran
+to the end and left none.
 
 The structure failures are the AHB read bits that every register reads as 0 and the AHB inputs that no
 register uses, plus, on this pre-scan layout, the top's tied scan outputs and unread scan inputs; they need

@@ -53,8 +53,8 @@ Closed:
 - The slice from synthesis to GDS and its views for the top. Its whole sign-off passed every check but the run
   record, which has been written since (R005).
 - The top from synthesis to a routed, merged GDS with timing met (R006). In its whole sign-off run, lock,
-  design, bench, coverage, mutants, gatesim, size, equiv, rtl, placement, grid, macros, power, lvs (with VDDA a
-  net of its own), slack, clocks, electrical, corners, parasitics, sdc, constrained and exceptions passed.
+  design, bench, coverage, mutants, gatesim, size, equiv, rtl, placement, grid, macros, power, routing, lvs (with
+  VDDA a net of its own), slack, clocks, electrical, corners, parasitics, sdc, constrained and exceptions passed.
 - The project's own checks: X check after reset, scan shift through every slice chain, SLVT share, the
   floorplan rules at both levels, flat timing, and the readout macro's IR per net, each seen to fail on a bad
   input.
@@ -68,8 +68,9 @@ Open:
 - The top's structure check (constant AHB read bits and unused AHB inputs to list with reasons), its functional
   crossing entry for the scan inputs (added, not yet run), its run record, and its levels check, which waits for
   a repeated whole slice run.
-- The top's routing and DRC results of the whole run were not read before this landing; a separate routing check
-  had found 166 markers that the router's own check does not report.
+- The top's DRC result of the whole run was not read before this landing. Its routing check passed; the
+  separate routing run of R006 had been stopped while the checker was still re-checking, in smaller tiles,
+  the tiles where it had found markers.
 - The top gained full scan at commit eb0e78e. The sign-off figures above come from the layout of 54e5daa, before
   scan; the scanned layout was only routed in a separate build (setup +31.9 ps, hold +9.2 ps in the flow's own
   report) and has had no sign-off run.
