@@ -44,7 +44,8 @@ The own macro IR check (``make macro-ir``, same database) read 0.68% on VDD at 4
 
 Sign-off's routing check, run on its own on this layout, had found 166 markers (end-of-line keep-out on M2 to M6,
 minimum width on M5 and spacing) when it was stopped after 27 minutes, while the router's own check reads 0. The
-one traced marker is a 24 x 13 nm router patch on M5 near a slice's ``rec_data[15]`` pin. The cause is not found
-yet; the whole sign-off run gives the full list.
+one traced marker is a 24 x 13 nm router patch on M5 near a slice's ``rec_data[15]`` pin. The checker was
+still re-checking those tiles in smaller ones when it was stopped; in the whole run (R007) the routing check
+passed.
 
 The top's own flops are not scan flops yet: the swap and stitch of the slice flow are not in the top flow.
