@@ -46,6 +46,31 @@ hold = { scan_en = 0 }
 stage = "layout"
 reason = "the top's flops are swapped for scan flops after the floorplan and stitched after the first global placement, and the slices' chains exist only in their layouts"
 
+# AHB bits with no register behind them
+[[allow]]
+what = "constant_output"
+names = ["hrdata[17]", "hrdata[18]", "hrdata[19]", "hrdata[20]", "hrdata[21]", "hrdata[23]", "hrdata[24]",
+  "hrdata[25]", "hrdata[26]", "hrdata[28]", "hrdata[29]", "hrdata[31]"]
+reason = "read data bits that are reserved, and so 0, in every register; the ID register's value sets the other upper bits"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]",
+  "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]",
+  "hwdata[31]"]
+reason = "no writable register field lies above bit 15, and writes to reserved bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave treats SEQ as NONSEQ and BUSY as IDLE, so only htrans[1] decides whether a transfer is taken"
+
+[[allow]]
+what = "unread_input"
+names = ["shift_data[31]", "shift_data[38]", "shift_data[39]", "shift_data[46]", "shift_data[47]", "shift_data[54]",
+  "shift_data[55]", "shift_data[62]", "shift_data[63]"]
+reason = "spare bits 7 to 15 of a shift table beat, which the beat format leaves unused"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
