@@ -15,8 +15,8 @@ TOP_SLICE_LIBS := $(foreach corner,ss tt ff,$(TOP_SLICE_VIEWS)/hacc_slice_$(corn
 .PHONY: top-views
 top-views: $(READOUT_VIEWS)
 
-$(READOUT_VIEWS) &: $(READOUT)/generate_views.py
-	python3 $<
+$(READOUT_VIEWS) &: $(call content,$(READOUT)/generate_views.py)
+	python3 $(READOUT)/generate_views.py
 
 # Top synthesis at SS, the macros' views last since the first file sets the units
 
@@ -26,7 +26,8 @@ TOP_SS_LIBS := $(filter-out %fakeram_256x128.lib,$(SS_LIBS)) \
 .PHONY: top-synth
 top-synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_RTL) constraints/hacc_top.sdc tools/synthesize.tcl $(TOP_SLICE_VIEWS)/hacc_slice_ss.lib $(READOUT_VIEWS)
+$(TOP_NETLIST): $(call content,$(TOP_RTL) constraints/hacc_top.sdc tools/synthesize.tcl $(TOP_SLICE_VIEWS)/hacc_slice_ss.lib \
+  $(READOUT_VIEWS))
 	mkdir -p $(@D)
 	SYNTH_TOP=hacc_top \
 	SYNTH_FILES="$(TOP_RTL)" \
@@ -64,28 +65,29 @@ top-floorplan: $(TOP_DEF)/floorplan.def
 top-grid: $(TOP_DEF)/grid.def
 top-place: $(TOP_DEF)/place.def
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) constraints/hacc_top.sdc $(TOP_SLICE_LEF) $(READOUT_VIEWS)
+$(TOP_RESULTS)/1_synth.odb: $(call content,$(TOP_NETLIST) constraints/hacc_top.sdc $(TOP_SLICE_LEF) $(READOUT_VIEWS))
 	mkdir -p $(@D)
 	cp $(TOP_NETLIST) $(@D)/1_2_yosys.v
 	cp constraints/hacc_top.sdc $(@D)/1_2_yosys.sdc
 	$(TOP_FLOW) do-1_synth
 
-$(TOP_RESULTS)/2_3_floorplan_tapcell.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOW_FILES)
+$(TOP_RESULTS)/2_3_floorplan_tapcell.odb: $(call content,$(TOP_RESULTS)/1_synth.odb $(TOP_FLOW_FILES))
 	$(TOP_FLOW) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/2_3_floorplan_tapcell.odb flow/top/pdn.tcl flow/top/quiet_supply.tcl
+$(TOP_RESULTS)/2_floorplan.odb: $(call content,$(TOP_RESULTS)/2_3_floorplan_tapcell.odb flow/top/pdn.tcl \
+  flow/top/quiet_supply.tcl)
 	$(TOP_FLOW) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/top/release_groups.tcl flow/top/place_repair.tcl \
-  flow/top/scan_stitch.tcl
+$(TOP_RESULTS)/3_place.odb: $(call content,$(TOP_RESULTS)/2_floorplan.odb flow/top/release_groups.tcl \
+  flow/top/place_repair.tcl flow/top/scan_stitch.tcl)
 	$(TOP_FLOW) do-place
 
-$(TOP_DEF)/floorplan.def: $(TOP_RESULTS)/2_3_floorplan_tapcell.odb
-$(TOP_DEF)/grid.def: $(TOP_RESULTS)/2_floorplan.odb
-$(TOP_DEF)/place.def: $(TOP_RESULTS)/3_place.odb
+$(TOP_DEF)/floorplan.def: $(call content,$(TOP_RESULTS)/2_3_floorplan_tapcell.odb)
+$(TOP_DEF)/grid.def: $(call content,$(TOP_RESULTS)/2_floorplan.odb)
+$(TOP_DEF)/place.def: $(call content,$(TOP_RESULTS)/3_place.odb)
 $(TOP_DEF)/%.def:
 	mkdir -p $(@D)
-	LAYOUT_IN=$< LAYOUT_OUT=$@ $(PNR_SCRIPT) flow/top/write_def.tcl
+	LAYOUT_IN=$(call stamped,$<) LAYOUT_OUT=$@ $(PNR_SCRIPT) flow/top/write_def.tcl
 
 # Reports on the placed top: timing at SS, bump map, early static IR, picture, own checks
 
@@ -102,9 +104,9 @@ top-place-report: $(TOP_RESULTS)/3_place.odb
 
 top-bumps: $(TOP_BUMPS)/sources.toml
 
-$(TOP_BUMPS)/sources.toml $(TOP_BUMPS)/sources.tcl &: $(TOP_DEF)/grid.def flow/top/bump_map.py
+$(TOP_BUMPS)/sources.toml $(TOP_BUMPS)/sources.tcl &: $(call content,$(TOP_DEF)/grid.def flow/top/bump_map.py)
 	mkdir -p $(TOP_BUMPS)
-	python3 flow/top/bump_map.py --def $< --toml $(TOP_BUMPS)/sources.toml --tcl $(TOP_BUMPS)/sources.tcl --map $(TOP_BUMPS)/bumps.csv
+	python3 flow/top/bump_map.py --def $(TOP_DEF)/grid.def --toml $(TOP_BUMPS)/sources.toml --tcl $(TOP_BUMPS)/sources.tcl --map $(TOP_BUMPS)/bumps.csv
 
 top-ir: $(TOP_RESULTS)/3_place.odb $(TOP_BUMPS)/sources.tcl
 	IR_SOURCES=$(CURDIR)/$(TOP_BUMPS)/sources.tcl IR_REPORT=$(CURDIR)/$(TOP)/ir_early.rpt \
@@ -137,35 +139,35 @@ top-grt: $(TOP_DEF)/grt.def
 top-route: $(TOP_DEF)/route.def
 top-final: $(TOP_DEF)/final.def $(TOP_GDS)
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/top/cts_prepare.tcl tools/top_cts.tcl \
-  flow/top/cts_repair.tcl constraints/hacc_top.sdc
+$(TOP_RESULTS)/4_cts.odb: $(call content,$(TOP_RESULTS)/3_place.odb flow/top/cts_prepare.tcl tools/top_cts.tcl \
+  flow/top/cts_repair.tcl constraints/hacc_top.sdc)
 	$(TOP_FLOW) do-cts
 
 # global route with repair on its parasitics, then detailed route on M2 to M7
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/top/global_route.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(call content,$(TOP_RESULTS)/4_cts.odb flow/top/global_route.tcl)
 	$(TOP_FLOW) do-5_1_grt
 
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/top/detail_route.tcl
+$(TOP_RESULTS)/5_2_route.odb: $(call content,$(TOP_RESULTS)/5_1_grt.odb flow/top/detail_route.tcl)
 	$(TOP_FLOW) do-5_2_route
 
 # filler cells, final database and DEF, timing at both corners, GDS merged with the
 # cell and slice layouts
-$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds &: $(TOP_RESULTS)/5_2_route.odb \
-  flow/top/final_prepare.tcl flow/top/final_report.tcl $(SLICE)/hacc_slice.gds
+$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds &: $(call content,$(TOP_RESULTS)/5_2_route.odb \
+  flow/top/final_prepare.tcl flow/top/final_report.tcl $(SLICE)/hacc_slice.gds)
 	$(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 	$(TOP_FLOW) do-gds
 
-$(TOP_DEF)/cts.def: $(TOP_RESULTS)/4_cts.odb
-$(TOP_DEF)/grt.def: $(TOP_RESULTS)/5_1_grt.odb
-$(TOP_DEF)/route.def: $(TOP_RESULTS)/5_2_route.odb
+$(TOP_DEF)/cts.def: $(call content,$(TOP_RESULTS)/4_cts.odb)
+$(TOP_DEF)/grt.def: $(call content,$(TOP_RESULTS)/5_1_grt.odb)
+$(TOP_DEF)/route.def: $(call content,$(TOP_RESULTS)/5_2_route.odb)
 
 # The GDS was streamed from the flow's own DEF, so sign-off reads that DEF.
-$(TOP_DEF)/final.def: $(TOP_RESULTS)/6_final.def
+$(TOP_DEF)/final.def: $(call content,$(TOP_RESULTS)/6_final.def)
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(call stamped,$<) $@
 
-$(TOP_GDS): $(TOP_RESULTS)/6_final.gds
-	cp $< $@
+$(TOP_GDS): $(call content,$(TOP_RESULTS)/6_final.gds)
+	cp $(call stamped,$<) $@
 
 top-route-image: $(TOP_DEF)/final.def
 	LAYOUT_DEF=$< LAYOUT_IMAGE=$(TOP)/route.png IMAGE_LEFS="$(TOP_IMAGE_LEFS)" QT_QPA_PLATFORM=offscreen \
