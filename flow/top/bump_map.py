@@ -17,7 +17,11 @@ NETS = ("VDD", "VSS", "VDDA")
 # The denser VDD/VSS field reaches this many 20 um steps past the readout macro on the west,
 # east and south sides.
 DENSE_REACH = 2
-READOUT_NETS = ["VDD", "VDDA", "VSS"]
+
+# Over the readout macro the bumps stand on an 18 um lattice, the closest that 16 um pads allow,
+# in three rows from bottom to top. Each column takes the three supplies in turn, one place on
+# from the column west of it, and the column on the macro's centre line has them in this order.
+READOUT_NETS = ["VDDA", "VDD", "VSS"]
 
 
 def read_macro(path):
@@ -60,28 +64,35 @@ def bump_sites(die, readout, size):
     macro_x, macro_y = readout
     inside = lambda x, y: left + EDGE <= x <= right - EDGE and bottom + EDGE <= y <= top - EDGE
 
-    # Over the readout macro, two rows on the 20 um lattice with the three supplies in turn,
-    # each row two places on from the other, so every net has a bump in every third column.
-    columns = int(round(size[0] / DENSE_PITCH))
-    rows = int(round(size[1] / DENSE_PITCH))
+    # The grid analysis draws a macro's current at the middle of each of its supply stripes, so
+    # every net gets a bump on the macro's centre line. The top row is held inside the die.
+    pitch = PAD + 2
+    centre_x = macro_x + size[0] / 2
+    top_row = min(macro_y + size[1], top - EDGE)
+    rows_y = [top_row - pitch * (2 - row) for row in range(3)]
+    reach = int((size[0] / 2 - PAD / 2) // pitch)
     sites = []
-    for row in range(rows):
-        for column in range(columns):
-            x = macro_x + DENSE_PITCH / 2 + DENSE_PITCH * column
-            y = macro_y + DENSE_PITCH / 2 + DENSE_PITCH * row
-            sites.append((READOUT_NETS[(column + 2 * row) % len(READOUT_NETS)], x, y))
+    for row, y in enumerate(rows_y):
+        for column in range(-reach, reach + 1):
+            net = READOUT_NETS[(row + column) % len(READOUT_NETS)]
+            sites.append((net, centre_x + pitch * column, y))
 
-    # denser VDD/VSS field on a 20 um lattice round the macro's west, east and south sides
+    # denser VDD/VSS field on a 20 um lattice round the macro's west, east and south sides,
+    # VDD and VSS alternating along rows and columns
+    west = centre_x - pitch * (reach + 1)
+    east = centre_x + pitch * (reach + 1)
+    side_columns = [west - DENSE_PITCH * step for step in range(DENSE_REACH)]
+    side_columns += [east + DENSE_PITCH * step for step in range(DENSE_REACH)]
+    south_rows = [rows_y[0] - pitch - DENSE_PITCH * step for step in range(DENSE_REACH)]
+    south_columns = [centre_x + DENSE_PITCH * (step + 0.5) for step in range(-5, 5)]
+    places = [(x, y) for x in side_columns for y in rows_y + south_rows]
+    places += [(x, y) for x in south_columns for y in south_rows]
     dense = []
-    for row in range(-DENSE_REACH, rows):
-        for column in range(-DENSE_REACH, columns + DENSE_REACH):
-            if 0 <= column < columns and row >= 0:
-                continue
-            x = macro_x + DENSE_PITCH / 2 + DENSE_PITCH * column
-            y = macro_y + DENSE_PITCH / 2 + DENSE_PITCH * row
-            site = ("VDD" if (row + column) % 2 == 0 else "VSS", x, y)
-            if inside(x, y) and not overlaps(site, sites):
-                dense.append(site)
+    for x, y in sorted(places):
+        parity = int(round(x / DENSE_PITCH)) + int(round(y / DENSE_PITCH))
+        site = ("VDD" if parity % 2 == 0 else "VSS", x, y)
+        if inside(x, y) and not overlaps(site, sites + dense):
+            dense.append(site)
     sites += dense
 
     # main field, VDD and VSS interleaved, symmetric about the spine

@@ -1,4 +1,5 @@
-# Early static IR drop of the placed top at TT, fed at the bump map's source points
+# Static IR drop of the top at TT, fed at the bump map's source points, on the placed
+# database unless IR_LAYOUT names another
 
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 foreach vt {LVT RVT SLVT} {
@@ -10,18 +11,28 @@ foreach vt {LVT RVT SLVT} {
 foreach lib [concat $::env(IR_SLICE_LIBS) $::env(IR_READOUT_LIB)] {
     read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+set layout [expr {[info exists ::env(IR_LAYOUT)] ? $::env(IR_LAYOUT) : "$::env(RESULTS_DIR)/3_place.odb"}]
+if {[file extension $layout] eq ".def"} {
+    foreach lef $::env(IR_LEFS) {
+        read_lef $lef
+    }
+    read_def $layout
+} else {
+    read_db $layout
+}
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 
-# The platform gives M8 and M9 no resistance; this is the value the sign-off check uses
-# (0.4 ohm a square at their 40 nm minimum width).
-set_layer_rc -layer M8 -resistance 0.01 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 0.01 -capacitance 1e-10
-
+# The platform's layers carry no sheet resistance for the grid analysis, so we set the
+# kit's, in ohm a square and ohm a cut. M7 to M9 are thin in ASAP7, so the top straps
+# are as resistive as M7.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+set sheet_ohms {M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463 V5 11.8
+    M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401}
+dict for {layer_name ohms} $sheet_ohms {
+    [$tech findLayer $layer_name] setResistance $ohms
+}
+
 set units [$block getDbUnitsPerMicron]
 
 # Block instances draw what IR_BLOCK_MW gives for their master, in mW a copy.

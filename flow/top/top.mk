@@ -93,12 +93,12 @@ $(TOP_DEF)/%.def:
 
 TOP_BUMPS := $(TOP)/bumps
 
-# Power of each block copy in the early IR, in mW. A slice takes its placed database's
-# estimate at TT. The readout macro takes its Liberty's 55 mW plus the 40 mW that sign-off
-# adds to it, and sign-off draws that sum from each of its three supply nets.
-TOP_IR_MW ?= hacc_slice=33.3 zone_readout=95
+# Power of each block copy in the IR estimates, in mW. A slice takes its own sign-off
+# run's figure. The readout macro takes the 40 mW that sign-off adds to its Liberty's
+# 0.3 mW, and sign-off draws that sum from each of its three supply nets.
+TOP_IR_MW ?= hacc_slice=49.7 zone_readout=40.3
 
-.PHONY: top-place-report top-bumps top-ir top-image top-check top-early
+.PHONY: top-place-report top-bumps top-ir top-ir-final top-image top-check top-early
 top-place-report: $(TOP_RESULTS)/3_place.odb
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/report_place.tcl RUN_LOG_NAME_STEM=3_report
 
@@ -113,6 +113,18 @@ top-ir: $(TOP_RESULTS)/3_place.odb $(TOP_BUMPS)/sources.tcl
 	  IR_SLICE_LIBS="$(addprefix $(CURDIR)/,$(TOP_SLICE_VIEWS)/hacc_slice_tt.lib)" \
 	  IR_READOUT_LIB=$(CURDIR)/$(READOUT)/zone_readout_tt.lib IR_BLOCK_MW="$(TOP_IR_MW)" \
 	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/ir_early.tcl RUN_LOG_NAME_STEM=3_ir
+
+# The same estimate on the routed top, in OpenROAD's grid analysis, which draws a macro's
+# current at the middle of each supply stripe as sign-off does (about 8 minutes a net)
+top-ir-final: $(TOP_DEF)/final.def $(TOP_BUMPS)/sources.tcl
+	mkdir -p $(TOP)/ir_final
+	PLATFORM_DIR=$(ASAP7) SDC_FILE=constraints/hacc_top.sdc REPORTS_DIR=$(TOP)/ir_final \
+	  IR_LAYOUT=$(TOP_DEF)/final.def IR_LEFS="$(TOP_IMAGE_LEFS) $(ASAP7)/lef/fakeram_256x128.lef" \
+	  IR_SOURCES=$(TOP_BUMPS)/sources.tcl IR_REPORT=$(TOP)/ir_final/ir.rpt \
+	  IR_SLICE_LIBS=$(TOP_SLICE_VIEWS)/hacc_slice_tt.lib IR_READOUT_LIB=$(READOUT)/zone_readout_tt.lib \
+	  IR_BLOCK_MW="$(TOP_IR_MW)" \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/top/ir_early.tcl > $(TOP)/ir_final/ir.log 2>&1
+	cat $(TOP)/ir_final/ir.rpt
 
 TOP_IMAGE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
