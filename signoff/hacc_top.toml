@@ -2,6 +2,9 @@
 include = ["signoff/hacc_top.limits.toml", "signoff/hacc_top_bumps.toml"]
 design = "designs/hacc_top.json"
 
+# The routed top is 300 x 988 um with 380,000 instances; its DRC windows alone take over an hour.
+patience = 3
+
 # readout macro, a black box with the bench's model
 [[macro]]
 name = "zone_readout"
