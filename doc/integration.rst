@@ -82,8 +82,13 @@ Timing
    * - reset
      - none, so a request captured before a core reset still returns its data
    * - test
-     - ``burst_req`` is held low while ``test_mode`` = 1, so scan shift and capture never show the
-       macro a request
+     - ``burst_req`` is the request register's output gated by ``~test_mode``, so it is held low
+       while ``test_mode`` = 1, also while the register shifts chain data, and scan shift and capture
+       never show the macro a request
+   * - power-up
+     - ``burst_req`` is undefined until the third ``clk`` edge with ``rst_n`` low, unless
+       ``test_mode`` = 1. The macro must accept such requests. HACC drops their returns, because its
+       count of outstanding requests is cleared at that edge.
 
 The setup and clock-to-output figures are 65% of the core period and are the macro's own. The hold
 and minimum clock-to-output figures are our assumption. If the real macro has more hold or less than
@@ -171,8 +176,8 @@ Host
 * After a core reset, wait for STATUS.CORE_RESET = 0 before starting a burst.
 * Start no AHB transfer in the first two ``hclk`` cycles after ``hresetn`` rises, because the slave is
   still in reset then and ignores it.
-* Hold ``rst_n`` and ``hresetn`` low for at least two periods of their clocks, and keep ``test_mode``
-  and ``scan_en`` at 0 in functional mode.
+* Hold ``rst_n`` low for at least 8 ``clk`` periods (7.1 ns) and ``hresetn`` for at least two ``hclk``
+  periods (4.0 ns), and keep ``test_mode`` and ``scan_en`` at 0 in functional mode.
 
 Point-cloud engine
 ~~~~~~~~~~~~~~~~~~
@@ -192,4 +197,32 @@ burst, not a count of the estimator's own, because a core reset restarts HACC's 
 table's last beat must be taken at least 3 cycles before group 0 of burst F reaches T1, or the burst
 runs without shifts. While ``depth_ready`` is high, that point is 14 cycles before burst F's
 ``depth_first`` word is offered. A table completed before the host writes START for burst F is
-always in time. After a core reset the whole table must be sent again.
+always in time. A table that misses its burst is dropped two cycles after that burst's group 0
+reaches T1, and from then on HACC takes and discards every beat for a frame that is not ahead of F,
+so the port stays open for the table of F + 1. After a core reset the whole table must be sent
+again.
+
+Resets and test mode
+--------------------
+
+``rst_n`` must be held low for at least 8 ``clk`` periods (7.1 ns). HACC itself needs fewer, because
+its record spine holds off the slices' late records and the core's reset is reported to ``hclk``
+through a handshake. The 8 periods keep both effects covered with margin: they hold the top in reset
+beyond the two extra edges of the slices' reset path and span more than two ``hclk`` periods plus the
+synchronizer. ``hresetn`` needs only two ``hclk`` periods (4.0 ns).
+
+At power-up both resets must be applied. From power-up until the third rising edge of ``clk`` with
+``rst_n`` low, ``burst_req``, ``depth_valid``, ``depth_first`` and ``shift_ready`` are undefined. The
+point-cloud engine and the motion estimator must hold their side of the depth and shift ports in reset
+until that edge, so that neither takes a word or counts a beat as taken. STATUS.BUSY and the START
+crossing in ``hclk`` are cleared by the core reset and not by ``hresetn``, so the host must not rely on
+``hresetn`` alone at power-up.
+
+After scan capture the request register holds pattern data, and the ``test_mode`` gate passes it to
+the macro as soon as ``test_mode`` falls. Test mode is therefore left in this order:
+
+#. ``scan_en`` falls.
+#. ``rst_n`` is held low for at least 8 ``clk`` edges with ``test_mode`` still 1, and ``hresetn`` is
+   applied as well, because the ``hclk`` registers also hold pattern data.
+#. ``test_mode`` falls.
+#. ``rst_n`` and ``hresetn`` are released as after power-up.

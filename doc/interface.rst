@@ -222,8 +222,8 @@ writes.
      - STATUS
      - RO, W1C on [4:2]
      - [0] BUSY, [1] CORE_RESET, [2] CADENCE, [3] NOSHIFT, [4] BUSERR, [15:8] FRAME_COUNT
-     - sticky bits 0, BUSY 1 and FRAME_COUNT 0 until the core's first status report, CORE_RESET
-       as the core
+     - sticky bits 0 and FRAME_COUNT 0 until the core's first status report. BUSY is kept and
+       CORE_RESET follows the core.
 
 STATUS fields:
 
@@ -233,10 +233,11 @@ STATUS fields:
    * - Field
      - Meaning
    * - BUSY
-     - 1 from the accepted START write until the core reports the end of that burst, and after
-       ``hresetn`` until the core reports that no burst is running
+     - 1 from the accepted START write until the core reports the end of that burst, 0 while
+       CORE_RESET is 1. ``hresetn`` does not change it.
    * - CORE_RESET
-     - 1 while the core is in reset
+     - 1 from the ``hclk`` cycle in which the core's reset is seen until the core's first status
+       report after the release has been acknowledged, so it reads 1 after every core reset
    * - CADENCE
      - sticky, set when a slice dropped an SRAM read because of a bank collision
    * - NOSHIFT
@@ -288,7 +289,8 @@ Shift port
 ``shift_ready`` comes from a register and never depends on ``shift_valid`` within the cycle. A beat
 is taken at a rising edge of ``clk`` at which both are high, and ``shift_data`` is sampled only then,
 so the estimator may change ``shift_data`` or drop ``shift_valid`` in any other cycle. ``shift_ready``
-is low while a complete table waits for its frame, and while the core is in reset.
+is low while a complete table waits for its frame, and while the core is in reset. A beat whose frame
+is not ahead of the last switched frame (see `Shift table`_) is taken and discarded.
 
 AHB-Lite port
 ~~~~~~~~~~~~~
@@ -317,9 +319,16 @@ Control and configuration
      - Ignored. BUSY stays 0 and no burst runs. OKAY.
    * - START while CORE_RESET = 1
      - Ignored. BUSY stays 0. OKAY.
-   * - START accepted just before the core enters reset
-     - The START is dropped with the reset. BUSY falls when the core is seen in reset, and no burst
-       follows the release.
+   * - START accepted before CORE_RESET reads 1, when the core reset takes effect before the START
+       has reached the sequencer
+     - The START is withdrawn. BUSY falls when CORE_RESET reads 1, and no burst follows the release.
+       The configuration reload after the release still happens.
+   * - START accepted before ``hresetn`` takes effect (the reset's first edge is one, two or three
+       ``hclk`` edges after the acceptance)
+     - The burst runs with the snapshot of its own write. BUSY stays 1 through the reset until the
+       core reports the end of that burst.
+   * - CTRL write with START whose data phase ends at the edge where ``hresetn`` takes effect
+     - Ignored, like every transfer during the reset. BUSY is not changed and no burst starts.
    * - START in the same ``hclk`` cycle as the core's end-of-burst report
      - The order is free, so the START is accepted or ignored. The next STATUS read tells which (BUSY =
        1 if accepted).
@@ -347,6 +356,12 @@ Control and configuration
 Shift table
 ~~~~~~~~~~~
 
+When group 0 of a burst with frame F reaches T1, the table is switched, and at the second edge after
+that a switch event with F reaches the shift port. F is then the last switched frame until the next
+switch event. A frame is ahead of F when (frame - F) mod 16 is 1 to 7, so with F = 5 the frames 6 to
+12 are ahead and 13 to 15 and 0 to 5 are not. At the switch event the waiting or partial table is
+dropped unless its frame is ahead of F.
+
 .. list-table::
    :header-rows: 1
 
@@ -357,17 +372,26 @@ Shift table
    * - Beat repeating a beat index of the same frame
      - It overwrites that beat's eight shifts.
    * - Beat offered while a complete table waits
-     - Not taken (``shift_ready`` is low). Once group 0 of a later burst has used or dropped the
+     - Not taken (``shift_ready`` is low). Once the switch event of a later burst has dropped the
        waiting table, ``shift_ready`` rises at the second edge after T1 captured that group 0.
    * - Beat offered at the edge where T1 captures group 0, or at one of the two edges before
      - If the shadow was complete, ``shift_ready`` was low and no beat is taken. If it was not
        complete, the beat is stored but is too late for the decision, so this burst runs with zero
-       shifts even if the beat completes the table.
+       shifts even if the beat completes the table. A table for this burst's frame is then dropped
+       at the switch event.
    * - Table incomplete when group 0 arrives
-     - The burst runs with zero shifts and NOSHIFT is set. The partial table stays and keeps filling.
+     - The burst runs with zero shifts and NOSHIFT is set. At the switch event the partial table is
+       dropped unless its frame is ahead of the burst's, in which case it stays and keeps filling.
    * - Complete table for frame F' at a burst with frame F
-     - Used if F' = F. Kept waiting if (F' - F) mod 16 is 1 to 7, and dropped otherwise. When it is
-       not used, NOSHIFT is set.
+     - Used if F' = F and it was complete 3 edges before T1 captured group 0. Kept waiting if F' is
+       ahead of F. Otherwise dropped at the switch event, also when F' = F and the table completed
+       too late. When it is not used, NOSHIFT is set.
+   * - Beat whose frame is not ahead of the last switched frame
+     - Taken (``shift_ready`` high) and discarded, from the switch event until the next one. Until
+       the first switch event after a core reset every beat is kept.
+   * - Table for frame F completed after the deadline of burst F
+     - Burst F runs with zero shifts. The table is dropped at burst F's switch event and
+       ``shift_ready`` rises, so the table for F + 1 can be taken and is used by burst F + 1.
 
 Back-pressure
 ~~~~~~~~~~~~~
@@ -390,7 +414,12 @@ Resets
 
 Each reset passes through a two-flop synchronizer in its own clock and takes effect at the third
 rising edge of that clock after the pin changes (the fourth if the pin changes within the first flop's
-setup window). A reset pulse must last at least two periods of its clock to be seen for certain.
+setup window). ``rst_n`` must be held low for at least 8 ``clk`` periods (7.1 ns), and ``hresetn`` for
+at least two ``hclk`` periods (4.0 ns).
+
+From power-up until the third rising edge of ``clk`` with ``rst_n`` low, ``depth_valid``,
+``depth_first`` and ``shift_ready`` are undefined, and so is ``burst_req``, the request to the readout
+macro inside HACC. From that edge on they are low until the reset ends.
 
 .. list-table::
    :header-rows: 1
@@ -421,10 +450,13 @@ setup window). A reset pulse must last at least two periods of its clock to be s
        carry no meaning.
    * - First transfer served after ``hresetn``
      - The one whose address phase is in the third ``hclk`` cycle after the pin rises. Registers
-       read their reset values, and BUSY reads 1 until the core's first status report after the reset
-       says that no burst is running. A START written while BUSY reads 1 is ignored.
+       read their reset values, except BUSY, which reads 1 while a burst started before the reset
+       runs or an accepted START is on its way, and 0 otherwise. A START written while BUSY reads 1
+       is ignored.
    * - ``hresetn`` during a burst
      - The core keeps running and every record comes out as without the reset. BUSY reads 1 until
        that burst ends. FRAME_COUNT reads 0 until the core's first status report after the reset and
        the core's count from then on. The next START uses the reset values unless the host writes the
        registers again.
+   * - ``hresetn`` while the core is idle
+     - BUSY stays 0, and a START is accepted in the first transfer served.

@@ -530,8 +530,8 @@ two passes one register stage in the middle of the spine.
 
 The control stage ``u_mid_control`` carries START with the burst configuration, the FIFO's pop
 credits and a copy of the shadow table (with its frame and complete flag) north. It carries the busy
-flag, the frame count, NOSHIFT and the table release south. Each of these arrives one edge after it
-left, and the figures below include that edge.
+flag, the frame count, NOSHIFT and the switch event of every group 0 with the burst's frame south.
+Each of these arrives one edge after it left, and the figures below include that edge.
 
 The record spine takes ``record_valid`` and ``record_first`` from lane 3, in the southern row, so
 that no flag has to gather all eight slices in the half period after their pins. Every slice has the
@@ -542,7 +542,9 @@ Readout sequencer
 ~~~~~~~~~~~~~~~~~
 
 A START delivered by the AHB bridge starts a burst when the sequencer is idle and the core is not in
-reset. The core then takes its snapshot: CLEAR, DECAY, OCC_MASS, WINDOW and FRAME as they stood when
+reset. After a core reset the bridge also drops a START that reaches the core before the core's first
+status report has been acknowledged (see `Configuration and status crossing`_). The core then takes
+its snapshot: CLEAR, DECAY, OCC_MASS, WINDOW and FRAME as they stood when
 the START write was accepted, plus the dither, and the burst counter advances. The burst uses only
 this snapshot, whatever is written afterwards.
 
@@ -582,7 +584,7 @@ takes a credit at the edge t that launches a request, and the credit comes back 
    * - macro launches the data
      - 2
      - t + 3
-   * - T1 to the FIFO head
+   * - macro launch to the FIFO head
      - 12
      - t + 15
    * - word leaves, pop registered beside the FIFO
@@ -620,7 +622,7 @@ frame 5, spare = 0x0029, so bytes 0 to 2 carry 01, 10 and 10 in their top bits, 
 A beat whose frame number differs from the shadow's restarts the shadow, which then holds only that
 beat. A beat of the same frame is written into its slot and sets its mask bit, and a repeated beat of
 the same frame overwrites its slot. When all eight mask bits are set the shadow is complete, and
-``shift_ready`` stays low until the shadow is used or dropped.
+``shift_ready`` stays low until the shadow is dropped at a switch event.
 
 The shadow sits in the south group at the shift port. The active table sits beside T1 and decides
 on a copy of the shadow, its frame and its complete flag, which passes the mid-spine stage and lags
@@ -628,29 +630,90 @@ the shadow by two edges. A table is therefore used only if its last beat was acc
 edges before T1 captures group 0.
 
 The table is switched at T1 tagging, when group 0 of a burst with frame F returns. If the copy is
-complete and names F, it becomes the active table and the shadow is emptied. Otherwise the burst runs
-with every shift zero and STATUS.NOSHIFT is set. A complete shadow that names another frame is then
-dropped, unless it is ahead, that is (shadow frame - F) mod 16 lies in 1..7, in which case it keeps
-waiting. Beats of the previous burst still on their way to T1 keep the previous table, because
-group 0 is the switch point. When the table is used or dropped, the release travels back south
-through the mid-spine stage, and ``shift_ready`` rises at the second edge after T1 captured group 0.
+complete and names F, it becomes the active table. Otherwise the burst runs with every shift zero and
+STATUS.NOSHIFT is set. Beats of the previous burst still on their way to T1 keep the previous table,
+because group 0 is the switch point.
+
+Every group 0 also sends a switch event with F south through the mid-spine stage, whether or not the
+table was used. It reaches the shadow at the second edge after T1 captured group 0. Below, a frame is
+ahead of F when (frame - F) mod 16 lies in 1..7. At the edge of the event the shadow drops its table,
+complete or not, unless the table's frame is ahead of F. This drops a table that was just used, one
+for a frame that was skipped, and one that completed too late for its own burst. A table that is ahead
+is kept and goes on filling, and once complete it waits with ``shift_ready`` low for its burst. When a
+complete table is dropped, ``shift_ready`` rises at the edge of the event.
+
+From the edge of the event until the next switch event, a beat whose frame is not ahead of F is taken
+(``shift_ready`` is high) and discarded, so it changes neither the shadow nor its copy. A late table
+therefore never closes the port. Until the first switch event after a core reset there is no last
+frame, and every beat is kept.
+
+As an example, burst 5 captures group 0 in T1 at edge 1000, and the last beat of table 5 is taken at
+edge 998:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 998
+     - shadow complete with frame 5, ``shift_ready`` falls
+   * - 1000
+     - group 0 of burst 5 finds the copy incomplete, so burst 5 runs with zero shifts and NOSHIFT is
+       set
+   * - 1002
+     - switch event with frame 5 at the shadow. Table 5 is not ahead of 5 and is dropped, and
+       ``shift_ready`` rises
+   * - 1232 to 1239
+     - table 6 is taken, because 6 is ahead of 5, and waits
+   * - about 1532
+     - group 0 of burst 6 uses table 6
+
+A beat of table 5 offered after edge 1002 is taken and discarded.
 
 Configuration and status crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The registers live in ``hclk``. Configuration crosses to ``clk`` through a request and acknowledge
-handshake, with the data held in ``hclk`` registers while it crosses, and status crosses back the
-same way. After either reset ends, the bridge reloads the core's copy of the configuration from the
-``hclk`` registers. Each status signal passes one register stage between its source and the
+The registers live in ``hclk``. Configuration crosses to ``clk`` through a four-phase request and
+acknowledge handshake, with the data held in ``hclk`` registers while it crosses, and status crosses
+back the same way. After either reset ends, the bridge reloads the core's copy of the configuration
+from the ``hclk`` registers. Each status signal passes one register stage between its source and the
 bridge. Busy and end of burst, the frame count and NOSHIFT pass the mid-spine control stage, and the
 slices' collision pulses pass the record spine's per-lane registers before they are ORed into
 CADENCE.
 
-STATUS.BUSY is kept in ``hclk``. It is set in the cycle in which a START write is accepted and cleared
-only by the core's report that this burst has ended, or while the core is in reset. A START is
-accepted only while BUSY is 0 and CORE_RESET is 0, and only if the START write itself carries
-ENABLE = 1 (every CTRL write also writes ENABLE). Setting BUSY at once closes the window of several
-``hclk`` cycles in which the START is still crossing to the core and the busy flag is crossing back.
+The core sends status reports continuously, whether or not a burst runs. It sends the next report at
+the first ``clk`` edge at which the previous one has been acknowledged and the acknowledge has gone low
+again. A report holds the busy flag and the frame count as they leave the control stage at that edge,
+and the CADENCE and NOSHIFT events gathered since the previous report. The ``hclk`` side takes each
+report once, in order.
+
+STATUS.BUSY is kept in ``hclk``. It is set in the cycle in which a START write is accepted. After that
+it falls at the first report that says the core is idle following a report that says a burst runs, so
+the reports sampled before the START reached the sequencer do not clear it. It is also cleared while
+CORE_RESET reads 1. A START is accepted only while BUSY is 0 and CORE_RESET is 0, and only if the
+START write itself carries ENABLE = 1 (every CTRL write also writes ENABLE). Setting BUSY at once closes
+the window of several ``hclk`` cycles in which the START is still crossing to the core and the busy
+flag is crossing back.
+
+The core keeps an alive flag, which its reset clears and which is set only when the first report sent
+after the release has been acknowledged. STATUS.CORE_RESET is this flag, inverted and synchronized in
+``hclk``. The acknowledge can only come after ``hclk`` has taken that report, so CORE_RESET reads 1 for
+at least one ``hclk`` cycle after every core reset, however short. While CORE_RESET reads 1 the
+``hclk`` side sends nothing to the core. It withdraws a START that is waiting to be sent or is still
+crossing, and BUSY reads 0. The core's side of the configuration handshake comes out of its reset
+acknowledging, so it takes no request until it has seen the request low once, and the core drops a
+START that arrives while its alive flag is clear. A START accepted shortly before CORE_RESET reads 1
+therefore never runs after the core's release. When CORE_RESET falls, the bridge reloads the core's
+configuration copy and a START can be accepted again.
+
+``hresetn`` clears neither BUSY nor the crossing of an accepted START (the waiting START, the request
+and its held snapshot). A START accepted in a data phase that ends before the edge at which ``hresetn``
+takes effect therefore crosses with the snapshot of its own write and runs, and BUSY stays 1 until the
+core reports the end of that burst. This holds for a reset that takes effect one, two or three
+``hclk`` edges after the acceptance. A CTRL write whose data phase ends at the edge where the reset
+takes effect is ignored, like every transfer during the reset. After ``hresetn`` BUSY reads 1 exactly
+while a burst or an accepted START is in progress, so it never stays at 1 and a START is never
+accepted while a burst started before the reset still runs.
 
 Clocks, modes and resets
 ------------------------
@@ -675,12 +738,15 @@ The clock uncertainty is 25 ps for setup and 8 ps for hold in both modes. The tw
 the bridge's handshakes and in the reset and status synchronizers.
 
 Each reset is asynchronous at its pin and passes through a two-flop synchronizer (``hacc_sync``) in
-its own clock, for assertion as well as release. State clears, and the core's handshake outputs fall,
-from registers on the edge at which the synchronized reset is first seen, so every output changes only
-on a clock edge. The synchronizer flops are scan flops, so scan test controls both resets through the
+its own clock, for assertion as well as release. State clears, and the core's handshake outputs take
+their reset values, from registers on the edge at which the synchronized reset is first seen, so every
+output changes only on a clock edge. The synchronizer flops are scan flops, so scan test controls both resets through the
 chains and needs no bypass. With ``test_mode`` = 1 the request to the readout macro (``burst_req``)
 is held low, because the macro has no reset and would otherwise see the random requests of scan shift
-and capture.
+and capture. The gate is an AND after the sequencer's request register (the macro's request is
+``burst_req & ~test_mode``), because during scan shift the register loads chain data whatever its D
+input holds. The gate's delay is part of the request's budget (see `Timing budgets`_). In functional
+mode ``test_mode`` is 0, and the constraints state this as a case analysis.
 
 Core reset
 ~~~~~~~~~~
@@ -689,10 +755,46 @@ The core reset takes effect at the third rising edge of ``clk`` after ``rst_n`` 
 the fall is within the first synchronizer flop's setup window). At that edge ``burst_req``,
 ``depth_valid`` and ``shift_ready`` fall, from registers. A handshake that completed before that edge
 was taken by logic not yet in reset and is lost with it. The reset is released in the same way, at
-the third edge after ``rst_n`` rises. ``rst_n`` must be held low for at least two ``clk`` periods to
-be seen for certain. The slices receive the reset from a register in the spine and register it once
-more, so they clear two cycles after the top. Their late records reach a spine that is already in
-reset and are dropped.
+the third edge after ``rst_n`` rises. From power-up until the third edge with ``rst_n`` low,
+``burst_req``, ``depth_valid``, ``depth_first`` and ``shift_ready`` are undefined.
+
+``rst_n`` must be held low for at least 8 ``clk`` periods (7.1 ns). The slices receive the reset from a
+register in the spine and register it once more, so they clear two edges after the top and are
+released two edges after it. The record spine drops the slices' records and collision pulses until
+both of these registers are out of reset, and STATUS.CORE_RESET is shown by the handshake described
+under `Configuration and status crossing`_, so neither needs a long reset. The 8 periods add margin
+to both. The top is still in reset when the slices' last records arrive (four periods would do),
+and the reset lasts longer than two ``hclk`` periods plus the synchronizer's two ``clk`` periods
+(5.8 ns). For a
+reset of exactly 8 periods that falls just after edge 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Top
+     - Slices
+   * - 3
+     - first reset edge, ``burst_req``, ``depth_valid`` and ``shift_ready`` fall
+     - running, record registers load
+   * - 4
+     - in reset, the slices' records are dropped
+     - running, record registers load
+   * - 5
+     - in reset, the slices' records are dropped
+     - first reset edge
+   * - 10
+     - last reset edge
+     - in reset
+   * - 11
+     - released, ``shift_ready`` rises
+     - in reset
+   * - 12
+     - running
+     - last reset edge
+   * - 13
+     - running
+     - released
 
 After the release, ``shift_ready`` rises at the third edge after ``rst_n`` rises, so the first shift
 beat can be taken at the fourth. STATUS.CORE_RESET falls in ``hclk`` a few cycles later, and only
@@ -706,24 +808,26 @@ then is a START accepted.
    * - sequencer and outstanding requests, T1, T2, slice pipelines, record registers, depth FIFO,
        active and shadow shift table, burst counter (the dither restarts at 0), frame count, core busy
        flag, core copy of the configuration (reloaded after release), a START still crossing,
-       STATUS.CADENCE and STATUS.NOSHIFT
+       STATUS.BUSY, STATUS.CADENCE and STATUS.NOSHIFT
      - SRAM contents (kept but unusable, because a burst cut short leaves its pixels half merged), the
        ``hclk`` configuration registers, STATUS.BUSERR
 
 The first burst after a core reset must use CTRL.CLEAR, as must the first burst after power-up.
+``rst_n`` must also be applied at power-up, because STATUS.BUSY and the START crossing in ``hclk``
+are cleared by the core reset and not by ``hresetn``.
 
 AHB reset
 ~~~~~~~~~
 
 ``hresetn`` takes effect and is released at the third rising edge of ``hclk`` after its pin changes.
-It returns every register to its reset value, including the sticky STATUS bits, and the slave ignores
-transfers while it lasts. A transfer in the first two ``hclk`` cycles after the pin rises is
-therefore ignored, and the first one served has its address phase in the third. The core keeps
-running, and a burst in progress completes with its snapshot. BUSY comes out of the reset set and
-stays set until the core's first status report after it says that no burst is running, so a START
-can never be accepted while a burst started before the reset is still running. FRAME_COUNT reads 0
-until that report. After the release the bridge reloads the core's configuration copy with the reset
-values, which only the next START uses.
+It returns every register to its reset value, including the sticky STATUS bits and FRAME_COUNT, and
+the slave ignores transfers while it lasts. A transfer in the first two ``hclk`` cycles after the pin
+rises is therefore ignored, and the first one served has its address phase in the third. ``hresetn``
+must be held low for at least two ``hclk`` periods. The core keeps running, and a burst in progress
+completes with its snapshot. STATUS.BUSY and an accepted START that is still crossing are kept, as
+described under `Configuration and status crossing`_. FRAME_COUNT reads 0 until the core's first
+status report after the reset. After the release the bridge reloads the core's configuration copy
+with the reset values, which only the next START uses.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
@@ -828,7 +932,7 @@ The spine width is set by routing, not by cells. Just north of the mid-spine sta
 T1 to T2 bus south (2,048 data bits, eight 6-bit shifts, valid, g and 37 configuration bits, 2,143
 wires), the lanes of the two northern rows north from T2 (about 1,100 wires), their records south
 (136 wires), and the control stage's wires north (the shadow copy, START with its configuration and
-the pop, 426 wires) and south (11 wires), about 3,800 in all. An 80 µm spine offers 1,666 M5 and
+the pop, 426 wires) and south (15 wires), about 3,800 in all. An 80 µm spine offers 1,666 M5 and
 1,250 M7 tracks, so at 70% use it carries about 2,040 of them, and the rest run on M7 over the inner
 80 µm or so of each slice column. Nothing but power crosses the macro. Slices route M1 to M6, the top
 M1 to M7, and M8 and M9 carry only power.
@@ -857,7 +961,8 @@ The core period is 888.9 ps, less 25 ps of setup uncertainty.
      - T1's setup and the wire across the 8 µm keep-out into the landing strip
    * - request to macro
      - 888.9 - 580 (macro setup) - 25 = 283.9 ps
-     - clock-to-output of the request registers, placed beside the macro's pins, and their wire
+     - clock-to-output of the request registers, placed beside the macro's pins, the ``test_mode``
+       gate on ``burst_req`` and their wire
    * - SRAM read data to H1
      - 888.9 - 218 (read data after the clock) - 25 = 645.9 ps
      - bank select into H1, beside the SRAM field

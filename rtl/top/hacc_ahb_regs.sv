@@ -102,7 +102,7 @@ module hacc_ahb_regs (
   assign write_status = data_valid & data_write & (data_reg == REG_STATUS);
 
   assign config_write = write_ctrl | write_decay | write_occ_mass | write_window;
-  assign start_accept = write_ctrl & hwdata[0] & hwdata[2] & ~busy & ~core_reset;
+  assign start_accept = write_ctrl & hwdata[0] & hwdata[2] & ~busy & ~core_reset & hrst_n;
   assign start_clear = hwdata[1];
   assign start_frame = hwdata[7:4];
 

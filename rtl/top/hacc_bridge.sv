@@ -3,7 +3,7 @@
 // registers of the sending side. The configuration is resent after every register write, after hresetn
 // and after the core leaves reset, and a START carries the snapshot taken at its own CTRL write. The core
 // sends status continuously, and BUSY is held in hclk from the accepted START until the core reports
-// that burst finished.
+// that burst finished. hresetn leaves BUSY and the START's crossing alone, and the core reset clears them.
 
 module hacc_bridge (
   // register side
@@ -60,7 +60,7 @@ module hacc_bridge (
   logic                   core_alive_synced;
   logic                   core_alive_seen;
 
-  assign config_send = ~config_req & ~config_ack_synced & (start_pending | reload);
+  assign config_send = ~config_req & ~config_ack_synced & ~core_reset & (start_pending | reload);
   assign core_reset = ~core_alive_synced;
 
   always_ff @(posedge hclk) begin
@@ -72,23 +72,31 @@ module hacc_bridge (
   // reload comes out of hresetn set, so the defaults go to the core
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
-      start_pending <= 1'b0;
       reload <= 1'b1;
-      config_req <= 1'b0;
       core_alive_seen <= 1'b0;
     end else begin
       core_alive_seen <= core_alive_synced;
-
-      if (start_accept) begin
-        start_pending <= 1'b1;
-      end else if (core_reset | (config_send & start_pending)) begin
-        start_pending <= 1'b0;
-      end
 
       if (config_write | (core_alive_synced & ~core_alive_seen)) begin
         reload <= 1'b1;
       end else if (config_send & ~start_pending) begin
         reload <= 1'b0;
+      end
+    end
+  end
+
+  // A START accepted before hresetn still crosses with its own snapshot, so the request side of the
+  // handshake is cleared only when the core is seen in reset. The core then drops any request raised
+  // before it, because it comes out of reset acknowledging.
+  always_ff @(posedge hclk) begin
+    if (core_reset) begin
+      start_pending <= 1'b0;
+      config_req <= 1'b0;
+    end else begin
+      if (start_accept) begin
+        start_pending <= 1'b1;
+      end else if (config_send & start_pending) begin
+        start_pending <= 1'b0;
       end
 
       if (config_send) begin
@@ -164,13 +172,10 @@ module hacc_bridge (
   end
 
   // BUSY rises on the accepted START, stays up while the core reports a burst running and falls when
-  // the core reports idle after that. It comes out of hresetn set, and a report of a running burst
-  // sets it, because a burst started before hresetn may still be running and a START then must wait.
+  // the core reports idle after that. hresetn does not touch it, because a burst or a START from before
+  // that reset may still be running. The core reset clears it, also at power-up.
   always_ff @(posedge hclk) begin
-    if (!hrst_n) begin
-      busy <= 1'b1;
-      started <= 1'b1;
-    end else if (core_reset) begin
+    if (core_reset) begin
       busy <= 1'b0;
       started <= 1'b0;
     end else if (start_accept) begin
@@ -201,9 +206,11 @@ module hacc_bridge (
     .q     (config_req_synced)
   );
 
+  // The acknowledge comes out of reset set, so a request raised before or during the core reset is
+  // never taken. The core waits to see the request low first.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      config_ack <= 1'b0;
+      config_ack <= 1'b1;
       start <= 1'b0;
       config_clear <= 1'b0;
       config_frame <= '0;

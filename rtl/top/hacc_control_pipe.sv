@@ -31,15 +31,17 @@ module hacc_control_pipe (
   output logic [3:0]   shadow_frame_mid,
   output logic [383:0] shadow_words_mid,
 
-  // south-bound: status and the shadow release
+  // south-bound: status and the group 0 switch event with the burst's frame
   input  logic         core_busy,
   input  logic [7:0]   core_frame_count,
   input  logic         noshift,
-  input  logic         shadow_release,
+  input  logic         switch_event,
+  input  logic [3:0]   burst_frame,
   output logic         core_busy_mid,
   output logic [7:0]   core_frame_count_mid,
   output logic         noshift_mid,
-  output logic         shadow_release_mid
+  output logic         switch_event_mid,
+  output logic [3:0]   switch_frame_mid
 );
 
   always_ff @(posedge clk) begin
@@ -51,7 +53,8 @@ module hacc_control_pipe (
       core_busy_mid <= 1'b0;
       core_frame_count_mid <= '0;
       noshift_mid <= 1'b0;
-      shadow_release_mid <= 1'b0;
+      switch_event_mid <= 1'b0;
+      switch_frame_mid <= '0;
     end else begin
       start_mid <= start;
       record_pop_mid <= record_pop;
@@ -60,7 +63,8 @@ module hacc_control_pipe (
       core_busy_mid <= core_busy;
       core_frame_count_mid <= core_frame_count;
       noshift_mid <= noshift;
-      shadow_release_mid <= shadow_release;
+      switch_event_mid <= switch_event;
+      switch_frame_mid <= burst_frame;
     end
   end
 

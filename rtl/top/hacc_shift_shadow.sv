@@ -1,7 +1,8 @@
 // Shift port and shadow table at the south edge. The motion estimator fills the shadow in 8 beats, each
 // tagged with its beat index and frame number, and a beat with a new frame restarts the shadow. The
 // shadow, its frame and its complete flag are copied north, where group 0 of a burst decides whether the
-// table is used or dropped, and the release comes back from there.
+// table is used. Every group 0 comes back as a switch event with the burst's frame, which drops a table
+// that is not ahead of that frame and sets the frame below which later beats are thrown away.
 
 module hacc_shift_shadow (
   input  logic         clk,
@@ -20,7 +21,8 @@ module hacc_shift_shadow (
   output logic         shadow_complete,
   output logic [3:0]   shadow_frame,
   output logic [383:0] shadow_words,
-  input  logic         shadow_release
+  input  logic         switch_event,
+  input  logic [3:0]   switch_frame
 );
 
   logic [7:0] shadow_mask;
@@ -42,17 +44,49 @@ module hacc_shift_shadow (
     assign beat_shifts[6*block +: 6] = shift_data[8*block +: 6];
   end
 
-  // The release clears the mask at the second edge after T1 captured group 0, and shift_ready rises
-  // at that edge. No beat can land before it, because shift_ready is low while the shadow is complete.
+  // Frame of the last group 0 switch. A frame is ahead of it when it is 1 to 7 frames later, modulo 16.
+  // Until the first switch after a core reset every beat is kept.
+  logic       switch_seen;
+  logic [3:0] last_frame;
+  logic [3:0] limit_frame;
+  logic [3:0] beat_lead;
+  logic [3:0] shadow_lead;
+  logic       beat_ahead;
+  logic       shadow_ahead;
+  logic       store;
+  logic       drop;
+
+  assign limit_frame = switch_event ? switch_frame : last_frame;
+  assign beat_lead = beat_frame - limit_frame;
+  assign beat_ahead = (beat_lead != 4'd0) & ~beat_lead[3];
+  assign store = beat & ~((switch_event | switch_seen) & ~beat_ahead);
+  assign shadow_lead = shadow_frame - switch_frame;
+  assign shadow_ahead = (shadow_lead != 4'd0) & ~shadow_lead[3];
+  assign drop = switch_event & ~shadow_ahead;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      switch_seen <= 1'b0;
+      last_frame <= '0;
+    end else if (switch_event) begin
+      switch_seen <= 1'b1;
+      last_frame <= switch_frame;
+    end
+  end
+
+  // The switch event arrives at the second edge after T1 captured group 0. A used table is dropped
+  // here like a late one, and shift_ready rises at that edge. No beat lands in a complete shadow,
+  // because shift_ready is low while it is complete.
   always_comb begin
     mask_next = shadow_mask;
-    if (shadow_release) begin
+    if (drop) begin
       mask_next = '0;
-    end else if (beat) begin
+    end
+    if (store) begin
       if (beat_frame != shadow_frame) begin
         mask_next = beat_mask;
       end else begin
-        mask_next = shadow_mask | beat_mask;
+        mask_next = mask_next | beat_mask;
       end
     end
   end
@@ -65,10 +99,10 @@ module hacc_shift_shadow (
       shift_ready <= 1'b0;
     end else begin
       shadow_mask <= mask_next;
-      if (beat) begin
+      if (store) begin
         shadow_frame <= beat_frame;
       end
-      shadow_written <= beat;
+      shadow_written <= store;
       shift_ready <= ~&mask_next;
     end
   end
@@ -81,7 +115,7 @@ module hacc_shift_shadow (
 
     hacc_icg u_gate (
       .clk     (clk),
-      .en      (beat & (beat_index == 3'(row))),
+      .en      (store & (beat_index == 3'(row))),
       .test_en (scan_en),
       .gclk    (row_clk)
     );

@@ -1,8 +1,8 @@
 // Active shift table beside T1. It keeps a copy of the south shadow, two edges behind it, and when group
 // 0 of a burst is accepted in T1, a complete copy naming the burst's frame becomes the active table and
-// the beat takes its row straight from the copy. Otherwise the burst runs with zero shifts, and a complete
-// shadow is dropped unless it names one of the next seven frames. Use or drop is sent back south as the
-// release.
+// the beat takes its row straight from the copy. Otherwise the burst runs with zero shifts. Every group 0
+// is reported south as the switch event, and the shadow there drops a table that is not ahead of the
+// burst's frame.
 
 module hacc_shift_table (
   input  logic         clk,
@@ -14,7 +14,7 @@ module hacc_shift_table (
   input  logic         shadow_complete,
   input  logic [3:0]   shadow_frame,
   input  logic [383:0] shadow_words,
-  output logic         shadow_release,
+  output logic         switch_event,
 
   // T1 tagging
   input  logic [3:0]   burst_frame,
@@ -25,7 +25,7 @@ module hacc_shift_table (
 );
 
   // Local copy of the shadow. It is static while complete, because the south takes no beat until the
-  // release has reached it.
+  // switch event has reached it and the table was dropped.
   logic         copy_complete;
   logic [3:0]   copy_frame;
   logic [383:0] copy_words;
@@ -55,15 +55,11 @@ module hacc_shift_table (
   // last beat was taken at the shift port at least three edges before T1 captures group 0.
   logic       first_group;
   logic       match;
-  logic [3:0] frame_ahead;
-  logic       keep_waiting;
   logic       zero_shifts;
   logic       switch_table;
 
   assign first_group = (return_group == 9'd0);
   assign match = copy_complete & (copy_frame == burst_frame);
-  assign frame_ahead = copy_frame - burst_frame;
-  assign keep_waiting = (frame_ahead != 4'd0) & ~frame_ahead[3];
 
   // The switch takes effect one edge after group 0, so that the late accept only reaches a few flops.
   // Group 1 then still takes row 0 from the copy.
@@ -71,14 +67,14 @@ module hacc_shift_table (
     if (!rst_n) begin
       zero_shifts <= 1'b1;
       switch_table <= 1'b0;
-      shadow_release <= 1'b0;
+      switch_event <= 1'b0;
       noshift <= 1'b0;
     end else begin
       if (accept & first_group) begin
         zero_shifts <= ~match;
       end
       switch_table <= accept & first_group & match;
-      shadow_release <= accept & first_group & copy_complete & (match | ~keep_waiting);
+      switch_event <= accept & first_group;
       noshift <= accept & first_group & ~match;
     end
   end

@@ -159,7 +159,8 @@ module hacc_top (
   logic         shadow_complete;
   logic [3:0]   shadow_frame;
   logic [383:0] shadow_words;
-  logic         shadow_release_mid;
+  logic         switch_event_mid;
+  logic [3:0]   switch_frame_mid;
 
   hacc_shift_shadow u_south_shadow (
     .clk             (clk),
@@ -172,7 +173,8 @@ module hacc_top (
     .shadow_complete (shadow_complete),
     .shadow_frame    (shadow_frame),
     .shadow_words    (shadow_words),
-    .shadow_release  (shadow_release_mid)
+    .switch_event    (switch_event_mid),
+    .switch_frame    (switch_frame_mid)
   );
 
   // Mid-spine control stage
@@ -191,7 +193,8 @@ module hacc_top (
   logic         core_busy;
   logic [7:0]   core_frame_count;
   logic         noshift;
-  logic         shadow_release;
+  logic         switch_event;
+  logic [3:0]   burst_frame;
 
   hacc_control_pipe u_mid_control (
     .clk                  (clk),
@@ -222,11 +225,13 @@ module hacc_top (
     .core_busy            (core_busy),
     .core_frame_count     (core_frame_count),
     .noshift              (noshift),
-    .shadow_release       (shadow_release),
+    .switch_event         (switch_event),
+    .burst_frame          (burst_frame),
     .core_busy_mid        (core_busy_mid),
     .core_frame_count_mid (core_frame_count_mid),
     .noshift_mid          (noshift_mid),
-    .shadow_release_mid   (shadow_release_mid)
+    .switch_event_mid     (switch_event_mid),
+    .switch_frame_mid     (switch_frame_mid)
   );
 
   // Readout sequencer and macro
@@ -236,7 +241,6 @@ module hacc_top (
   logic [2047:0] readout_data;
   logic          last_return;
   logic          burst_clear;
-  logic [3:0]    burst_frame;
   logic [2:0]    burst_decay;
   logic [6:0]    burst_dither;
   logic [9:0]    burst_occ_mass;
@@ -330,7 +334,7 @@ module hacc_top (
     .shadow_complete (shadow_complete_mid),
     .shadow_frame    (shadow_frame_mid),
     .shadow_words    (shadow_words_mid),
-    .shadow_release  (shadow_release),
+    .switch_event    (switch_event),
     .burst_frame     (burst_frame),
     .accept          (accept),
     .return_group    (return_group),
