@@ -17,6 +17,7 @@ package hacc_tb_pkg;
   int unsigned request_count = 0;
   int last_request_group = -1;
   int unsigned capture_edge [SLOTS];
+  int unsigned next_group0_capture = 0;
   int unsigned first_launch_edge [SLOTS];
   int unsigned launch_edge [SLOTS][GROUPS];
   bit collided [SLOTS][GROUPS];

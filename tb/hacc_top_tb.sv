@@ -189,6 +189,15 @@ module hacc_top_tb;
   int shadow_mask = 0;
   int shadow_frame = 0;
   int shadow_shifts [BLOCKS];
+  int unsigned shadow_complete_cycle = 0;
+
+  // frame of the last group-0 switch, as the shift port knows it two edges after T1
+  bit switched = 0;
+  int switched_frame = 0;
+  bit switch_pending = 0;
+  int switch_next_frame = 0;
+  int unsigned switch_cycle = 0;
+
   int latency_min = 1 << 30;
   int latency_max = 0;
   int merge_max = 0;
@@ -216,6 +225,7 @@ module hacc_top_tb;
   bit edge_beat_live = 0;
   int unsigned edge_beat_tag = 0;
   int unsigned edge_beat_cycle = 0;
+  int edge_beat_offset = 0;
   logic [63:0] edge_beat;
 
   // core reset tracking
@@ -223,10 +233,20 @@ module hacc_top_tb;
   int unsigned reset_fall_cycle = 0;
   int unsigned model_reset_cycle = 0;
 
+  // After a watched core reset nothing may leave and nothing may be requested until the next START
+  bit quiet_watch = 0;
+  bit quiet = 0;
+  int unsigned quiet_from = 0;
+  int unsigned quiet_requests = 0;
+
   always @(negedge rst_n) begin
     reset_fall_cycle = cycle;
     reset_pending = 1;
     model_reset_cycle = 0;
+    if (quiet_watch) begin
+      quiet = 1;
+      quiet_from = cycle + 4;
+    end
   end
 
   // A reset takes effect at the third clk edge after the pin changes. The scoreboard resets itself after the last
@@ -243,6 +263,8 @@ module hacc_top_tb;
     expect_cadence = 0;
     shadow_mask = 0;
     shadow_frame = 0;
+    switched = 0;
+    switch_pending = 0;
     for (int lane = 0; lane < LANES; lane++)
       for (int group = 0; group < GROUPS; group++)
         known[lane][group] = 0;
@@ -261,12 +283,19 @@ module hacc_top_tb;
     pair_check_restart = 1;
   endfunction
 
-  // activation of a burst's shifts when its group 0 reaches the capture register
+  function automatic bit ahead(input int frame, input int reference);
+    return ((frame - reference) & 15) >= 1 && ((frame - reference) & 15) <= 7;
+  endfunction
+
+  // Activation of a burst's shifts when its group 0 reaches the capture register. The decision sees the shadow
+  // as it stood three edges earlier.
   function automatic void activate(Burst burst);
     int frame;
+    bit complete;
     frame = int'(burst.settings.frame);
+    complete = shadow_mask == 255 && shadow_complete_cycle + 3 <= cycle;
     burst.activated = 1;
-    if (shadow_mask == 255 && shadow_frame == frame) begin
+    if (complete && shadow_frame == frame) begin
       burst.shifts = shadow_shifts;
       burst.noshift = 0;
       shadow_mask = 0;
@@ -275,9 +304,12 @@ module hacc_top_tb;
         burst.shifts[block] = 0;
       burst.noshift = 1;
       expect_noshift = 1;
-      if (shadow_mask == 255 && !(((shadow_frame - frame) & 15) >= 1 && ((shadow_frame - frame) & 15) <= 7))
+      if (complete && !ahead(shadow_frame, frame))
         shadow_mask = 0;
     end
+    switch_pending = 1;
+    switch_next_frame = frame;
+    switch_cycle = cycle + 2;
   endfunction
 
   function automatic void take_shift_beat(input logic [63:0] beat);
@@ -289,6 +321,8 @@ module hacc_top_tb;
     frame = int'(spare[6:3]);
     if (shadow_mask == 255)
       fail($sformatf("shift beat %h taken while a complete table for frame %0d waits", beat, shadow_frame));
+    if (switched && !ahead(frame, switched_frame))
+      return;
     if (frame != shadow_frame || shadow_mask == 0) begin
       shadow_mask = 0;
       shadow_frame = frame;
@@ -296,6 +330,8 @@ module hacc_top_tb;
     for (int byte_index = 0; byte_index < 8; byte_index++)
       shadow_shifts[8 * index + byte_index] = signed6(beat[8 * byte_index +: 6]);
     shadow_mask |= 1 << index;
+    if (shadow_mask == 255)
+      shadow_complete_cycle = cycle;
   endfunction
 
   function automatic string fields(input logic [31:0] record);
@@ -397,6 +433,16 @@ module hacc_top_tb;
       check_record(depth_data, depth_first);
     if (outputs_defined && !valid && depth_first === 1'b1)
       fail("depth_first is high without depth_valid");
+    if (quiet && cycle == quiet_from)
+      quiet_requests = request_count;
+    if (quiet && cycle >= quiet_from && valid) begin
+      fail($sformatf("depth_valid is high %0d cycles after rst_n fell, with no START since", cycle - reset_fall_cycle));
+      quiet = 0;
+    end
+    if (quiet && cycle > quiet_from && request_count != quiet_requests) begin
+      fail($sformatf("burst_req rose %0d cycles after rst_n fell, with no START since", cycle - reset_fall_cycle));
+      quiet = 0;
+    end
 
     // group 0 requests and returns
     if (requests_of_group0 > starts_expected)
@@ -415,6 +461,16 @@ module hacc_top_tb;
         end
       if (!found)
         fail($sformatf("group 0 of burst tag %0d returned, but no such burst is running", tag));
+    end
+
+    // At the switch event the shadow is dropped, complete or not, unless it is ahead of the switched frame, and
+    // from then on beats that are not ahead are taken and thrown away.
+    if (switch_pending && cycle >= switch_cycle) begin
+      switch_pending = 0;
+      switched = 1;
+      switched_frame = switch_next_frame;
+      if (!ahead(shadow_frame, switched_frame))
+        shadow_mask = 0;
     end
 
     // shift port
@@ -440,11 +496,6 @@ module hacc_top_tb;
     end
     if (edge_beat_live && !taken) begin
       shift_valid <= 1;
-    end else if (edge_beat_armed && requests_of_group0 > edge_beat_tag && cycle == capture_edge[edge_beat_tag % SLOTS] + 2) begin
-      edge_beat_armed = 0;
-      edge_beat_live = 1;
-      shift_valid <= 1;
-      shift_data <= edge_beat;
     end else if (shift_queue.size() != 0 && ((shift_valid && !taken) || !shift_pause)) begin
       shift_valid <= 1;
       shift_data <= shift_queue[0];
@@ -467,6 +518,25 @@ module hacc_top_tb;
       depth_ready <= int'(mix(cycle, 77, 5) % 100) >= ready_low_percent;
     end else begin
       depth_ready <= 1;
+    end
+  end
+
+  // The edge beat is offered half a cycle before the edge of its handshake, so that the handshake can fall as
+  // early as the edge at which the macro captures group 0's request. The short wait lets the readout model
+  // publish that request first.
+  always @(negedge clk) begin
+    int capture;
+    #0.01;
+    capture = -100;
+    if (requests_of_group0 > edge_beat_tag)
+      capture = int'(capture_edge[edge_beat_tag % SLOTS]);
+    else if (next_group0_capture == cycle + 1)
+      capture = int'(cycle) + 1;
+    if (edge_beat_armed && int'(cycle) == capture + 2 + edge_beat_offset) begin
+      edge_beat_armed = 0;
+      edge_beat_live = 1;
+      shift_valid = 1;
+      shift_data = edge_beat;
     end
   end
 
@@ -496,6 +566,13 @@ module hacc_top_tb;
   bus_result_t bus_results [$];
   int unsigned bus_requests = 0;
   int unsigned bus_served = 0;
+
+  // hclk edges, and the edge that ended the last data phase
+  int unsigned bus_cycle = 0;
+  int unsigned last_data_edge = 0;
+
+  always @(posedge hclk)
+    bus_cycle++;
 
   // Inputs change a skew after the edge and outputs are sampled at it, so that no simulator can order the
   // bench's drives ahead of the design's flip-flops.
@@ -533,6 +610,7 @@ module hacc_top_tb;
           if (data_op.other_waits > 0)
             response = 0;
           bus_results.push_back('{read_data, response === 1'b1, saw_first});
+          last_data_edge = bus_cycle;
           if (response !== 1'b0 && response !== 1'b1)
             fail($sformatf("hresp is %b at the end of a transfer to %h", response, data_op.address));
           if (response === 1'b1 && !saw_first)
@@ -624,6 +702,54 @@ module hacc_top_tb;
           rst_n = !reset_level;
         end
         reset_served = reset_requests;
+      end
+    end
+  end
+
+  // Resets placed against the bus clock. Each pin falls just after the chosen hclk edge, rst_n also 0.13 ns
+  // after the next clk edge so that it stays clear of the synchronizer's setup window.
+  int unsigned core_reset_edge = 0;
+  real core_reset_hold_ns = 0;
+  bit core_reset_armed = 0;
+  bit core_reset_running = 0;
+  int unsigned core_reset_fall_edge = 0;
+
+  initial begin : core_reset_on_bus_edge
+    forever begin
+      @(posedge hclk);
+      #0.1;
+      if (core_reset_armed && bus_cycle >= core_reset_edge) begin
+        core_reset_armed = 0;
+        core_reset_running = 1;
+        @(posedge clk);
+        #0.13;
+        rst_n = 0;
+        core_reset_fall_edge = bus_cycle;
+        #(core_reset_hold_ns);
+        rst_n = 1;
+        core_reset_running = 0;
+      end
+    end
+  end
+
+  int unsigned bus_reset_edge = 0;
+  int bus_reset_cycles = 0;
+  bit bus_reset_armed = 0;
+  bit bus_reset_running = 0;
+
+  initial begin : bus_reset_on_bus_edge
+    forever begin
+      @(posedge hclk);
+      #0.1;
+      if (bus_reset_armed && bus_cycle >= bus_reset_edge) begin
+        bus_reset_armed = 0;
+        bus_reset_running = 1;
+        #0.2;
+        hresetn = 0;
+        repeat (bus_reset_cycles) @(posedge hclk);
+        #0.3;
+        hresetn = 1;
+        bus_reset_running = 0;
       end
     end
   end
@@ -1294,7 +1420,7 @@ module hacc_top_tb;
       check_status();
 
       // The last beat of table 9 is taken at the edge where group 0 of frame 9 reaches T1: too late for
-      // frame 9, and dropped at frame 10.
+      // frame 9, and dropped when that group 0's switch reaches the shift port.
       random_shifts(shifts, 9);
       queue_table(shifts, 9, 0, 0, 6);
       wait_shift_queue_empty();
@@ -1631,6 +1757,316 @@ module hacc_top_tb;
         fail($sformatf("%0d of %0d pixels took the occlusion reset", burst.resets, GROUPS * LANES));
     endtask
 
+    // A CTRL write whose data phase ends at the given hclk edge. Called just after an hclk edge.
+    task write_ctrl_at(input int unsigned data_edge, input logic [31:0] data);
+      if (bus_cycle + 2 > data_edge)
+        fail($sformatf("a CTRL write cannot end at hclk edge %0d any more (now %0d)", data_edge, bus_cycle));
+      while (bus_cycle + 2 < data_edge) begin
+        @(posedge hclk);
+        #0.5;
+      end
+      bus_write(CTRL, data);
+      if (last_data_edge != data_edge)
+        fail($sformatf("the CTRL write ended at hclk edge %0d, not at %0d", last_data_edge, data_edge));
+    endtask
+
+    // STATUS after a core reset, at the first read with CORE_RESET clear
+    task expect_core_reset_over(input string where);
+      logic [31:0] status;
+      int polls;
+      polls = 0;
+      do begin
+        read_status(status);
+        polls++;
+      end while (status[1] !== 1'b0 && polls < 100 && !finished);
+      if (status[1] !== 1'b0)
+        fail($sformatf("%s: STATUS.CORE_RESET stays set", where));
+      else if (status[0] !== 1'b0 || status[15:8] !== 8'd0 || status[3:2] !== 2'b00)
+        fail($sformatf("%s: STATUS reads %h once CORE_RESET has cleared; BUSY, FRAME_COUNT, CADENCE and NOSHIFT must be 0",
+                       where, status));
+    endtask
+
+    // BUSY must read 1 until the burst has requested group 511, and then fall
+    task watch_busy(Burst burst, input string where);
+      logic [31:0] status;
+      int polls;
+      polls = 0;
+      do begin
+        read_status(status);
+        polls++;
+        if (status[0] !== 1'b1 && !(requests_of_group0 > burst.tag && last_request_group == GROUPS - 1))
+          fail($sformatf("%s: STATUS reads %h while burst %0d runs (last request group %0d)", where, status,
+                         burst.number, last_request_group));
+      end while (status[0] === 1'b1 && polls < 400 && !finished);
+      if (status[0] !== 1'b0)
+        fail($sformatf("%s: STATUS.BUSY never fell", where));
+    endtask
+
+    localparam int RESET_MIN_PERIODS = 8;
+    localparam int RESET_LONG_PERIODS = 100;
+
+    task run_reset_edges();
+      int shifts [BLOCKS];
+      Burst burst;
+      Burst stale;
+      logic [31:0] status;
+      real minimum_ns;
+      make_scene(0);
+      minimum_ns = $ceil(RESET_MIN_PERIODS * clk_period * 1000.0) / 1000.0;
+      quiet_watch = 1;
+
+      // minimum core reset in mid-burst
+      $display("reset_edges: rst_n low for %0d clk periods (%0.3f ns) at group 200", RESET_MIN_PERIODS, minimum_ns);
+      start_burst(burst, settings(1, 3, 64, 320, 1), 0);
+      wait_done(burst);
+      check_status();
+      start_burst(burst, settings(0, 5, 30, 320, 2), 1);
+      wait_group(burst, 200);
+      shift_pause = 1;
+      drive_rst_n(0, 0.13, minimum_ns);
+      wait_clk(20);
+      expect_core_reset_over("minimum core reset in mid-burst");
+      wait_clk(200);
+
+      // A CLEAR burst under a long back-pressure, so that a credit left over from the cut burst would overrun
+      // the FIFO.
+      quiet = 0;
+      shift_pause = 0;
+      stall_at = '{100};
+      stall_length = '{300};
+      start_burst(burst, settings(1, 5, 30, 16'h1234, 3), 2);
+      wait_done(burst);
+      check_status();
+
+      // minimum core reset while idle, after a burst that set NOSHIFT and counted a frame
+      $display("reset_edges: rst_n low for %0d clk periods while idle", RESET_MIN_PERIODS);
+      start_burst(burst, settings(0, 5, 30, 16'h1234, 4), 3, 0);
+      wait_done(burst);
+      wait_idle();
+      drive_rst_n(0, 0.13, minimum_ns);
+      wait_clk(20);
+      expect_core_reset_over("minimum core reset while idle");
+      wait_clk(100);
+
+      // the core's configuration copy is reloaded without new writes, and the dither restarts
+      quiet = 0;
+      start_burst(burst, settings(1, 5, 30, 16'h1234, 5), 4, 0);
+      wait_done(burst);
+      check_status();
+      start_burst(burst, settings(0, 5, 30, 16'h1234, 6), 5, 0);
+      wait_done(burst);
+      check_status();
+
+      // START written in each hclk cycle from two before to three after the cycle in which rst_n falls
+      for (int offset = -2; offset <= 3; offset++) begin
+        int unsigned fall_edge;
+        config_t value;
+        string where;
+        where = $sformatf("START %0d hclk cycles from the rst_n fall", offset);
+        $display("reset_edges: %s", where);
+        value = settings(0, 5, 30, 16'h1234, 9 + offset);
+        @(posedge hclk);
+        #0.5;
+        fall_edge = bus_cycle + 4;
+        core_reset_edge = fall_edge;
+        core_reset_hold_ns = RESET_LONG_PERIODS * clk_period;
+        core_reset_armed = 1;
+        shift_pause = 1;
+        stale = new_burst(value);
+        fill_slot(stale.tag, 6);
+        write_ctrl_at(fall_edge + 1 + offset, ctrl_word(value));
+        while (core_reset_armed || rst_n !== 1'b0)
+          @(posedge clk);
+        if (core_reset_fall_edge != fall_edge)
+          fail($sformatf("%s: rst_n fell after hclk edge %0d, not %0d", where, core_reset_fall_edge, fall_edge));
+        wait_clk(40);
+        read_status(status);
+        if (status[1:0] !== 2'b10 || status[15:8] !== 8'd0)
+          fail($sformatf("%s: STATUS reads %h in core reset; CORE_RESET must be 1, BUSY and FRAME_COUNT 0", where, status));
+        while (core_reset_running)
+          @(posedge clk);
+        wait_clk(20);
+        expect_core_reset_over(where);
+        wait_clk(300);
+        quiet = 0;
+        shift_pause = 0;
+        start_burst(burst, settings(1, 5, 30, 16'h1234, 9 + offset), 7, 0);
+        wait_done(burst);
+        check_status();
+      end
+      quiet_watch = 0;
+
+      // hresetn taking effect one, two and three hclk edges after the edge that accepted a START
+      for (int after = 1; after <= 3; after++) begin
+        int unsigned write_edge;
+        config_t value;
+        string where;
+        int frame;
+        where = $sformatf("hresetn in effect %0d hclk edges after START", after);
+        $display("reset_edges: %s", where);
+        frame = 12 + after;
+        random_shifts(shifts, frame);
+        move_targets(shifts);
+        queue_table(shifts, frame);
+        wait_shift_queue_empty();
+        value = settings(0, 4 + after, 31 - after, 16'h1234, frame);
+        configure(value);
+        @(posedge hclk);
+        #0.5;
+        write_edge = bus_cycle + 4;
+        bus_reset_edge = write_edge + after - 3;
+        bus_reset_cycles = 3;
+        bus_reset_armed = 1;
+        shift_pause = 1;
+        burst = new_burst(value);
+        fill_slot(burst.tag, 7 + after);
+        write_ctrl_at(write_edge, ctrl_word(value));
+        while (bus_reset_armed || bus_reset_running)
+          @(posedge hclk);
+        wait_hclk(2);
+        watch_busy(burst, where);
+        shift_pause = 0;
+        wait_done(burst);
+        if (burst.noshift)
+          fail($sformatf("%s: table %0d was not used", where, frame));
+        check_status();
+      end
+
+      // A START whose data phase ends at the edge where hresetn takes effect is ignored and leaves BUSY at 0.
+      // The first transfer served after the reset is then a START, which runs with the reset values.
+      begin
+        int unsigned write_edge;
+        config_t value;
+        bus_result_t results [$];
+        $display("reset_edges: hresetn in effect at the edge that ends a START");
+        value = settings(0, 5, 30, 16'h1234, 0);
+        configure(value);
+        @(posedge hclk);
+        #0.5;
+        write_edge = bus_cycle + 4;
+        bus_reset_edge = write_edge - 3;
+        bus_reset_cycles = 3;
+        bus_reset_armed = 1;
+        write_ctrl_at(write_edge, ctrl_word(value));
+        while (bus_reset_armed || bus_reset_running)
+          @(posedge hclk);
+        wait_hclk(1);
+        burst = new_burst(settings(0, 3, 64, 0, 0));
+        fill_slot(burst.tag, 11);
+        bus_run('{op(1, CTRL, ctrl_word(burst.settings)), op(0, STATUS)}, results);
+        if (results.size() != 2 || results[1].data[0] !== 1'b1)
+          fail($sformatf("a START in the first transfer served after hresetn was not accepted (STATUS %h)",
+                         results.size() == 2 ? results[1].data : 32'hx));
+        wait_done(burst);
+        check_status();
+      end
+    endtask
+
+    // Table whose last beat is taken at an offset from the edge where T1 captures group 0
+    task late_table_burst(output Burst burst, input int frame, input int offset, input int scene_burst);
+      int shifts [BLOCKS];
+      int group0_edge;
+      random_shifts(shifts, frame);
+      queue_table(shifts, frame, 0, 0, 6);
+      wait_shift_queue_empty();
+      if (offset <= -3)
+        move_targets(shifts);
+      edge_beat = table_beat(shifts, 7, frame);
+      edge_beat_tag = requests_of_group0;
+      edge_beat_offset = offset;
+      edge_beat_armed = 1;
+      start_burst(burst, settings(0, 3, 64, 320, frame), scene_burst);
+      group0_edge = int'(first_launch_edge[burst.tag % SLOTS]) + 1;
+      if (edge_beat_armed || edge_beat_live)
+        fail($sformatf("the last beat of table %0d was not taken", frame));
+      else if (int'(edge_beat_cycle) != group0_edge + offset)
+        fail($sformatf("the last beat of table %0d was taken at cycle %0d, not %0d edges from the group-0 edge %0d",
+                       frame, edge_beat_cycle, offset, group0_edge));
+      if (offset > -3 && !burst.noshift)
+        fail($sformatf("table %0d, complete %0d edges from group 0, was used", frame, offset));
+      if (offset <= -3 && burst.noshift)
+        fail($sformatf("table %0d, complete %0d edges before group 0, was not used", frame, -offset));
+      edge_beat_offset = 0;
+    endtask
+
+    task run_late_table();
+      int shifts [BLOCKS];
+      int junk [BLOCKS];
+      Burst burst;
+      int offsets [4] = '{-3, -2, -1, 0};
+      int frame;
+      make_scene(0);
+      for (int block = 0; block < BLOCKS; block++)
+        junk[block] = 31 - block;
+
+      random_shifts(shifts, 1);
+      move_targets(shifts);
+      queue_table(shifts, 1);
+      wait_shift_queue_empty();
+      start_burst(burst, settings(1, 3, 64, 320, 1), 0);
+      if (burst.noshift)
+        fail("table 1 was not used");
+      wait_done(burst);
+      check_status();
+
+      // Last beat 3, 2, 1 and 0 edges before group 0. A late table is dropped during its own burst, so the next
+      // frame's table, sent during that burst, is taken and used.
+      frame = 2;
+      foreach (offsets[step]) begin
+        $display("late_table: last beat of table %0d at %0d edges from group 0", frame, offsets[step]);
+        late_table_burst(burst, frame, offsets[step], step + 1);
+        if (offsets[step] > -3) begin
+          wait_clk(2);
+          if (shift_ready !== 1'b1)
+            fail($sformatf("shift_ready is low %0d cycles after group 0 of frame %0d, behind its late table",
+                           cycle - first_launch_edge[burst.tag % SLOTS] - 1, frame));
+          random_shifts(shifts, frame + 1);
+          queue_table(shifts, frame + 1);
+          wait_shift_queue_empty();
+          if (burst.checked == GROUPS)
+            fail($sformatf("table %0d was taken only after burst %0d had ended", frame + 1, burst.number));
+          wait_done(burst);
+          check_status();
+          move_targets(shifts);
+          start_burst(burst, settings(0, 3, 64, 320, frame + 1), step + 5);
+          if (burst.noshift)
+            fail($sformatf("table %0d, sent during the burst before, was not used", frame + 1));
+          frame += 2;
+        end else begin
+          frame += 1;
+        end
+        wait_done(burst);
+        check_status();
+      end
+
+      // Tables for frames that are not ahead of the running burst's (the same, eight ahead and one behind) are
+      // taken and thrown away, and a beat of the running frame inside the next table does not restart it.
+      $display("late_table: beats of frames %0d, %0d and %0d during burst %0d", frame, (frame + 8) & 15,
+               frame - 1, frame);
+      start_burst(burst, settings(0, 3, 64, 320, frame), 9);
+      wait_group(burst, 100);
+      queue_table(junk, frame);
+      queue_table(junk, frame + 8);
+      queue_table(junk, frame - 1);
+      random_shifts(shifts, frame + 1);
+      queue_table(shifts, frame + 1, 0, 0, 3);
+      shift_queue.push_back(table_beat(junk, 2, frame));
+      queue_table(shifts, frame + 1, 0, 4, 7);
+      wait_shift_queue_empty();
+      if (burst.checked == GROUPS)
+        fail($sformatf("table %0d was taken only after burst %0d had ended", frame + 1, burst.number));
+      if (!burst.noshift)
+        fail($sformatf("burst of frame %0d used a table", frame));
+      wait_done(burst);
+      check_status();
+      move_targets(shifts);
+      start_burst(burst, settings(0, 3, 64, 320, frame + 1), 10);
+      if (burst.noshift)
+        fail($sformatf("table %0d, sent behind beats of earlier frames, was not used", frame + 1));
+      wait_done(burst);
+      check_status();
+    endtask
+
   endclass
 
   Stimulus stimulus = new;
@@ -1648,6 +2084,8 @@ module hacc_top_tb;
       "ahb": stimulus.run_ahb();
       "decay": stimulus.run_decay();
       "echo": stimulus.run_echo();
+      "reset_edges": stimulus.run_reset_edges();
+      "late_table": stimulus.run_late_table();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     stimulus.wait_clk(30);

@@ -34,6 +34,11 @@ module zone_readout (
     end
   end
 
+  // a group-0 request on the pins, published half a cycle before the edge that captures it
+  always @(negedge clk)
+    if (burst_req === 1'b1 && pixel_addr === 9'd0 && outputs_defined)
+      next_group0_capture = edges + 1;
+
   always @(posedge clk) begin
     edges++;
 
