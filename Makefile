@@ -239,6 +239,10 @@ vt-share: $(SLICE_DEF)/final.def $(TOP_DEF)/final.def
 own-checks:
 	$(MAKE) xcheck
 	$(MAKE) scan-shift LEVEL=hacc_slice SCAN_LAYOUT=$(SLICE_RESULTS)/6_final.odb
+	$(MAKE) scan-shift LEVEL=hacc_top SCAN_LAYOUT=$(TOP_RESULTS)/6_final.odb \
+	  SCAN_MORE_NETLISTS=$(SLICE_RESULTS)/6_final.v \
+	  SCAN_MORE_MODELS="tb/ICGx1_ASAP7_75t_L.sv $(READOUT)/zone_readout.v" \
+	  SCAN_MORE_LEFS="$(READOUT)/zone_readout.lef $(TOP_SLICE_LEF)"
 	$(MAKE) flat-timing
 	$(MAKE) macro-ir
 	$(MAKE) slice-check
