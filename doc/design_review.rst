@@ -9,7 +9,7 @@ to S6, and the specification now follows them.
 
 Each row names the bench run or flow run that covers it. Bench runs are selected by name on the
 testbench (workload, backpressure, core_reset, ahb_reset, shift_table, clear_window, cadence, ahb,
-decay). Whether a run passes is kept in the results table of the repository's README.
+decay, echo, reset_edges, late_table). Whether a run passes is kept in the results table of the repository's README.
 
 .. list-table::
    :header-rows: 1
@@ -171,9 +171,79 @@ decay). Whether a run passes is kept in the results table of the repository's RE
      - No bypass: the synchronizer flops are scan flops and scan controls the resets through the
        chains. ``test_mode`` holds the macro request low instead.
      - X check; placed timing of the top
+   * - S9
+     - A core reset of the old minimum width (two periods) let a slice record into the FIFO after the
+       release.
+     - The top was in reset for two edges and the slices clear two edges later, so a record from slice
+       edge 4 met a spine already out of reset and ``depth_valid`` offered a word of the killed burst.
+     - serious
+     - ``rst_n`` must be held low for at least 8 ``clk`` periods. The record spine also drops the
+       slices' records until their reset registers are released.
+     - reset_edges (8-period pulse in mid-burst and idle)
+   * - S10
+     - A short core reset could pass unseen by the ``hclk`` side.
+     - A 1.78 ns pulse fell between two ``hclk`` edges, so CORE_RESET never read 1, BUSY stayed 1 and
+       the configuration copy was not reloaded.
+     - serious
+     - The 8-period minimum, and CORE_RESET held until the core's first report after the release has
+       been acknowledged, so it reads 1 after every core reset.
+     - reset_edges
+   * - S11
+     - One late shift table closed the shift port for every later frame.
+     - Table 5 completed after burst 5's deadline and waited with ``shift_ready`` low until burst 6
+       dropped it, so table 6 was late for burst 6, and so on. Every burst from 5 on ran with zero
+       shifts.
+     - serious
+     - Every group 0 sends a switch event with its frame south. The shadow drops a table that is not
+       ahead of that frame and discards later beats that are not ahead.
+     - late_table, shift_table
+   * - S12
+     - ``hresetn`` just after an accepted START lost it or cleared BUSY early.
+     - With the reset taking effect one ``hclk`` edge after the acceptance, the START was lost. In other
+       cases an idle report sampled before the START reached the sequencer cleared BUSY while the burst
+       ran, and the next START was dropped.
+     - serious
+     - ``hresetn`` clears neither BUSY nor an accepted START's crossing, a START at the reset edge is
+       ignored, and BUSY falls only on an idle report that follows a busy one. Status is reported
+       continuously.
+     - reset_edges (``hresetn`` 1, 2 and 3 edges after START)
+   * - S13
+     - A START held by the ``hclk`` side across a core reset ran after the release.
+     - A START accepted before CORE_RESET read 1 waited for its acknowledge and ran after the release
+       with BUSY at 0 and the old CLEAR. The host's own CLEAR burst was then ignored.
+     - serious
+     - While CORE_RESET reads 1 the ``hclk`` side withdraws a waiting START, and the core's acknowledge
+       leaves reset set, so it takes no request until it has seen the request low.
+     - reset_edges (START in each ``hclk`` cycle around a long reset)
+   * - S14
+     - The place, budget and exit sequence of the ``test_mode`` gate were unstated.
+     - A gate ahead of the request register would let scan shift toggle ``burst_req`` at the macro.
+     - minor
+     - The gate is an AND after the register, within the request's budget, with ``test_mode`` at 0 by
+       case analysis in the functional mode. The integration notes give the exit sequence.
+     - placed and routed timing of the top, X check
+   * - S15
+     - The outputs between power-up and the first reset edge were unstated.
+     - The macro could see random requests for up to three edges at power-up.
+     - minor
+     - The interface states that these outputs are undefined until the third ``clk`` edge with ``rst_n``
+       low, and the integration notes ask neighbours to hold their side in reset until then.
+     - none (a statement of the interface)
+   * - S16
+     - The credit round-trip table labelled its 12-edge row wrongly.
+     - The row "T1 to the FIFO head" started at the macro's launch, which invited a count of 19 edges
+       and a FIFO of 21 entries.
+     - minor
+     - The row is now "macro launch to the FIFO head". The 18-edge total and the 20 entries stand.
+     - backpressure, workload
 
 S7 and S8 came from the first placement of the top, not from a review of the plan. They change the
-architecture, and the changed plan has not yet had an independent review of its own.
+architecture, so the changed specification had a review of its own, by reading with nothing run and
+with only the requirements and the specification to hand. It worked the credit round trip, the
+back-pressure cases, the latency, the table deadline, back-to-back bursts, START and BUSY, both resets
+and scan through the plan, and rows S9 to S16 are the faults it could show. The cases it checked that
+held are the credit count of 20, the 512-cycle merge with ``depth_ready`` high, the 12-cycle latency,
+the 3-edge table deadline, and resets of four periods or more.
 
 S5 replaces the asynchronous gating of R6. That gating let the handshake outputs fall at any point in
 a cycle, and ``burst_req`` goes to a macro that captures it with 580 ps setup and has no reset of its
