@@ -29,6 +29,9 @@ set m7_offset [expr {fmod($first_centre - $core_left + 10 * $m7_pitch, $m7_pitch
 # The straps line up with the readout macro's centre, so the VDDA straps that
 # quiet_supply.tcl draws between them fall the same way on both halves of the macro. Note
 # that at 2 um width those VDDA straps keep exactly the 1 um spacing that wide M9 needs.
+# A VSS strap runs on the centre line. The grid analysis draws the macro's current at the
+# middle of each supply stripe, and VSS returns both supplies (55 mW), so it gets the
+# shortest M8 path. With VDD there instead, VSS read 2.09% at the macro's pins (R009).
 set m9_width 2.0
 set m9_pitch 12.0
 set macro_centre [expr {([$readout_box xMin] + [$readout_box xMax]) / 2.0 / $units}]
@@ -54,7 +57,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] -pitch $m9_pitch -offset $m9_offset -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] -pitch $m9_pitch -offset $m9_offset -nets {VSS VDD}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
