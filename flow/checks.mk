@@ -45,10 +45,12 @@ endif
 	  | tee $(FLAT_DIR)/flat_timing.log
 
 # Readout macro IR: each supply net on its own, with the macro drawing its own power from
-# that net. VSS returns the current of both supplies.
+# that net. VSS returns the current of both supplies. It runs in OpenROAD on the routed
+# DEF, whose grid analysis draws the macro's current as sign-off's does (about 8 minutes
+# a net).
 
 MACRO_IR_DIR := $(TOP_CHECKS)/macro_ir
-MACRO_IR_LAYOUT ?= $(TOP_RESULTS)/6_final.odb
+MACRO_IR_LAYOUT ?= $(TOP_DEF)/final.def
 MACRO_IR_MW ?= VDD=40 VDDA=15 VSS=55
 MACRO_IR_LIMIT_PCT ?= 2.0
 
@@ -65,9 +67,11 @@ macro-ir:
 	status=0; \
 	FLOW_HOME=$(FLOW_HOME) IR_LAYOUT=$(MACRO_IR_LAYOUT) IR_SOURCES=$(TOP_BUMPS)/sources.tcl \
 	  IR_SDC=constraints/hacc_top.sdc IR_OUT=$(MACRO_IR_DIR) \
+	  IR_LEFS="$(TOP_IMAGE_LEFS) $(ASAP7)/lef/fakeram_256x128.lef" \
 	  IR_BLOCK_LIBS="$(TOP_SLICE_VIEWS)/hacc_slice_tt.lib $(READOUT)/zone_readout_tt.lib" \
 	  IR_BLOCK_MW="$(MACRO_IR_BLOCK_MW)" IR_MACRO_MW="$(MACRO_IR_MW)" IR_LIMIT_PCT=$(MACRO_IR_LIMIT_PCT) \
-	  $(PNR_SCRIPT) scripts/macro_ir/macro_ir.tcl > $(MACRO_IR_DIR)/macro_ir.log 2>&1 || status=$$?; \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/macro_ir/macro_ir.tcl \
+	  > $(MACRO_IR_DIR)/macro_ir.log 2>&1 || status=$$?; \
 	echo "layout: $(MACRO_IR_LAYOUT)"; \
 	grep -h -A3 '^net ' $(MACRO_IR_DIR)/macro_ir.log || tail -n 5 $(MACRO_IR_DIR)/macro_ir.log; \
 	grep -h '^MACRO IR' $(MACRO_IR_DIR)/macro_ir.log || echo "MACRO IR FAIL: the analysis did not finish"; \

@@ -22,9 +22,8 @@ if {[file extension $layout] eq ".def"} {
 }
 read_sdc $::env(SDC_FILE)
 
-# The platform's layers carry no sheet resistance for the grid analysis, so we set the
-# kit's, in ohm a square and ohm a cut. M7 to M9 are thin in ASAP7, so the top straps
-# are as resistive as M7.
+# Sheet and via resistances in ohm a square and ohm a cut, the values that the sign-off IR
+# log lists for ASAP7. The platform's own give M8 and M9 none, and M7 to M9 are thin here.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set sheet_ohms {M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463 V5 11.8

@@ -16,15 +16,23 @@ foreach lib $::env(IR_BLOCK_LIBS) {
     read_liberty $lib
 }
 
-read_db $::env(IR_LAYOUT)
+if {[file extension $::env(IR_LAYOUT)] eq ".def"} {
+    foreach lef $::env(IR_LEFS) {
+        read_lef $lef
+    }
+    read_def $::env(IR_LAYOUT)
+} else {
+    read_db $::env(IR_LAYOUT)
+}
 read_sdc $::env(IR_SDC)
-source $kit/setRC.tcl
-estimate_parasitics -placement
 
-# The platform gives M8 and M9 no resistance. This is the value that the sign-off IR check
-# takes (0.4 ohm a square at their 40 nm minimum width).
-set_layer_rc -layer M8 -resistance 0.01 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 0.01 -capacitance 1e-10
+# Sheet and via resistances in ohm a square and ohm a cut, the values that the sign-off IR
+# log lists for ASAP7. The platform's own give M8 and M9 none, and M7 to M9 are thin here.
+set sheet_ohms {M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463 V5 11.8
+    M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401}
+dict for {layer_name ohms} $sheet_ohms {
+    [[ord::get_db_tech] findLayer $layer_name] setResistance $ohms
+}
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
