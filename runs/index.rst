@@ -108,3 +108,36 @@ estimated wires and an ideal clock. A record of each run is linked from the firs
      - 43,402
      - not read
 
+   * - `R008 <r008-top-ir-bumps.rst>`_
+     - 3758c87
+     - top
+     - IR estimate of the routed top of R006 with three bump maps
+     - +53.3
+     - 0
+     - +8.0
+     - 5 edges, 1 track over
+     - not run
+     - 43,402
+     - not read
+   * - `R009 <r009-top-scan-build.rst>`_
+     - f40df93
+     - top with scan
+     - routed, GDS, own checks
+     - +31.9 (flat +14.8)
+     - 0
+     - +9.2 (flat +4.9)
+     - not read
+     - 0 router violations
+     - not read
+     - 197,041 with slices and macro
+   * - `R009 <r009-top-scan-build.rst>`_
+     - cf8d2e7
+     - top with scan, review fixes
+     - routed, GDS, own checks
+     - +32.5 (flat +28.3)
+     - 0
+     - +9.5 (flat +9.3)
+     - not read
+     - 0 router violations
+     - not read
+     - 196,939 with slices and macro
