@@ -232,6 +232,23 @@ signoff: slice-final slice-views top-final
 	signoff run signoff/hacc_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/hacc_top
 	$(MAKE) own-checks
 
+# Hand-off for chip integration: each level's GDS, LEF, Liberty by corner, netlist, SPEF and
+# SDC by mode, and the readout macro's black-box views
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: slice-final slice-views top-final top-handoff-views
+	mkdir -p $(HANDOFF)/hacc_slice $(HANDOFF)/hacc_top $(HANDOFF)/zone_readout
+	cp $(SLICE)/hacc_slice.gds $(SLICE_VIEW_FILES) $(HANDOFF)/hacc_slice/
+	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/hacc_slice/hacc_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/hacc_slice/hacc_slice.spef
+	cp constraints/hacc_slice_func.sdc constraints/hacc_slice_shift.sdc $(HANDOFF)/hacc_slice/
+	cp $(TOP_GDS) $(TOP_VIEW_FILES) $(HANDOFF)/hacc_top/
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/hacc_top/hacc_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/hacc_top/hacc_top.spef
+	cp constraints/hacc_top.sdc constraints/hacc_top_shift.sdc $(HANDOFF)/hacc_top/
+	cp $(READOUT_VIEWS) $(READOUT)/zone_readout.v $(HANDOFF)/zone_readout/
+
 vt-share: $(SLICE_DEF)/final.def $(TOP_DEF)/final.def
 	python3 scripts/vt_share.py $(SLICE_DEF)/final.def
 	python3 scripts/vt_share.py $(TOP_DEF)/final.def --block hacc_slice=$(SLICE_DEF)/final.def

@@ -184,3 +184,23 @@ $(TOP_GDS): $(call content,$(TOP_RESULTS)/6_final.gds)
 top-route-image: $(TOP_DEF)/final.def
 	LAYOUT_DEF=$< LAYOUT_IMAGE=$(TOP)/route.png IMAGE_LEFS="$(TOP_IMAGE_LEFS)" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/top/save_image.tcl > $(TOP)/route_image.log 2>&1
+
+# Views of the routed top for chip integration: the LEF abstract, and a Liberty model for
+# each corner written in a session of its own from an SDC without the driving cell. The
+# slices and the readout macro enter by their own views of the same corner.
+TOP_VIEWS := $(TOP)/views
+TOP_VIEW_FILES := $(TOP_VIEWS)/hacc_top.lef $(foreach corner,ss tt ff,$(TOP_VIEWS)/hacc_top_$(corner).lib)
+
+.PHONY: top-handoff-views
+top-handoff-views: $(TOP_VIEW_FILES)
+
+$(TOP_VIEW_FILES) &: $(call content,$(TOP_RESULTS)/6_final.def constraints/hacc_top.sdc flow/top/views.tcl)
+	mkdir -p $(TOP_VIEWS)
+	grep -v set_driving_cell constraints/hacc_top.sdc > $(TOP_VIEWS)/hacc_top_views.sdc
+	for corner in SS TT FF; do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  VIEW_CORNER=$$corner VIEW_LAYOUT=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  VIEW_BLOCK_LIBS="$(TOP_SLICE_VIEWS)/hacc_slice_$$lower.lib $(READOUT)/zone_readout_$$lower.lib" \
+	  VIEW_SDC=$(TOP_VIEWS)/hacc_top_views.sdc VIEW_DIR=$(TOP_VIEWS) \
+	    $(PNR_SCRIPT) flow/top/views.tcl > $(TOP_VIEWS)/views_$$corner.log; \
+	done
