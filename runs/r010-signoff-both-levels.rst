@@ -1,0 +1,63 @@
+R010: whole sign-off of both levels after the review fixes
+==========================================================
+
+Both levels were built by ``make`` in empty build folders from the committed files and signed off in
+their own checkouts, so that nothing in the working tree could change under a run. The slice ran at
+commit cf8d2e7 (``signoff run signoff/hacc_slice.toml -j 6``, 21 minutes), the top at commit 6439942
+(``signoff run signoff/hacc_top.toml -j 8 --record``), after the slice's run, whose report the top's
+levels check reads.
+
+Slice::
+
+    PASS  slack        36 of 36 items passed, 225 s
+    PASS  routing      6 of 6 items passed, 725 s
+    PASS  drc          3 of 3 items passed, 1261 s
+    PASS  mutants      2 of 2 items passed, 1284 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS hacc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Top, as the run stood when this was written::
+
+    PASS  structure    7 of 7 items passed, 59 s
+    PASS  crossings    6 of 6 items passed, 149 s
+    PASS  bench        16 of 16 items passed, 385 s
+    PASS  slack        36 of 36 items passed, 373 s
+    PASS  mutants      2 of 2 items passed, 1403 s
+    PASS  lvs          7 of 7 items passed, 1882 s
+    PASS  ir           3 of 3 items passed, 2329 s
+    PASS  routing      6 of 6 items passed, 3506 s
+
+27 checks had passed and none had failed. The DRC deck was still running, on 614 windows of 10 um,
+a fifth of the die, at about three windows a minute with eight in parallel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+   * - Setup WNS, func SS / shift SS
+     - +33.8 ps / +2,135.6 ps
+     - +34.7 ps / +679.6 ps
+   * - Hold WNS, func FF / shift FF
+     - +9.0 ps / +9.0 ps
+     - +5.2 ps / +5.2 ps
+   * - Static IR, worst net
+     - 0.41%
+     - VDD 1.60% (at the readout macro), VSS 1.18%, VDDA 1.13%
+   * - Mutants, all / control
+     - 86.7% / 95%
+     - 93.3% / 85%
+   * - Power at the workload
+     - 49.7 mW
+     - not read before landing
+
+The top's IR check passed with the bump map of R008 on the grid of commit 04be8e6, which put a VSS
+strap on the readout macro's centre line. Against R007 the VDD figure at the macro fell from 2.55% to
+1.60% and VSS from 2.30% to 1.18%, now worst inside slice 2. The IR run still draws 40.2 mW from VDDA,
+the macro's one figure, where the specification gives 15 mW; the pending row for that stays.
+
+Five mutants survived at the top. Two are the frames-since-reset field that no output shows, and one
+is the bridge's reload after START. The other two, the AHB slave's HREADY condition on the address
+phase and the reset value of the core's configuration acknowledge (the fix of S13), are cases the
+testbench had not driven, and get better tests.

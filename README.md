@@ -16,72 +16,76 @@ slice (105.4 x 216.0 um, SRAMs on its outer edge, pins on the spine side).
 
 ## Targets and results
 
-Figures come from commit 54e5daa (the routed top) and c6f65f6 (the slice's whole sign-off), and from the
-runs named in the last column, whose records are in `runs/`. Timing is at the slow corner (SS, 0.63 V,
-100 C) for setup and the fast corner for hold, with parasitics extracted from the routed layouts.
+Figures come from the runs named in the last column, whose records are in `runs/`. The slice's come from
+its whole sign-off at commit cf8d2e7 and the top's from the routed top of commit 6439942 and its whole
+sign-off run (R010). Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for
+hold, with parasitics extracted from the routed layouts.
 
 | Target (the specification's) | Limit | Slice | Top | Run |
 |---|---|---|---|---|
 | Merge of one burst, `depth_ready` high | 512 cycles | 512 | 512 | testbench workload |
 | Macro data pins to depth record | at most 14 cycles | 12 | 12 | testbench workload |
-| Setup slack at 888.9 ps, both modes | at least 0 | +33.8 ps | +53.3 ps | R005, R006 |
-| Hold slack, both modes | at least 0 | +9.0 ps | +8.0 ps | R005, R006 |
-| Flat timing across both levels | at least 0 | func +28.3 ps setup, +9.3 ps hold; shift hold -41.4 ps, since fixed, not rerun | | R006 |
-| Cells (plan: slice 26,000, top 15,000) | at most 1.5 x the locked figure | 18,215 synthesized, 23,626 routed | 21,951 synthesized, 43,402 routed | R001, R003, R006 |
-| Utilization (the slice's target) | slice 52% | 52.6% placed, 54.2% routed | 66% placed, slices and macro included | R002, R003, R006 |
-| Placed WNS at SS (ideal clock, estimated wires) | within about 44 ps of met | +35.7 ps | +100.4 ps (-80.9 ps on a trial global route) | R002, R006 |
+| Setup slack at 888.9 ps, both modes | at least 0 | +33.8 ps | +34.7 ps | R010 |
+| Hold slack, both modes | at least 0 | +9.0 ps | +5.2 ps | R010 |
+| Flat timing across both levels | at least 0 | func +28.3 ps setup, +9.3 ps hold; shift +676.2 ps setup, +9.3 ps hold | | R009 |
+| Cells (plan: slice 26,000, top 15,000) | at most 1.5 x the locked figure | 18,215 synthesized, 23,626 routed | 21,995 synthesized (11,654 registers) | R010 |
+| Utilization (the slice's target) | slice 52% | 54.2% routed | 67%, slices and macro included | R003, R009 |
 | Slice shape | about twice as tall as wide | 105.4 x 216.0 um | | R003 |
-| Channels between slices | at most 12 um | | 9.98 um | `make top-check` |
-| SLVT share | at most 25% | 4.5% | 6.9% placed (own cells) | `scripts/vt_share.py` |
-| Static IR per core rail | slice 0.5%, top 2.0% | 0.41% | 1.62% VDD, 1.76% VSS (early, placed) | R005, R004 |
-| Readout macro pins, own power | at most 2% per net | | 0.68% VDD at 40 mW, 0.29% VDDA at 15 mW | R006 |
-| Coverage | 90% lines and branches | 100% / 100% | | R005 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% / 95% | 93.3% / 90% | R005, testbench record |
-| Whole sign-off | SIGNOFF PASS | every check passed but `record`, which has been recorded since | open, see below | R005, R007 |
+| Channels between slices | at most 12 um | | 9.98 um | `scripts/top_check_floorplan.py`, R009 |
+| SLVT share | at most 25% | 4.5% | 5.21%, both levels' cells | `scripts/vt_share.py`, R009 |
+| Static IR per core rail | slice 0.5%, top 2.0% | 0.41% | 1.60% VDD, 1.18% VSS | R010 |
+| Readout macro pins, own power | at most 2% per net | | 1.59% VDD at 40 mW, 0.42% VDDA at 15 mW, 0.24% VSS at 55 mW | `make macro-ir`, R009 |
+| Scan chains shifted | every chain | 32 | 39 (the slices' 32 and the top's 7) | `make scan-shift`, R009 |
+| Coverage | 90% lines and branches | 100% / 100% | passed | R010 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% / 95% | 93.3% / 85% | R010 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS | see below | R010 |
 
 ## Closed and open
 
-Neither level is signed off yet: no run has given SIGNOFF PASS. Every miss stands in `signoff/pending` with its
-figure.
+The slice is signed off: its whole run at commit cf8d2e7 gave SIGNOFF PASS. The top's whole run at
+commit 6439942 had passed every check but routing and drc, which were still running, when this landed;
+see R010 for where it stood. Every miss stands in `signoff/pending` with its figure.
 
 Closed:
 
-- The specification, interface, integration notes and the design review table (`doc/`), with the review
-  findings R1 to R11 of the plan and S1 to S8 found later, each with the testbench run or flow run that covers it.
-- The RTL of both levels at full size (BIN_WIDTH = 10), the readout macro's views, the Python reference model and
-  the testbench with ten runs, all passing; coverage 100% of lines and branches, mutants above both bars.
-- The slice from synthesis to GDS and its views for the top. Its whole sign-off passed every check but the run
-  record, which has been written since (R005).
-- The top from synthesis to a routed, merged GDS with timing met (R006). In its whole sign-off run, lock,
-  design, bench, coverage, mutants, gatesim, size, equiv, rtl, placement, grid, macros, power, routing, lvs (with
-  VDDA a net of its own), slack, clocks, electrical, corners, parasitics, sdc, constrained and exceptions passed.
-- The project's own checks: X check after reset, scan shift through every slice chain, SLVT share, the
-  floorplan rules at both levels, flat timing, and the readout macro's IR per net, each seen to fail on a bad
-  input.
-- RTL freeze at commit dbada2f, the last RTL change (the mid-spine restructure). From there an RTL change needs a
-  reason from a report, a review or a failing test, and coverage runs in CI.
+- The specification, interface, integration notes and the design review table (`doc/`): review findings
+  R1 to R11 of the plan, S1 to S6 of its second review, S7 and S8 from the first top placement, and S9 to
+  S16 from a review of the changed specification, each with the testbench run or flow run that covers it.
+- The RTL of both levels at full size (BIN_WIDTH = 10), the readout macro's views, the Python reference
+  model and the testbench with twelve runs, all passing. The RTL changed after the freeze of dbada2f only
+  for the review findings S11 to S13 (commit fedf717).
+- The slice from synthesis to GDS and its views, and its whole sign-off (SIGNOFF PASS).
+- The top with full scan from synthesis to a routed, merged GDS by `make`, with timing met, the IR limits
+  met at the bumps of the committed bump map (R008, R010), and in its whole run lock, rebuilt, size,
+  structure, design, crossings, coverage, placement, equiv, rtl, bench, parasitics, electrical, slack,
+  corners, constrained, exceptions, clocks, sdc, grid, gatesim, macros, power, mutants, lvs (VDDA a net of
+  its own) and ir passed.
+- The project's own checks, each seen to fail on a bad input: X check after reset, scan shift through
+  every chain of both levels, SLVT share, the floorplan rules at both levels, flat timing across both
+  levels in both modes and corners, and the readout macro's IR per net at its own power.
+- Hand-off views of both levels (`make handoff`).
+- CI (`.ci/run`) passed on a clean clone of 6439942 with an empty HOME in 16 minutes.
 
 Open:
 
-- The top's static IR at the readout macro: 2.55% on VDD and 2.30% on VSS against the top's 2.0% in the whole run
-  on the pre-scan layout, where the early estimate had read 1.6 to 1.8%.
-- The top's structure check (constant AHB read bits and unused AHB inputs to list with reasons), its functional
-  crossing entry for the scan inputs (added, not yet run), its run record, and its levels check, which waits for
-  a repeated whole slice run.
-- The top's DRC result of the whole run was not read before this landing. Its routing check passed; the
-  separate routing run of R006 had been stopped while the checker was still re-checking, in smaller tiles,
-  the tiles where it had found markers.
-- The top gained full scan at commit eb0e78e. The sign-off figures above come from the layout of 54e5daa, before
-  scan; the scanned layout was only routed in a separate build (setup +31.9 ps, hold +9.2 ps in the flow's own
-  report) and has had no sign-off run.
-- Flat timing has not been run again on the final top, and the top's own chains have not been shifted again since
-  the chain tracer learned clock inverters.
-- Four mutant survivors that no port can show: the frames-since-reset field (written to SRAM, never read out),
-  the saturation constant of the stored confidence (the record caps it at 15), the reset of the slice's
-  collision register (the top ignores slice outputs then) and the bridge's reload after START.
-- The locked cells figures are twice the requirements' estimates, and sign-off judges the quiet supply at the
-  digital 40 mW; both are listed as pending.
-- S7 and S8 change the architecture and have had no independent review yet.
+- The top's routing and DRC checks of R010 had no verdict at landing. The DRC deck runs on 614 windows of
+  the die and had checked 82 of them after 40 minutes.
+- The top's run record (`runs/signoff.csv`) is written by that run, so it lands only with its end.
+- The fixes of S11 to S13 follow the review's own proposals and have not had an independent review of
+  their own.
+- The testbench's core_reset run still pulses `rst_n` for 1 ns, below the new 8-period minimum; it passes,
+  and the reset_edges run covers the minimum. The review's cases for the minimum reset width also passed on
+  the RTL before the fixes, so those two checks were not seen to fail on a faulty design.
+- Mutant survivors. At the top (R010): the frames-since-reset field, twice (written to SRAM, never read
+  out), the bridge's reload after START, the reset value of the core's configuration acknowledge (S13's
+  fix) and the AHB slave's HREADY condition on the address phase. Better tests for the last two are in
+  work. The slice's own run (cf8d2e7) left the frames-since-reset field twice, the saturation constant of
+  the stored confidence (the record caps it at 15), the reset of the slice's collision register (the
+  top ignores slice outputs then) and a clock gate's test enable held at 1 (the gate then always passes
+  the clock, which no output shows).
+- The locked cells figures are twice the requirements' estimates, and sign-off judges the quiet supply at
+  the digital 40 mW (a tool limit, tried again with sign-off 1.6d); both are listed as pending, and the
+  readout macro's own IR check stands in for the second.
 
 ## Using the repository
 
@@ -90,11 +94,11 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the reference model's unit tests and the X check, the sign-off command's function groups (lock,
-design, testbench, mutants) at both levels, the slice through placement with its placed-design,
+design, testbench, mutants, coverage) at both levels, the slice through placement with its placed-design,
 floorplan and scan checks and the equivalence of its placed netlist with the RTL, and the early
 constraint checks at both levels. `make` builds every result from the committed files, up to the slice's
 views and the placed top; `make signoff` rebuilds both levels to GDS and runs the sign-off command and
-the project's own checks.
+the project's own checks, and `make handoff` gathers the hand-off views in `build/handoff`.
 
 The project needs the `signoff` command (the sign-off, configured in `signoff/`), OpenROAD-flow-scripts,
 OpenROAD, KLayout, Verilator, Python 3 with pytest, and the synthesis, layout, simulation and equivalence
