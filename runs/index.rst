@@ -141,3 +141,25 @@ estimated wires and an ideal clock. A record of each run is linked from the firs
      - 0 router violations
      - not read
      - 196,939 with slices and macro
+   * - `R010 <r010-signoff-both-levels.rst>`_
+     - cf8d2e7
+     - slice
+     - whole sign-off, SIGNOFF PASS
+     - +33.8
+     - 0
+     - +9.0
+     - 0
+     - drc passed
+     - 18,215 synthesized, 23,626 routed
+     - 3,596 cells in a 22,301 core
+   * - `R010 <r010-signoff-both-levels.rst>`_
+     - 6439942
+     - top
+     - whole sign-off (DRC running at landing)
+     - +34.7
+     - 0
+     - +5.2
+     - not read
+     - 0 router violations, routing check passed
+     - 21,995 synthesized
+     - 196,939 with slices and macro
