@@ -98,16 +98,24 @@ module hacc_top_tb;
     end
   end
 
-  // hclk runs at a phase that no multiple of the core period meets
+  // hclk runs at a phase that no multiple of the core period meets. A run can lengthen one low phase by
+  // hclk_stretch_ns to move the later edges against clk.
+  real hclk_stretch_ns = 0;
+  real clk_rise_ns = 0;
+
   initial begin : bus_clock
     #0.3137;
     forever begin
       hclk = 1;
       #(hclk_period / 2.0);
       hclk = 0;
-      #(hclk_period / 2.0);
+      #(hclk_period / 2.0 + hclk_stretch_ns);
+      hclk_stretch_ns = 0;
     end
   end
+
+  always @(posedge clk)
+    clk_rise_ns = $realtime;
 
   // scoreboard state
   class Burst;
@@ -707,9 +715,11 @@ module hacc_top_tb;
   end
 
   // Resets placed against the bus clock. Each pin falls just after the chosen hclk edge, rst_n also 0.13 ns
-  // after the next clk edge so that it stays clear of the synchronizer's setup window.
+  // after the next clk edge so that it stays clear of the synchronizer's setup window. core_reset_late_edges
+  // puts the fall of rst_n that many clk edges later.
   int unsigned core_reset_edge = 0;
   real core_reset_hold_ns = 0;
+  int core_reset_late_edges = 0;
   bit core_reset_armed = 0;
   bit core_reset_running = 0;
   int unsigned core_reset_fall_edge = 0;
@@ -721,7 +731,7 @@ module hacc_top_tb;
       if (core_reset_armed && bus_cycle >= core_reset_edge) begin
         core_reset_armed = 0;
         core_reset_running = 1;
-        @(posedge clk);
+        repeat (core_reset_late_edges + 1) @(posedge clk);
         #0.13;
         rst_n = 0;
         core_reset_fall_edge = bus_cycle;
@@ -1568,6 +1578,42 @@ module hacc_top_tb;
       bus_expect(STATUS, 32'h10, 32'h11);
       bus_write(STATUS, 32'h10);
 
+      // Reads, writes and an ERROR held behind one to four wait states of another slave. The slave samples
+      // each of them only at the edge where hready is high. Until then the other slave's hwdata (clear bits,
+      // START and ENABLE) must not reach a register, and the held write to ID must not be answered.
+      fill_slot(requests_of_group0, 0);
+      bus_expect_error(0, 12'h018, 2);
+      for (int waits = 1; waits <= 4; waits++) begin
+        bus_run('{other_write(32'h1C, waits), op(1, STATUS, 32'h0), other_write(32'h0, waits), op(0, STATUS),
+                  other_write(32'h2, waits), op(1, DECAY, 32'(waits)), other_write(32'h7, waits), op(0, DECAY),
+                  other_write(32'h5, waits), op(1, CTRL, 32'h0), other_write(32'h35, waits), op(0, CTRL),
+                  other_write(32'h0, waits), op(1, ID, 32'h0), other_write(32'h0, waits), op(0, STATUS)}, results);
+        if (results.size() != 16) begin
+          fail($sformatf("%0d of 16 transfers around %0d wait states of another slave completed", results.size(),
+                         waits));
+          continue;
+        end
+        for (int index = 1; index < 16; index += 2)
+          if (results[index].error !== (index == 13) || (index == 13 && !results[index].two_cycle))
+            fail($sformatf("transfer %0d behind %0d wait states of another slave: error %b, two cycles %b", index,
+                           waits, results[index].error, results[index].two_cycle));
+        if (results[3].data !== 32'h10)
+          fail($sformatf("STATUS reads %h after a write held behind %0d wait states, expected 10 (BUSERR kept)",
+                         results[3].data, waits));
+        if (results[7].data !== 32'(waits))
+          fail($sformatf("DECAY reads %h after a write of %0d held behind %0d wait states", results[7].data, waits,
+                         waits));
+        if (results[11].data !== 32'h0)
+          fail($sformatf("CTRL reads %h after a write of 0 held behind %0d wait states", results[11].data, waits));
+        if (results[15].data !== 32'h10)
+          fail($sformatf("STATUS reads %h after an ERROR held behind %0d wait states, expected 10",
+                         results[15].data, waits));
+      end
+      wait_clk(150);
+      bus_expect(STATUS, 32'h10, 32'h11);
+      bus_write(STATUS, 32'h10);
+      bus_write(DECAY, 32'h5);
+
       // START without ENABLE is ignored
       fill_slot(requests_of_group0, 0);
       bus_write(CTRL, 32'h13);
@@ -1891,6 +1937,71 @@ module hacc_top_tb;
         quiet = 0;
         shift_pause = 0;
         start_burst(burst, settings(1, 5, 30, 16'h1234, 9 + offset), 7, 0);
+        wait_done(burst);
+        check_status();
+      end
+
+      // START in the hclk cycles around a minimum core reset, with hclk moved to eight phases against clk and
+      // rst_n falling at the first, second or third clk edge after the hclk edge. In part of these the request
+      // is still high at the core when the core leaves reset, and it must not start a burst there.
+      begin
+        int unsigned filled_tag;
+        int accepted;
+        int points;
+        filled_tag = '1;
+        accepted = 0;
+        points = 0;
+        $display("reset_edges: START around a minimum core reset, at 8 phases of hclk and 3 clk edges of the fall");
+        for (int phase = 0; phase < 8; phase++)
+          for (int late = 0; late < 3; late++)
+            for (int offset = -3; offset <= 2; offset++) begin
+              int unsigned fall_edge;
+              real fall_phase, stretch;
+              config_t value;
+              string where;
+              where = $sformatf("START %0d hclk cycles from a minimum core reset, hclk %0d/8 clk late, fall at clk edge %0d",
+                                offset, phase, late + 1);
+              value = settings(0, 5, 30, 16'h1234, phase);
+              @(posedge hclk);
+              fall_edge = bus_cycle + 6;
+              fall_phase = ($realtime - clk_rise_ns + 6.0 * hclk_period) / clk_period;
+              stretch = real'(phase) / 8.0 - (fall_phase - $floor(fall_phase));
+              if (stretch < 0.0)
+                stretch += 1.0;
+              #0.5;
+              hclk_stretch_ns = stretch * clk_period;
+              core_reset_edge = fall_edge;
+              core_reset_hold_ns = minimum_ns;
+              core_reset_late_edges = late;
+              core_reset_armed = 1;
+              points++;
+              shift_pause = 1;
+              quiet = 0;
+              stale = new_burst(value);
+              if (stale.tag != filled_tag) begin
+                fill_slot(stale.tag, 6);
+                filled_tag = stale.tag;
+              end
+              write_ctrl_at(fall_edge + 1 + offset, ctrl_word(value));
+              read_status(status);
+              if (status[0] === 1'b1)
+                accepted++;
+              while (core_reset_armed || core_reset_running)
+                @(posedge clk);
+              if (core_reset_fall_edge < fall_edge || core_reset_fall_edge > fall_edge + 2)
+                fail($sformatf("%s: rst_n fell after hclk edge %0d, not within two edges of %0d", where,
+                               core_reset_fall_edge, fall_edge));
+              wait_clk(20);
+              expect_core_reset_over(where);
+              wait_clk(100);
+            end
+        core_reset_late_edges = 0;
+        $display("reset_edges: BUSY read 1 after %0d of %0d of these START writes", accepted, points);
+        if (accepted == 0)
+          fail("no START just before a minimum core reset was accepted");
+        quiet = 0;
+        shift_pause = 0;
+        start_burst(burst, settings(1, 5, 30, 16'h1234, 12), 7, 0);
         wait_done(burst);
         check_status();
       end
