@@ -43,8 +43,8 @@ hold, with parasitics extracted from the routed layouts.
 ## Closed and open
 
 The slice is signed off: its whole run at commit cf8d2e7 gave SIGNOFF PASS. The top's whole run at
-commit 6439942 had passed every check but routing and drc, which were still running, when this landed;
-see R010 for where it stood. Every miss stands in `signoff/pending` with its figure.
+commit 6439942 had passed every check but drc, which was still running, when this landed; see R010 for
+where it stood. Every miss stands in `signoff/pending` with its figure.
 
 Closed:
 
@@ -59,7 +59,7 @@ Closed:
   met at the bumps of the committed bump map (R008, R010), and in its whole run lock, rebuilt, size,
   structure, design, crossings, coverage, placement, equiv, rtl, bench, parasitics, electrical, slack,
   corners, constrained, exceptions, clocks, sdc, grid, gatesim, macros, power, mutants, lvs (VDDA a net of
-  its own) and ir passed.
+  its own), ir and routing passed.
 - The project's own checks, each seen to fail on a bad input: X check after reset, scan shift through
   every chain of both levels, SLVT share, the floorplan rules at both levels, flat timing across both
   levels in both modes and corners, and the readout macro's IR per net at its own power.
@@ -68,21 +68,23 @@ Closed:
 
 Open:
 
-- The top's routing and DRC checks of R010 had no verdict at landing. The DRC deck runs on 614 windows of
-  the die and had checked 82 of them after 40 minutes.
+- The top's DRC check of R010 had no verdict at landing. The deck runs on 614 windows of the die, about
+  three to six a minute. The routing check passed.
 - The top's run record (`runs/signoff.csv`) is written by that run, so it lands only with its end.
 - The fixes of S11 to S13 follow the review's own proposals and have not had an independent review of
   their own.
 - The testbench's core_reset run still pulses `rst_n` for 1 ns, below the new 8-period minimum; it passes,
-  and the reset_edges run covers the minimum. The review's cases for the minimum reset width also passed on
-  the RTL before the fixes, so those two checks were not seen to fail on a faulty design.
-- Mutant survivors. At the top (R010): the frames-since-reset field, twice (written to SRAM, never read
-  out), the bridge's reload after START, the reset value of the core's configuration acknowledge (S13's
-  fix) and the AHB slave's HREADY condition on the address phase. Better tests for the last two are in
-  work. The slice's own run (cf8d2e7) left the frames-since-reset field twice, the saturation constant of
-  the stored confidence (the record caps it at 15), the reset of the slice's collision register (the
-  top ignores slice outputs then) and a clock gate's test enable held at 1 (the gate then always passes
-  the clock, which no output shows).
+  and the reset_edges run covers the minimum. The checks of the minimum reset width passed on the RTL before
+  the fixes too. They fail on a copy of the RTL that takes a START after the core's release.
+- Mutant survivors that no port can show. At the top (R010): the frames-since-reset field, twice (written
+  to SRAM, never read out), the bridge's reload after START, the reset value of the core's configuration
+  acknowledge (masked by the core-alive term on START) and the AHB slave's HREADY hold in its data phase
+  (which only HREADY low in HACC's own data phase would show, and AHB-Lite never gives). Checks for the
+  last two were added to the ahb and reset_edges runs after R010 (commit 0bd103d); the mutants still
+  survive them. The slice's own run (cf8d2e7) left the frames-since-reset field twice, the saturation
+  constant of the stored confidence (the record caps it at 15), the reset of the slice's collision
+  register (the top ignores slice outputs then) and a clock gate's test enable held at 1 (the gate then
+  always passes the clock, which no output shows).
 - The locked cells figures are twice the requirements' estimates, and sign-off judges the quiet supply at
   the digital 40 mW (a tool limit, tried again with sign-off 1.6d); both are listed as pending, and the
   readout macro's own IR check stands in for the second.
