@@ -155,11 +155,11 @@ estimated wires and an ideal clock. A record of each run is linked from the firs
    * - `R010 <r010-signoff-both-levels.rst>`_
      - 6439942
      - top
-     - whole sign-off (DRC running at landing)
+     - whole sign-off, SIGNOFF PASS
      - +34.7
      - 0
      - +5.2
      - not read
-     - 0 router violations, routing check passed
-     - 21,995 synthesized
+     - drc passed
+     - 21,986 synthesized, 53,632 placed
      - 196,939 with slices and macro

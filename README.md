@@ -18,7 +18,7 @@ slice (105.4 x 216.0 um, SRAMs on its outer edge, pins on the spine side).
 
 Figures come from the runs named in the last column, whose records are in `runs/`. The slice's come from
 its whole sign-off at commit cf8d2e7 and the top's from the routed top of commit 6439942 and its whole
-sign-off run (R010). Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for
+sign-off run (R010). Both gave SIGNOFF PASS. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for
 hold, with parasitics extracted from the routed layouts.
 
 | Target (the specification's) | Limit | Slice | Top | Run |
@@ -28,7 +28,7 @@ hold, with parasitics extracted from the routed layouts.
 | Setup slack at 888.9 ps, both modes | at least 0 | +33.8 ps | +34.7 ps | R010 |
 | Hold slack, both modes | at least 0 | +9.0 ps | +5.2 ps | R010 |
 | Flat timing across both levels | at least 0 | func +28.3 ps setup, +9.3 ps hold; shift +676.2 ps setup, +9.3 ps hold | | R009 |
-| Cells (plan: slice 26,000, top 15,000) | at most 1.5 x the locked figure | 18,215 synthesized, 23,626 routed | 21,995 synthesized (11,654 registers) | R010 |
+| Cells (plan: slice 26,000, top 15,000) | at most 1.5 x the locked figure | 18,215 synthesized, 23,626 routed | 21,986 synthesized (11,654 registers), 53,632 placed | R010 |
 | Utilization (the slice's target) | slice 52% | 54.2% routed | 67%, slices and macro included | R003, R009 |
 | Slice shape | about twice as tall as wide | 105.4 x 216.0 um | | R003 |
 | Channels between slices | at most 12 um | | 9.98 um | `scripts/top_check_floorplan.py`, R009 |
@@ -36,15 +36,16 @@ hold, with parasitics extracted from the routed layouts.
 | Static IR per core rail | slice 0.5%, top 2.0% | 0.41% | 1.60% VDD, 1.18% VSS | R010 |
 | Readout macro pins, own power | at most 2% per net | | 1.59% VDD at 40 mW, 0.42% VDDA at 15 mW, 0.24% VSS at 55 mW | `make macro-ir`, R009 |
 | Scan chains shifted | every chain | 32 | 39 (the slices' 32 and the top's 7) | `make scan-shift`, R009 |
-| Coverage | 90% lines and branches | 100% / 100% | passed | R010 |
+| Coverage | 90% lines and branches | 100% / 100% | 99.8% / 99.5% | R010 |
 | Mutants | 85% of 30, 70% of 20 in control | 86.7% / 95% | 93.3% / 85% | R010 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS | see below | R010 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS (cf8d2e7) | SIGNOFF PASS (6439942) | R010 |
 
 ## Closed and open
 
-The slice is signed off: its whole run at commit cf8d2e7 gave SIGNOFF PASS. The top's whole run at
-commit 6439942 had passed every check but drc, which was still running, when this landed; see R010 for
-where it stood. Every miss stands in `signoff/pending` with its figure.
+Both levels are signed off. The slice's whole run at commit cf8d2e7 and the top's at commit 6439942 gave
+SIGNOFF PASS (R010), and the project's own checks pass on those layouts. Later commits add testbench
+checks (0bd103d), the hand-off target and documents; CI passed on 7663efa, which holds all but the
+documents. Two limits that misstate the requirements stay in `signoff/pending`.
 
 Closed:
 
@@ -59,7 +60,7 @@ Closed:
   met at the bumps of the committed bump map (R008, R010), and in its whole run lock, rebuilt, size,
   structure, design, crossings, coverage, placement, equiv, rtl, bench, parasitics, electrical, slack,
   corners, constrained, exceptions, clocks, sdc, grid, gatesim, macros, power, mutants, lvs (VDDA a net of
-  its own), ir and routing passed.
+  its own), ir, routing, drc and levels passed, so its whole run gave SIGNOFF PASS.
 - The project's own checks, each seen to fail on a bad input: X check after reset, scan shift through
   every chain of both levels, SLVT share, the floorplan rules at both levels, flat timing across both
   levels in both modes and corners, and the readout macro's IR per net at its own power.
@@ -68,9 +69,12 @@ Closed:
 
 Open:
 
-- The top's DRC check of R010 had no verdict at landing. The deck runs on 614 windows of the die, about
-  three to six a minute. The routing check passed.
-- The top's run record (`runs/signoff.csv`) is written by that run, so it lands only with its end.
+- `make signoff` was not run as one command on a clean checkout. Its steps were: the top built by `make`
+  in a clean checkout, the slice's build made earlier by `make` from the same sources, and each level's
+  whole sign-off and own checks run there (R009, R010).
+- The top's DRC checks a fifth of the die (614 windows of 10 um), as the sign-off command does for a die
+  of this size; the rest is unchecked.
+- The top's rows of `runs/signoff.csv` were written by R010 and have not yet been compared by a later run.
 - The fixes of S11 to S13 follow the review's own proposals and have not had an independent review of
   their own.
 - The testbench's core_reset run still pulses `rst_n` for 1 ns, below the new 8-period minimum; it passes,
