@@ -64,7 +64,8 @@ Closed:
 - The project's own checks, each seen to fail on a bad input: X check after reset, scan shift through
   every chain of both levels, SLVT share, the floorplan rules at both levels, flat timing across both
   levels in both modes and corners, and the readout macro's IR per net at its own power.
-- Hand-off views of both levels (`make handoff`).
+- Hand-off views of both levels: `make handoff` gathered each level's GDS, LEF, Liberty by corner, netlist,
+  SPEF and SDC, and the readout macro's views, from the signed-off layouts.
 - CI (`.ci/run`) passed on a clean clone of 6439942 with an empty HOME in 16 minutes.
 
 Open:
