@@ -236,6 +236,72 @@ decay, echo, reset_edges, late_table). Whether a run passes is kept in the resul
      - minor
      - The row is now "macro launch to the FIFO head". The 18-edge total and the 20 entries stand.
      - backpressure, workload
+   * - S17
+     - The specification did not keep the busy-report flag through ``hresetn``.
+     - With ``hresetn`` between a burst's last busy report and its first idle report, a cleared flag
+       would hold BUSY at 1 for good and every later START would be ignored.
+     - serious
+     - The RTL already keeps the flag (only the core reset clears it), and the specification now says
+       so.
+     - reset_edges (``hresetn`` after START)
+   * - S18
+     - A table sent again after a core reset can be applied to a later burst of the same frame number.
+     - The host restarts at FRAME 0 after a core reset while the estimator resends table 5. Every beat
+       is kept until the first switch event, so table 5 waits ahead through bursts 0 to 4, closing the
+       shift port, and is applied to the new burst 5 without NOSHIFT.
+     - serious
+     - Open. Proposed: an integration rule that the estimator sends nothing after a core reset until
+       the host has named the first burst's frame, or discarding every beat until the first switch
+       event.
+     - none yet
+   * - S19
+     - How the core side of the two handshakes leaves reset was unstated.
+     - With cleared synchronizers and a sender that starts ready, a stale acknowledge sets the alive
+       flag and a withdrawn START is taken after an 8-period reset. In the RTL the synchronizers are
+       not cleared, so the withdrawn START stays untaken, but a stale status acknowledge at the release
+       still sets the alive flag at once.
+     - serious
+     - Open. Proposed: the status sender leaves reset as if a report were outstanding and counts only
+       an acknowledge that follows a request sent after the release, and the specification states it.
+     - none yet
+   * - S20
+     - No rule says how FRAME must advance.
+     - From FRAME 14 to 6, or 14 to 14, the table is not ahead and is discarded, and a waiting table for
+       a skipped frame costs the next burst its shifts.
+     - minor
+     - Open. Proposed: the integration notes require FRAME to advance by 1 to 7 modulo 16 and the
+       estimator to send only the announced frame's table.
+     - none yet
+   * - S21
+     - Beats one and two edges after T1 captures group 0 are missing from the interface.
+     - A beat at the edge of the switch event could be read as completing a stale table, which would
+       close the shift port.
+     - minor
+     - Open. Proposed: interface rows for both edges (a beat at the event's edge is judged against the
+       new frame).
+     - late_table covers beats up to the edge of group 0
+   * - S22
+     - The specification and the interface word a handshake at the core reset edge differently.
+     - A shift beat taken at the edge where the shadow clears counts as transferred in the interface,
+       while the specification calls it taken by logic not yet in reset.
+     - minor
+     - Open. Proposed: one wording in both, saying that such a beat is lost with the table.
+     - none
+   * - S23
+     - A START at the edge where CORE_RESET rises has no stated outcome.
+     - Depending on which wins, the next STATUS read shows BUSY = 1 with CORE_RESET = 1, against the
+       BUSY row.
+     - minor
+     - Open. Proposed: the clear wins and the START is withdrawn.
+     - none
+   * - S24
+     - The core's configuration copy and the START's own snapshot overlap.
+     - A START kept through ``hresetn`` and the reload after it have no stated order, so a reading in
+       which the START uses the core copy runs the burst with the reset DECAY.
+     - minor
+     - Open. Proposed: state that every START carries its whole configuration and what the core copy
+       feeds, or drop the copy. The reset_edges run checks that such a START uses its own snapshot.
+     - reset_edges (``hresetn`` after START)
 
 S7 and S8 came from the first placement of the top, not from a review of the plan. They change the
 architecture, so the changed specification had a review of its own, by reading with nothing run and
@@ -244,6 +310,14 @@ back-pressure cases, the latency, the table deadline, back-to-back bursts, START
 and scan through the plan, and rows S9 to S16 are the faults it could show. The cases it checked that
 held are the credit count of 20, the 512-cycle merge with ``depth_ready`` high, the 12-cycle latency,
 the 3-edge table deadline, and resets of four periods or more.
+
+The fixes of S9 to S16 had a reading review of their own in the same way, with the requirements, the
+specification, the interface and the integration notes. Rows S17 to S24 are what it found. It worked
+frame numbers wrapping at 16, back-to-back tables, late tables, core resets near a switch event,
+``hresetn`` 0 to 3 edges after a START, core resets of 8 and 100 periods with a START in each
+``hclk`` cycle, and overlapping resets, and those held except as the rows say. S17 was a gap in the
+specification alone. The others are open, with the proposed fixes, and were found after the whole
+sign-off runs of both levels.
 
 S5 replaces the asynchronous gating of R6. That gating let the handshake outputs fall at any point in
 a cycle, and ``burst_req`` goes to a macro that captures it with 580 ps setup and has no reset of its

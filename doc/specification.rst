@@ -706,8 +706,9 @@ START that arrives while its alive flag is clear. A START accepted shortly befor
 therefore never runs after the core's release. When CORE_RESET falls, the bridge reloads the core's
 configuration copy and a START can be accepted again.
 
-``hresetn`` clears neither BUSY nor the crossing of an accepted START (the waiting START, the request
-and its held snapshot). A START accepted in a data phase that ends before the edge at which ``hresetn``
+``hresetn`` clears neither BUSY, nor the flag that a busy report has been taken since the START, nor
+the crossing of an accepted START (the waiting START, the request and its held snapshot). Only the core
+reset clears them. A START accepted in a data phase that ends before the edge at which ``hresetn``
 takes effect therefore crosses with the snapshot of its own write and runs, and BUSY stays 1 until the
 core reports the end of that burst. This holds for a reset that takes effect one, two or three
 ``hclk`` edges after the acceptance. A CTRL write whose data phase ends at the edge where the reset

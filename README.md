@@ -50,8 +50,9 @@ documents. Two limits that misstate the requirements stay in `signoff/pending`.
 Closed:
 
 - The specification, interface, integration notes and the design review table (`doc/`): review findings
-  R1 to R11 of the plan, S1 to S6 of its second review, S7 and S8 from the first top placement, and S9 to
-  S16 from a review of the changed specification, each with the testbench run or flow run that covers it.
+  R1 to R11 of the plan, S1 to S6 of its second review, S7 and S8 from the first top placement, S9 to
+  S16 from a review of the changed specification and S17 from a review of those fixes, each with the
+  testbench run or flow run that covers it.
 - The RTL of both levels at full size (BIN_WIDTH = 10), the readout macro's views, the Python reference
   model and the testbench with twelve runs, all passing. The RTL changed after the freeze of dbada2f only
   for the review findings S11 to S13 (commit fedf717).
@@ -76,8 +77,12 @@ Open:
 - The top's DRC checks a fifth of the die (614 windows of 10 um), as the sign-off command does for a die
   of this size; the rest is unchecked.
 - The top's rows of `runs/signoff.csv` were written by R010 and have not yet been compared by a later run.
-- The fixes of S11 to S13 follow the review's own proposals and have not had an independent review of
-  their own.
+- A reading review of the fixes for S9 to S16, made after the whole sign-off runs, gave rows S17 to S24
+  of the design review. S17 was a gap in the specification alone and is closed. S18 to S24 are open with
+  proposed fixes. The serious ones are S18 (a table sent again after a core reset can be applied to a
+  later burst with the same frame number) and S19 (a stale status acknowledge at the core's release sets
+  its alive flag at once). Their fixes change the RTL or the integration rules, and the signed-off
+  layouts do not have them.
 - The testbench's core_reset run still pulses `rst_n` for 1 ns, below the new 8-period minimum; it passes,
   and the reset_edges run covers the minimum. The checks of the minimum reset width passed on the RTL before
   the fixes too. They fail on a copy of the RTL that takes a START after the core's release.
