@@ -42,10 +42,11 @@ hold, with parasitics extracted from the routed layouts.
 
 ## Closed and open
 
-Both levels are signed off. The slice's whole run at commit cf8d2e7 and the top's at commit 6439942 gave
-SIGNOFF PASS (R010), and the project's own checks pass on those layouts. Later commits add testbench
-checks (0bd103d), the hand-off target and documents; CI passed on 7663efa, which holds all but the
-documents. Two limits that misstate the requirements stay in `signoff/pending`.
+Both levels are signed off by the sign-off command. The slice's whole run at commit cf8d2e7 and the top's
+at commit 6439942 gave SIGNOFF PASS (R010), and the project's own checks pass on those layouts. Later
+commits add testbench checks (0bd103d), the hand-off target, records and documents. A reading review of
+the last RTL fixes came after these runs, and its findings S18 to S24 are open (below). Two limits that
+misstate the requirements stay in `signoff/pending`.
 
 Closed:
 
@@ -67,7 +68,8 @@ Closed:
   levels in both modes and corners, and the readout macro's IR per net at its own power.
 - Hand-off views of both levels: `make handoff` gathered each level's GDS, LEF, Liberty by corner, netlist,
   SPEF and SDC, and the readout macro's views, from the signed-off layouts.
-- CI (`.ci/run`) passed on a clean clone of 6439942 with an empty HOME in 16 minutes.
+- CI (`.ci/run`) passed on clean clones of 6439942 (16 minutes) and 7663efa (20 minutes) with an empty
+  HOME.
 
 Open:
 
