@@ -2,10 +2,11 @@
 kind = "block"
 kit = "asap7"
 
-# planned 26,000 cells; the ceiling is twice that
+# planned 26,000 cells; the ceiling is twice that, and size_ratio makes it the bar
 cells = 52000
 
 [limits]
+size_ratio = 1.0
 # the 2.5% core-rail budget is shared: 0.5% inside the slice, 2.0% at the top
 ir_drop_pct = 0.5
 
@@ -32,3 +33,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline at 52% utilization: 105.354 x 216.0 um from the synthesized netlist, its scan
+# flops and six SRAMs, with 1% for the row and site grid
+[[goal]]
+figure = "die_area_um2"
+max = 23000

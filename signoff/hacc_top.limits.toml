@@ -2,10 +2,11 @@
 kind = "block"
 kit = "asap7"
 
-# planned 15,000 cells of its own; the ceiling is twice that
+# planned 15,000 cells of its own; the ceiling is twice that, and size_ratio makes it the bar
 cells = 30000
 
 [limits]
+size_ratio = 1.0
 # the 2.5% core-rail budget is shared: 2.0% at the top, 0.5% inside a slice;
 # 2.0% also bounds the readout macro's pins on VDD and on its quiet supply
 ir_drop_pct = 2.0
@@ -84,3 +85,9 @@ max = 512
 [[goal]]
 figure = "bench_latency_cycles"
 max = 14
+
+# outline from two columns of 52% slices, the spine, the macro with its keep-out and the
+# port strip: 300.544 x 988.2 um, with 1% for the row and site grid
+[[goal]]
+figure = "die_area_um2"
+max = 300000
