@@ -199,8 +199,18 @@ runs without shifts. While ``depth_ready`` is high, that point is 14 cycles befo
 ``depth_first`` word is offered. A table completed before the host writes START for burst F is
 always in time. A table that misses its burst is dropped two cycles after that burst's group 0
 reaches T1, and from then on HACC takes and discards every beat for a frame that is not ahead of F,
-so the port stays open for the table of F + 1. After a core reset the whole table must be sent
-again.
+so the port stays open for the table of F + 1.
+
+The host must advance CTRL.FRAME by 1 to 7 (modulo 16) from one burst to the next, normally by 1,
+and the estimator must send only the table for the frame that the host has announced for the next
+burst. A frame that does not advance so (from 14 to 6, or 14 to 14) is not ahead of the last switched
+frame, so its table is discarded and that burst runs without shifts. A table for a frame further
+ahead than the next burst waits in the shadow and closes the port for the tables in between.
+
+After a core reset HACC discards every beat until the first burst's group 0 has returned, and that
+burst runs without shifts, which costs nothing because it must use CLEAR. The estimator therefore
+starts again with the table for the second burst after the reset and sends nothing from before the
+reset again.
 
 Resets and test mode
 --------------------

@@ -387,8 +387,18 @@ dropped unless its frame is ahead of F.
        ahead of F. Otherwise dropped at the switch event, also when F' = F and the table completed
        too late. When it is not used, NOSHIFT is set.
    * - Beat whose frame is not ahead of the last switched frame
-     - Taken (``shift_ready`` high) and discarded, from the switch event until the next one. Until
-       the first switch event after a core reset every beat is kept.
+     - Taken (``shift_ready`` high) and discarded, from the switch event until the next one.
+   * - Beat after a core reset, before the first switch event has reached the shift port
+     - Taken (``shift_ready`` high) and discarded, whatever its frame. The first burst after the
+       reset runs with zero shifts and NOSHIFT is set.
+   * - Beat taken at the first edge after T1 captures group 0 (edge c + 1)
+     - Judged against the previous last switched frame (discarded after a core reset, see above). If
+       stored, it is part of the shadow that the switch event at c + 2 keeps or drops.
+   * - Beat taken at the edge of the switch event (edge c + 2)
+     - Judged against F, the new last switched frame. It is discarded unless its frame is ahead of F.
+       If it is ahead and the shadow is dropped at the same edge, the shadow restarts with this beat
+       alone. A complete shadow dropped at c + 2 takes no beat at that edge, because
+       ``shift_ready`` was low, and ``shift_ready`` is high from that edge on.
    * - Table for frame F completed after the deadline of burst F
      - Burst F runs with zero shifts. The table is dropped at burst F's switch event and
        ``shift_ready`` rises, so the table for F + 1 can be taken and is used by burst F + 1.
@@ -429,11 +439,19 @@ macro inside HACC. From that edge on they are low until the reset ends.
    * - ``rst_n`` falls during a burst
      - At the reset edge ``depth_valid``, ``shift_ready`` and the macro request fall, and nothing is
        transferred while the reset lasts. A depth word or shift beat whose handshake completes at or
-       before the reset edge counts as transferred. Every record still inside HACC is lost, and so
-       is every shift beat taken, with the table. A few ``hclk`` cycles later STATUS.CORE_RESET
+       before the reset edge counts as transferred at the port. Every record still inside HACC is
+       lost, and every shift beat taken, also at the reset edge, is lost with the table. A few ``hclk`` cycles later STATUS.CORE_RESET
        reads 1, BUSY and FRAME_COUNT read 0, and CADENCE and NOSHIFT are cleared. BUSERR is kept.
    * - ``rst_n`` falls during a shift table
      - The shadow and the active table are emptied. The estimator must send all eight beats again.
+   * - ``rst_n`` low for fewer than 8 ``clk`` periods
+     - Outside the reset's specification. The pulse is either missed or taken as a reset, in which
+       case ``shift_ready`` falls for at least one edge, CORE_RESET reads 1 for at least one ``hclk``
+       cycle, BUSY falls and a START in flight is withdrawn. A START accepted after CORE_RESET falls,
+       with CLEAR, runs normally.
+   * - START whose data phase ends at the ``hclk`` edge where CORE_RESET rises
+     - Withdrawn (the clear wins). The next STATUS read gives BUSY = 0 and CORE_RESET = 1, and no
+       burst runs for this START.
    * - AHB access while the core is in reset
      - Served normally. Configuration writes are stored and reach the core when the reset ends.
        START is ignored.

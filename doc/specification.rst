@@ -644,8 +644,14 @@ complete table is dropped, ``shift_ready`` rises at the edge of the event.
 
 From the edge of the event until the next switch event, a beat whose frame is not ahead of F is taken
 (``shift_ready`` is high) and discarded, so it changes neither the shadow nor its copy. A late table
-therefore never closes the port. Until the first switch event after a core reset there is no last
-frame, and every beat is kept.
+therefore never closes the port.
+
+After a core reset there is no last frame until the first switch event. Until that event reaches the
+shadow, every beat is taken and discarded, so the shadow stays empty. The first burst after a core
+reset must use CLEAR, so it loses nothing by running without shifts, and a table sent again after the
+reset (for a frame from before it, say) can never wait in the shadow for a later burst that happens to
+carry the same frame number. The estimator starts again with the table for the second burst after
+the reset, once the first burst's group 0 has returned.
 
 As an example, burst 5 captures group 0 in T1 at edge 1000, and the last beat of table 5 is taken at
 edge 998:
@@ -675,8 +681,12 @@ Configuration and status crossing
 
 The registers live in ``hclk``. Configuration crosses to ``clk`` through a four-phase request and
 acknowledge handshake, with the data held in ``hclk`` registers while it crosses, and status crosses
-back the same way. After either reset ends, the bridge reloads the core's copy of the configuration
-from the ``hclk`` registers. Each status signal passes one register stage between its source and the
+back the same way. After either reset ends, and after every register write, the bridge reloads the
+core's copy of the configuration from the ``hclk`` registers. Every START carries its whole
+configuration, the snapshot taken at its own CTRL write, and the core's copy takes that snapshot at
+the edge at which the START reaches the core. The copy is read only at that edge, so a reload between
+STARTs changes no burst. A START kept through ``hresetn`` therefore runs with its own snapshot and
+never with the reset values, and the reload after ``hresetn`` only affects the START after it. Each status signal passes one register stage between its source and the
 bridge. Busy and end of burst, the frame count and NOSHIFT pass the mid-spine control stage, and the
 slices' collision pulses pass the record spine's per-lane registers before they are ORed into
 CADENCE.
@@ -696,14 +706,19 @@ the window of several ``hclk`` cycles in which the START is still crossing to th
 flag is crossing back.
 
 The core keeps an alive flag, which its reset clears and which is set only when the first report sent
-after the release has been acknowledged. STATUS.CORE_RESET is this flag, inverted and synchronized in
+after the release has been acknowledged. The status sender leaves its reset as if a report were
+outstanding. It waits until it sees the acknowledge low, then sends its first report, and it counts
+only the acknowledge of that report, so an acknowledge still high from a report sent before the reset
+never sets the flag. STATUS.CORE_RESET is this flag, inverted and synchronized in
 ``hclk``. The acknowledge can only come after ``hclk`` has taken that report, so CORE_RESET reads 1 for
 at least one ``hclk`` cycle after every core reset, however short. While CORE_RESET reads 1 the
 ``hclk`` side sends nothing to the core. It withdraws a START that is waiting to be sent or is still
 crossing, and BUSY reads 0. The core's side of the configuration handshake comes out of its reset
 acknowledging, so it takes no request until it has seen the request low once, and the core drops a
 START that arrives while its alive flag is clear. A START accepted shortly before CORE_RESET reads 1
-therefore never runs after the core's release. When CORE_RESET falls, the bridge reloads the core's
+therefore never runs after the core's release. A START whose data phase ends at the ``hclk`` edge at
+which CORE_RESET rises is withdrawn too, because the clear wins: the next STATUS read gives BUSY = 0
+and CORE_RESET = 1, and no burst runs for it. When CORE_RESET falls, the bridge reloads the core's
 configuration copy and a START can be accepted again.
 
 ``hresetn`` clears neither BUSY, nor the flag that a busy report has been taken since the START, nor
@@ -754,12 +769,17 @@ Core reset
 
 The core reset takes effect at the third rising edge of ``clk`` after ``rst_n`` falls (the fourth if
 the fall is within the first synchronizer flop's setup window). At that edge ``burst_req``,
-``depth_valid`` and ``shift_ready`` fall, from registers. A handshake that completed before that edge
-was taken by logic not yet in reset and is lost with it. The reset is released in the same way, at
+``depth_valid`` and ``shift_ready`` fall, from registers. A handshake that completes at or before that
+edge counts as a transfer at the port. A shift beat taken so is lost with the table, and a depth word
+so taken has left HACC. The reset is released in the same way, at
 the third edge after ``rst_n`` rises. From power-up until the third edge with ``rst_n`` low,
 ``burst_req``, ``depth_valid``, ``depth_first`` and ``shift_ready`` are undefined.
 
-``rst_n`` must be held low for at least 8 ``clk`` periods (7.1 ns). The slices receive the reset from a
+``rst_n`` must be held low for at least 8 ``clk`` periods (7.1 ns). A shorter pulse is either missed
+by the synchronizer or taken as a reset of one or more periods. After such a reset the histories, the
+records in flight and the shift table are not usable, but the host's view stays consistent: CORE_RESET
+reads 1 for at least one ``hclk`` cycle, BUSY falls, a START in flight is withdrawn, and a START
+accepted after CORE_RESET falls runs normally with CLEAR. The slices receive the reset from a
 register in the spine and register it once more, so they clear two edges after the top and are
 released two edges after it. The record spine drops the slices' records and collision pulses until
 both of these registers are out of reset, and STATUS.CORE_RESET is shown by the handshake described
