@@ -122,8 +122,10 @@ M8/M9 straps and bump points over the macro, and is never strapped to ``VDD``, o
 is common to the macro and the core. LVS must keep ``VDDA`` distinct from ``VDD``.
 
 The macro draws 40 mW from ``VDD`` and 15 mW from ``VDDA``. Static IR at its pins is limited to 2.0%
-on each net. The sign-off check of the top draws the 40 mW figure from each of the macro's nets, which
-is safe for ``VDDA``. The project's own IR script checks each net at its own figure.
+on each net. The quiet supply is judged twice. The sign-off command's IR check of the top draws the
+macro's one power figure, 40 mW, from every macro net, so it judges ``VDDA`` at 40 mW, which is
+stricter than its 15 mW. The project's own macro IR check (``make macro-ir``) judges each net at its
+own figure: 40 mW on ``VDD``, 15 mW on ``VDDA`` and 55 mW returned on ``VSS``.
 
 Bump map
 ~~~~~~~~

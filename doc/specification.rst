@@ -29,35 +29,48 @@ is a hardened partition of which eight copies are placed, as one master.
    * - Level
      - Module
      - Copies
-     - Cells
+     - Estimate
+     - Measured
      - Contains
    * - top
      - ``hacc_top``
      - 1
-     - 21,951 own cells, 11,645 flops (synthesis)
+     - 15,000
+     - 21,986 own cells, 11,654 flops (synthesis, R010)
      - ``g_slice[0..7].u_slice``, ``u_readout`` and the top's own groups (see `Groups`_)
    * - partition
      - ``hacc_slice``
      - 8
-     - 18,215 synthesized (4,521 flops), 23,626 routed
+     - 26,000 in the plan, now 18,215
+     - 18,215 synthesized (4,521 flops), 23,626 routed (R010)
      - 6 x ``fakeram_256x128`` behind ``hacc_sram``
    * - black box
      - ``zone_readout``
      - 1
      - none
+     - none
      - the sensor's readout macro, instance ``u_readout``
 
-The cell counts are measured. The slice figures come from the synthesis that fed its first layout
-and from that layout after routing, and the top's from the synthesis of its own logic with the
-slices and the macro as black boxes (run table in ``runs/index.rst``). The plan had estimated 26,000
-cells a slice and 15,000 for the top. The top's estimate was low, as the plan's review expected,
-because T1, T2, the FIFO and the shift table alone hold most of its 11,645 flops. Of the routed
-slice's 23,626 cells, 3,699 are hold buffers.
+The measured counts come from the synthesis that feeds each level's layout, the top's with the
+slices and the macro as black boxes, and the slice's routed count from its final layout (run table in
+``runs/index.rst``). The limits allow twice each estimate, and the synthesized count is held to that.
+
+The slice comes out below the plan's 26,000 at the widest legal bin width (B = 10), so the plan's slice
+figure is replaced by the measured one. Nothing was added to reach the estimate or removed to stay
+under it. At B = 8 the first synthesis gave 16,643 cells. Of the routed slice's 23,626 cells, 3,699
+are hold buffers.
+
+The top is larger than its estimate because most of its cells are registers that the data path
+needs. Its 11,654 flops are the depth FIFO (5,185), T1 under the macro (2,155), the mid-spine stage
+T2 (2,143), the active shift table with its copy of the shadow (777), the mid-spine control stage
+(441), the shadow at the shift port (403), the record spine (268), the bridge (147), the sequencer
+(84), the AHB registers (45) and the reset synchronizers (6). The rest are their clock gates, the
+FIFO's read multiplexers and the table's row selection.
 
 SRAMs, clock gates and reset synchronizers appear only inside the wrappers ``hacc_sram``,
 ``hacc_icg`` and ``hacc_sync``. The slice's bin width is the parameter ``BIN_WIDTH`` (B below),
-10 by default and legal from 8 to 10. The top never overrides it. We keep B = 10 because it comes
-nearest to the planned slice size: at B = 8 the first synthesis gave 16,643 cells.
+10 by default and legal from 8 to 10. The top never overrides it. We keep B = 10, the plan's width and
+the one nearest the planned slice size.
 
 Data flow
 ---------
