@@ -81,7 +81,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* ICG* \
 
 # The netlist comes from our own synthesis, so the flow's synthesis results are
 # marked old (-o) and never rebuilt by the flow itself.
-SLICE_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+SLICE_FLOW := $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk \
   WORK_HOME=$(CURDIR)/$(SLICE)/flow \
   NUM_CORES=$(THREADS) \
@@ -222,15 +222,27 @@ ci-early: $(SLICE_DEF)/place.def $(TOP_NETLIST)
 
 ci: test ci-function ci-flow ci-early
 
-# Both levels to GDS, the whole sign-off of each (slice first, since the top's
-# levels check reads the slice's run), and the project's own checks.
+# Both levels to GDS, the whole sign-off of each (slice first, since the top's levels check
+# reads the slice's run), and the project's own checks. The slice's sign-off runs beside the
+# top's layout, and the own checks beside the top's sign-off, each at a fixed thread count.
+# The top's IR check and the readout macro's own IR check read the bump map built from the
+# top's grid, so it is built here too.
 SIGNOFF_OUT := build/signoff
+SLICE_SIGNOFF_THREADS := 6
+TOP_SIGNOFF_THREADS := 8
 
-.PHONY: signoff vt-share own-checks
-signoff: slice-final slice-views top-final
-	signoff run signoff/hacc_slice.toml -j $(THREADS) --out $(SIGNOFF_OUT)/hacc_slice
-	signoff run signoff/hacc_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/hacc_top
-	$(MAKE) own-checks
+.PHONY: signoff signoff-slice signoff-top signoff-own-checks vt-share own-checks
+signoff:
+	$(MAKE) --no-print-directory -k -j 3 signoff-top signoff-own-checks
+
+signoff-slice: slice-final slice-views
+	signoff run signoff/hacc_slice.toml -j $(SLICE_SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/hacc_slice
+
+signoff-top: signoff-slice top-final top-bumps
+	signoff run signoff/hacc_top.toml -j $(TOP_SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/hacc_top
+
+signoff-own-checks: slice-final top-final top-bumps
+	$(MAKE) --no-print-directory own-checks 2>&1 | tee build/own-checks.log
 
 # Hand-off for chip integration: each level's GDS, LEF, Liberty by corner, netlist, SPEF and
 # SDC by mode, and the readout macro's black-box views
@@ -253,16 +265,38 @@ vt-share: $(SLICE_DEF)/final.def $(TOP_DEF)/final.def
 	python3 scripts/vt_share.py $(SLICE_DEF)/final.def
 	python3 scripts/vt_share.py $(TOP_DEF)/final.def --block hacc_slice=$(SLICE_DEF)/final.def
 
+# Every own check runs, also after one fails (make -k), and the target fails if any did.
+OWN_CHECKS := own-xcheck own-scan-slice own-scan-top own-flat-timing own-macro-ir own-slice-floorplan \
+  own-top-floorplan own-vt-share
+
+.PHONY: $(OWN_CHECKS)
 own-checks:
+	$(MAKE) --no-print-directory -j 1 -k $(OWN_CHECKS)
+
+own-xcheck:
 	$(MAKE) xcheck
+
+own-scan-slice:
 	$(MAKE) scan-shift LEVEL=hacc_slice SCAN_LAYOUT=$(SLICE_RESULTS)/6_final.odb
+
+own-scan-top:
 	$(MAKE) scan-shift LEVEL=hacc_top SCAN_LAYOUT=$(TOP_RESULTS)/6_final.odb \
 	  SCAN_MORE_NETLISTS=$(SLICE_RESULTS)/6_final.v \
 	  SCAN_MORE_MODELS="tb/ICGx1_ASAP7_75t_L.sv $(READOUT)/zone_readout.v" \
 	  SCAN_MORE_LEFS="$(READOUT)/zone_readout.lef $(TOP_SLICE_LEF)"
+
+own-flat-timing:
 	$(MAKE) flat-timing
+
+own-macro-ir:
 	$(MAKE) macro-ir
+
+own-slice-floorplan:
 	$(MAKE) slice-check
+
+own-top-floorplan:
 	python3 scripts/top_check_floorplan.py --def $(TOP_DEF)/final.def --config flow/top/config.mk
+
+own-vt-share:
 	$(MAKE) vt-share
 

@@ -47,7 +47,7 @@ TOP_DEF := $(TOP)/def
 TOP_FLOW_FILES := flow/top/config.mk flow/top/macro_place.tcl flow/top/place_groups.tcl \
   flow/top/keep_out_taps.tcl flow/top/pins.tcl tools/top_noise_cures.tcl flow/top/scan_swap.tcl
 
-TOP_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_FLOW := $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
   WORK_HOME=$(CURDIR)/$(TOP)/flow \
   NUM_CORES=$(THREADS) \
