@@ -199,6 +199,7 @@ slice-route-image: $(SLICE_DEF)/final.def
 # Top level
 -include flow/top/top.mk
 include flow/checks.mk
+include flow/macro_accept.mk
 
 # Checks of every landing: model tests and the X check, the function sign-off groups,
 # the slice through placement with its own checks and equivalence, and the early

@@ -1,0 +1,10 @@
+# Acceptance of delivered readout macro views against the drop-in contract
+# (doc/integration.rst). Included by the Makefile.
+
+MACRO_VIEWS ?= views/zone_readout
+MACRO_REFERENCE ?= views/zone_readout
+
+.PHONY: macro-accept
+macro-accept:
+	python3 scripts/macro_accept.py --views $(MACRO_VIEWS) --reference $(MACRO_REFERENCE) \
+	  --floorplan flow/top/config.mk --bumps signoff/hacc_top_bumps.toml
