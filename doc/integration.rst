@@ -13,7 +13,7 @@ Readout macro
 The readout macro ``zone_readout`` belongs to the sensor and arrives late, so we build and sign off
 HACC with black-box views written from its agreed figures. It is placed as ``u_readout`` on the north
 edge of the top, centred on the spine, with its pins on its south face. The real macro must drop in
-without any change to HACC, so it must meet every figure below.
+without any change to HACC, so it must meet the drop-in contract (`Drop-in contract`_).
 
 .. list-table::
    :header-rows: 1
@@ -66,17 +66,9 @@ Timing
    * - request capture
      - ``burst_req`` and ``pixel_addr`` are captured at a rising edge of ``clk``, one request a cycle
        at most
-   * - input setup
-     - 580 ps
-   * - input hold
-     - 0 ps (assumed by the views)
    * - data return
      - the requested group with ``readout_valid`` high, launched from the second edge after the
        capture edge, so exactly 2 cycles after capture
-   * - clock-to-output, maximum
-     - 580 ps on ``readout_data`` and ``readout_valid``
-   * - clock-to-output, minimum
-     - 50 ps (assumed by the views)
    * - order
      - groups return in request order, one a cycle, with the gaps of the requests
    * - reset
@@ -90,10 +82,10 @@ Timing
        ``test_mode`` = 1. The macro must accept such requests. HACC drops their returns, because its
        count of outstanding requests is cleared at that edge.
 
-The setup and clock-to-output figures are 65% of the core period and are the macro's own. The hold
-and minimum clock-to-output figures are our assumption. If the real macro has more hold or less than
-50 ps minimum clock-to-output, the top's hold fixing must be redone. HACC relies on the fixed
-two-cycle return. A macro that adds an odd gap shorter than 7 cycles between returns makes the slices
+The setup and clock-to-output figures (580 ps, 65% of the core period) are the macro's own and are
+given with the other figures in the contract. The 20 ps hold and the 50 ps minimum clock-to-output
+are our assumption. If the real macro has more hold or less minimum clock-to-output, the top's hold
+fixing must be redone. HACC relies on the fixed two-cycle return. A macro that adds an odd gap shorter than 7 cycles between returns makes the slices
 drop reads, which STATUS.CADENCE reports.
 
 Views
@@ -132,6 +124,143 @@ The top's power grid assumes that the chip gives each rail (``VDD``, ``VSS`` and
 at most 50 µm apart over HACC, with ``VDD`` and ``VSS`` interleaved, and ``VDDA`` points over the
 macro. Each point is modelled as a pad-sized source on the M9 strap under it. A chip bump map that is
 sparser than this invalidates the IR results and must be checked again at the top.
+
+Drop-in contract
+~~~~~~~~~~~~~~~~
+
+The real macro drops in unchanged when its views meet every item below. The stand-in views in
+``views/zone_readout`` are the reference for the abstract and for the loads, and the budgets of the
+specification (``doc/specification.rst``, Timing budgets and Power) set the limits. ``make
+macro-accept MACRO_VIEWS=DIR`` reads ``zone_readout.lef`` and ``zone_readout_ss.lib``, ``_tt.lib``
+and ``_ff.lib`` from ``DIR`` and prints one line for each item under its id, then a verdict line.
+An item whose file or figure cannot be read fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Id
+     - Item
+     - Requirement
+   * - OUTLINE
+     - outline
+     - ``MACRO zone_readout``, ``CLASS BLOCK``, origin 0 0, 160.000 x 40.000 µm
+   * - PINS
+     - pin names
+     - exactly the stand-in's 2,060 signal pins with their directions, and the supply pins ``VDD``,
+       ``VDDA`` and ``VSS``. Each Liberty corner has the same pins and marks ``clk`` as a clock.
+   * - PIN-GEOM
+     - pin layers and positions
+     - each signal pin has the layer (M3, M5 or M7) and the rectangle of the stand-in's LEF, to
+       0.5 nm
+   * - FACE
+     - pin face
+     - every signal pin on the south face, reaching at most 0.5 µm in from the edge, and none in the
+       2.4 µm gaps at x = 10 + 20k µm through which the top's M7 strap pairs pass
+   * - KEEP-OUT
+     - keep-out
+     - every pin and obstruction inside the outline, so that the top's 8 µm cell keep-out, measured
+       from the outline, is enough
+   * - ROUTING
+     - routing over the macro
+     - M1 to M7 obstructed over the whole body, except the 0.5 µm pin strip on M3, M5 and M7.
+       Nothing on V8, M9 or above, no M8 obstruction over the supply stripes and no signal pin above
+       M7, so that only the top's M8/M9 power crosses the macro.
+   * - SUPPLY
+     - supply pins
+     - ``VDD`` and ``VDDA`` with ``USE POWER``, ``VSS`` with ``USE GROUND``, each covering the
+       stand-in's four M8 stripes (2 µm wide from x = 0.5 to 159.5 µm, centres 3.3 µm apart in the
+       order ``VDDA``, ``VDD``, ``VSS`` from y = 1.85 µm), which the top's M9 straps drop onto
+   * - QUIET
+     - quiet supply kept distinct
+     - ``VDDA`` is a LEF pin whose shapes touch no ``VDD`` or ``VSS`` shape, and in every Liberty
+       corner a power ``pg_pin`` with a voltage name and ``voltage_map`` of its own
+   * - BUMPS
+     - bump points
+     - with the macro at its floorplan origin (70.272, 947.120 µm), every ``VDDA`` point of
+       ``signoff/hacc_top_bumps.toml`` lies over the span of the macro's ``VDDA`` stripes, and
+       ``VDD`` and ``VSS`` have points over the macro
+   * - CORNERS
+     - corners
+     - Liberty at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), with ``VDD`` and
+       ``VDDA`` at that voltage
+   * - CLK-Q
+     - clock-to-output
+     - at most 580 ps at every corner, ``clk`` rising to ``readout_data`` and ``readout_valid``,
+       rise and fall, at a 1 fF load
+   * - CLK-Q-LOAD
+     - clock-to-output under load
+     - from 1 to 40 fF at most 580 ps plus the stand-in's rise with load (3 ps at 10 fF, 21 ps at
+       40 fF), with an output transition at most the stand-in's (12 ps at 1 fF to 58 ps at 40 fF)
+   * - CLK-Q-MIN
+     - minimum clock-to-output
+     - at least 50 ps at every corner
+   * - SETUP
+     - input setup
+     - at most 580 ps at every corner, ``burst_req`` and ``pixel_addr`` to ``clk`` rising
+   * - HOLD
+     - input hold
+     - at most 20 ps at every corner
+   * - CAP-IN
+     - input capacitance
+     - ``clk`` at most 4 fF, ``burst_req`` and each ``pixel_addr`` bit at most 0.8 fF
+   * - CAP-OUT
+     - output load
+     - ``max_capacitance`` at least 40 fF on every output
+   * - SLEW-IN
+     - input transition
+     - ``max_transition`` at least 320 ps on every input
+   * - POWER-VDD
+     - digital power
+     - at most 40 mW from ``VDD`` at every corner
+   * - POWER-VDDA
+     - quiet power
+     - at most 15 mW from ``VDDA`` at every corner
+
+The stand-in's timing does not depend on the clock's transition, so a delivered table that does is
+taken at its worst entry over that axis. The power of a net is read from the Liberty as its largest
+leakage figure, plus the clock pin's rise and fall energy once a cycle and every other pin's larger
+energy once a cycle, at 1.125 GHz. The stand-in carries no power in its Liberty, because sign-off
+adds the macro's 40 mW on each supply net from ``signoff/hacc_top.limits.toml``.
+
+Note that the stand-in's own minimum clock-to-output is 301 ps at FF, so the top's hold on the paths
+from the macro to T1 was closed against that figure. A delivered macro between 50 and 301 ps passes
+CLK-Q-MIN, and the flat timing at FF shows the hold margin that is left.
+
+Integrating the delivered macro
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the sensor team delivers the macro, integration proceeds as follows.
+
+#. The delivered LEF, the three Liberty files and the Verilog stub are put in a folder under
+   ``build/`` (for example ``build/zone_readout_delivery``), with the names of the stand-in's views.
+#. ``make macro-accept MACRO_VIEWS=build/zone_readout_delivery`` is run while the stand-in is still
+   in ``views/zone_readout``, because the geometry and load items compare with it. Every item must
+   pass. A failed item goes back to the sensor team, because accepting it changes HACC.
+#. The stand-in and its generator are moved to ``views/zone_readout_stand_in``, and
+   ``MACRO_REFERENCE`` in ``flow/macro_accept.mk`` is set to that folder. The ``top-views`` rule in
+   ``flow/top/top.mk`` is removed in the same commit, because in a fresh build folder it would
+   write the stand-in over the delivered views.
+#. The delivered views replace ``zone_readout.lef``, ``zone_readout_ss.lib``, ``_tt.lib``,
+   ``_ff.lib`` and ``zone_readout.v`` in ``views/zone_readout``. The stub must keep the ports of
+   the stand-in's stub. If the sensor team gives a bench model, it replaces ``tb/zone_readout.sv``,
+   and ``make ci-function`` runs the top's bench, mutants and coverage with it. ``make
+   macro-accept`` is run again on the replaced views.
+#. The top is built again with ``make top-final top-bumps``. The views are inputs of top
+   synthesis and of every layout stage after it, so their content stamps redo the top from
+   synthesis to the GDS. The slice is not affected. The bump map that ``top-bumps`` writes must
+   equal ``signoff/hacc_top_bumps.toml``, which sign-off checks.
+#. The top's sign-off is run as in ``make signoff`` (``signoff run signoff/hacc_top.toml``, after
+   the slice's run, whose report its levels check reads). If the delivered Liberty carries power,
+   ``macro_mw.zone_readout`` in ``signoff/hacc_top.limits.toml`` and ``TOP_IR_MW`` in
+   ``flow/top/top.mk`` are lowered by that figure first, so that the macro is not counted twice.
+#. ``make flat-timing`` and ``make macro-ir`` are run on the new top (``make own-checks`` runs them
+   with the other own checks). The flat timing at FF shows the hold left on the macro's paths, and
+   the macro IR check holds each supply net at its own power.
+#. ``make handoff`` writes the new top's views and copies the delivered views into
+   ``build/handoff/zone_readout``.
+#. A run record in ``runs/`` gives the acceptance lines, the sign-off verdict and the figures that
+   moved against R010.
 
 Slice views
 -----------
