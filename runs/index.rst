@@ -163,3 +163,14 @@ estimated wires and an ideal clock. A record of each run is linked from the firs
      - drc passed
      - 21,986 synthesized, 53,632 placed
      - 196,939 with slices and macro
+   * - `R011 <r011-macro-accept.rst>`_
+     - e0aa0df
+     - readout macro views
+     - acceptance of the views against the drop-in contract, PASS on the stand-in
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
