@@ -16,7 +16,8 @@
     "seconds": 20,
     "plusargs": ["+test=workload", "+test=backpressure", "+test=core_reset", "+test=ahb_reset",
                  "+test=shift_table", "+test=clear_window", "+test=cadence", "+test=ahb", "+test=decay",
-                 "+test=echo", "+test=reset_edges", "+test=late_table"]
+                 "+test=echo", "+test=reset_edges", "+test=late_table", "+test=stale_table",
+                 "+test=core_reset_short"]
   },
   "spec": "doc/specification.rst",
   "model": "model/hacc_model.py",

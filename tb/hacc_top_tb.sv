@@ -241,6 +241,10 @@ module hacc_top_tb;
   int unsigned reset_fall_cycle = 0;
   int unsigned model_reset_cycle = 0;
 
+  // short rst_n pulses, and whether the core took the last one
+  bit pulse_watch = 0;
+  bit pulse_taken = 0;
+
   // After a watched core reset nothing may leave and nothing may be requested until the next START
   bit quiet_watch = 0;
   bit quiet = 0;
@@ -329,7 +333,8 @@ module hacc_top_tb;
     frame = int'(spare[6:3]);
     if (shadow_mask == 255)
       fail($sformatf("shift beat %h taken while a complete table for frame %0d waits", beat, shadow_frame));
-    if (switched && !ahead(frame, switched_frame))
+    // Until the first switch event after a core reset every beat is thrown away
+    if (!switched || !ahead(frame, switched_frame))
       return;
     if (frame != shadow_frame || shadow_mask == 0) begin
       shadow_mask = 0;
@@ -422,9 +427,13 @@ module hacc_top_tb;
     bit valid, ready, taken;
     cycle++;
 
+    // A short pulse counts as taken once shift_ready falls, and one that the synchronizer missed changes nothing
+    if (pulse_watch && outputs_defined && shift_ready === 1'b0)
+      pulse_taken = 1;
     if (reset_pending && model_reset_cycle != 0 && cycle >= model_reset_cycle) begin
       reset_pending = 0;
-      model_core_reset();
+      if (!pulse_watch || pulse_taken)
+        model_core_reset();
     end
 
     // depth port
@@ -738,6 +747,36 @@ module hacc_top_tb;
         #(core_reset_hold_ns);
         rst_n = 1;
         core_reset_running = 0;
+      end
+    end
+  end
+
+  // A short rst_n pulse, starting an offset after the chosen hclk edge. The simulator's flops sample rst_n at
+  // a clk edge, so a change that would fall on one is moved a few picoseconds later.
+  int unsigned pulse_edge = 0;
+  real pulse_offset_ns = 0;
+  real pulse_length_ns = 0;
+  bit pulse_armed = 0;
+
+  task automatic off_clk_edge();
+    real since;
+    since = $realtime - clk_rise_ns;
+    if (since < 0.003 || since > clk_period - 0.005)
+      #0.008;
+  endtask
+
+  initial begin : short_pulse_driver
+    forever begin
+      @(posedge hclk);
+      #0.1;
+      if (pulse_armed && bus_cycle >= pulse_edge) begin
+        #(pulse_offset_ns);
+        off_clk_edge();
+        rst_n = 0;
+        #(pulse_length_ns);
+        off_clk_edge();
+        rst_n = 1;
+        pulse_armed = 0;
       end
     end
   end
@@ -1075,6 +1114,14 @@ module hacc_top_tb;
         resume_shifts(burst);
     endtask
 
+    // A CLEAR burst without a table, because the first burst after a core reset takes no shifts
+    task first_burst(input int frame);
+      Burst burst;
+      start_burst(burst, settings(1, 3, 64, 320, frame), 0);
+      wait_done(burst);
+      check_status();
+    endtask
+
     task resume_shifts(Burst burst);
       wait_activated(burst);
       wait_clk(4);
@@ -1137,6 +1184,14 @@ module hacc_top_tb;
         @(posedge clk);
     endtask
 
+    localparam int RESET_MIN_PERIODS = 8;
+    localparam int RESET_LONG_PERIODS = 100;
+
+    // the shortest legal core reset, rounded up to the picosecond
+    function real minimum_reset_ns();
+      return $ceil(RESET_MIN_PERIODS * clk_period * 1000.0) / 1000.0;
+    endfunction
+
     task core_reset(input real length_ns);
       drive_rst_n(0, 0.13, length_ns);
       wait_clk(6);
@@ -1153,12 +1208,12 @@ module hacc_top_tb;
         config_t value;
         value = settings(case_config[index][36], int'(case_config[index][34:32]), int'(case_config[index][25:16]),
                          int'(case_config[index][15:0]), int'(case_config[index][43:40]));
-        for (int beat = 0; beat < 8; beat++)
-          shift_queue.push_back(case_shift[8 * index + beat]);
-        if (index == 0)
-          wait_shift_queue_empty();
-        else
+        // The first burst after the reset runs without shifts whatever is sent, so its table is left out.
+        if (index != 0) begin
+          for (int beat = 0; beat < 8; beat++)
+            shift_queue.push_back(case_shift[8 * index + beat]);
           wait_idle();
+        end
         burst[index] = new_burst(value, index);
         for (int group = 0; group < GROUPS; group++)
           fresh[burst[index].tag % SLOTS][group] = case_fresh[index * GROUPS + group];
@@ -1270,7 +1325,7 @@ module hacc_top_tb;
         fail("a table sent after the core reset was not used");
       check_status();
 
-      // a one-cycle reset pulse with requests in flight
+      // a minimum core reset with requests in flight
       random_shifts(shifts, 4);
       move_targets(shifts);
       queue_table(shifts, 5);
@@ -1278,7 +1333,7 @@ module hacc_top_tb;
       start_burst(burst, settings(0, 3, 64, 400, 5), 4);
       wait_group(burst, 300);
       shift_pause = 1;
-      core_reset(1.0);
+      core_reset(minimum_reset_ns());
       wait_clk(40);
       wait_idle_core();
       check_status();
@@ -1358,6 +1413,7 @@ module hacc_top_tb;
       make_scene(0);
       for (int block = 0; block < BLOCKS; block++)
         junk[block] = 31 - block;
+      first_burst(0);
 
       // beats in reverse order, extreme shifts
       for (int block = 0; block < BLOCKS; block++)
@@ -1479,8 +1535,10 @@ module hacc_top_tb;
       for (int step = 0; step < 6; step++) begin
         random_shifts(shifts, step);
         move_targets(shifts);
-        queue_table(shifts, step + 1);
-        wait_shift_queue_empty();
+        if (step != 0) begin
+          queue_table(shifts, step + 1);
+          wait_shift_queue_empty();
+        end
         start_burst(burst, settings(clears[step], 3, 64, windows[step], step + 1), step);
         wait_done(burst);
         if ((clears[step] || windows[step] != windows[step > 0 ? step - 1 : 0] || step == 0) && burst.resets != GROUPS * LANES)
@@ -1498,8 +1556,10 @@ module hacc_top_tb;
       for (int step = 0; step < 4; step++) begin
         random_shifts(shifts, step);
         move_targets(shifts);
-        queue_table(shifts, step + 1);
-        wait_shift_queue_empty();
+        if (step != 0) begin
+          queue_table(shifts, step + 1);
+          wait_shift_queue_empty();
+        end
         stall_group = stall_groups[step];
         stall_cycles = stalls[step];
         start_burst(burst, settings(step == 0, 3, 64, 320, step + 1), step);
@@ -1513,7 +1573,6 @@ module hacc_top_tb;
     endtask
 
     task run_ahb();
-      int shifts [BLOCKS];
       Burst burst;
       bus_result_t results [$];
       logic [31:0] data;
@@ -1623,10 +1682,6 @@ module hacc_top_tb;
       bus_write(CTRL, 32'h0);
 
       // BUSY reads 1 in the transfer after START, and a second START is ignored
-      for (int block = 0; block < BLOCKS; block++)
-        shifts[block] = 0;
-      queue_table(shifts, 1);
-      wait_shift_queue_empty();
       shift_pause = 1;
       burst = new_burst(settings(1, 3, 64, 320, 1));
       fill_slot(burst.tag, 0);
@@ -1664,6 +1719,7 @@ module hacc_top_tb;
       end
       for (int step = 0; step < 19; step++)
         decays[step] = step == 0 ? 3 : step <= 10 ? 1 : step <= 16 ? 2 : step == 17 ? 0 : 7;
+      first_burst(15);
 
       for (int step = 0; step < 19; step++) begin
         for (int block = 0; block < BLOCKS; block++)
@@ -1848,9 +1904,6 @@ module hacc_top_tb;
         fail($sformatf("%s: STATUS.BUSY never fell", where));
     endtask
 
-    localparam int RESET_MIN_PERIODS = 8;
-    localparam int RESET_LONG_PERIODS = 100;
-
     task run_reset_edges();
       int shifts [BLOCKS];
       Burst burst;
@@ -1858,7 +1911,7 @@ module hacc_top_tb;
       logic [31:0] status;
       real minimum_ns;
       make_scene(0);
-      minimum_ns = $ceil(RESET_MIN_PERIODS * clk_period * 1000.0) / 1000.0;
+      minimum_ns = minimum_reset_ns();
       quiet_watch = 1;
 
       // minimum core reset in mid-burst
@@ -2109,6 +2162,7 @@ module hacc_top_tb;
       make_scene(0);
       for (int block = 0; block < BLOCKS; block++)
         junk[block] = 31 - block;
+      first_burst(0);
 
       random_shifts(shifts, 1);
       move_targets(shifts);
@@ -2178,6 +2232,233 @@ module hacc_top_tb;
       check_status();
     endtask
 
+    // The estimator sends table 5 again after a core reset, before the first burst's group 0 has returned. Every
+    // beat is then thrown away, so the port stays open for the tables of the bursts that follow.
+    task run_stale_table();
+      int shifts [BLOCKS];
+      int stale [BLOCKS];
+      Burst burst;
+      make_scene(0);
+
+      // table 5 used before the reset
+      start_burst(burst, settings(1, 3, 64, 320, 4), 0);
+      random_shifts(stale, 5);
+      move_targets(stale);
+      queue_table(stale, 5);
+      wait_shift_queue_empty();
+      wait_done(burst);
+      check_status();
+      start_burst(burst, settings(0, 3, 64, 320, 5), 1);
+      if (burst.noshift)
+        fail("table 5 was not used before the core reset");
+      wait_done(burst);
+      check_status();
+
+      // the stale table is offered during the reset and taken from the release on
+      drive_rst_n(0, 0.13);
+      wait_clk(4);
+      queue_table(stale, 5);
+      wait_clk(8);
+      drive_rst_n(1, 0.3);
+      wait_shift_queue_empty();
+      for (int step = 0; step < 16; step++) begin
+        if (shift_ready !== 1'b1) begin
+          fail($sformatf("shift_ready is low %0d cycles after the core reset took table 5 again, so the table was kept",
+                         step));
+          break;
+        end
+        wait_clk(1);
+      end
+      wait_idle_core();
+
+      // FRAME 0 with CLEAR, then frames 1 to 4, each table sent during the burst before
+      start_burst(burst, settings(1, 3, 64, 320, 0), 2);
+      if (!burst.noshift)
+        fail("the first burst after the core reset used a table");
+      for (int frame = 1; frame <= 4; frame++) begin
+        random_shifts(shifts, 10 + frame);
+        move_targets(shifts);
+        queue_table(shifts, frame);
+        wait_shift_queue_empty();
+        wait_done(burst);
+        check_status();
+        start_burst(burst, settings(0, 3, 64, 320, frame), 2 + frame);
+        if (burst.noshift)
+          fail($sformatf("table %0d, sent during the burst before, was not used after the core reset", frame));
+      end
+      wait_done(burst);
+      check_status();
+
+      // Burst 5 gets no new table, so it must run without shifts and set NOSHIFT.
+      start_burst(burst, settings(0, 3, 64, 320, 5), 7);
+      wait_done(burst);
+      wait_idle();
+      begin
+        logic [31:0] status;
+        read_status(status);
+        if (status[3] !== 1'b1)
+          fail("NOSHIFT is clear after burst 5, which had no table since the core reset: the stale table 5 was used");
+      end
+      check_status();
+    endtask
+
+    // Short rst_n pulses, below the minimum of 8 clk periods, while STATUS is read back to back. The pulse starts
+    // in steps of PULSE_STEP_NS from the end of the first read (or of a START just before) and so meets every
+    // phase of clk, hclk and the status handshake. Each step has one pulse without a START and one with.
+    localparam int PULSE_STEPS = 80;
+    localparam real PULSE_STEP_NS = 0.3;
+    localparam int PULSE_POLLS = 48;
+
+    task run_core_reset_short();
+      real periods [8] = '{0.5, 1, 2, 3, 4, 5, 6, 7};
+      Burst burst;
+      Burst pending;
+      bus_op_t ops [$];
+      bus_result_t results [$];
+      int unsigned filled_tag;
+      int taken;
+      int missed;
+      int longest;
+      make_scene(0);
+      filled_tag = '1;
+      taken = 0;
+      missed = 0;
+      longest = 0;
+      start_burst(burst, settings(1, 3, 64, 320, 0), 0);
+      wait_done(burst);
+      check_status();
+      pulse_watch = 1;
+
+      for (int step = 0; step < 2 * PULSE_STEPS; step++) begin
+        bit with_start;
+        int first;
+        int set_at;
+        int clear_at;
+        real length_ns;
+        real offset_ns;
+        string where;
+        with_start = step % 2;
+        length_ns = periods[(step / 2 + 3 * with_start) % 8] * clk_period;
+        offset_ns = (step / 2) * PULSE_STEP_NS;
+        if (with_start)
+          where = $sformatf("pulse of %0.3f ns, %0.1f ns after a START", length_ns, offset_ns);
+        else
+          where = $sformatf("pulse of %0.3f ns, %0.1f ns after the first STATUS read", length_ns, offset_ns);
+
+        // hclk moves against clk by a different amount before each pulse
+        hclk_stretch_ns = (step % 5) * 0.044;
+        wait_hclk(2);
+        #0.5;
+        ops = {};
+        // The START merges when the histories are known, so that a missed pulse must also have kept them.
+        if (with_start) begin
+          pending = new_burst(settings(!known[0][0], 3, 64, 320, step & 15));
+          if (pending.tag != filled_tag) begin
+            fill_slot(pending.tag, 1);
+            filled_tag = pending.tag;
+          end
+          ops.push_back(op(1, CTRL, ctrl_word(pending.settings)));
+        end
+        repeat (PULSE_POLLS) ops.push_back(op(0, STATUS));
+        pulse_edge = bus_cycle + 2;
+        pulse_offset_ns = offset_ns;
+        pulse_length_ns = length_ns;
+        pulse_taken = 0;
+        pulse_armed = 1;
+        bus_run(ops, results);
+        if (pulse_armed)
+          fail($sformatf("%s: the pulse was not applied during the reads", where));
+        wait_clk(4);
+
+        // CORE_RESET must rise once and BUSY must read 0 while it is set
+        first = with_start;
+        set_at = -1;
+        clear_at = -1;
+        for (int index = first; index < results.size(); index++) begin
+          logic [31:0] status;
+          status = results[index].data;
+          if (status[1] === 1'b1) begin
+            if (clear_at >= 0) begin
+              fail($sformatf("%s: CORE_RESET rose again at read %0d", where, index));
+              break;
+            end
+            if (set_at < 0)
+              set_at = index;
+            if (status[0] !== 1'b0)
+              fail($sformatf("%s: STATUS reads %h: BUSY must be 0 while CORE_RESET is 1", where, status));
+          end else if (set_at >= 0 && clear_at < 0) begin
+            clear_at = index;
+          end
+        end
+
+        if (pulse_taken) begin
+          taken++;
+          if (set_at < 0) begin
+            logic [31:0] status;
+            int polls;
+            fail($sformatf("%s: the core took the pulse (shift_ready fell) but none of %0d back-to-back STATUS reads gave CORE_RESET = 1",
+                           where, PULSE_POLLS));
+            polls = 0;
+            do begin
+              read_status(status);
+              polls++;
+            end while (status[0] !== 1'b0 && polls < 200 && !finished);
+            if (status[0] !== 1'b0)
+              fail($sformatf("%s: BUSY stays 1 after the pulse", where));
+          end else if (clear_at < 0) begin
+            expect_core_reset_over(where);
+          end else begin
+            logic [31:0] status;
+            status = results[clear_at].data;
+            if (clear_at - first > longest)
+              longest = clear_at - first;
+            if (status[0] !== 1'b0 || status[15:8] !== 8'd0 || status[3:2] !== 2'b00)
+              fail($sformatf("%s: STATUS reads %h once CORE_RESET has cleared; BUSY, FRAME_COUNT, CADENCE and NOSHIFT must be 0",
+                             where, status));
+            for (int index = clear_at + 1; index < results.size(); index++)
+              if (results[index].data[1:0] !== 2'b00) begin
+                fail($sformatf("%s: STATUS reads %h after CORE_RESET has cleared, with no START since", where,
+                               results[index].data));
+                break;
+              end
+          end
+
+          // a withdrawn START must not start a burst later, and every fourth pulse a CLEAR burst follows
+          wait_clk(60);
+          if (taken % 4 == 1) begin
+            start_burst(burst, settings(1, 3, 64, 320, step & 15), 2);
+            filled_tag = burst.tag;
+            wait_done(burst);
+            check_status();
+          end
+        end else begin
+          // a missed pulse leaves STATUS as it was, and a START runs its burst
+          missed++;
+          for (int index = first; index < results.size(); index++) begin
+            logic [31:0] status;
+            status = results[index].data;
+            if (status[1:0] !== {1'b0, with_start} || status[15:8] !== 8'(frame_count)) begin
+              fail($sformatf("%s: STATUS reads %h after a pulse that the core missed: BUSY %0d, CORE_RESET 0 and FRAME_COUNT %0d expected",
+                             where, status, with_start, frame_count));
+              break;
+            end
+          end
+          if (with_start) begin
+            wait_done(pending);
+            check_status();
+          end
+        end
+      end
+      pulse_watch = 0;
+      $display("core_reset_short: %0d pulses taken, %0d missed; CORE_RESET cleared by read %0d at the latest", taken,
+               missed, longest);
+      if (taken == 0 || missed == 0)
+        fail("the pulses were all taken or all missed");
+      start_burst(burst, settings(1, 3, 64, 320, 0), 3);
+      wait_done(burst);
+      check_status();
+    endtask
+
   endclass
 
   Stimulus stimulus = new;
@@ -2197,6 +2478,8 @@ module hacc_top_tb;
       "echo": stimulus.run_echo();
       "reset_edges": stimulus.run_reset_edges();
       "late_table": stimulus.run_late_table();
+      "stale_table": stimulus.run_stale_table();
+      "core_reset_short": stimulus.run_core_reset_short();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     stimulus.wait_clk(30);
