@@ -247,8 +247,9 @@ module hacc_bridge (
   );
 
   // core_alive rises only when a status word sent after the reset has been acknowledged, so hclk
-  // always sees CORE_RESET, however short the reset was. A START that was in flight across the reset
-  // arrives while core_alive is low and is dropped.
+  // always sees CORE_RESET, however short the reset was. The sender leaves reset as if a word were
+  // outstanding: an acknowledge still high from before the reset only lets it send once it falls. A
+  // START that was in flight across the reset arrives while core_alive is low and is dropped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_req <= 1'b0;
@@ -258,7 +259,7 @@ module hacc_bridge (
     end else begin
       if (status_send) begin
         status_req <= 1'b1;
-      end else if (status_ack_synced) begin
+      end else if (status_req & status_ack_synced) begin
         status_req <= 1'b0;
         core_alive <= 1'b1;
       end

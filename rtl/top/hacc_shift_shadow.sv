@@ -45,7 +45,8 @@ module hacc_shift_shadow (
   end
 
   // Frame of the last group 0 switch. A frame is ahead of it when it is 1 to 7 frames later, modulo 16.
-  // Until the first switch after a core reset every beat is kept.
+  // Until the first switch after a core reset every beat is discarded, so that a table resent after the
+  // reset cannot wait for a later burst that reuses its frame number. That first burst must use CLEAR.
   logic       switch_seen;
   logic [3:0] last_frame;
   logic [3:0] limit_frame;
@@ -59,7 +60,7 @@ module hacc_shift_shadow (
   assign limit_frame = switch_event ? switch_frame : last_frame;
   assign beat_lead = beat_frame - limit_frame;
   assign beat_ahead = (beat_lead != 4'd0) & ~beat_lead[3];
-  assign store = beat & ~((switch_event | switch_seen) & ~beat_ahead);
+  assign store = beat & (switch_event | switch_seen) & beat_ahead;
   assign shadow_lead = shadow_frame - switch_frame;
   assign shadow_ahead = (shadow_lead != 4'd0) & ~shadow_lead[3];
   assign drop = switch_event & ~shadow_ahead;
