@@ -664,7 +664,9 @@ shadow, every beat is taken and discarded, so the shadow stays empty. The first 
 reset must use CLEAR, so it loses nothing by running without shifts, and a table sent again after the
 reset (for a frame from before it, say) can never wait in the shadow for a later burst that happens to
 carry the same frame number. The estimator starts again with the table for the second burst after
-the reset, once the first burst's group 0 has returned.
+the reset, once the first burst's group 0 has returned. Power-up counts as a core reset here, since
+``rst_n`` must be applied then, so the first burst after power-up also runs without shifts and sets
+NOSHIFT.
 
 As an example, burst 5 captures group 0 in T1 at edge 1000, and the last beat of table 5 is taken at
 edge 998:
@@ -791,8 +793,9 @@ the third edge after ``rst_n`` rises. From power-up until the third edge with ``
 ``rst_n`` must be held low for at least 8 ``clk`` periods (7.1 ns). A shorter pulse is either missed
 by the synchronizer or taken as a reset of one or more periods. After such a reset the histories, the
 records in flight and the shift table are not usable, but the host's view stays consistent: CORE_RESET
-reads 1 for at least one ``hclk`` cycle, BUSY falls, a START in flight is withdrawn, and a START
-accepted after CORE_RESET falls runs normally with CLEAR. The slices receive the reset from a
+reads 1 for at least one ``hclk`` cycle, BUSY falls, FRAME_COUNT, CADENCE and NOSHIFT are cleared, a
+START in flight is withdrawn, no depth word leaves after the reset edge, and a START accepted after
+CORE_RESET falls runs normally with CLEAR. The slices receive the reset from a
 register in the spine and register it once more, so they clear two edges after the top and are
 released two edges after it. The record spine drops the slices' records and collision pulses until
 both of these registers are out of reset, and STATUS.CORE_RESET is shown by the handshake described
