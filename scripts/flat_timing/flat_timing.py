@@ -25,6 +25,16 @@ FIGURES = [
     ("slice_to_top_setup", "slice to top setup"),
     ("slice_to_top_hold", "slice to top hold"),
 ]
+CLASSES = [
+    ("inside_slice", "inside a slice"),
+    ("slice_to_slice", "slice to slice"),
+    ("top_to_slice", "top to slice"),
+    ("slice_to_top", "slice to top"),
+    ("inside_top", "inside the top"),
+    ("ports", "to and from ports"),
+    ("readout_macro", "readout macro pins"),
+]
+WORST_SHOWN = 5
 
 
 def run_session(session, script, environment, log):
@@ -46,6 +56,73 @@ def format_table(table):
     return "\n".join("  ".join(cell.rjust(width) if column < len(widths) - 1 else cell
                                 for column, (cell, width) in enumerate(zip(line, widths))).rstrip()
                       for line in table)
+
+
+def read_table(path):
+    lines = Path(path).read_text().splitlines()
+    header = lines[0].split("\t")
+    return [dict(zip(header, line.split("\t"))) for line in lines[1:]]
+
+
+def bus_of(pin):
+    return pin.split("[")[0]
+
+
+def class_report(mode, corner, folder):
+    """Worst slack and endpoint count for each path class, and the worst paths of each."""
+    endpoints = read_table(folder / "endpoints.tsv")
+    check = endpoints[0]["check"] if endpoints else ("setup" if corner == "SS" else "hold")
+    by_class = {key: [] for key, _ in CLASSES}
+    for row in endpoints:
+        by_class.setdefault(row["class"], []).append(row)
+    table = [["class", "endpoints", "worst slack", "worst endpoint"]]
+    for key, label in CLASSES:
+        rows = sorted(by_class[key], key=lambda row: float(row["slack"]))
+        table.append([label, str(len(rows)), rows[0]["slack"] if rows else "-", rows[0]["endpoint"] if rows else "-"])
+    lines = [f"Flat timing, mode {mode}, {check} at corner {corner}, slack in ps",
+             "Each endpoint counts once, in the class of its worst path.", "", format_table(table)]
+    for key, label in CLASSES:
+        rows = sorted(by_class[key], key=lambda row: float(row["slack"]))[:WORST_SHOWN]
+        if not rows:
+            continue
+        lines += ["", f"worst paths {label}",
+                  format_table([["slack", "startpoint", "endpoint"]]
+                               + [[row["slack"], row["startpoint"], row["endpoint"]] for row in rows])]
+    return check, "\n".join(lines) + "\n"
+
+
+def pin_report(mode, corner, folder):
+    """Arrival and required time at each slice pin, worst over the copies, by port group."""
+    pins = {}
+    for row in read_table(folder / "slice_pins.tsv"):
+        if not row["slack"]:
+            pins.setdefault(row["pin"], row)
+            continue
+        known = pins.get(row["pin"])
+        if known is None or not known["slack"] or float(row["slack"]) < float(known["slack"]):
+            pins[row["pin"]] = row
+    groups = {}
+    for name, row in pins.items():
+        groups.setdefault(bus_of(name), []).append(row)
+    check = next(iter(pins.values()))["check"]
+    summary = [["group", "direction", "pins", "untimed", "worst slack", "arrival", "required", "copy", "worst pin"]]
+    detail = [["pin", "direction", "copy", "arrival", "required", "slack", "startpoint", "endpoint"]]
+    for bus in sorted(groups):
+        rows = groups[bus]
+        timed = sorted((row for row in rows if row["slack"]), key=lambda row: float(row["slack"]))
+        worst = timed[0] if timed else None
+        summary.append([bus, rows[0]["direction"], str(len(rows)), str(len(rows) - len(timed)),
+                        worst["slack"] if worst else "-", worst["arrival"] if worst else "-",
+                        worst["required"] if worst else "-", worst["copy"] if worst else "-",
+                        worst["pin"] if worst else "-"])
+        for row in sorted(rows, key=lambda row: (float(row["slack"]) if row["slack"] else float("inf"), row["pin"])):
+            detail.append([row["pin"], row["direction"], row["copy"], row["arrival"] or "-", row["required"] or "-",
+                           row["slack"] or "-", row["startpoint"] or "-", row["endpoint"] or "-"])
+    text = (f"Slice boundary pins, flat timing, mode {mode}, {check} at corner {corner}, times in ps\n"
+            "Each pin is shown for the copy where it has the least slack. The times are taken at the pin's\n"
+            "first cell inside the slice (an input) or at the slice's driver (an output).\n\n"
+            + format_table(summary) + "\n\n" + format_table(detail) + "\n")
+    return check, text
 
 
 def main():
@@ -119,6 +196,19 @@ def main():
     slacks = format_table([header] + [[row["mode"], row["corner"]] + [row.get(key, "") or "-" for key, _ in FIGURES]
                                       + [row["seconds"]] for row in rows])
     crossings = format_table([["mode", "corner", "direction", "check", "slack", "worst path"]] + paths)
+    reports = out / "reports"
+    reports.mkdir(exist_ok=True)
+    for row in rows:
+        folder = out / f"{row['mode']}_{row['corner']}"
+        try:
+            check, text = class_report(row["mode"], row["corner"], folder)
+            (reports / f"flat_{row['mode']}_{check}_classes.txt").write_text(text)
+            (reports / f"flat_{row['mode']}_{check}_paths.rpt").write_text((folder / "class_paths.rpt").read_text())
+            check, text = pin_report(row["mode"], row["corner"], folder)
+            (reports / f"flat_{row['mode']}_{check}_slice_pins.txt").write_text(text)
+        except (OSError, KeyError, IndexError, ValueError) as error:
+            faults.append(f"{row['mode']}_{row['corner']}: no class or slice pin report ({error})")
+
     text = "slack in ps\n" + slacks + "\n\nworst paths through the slice pins\n" + crossings
     print(text)
     (out / "summary.txt").write_text(text + "\n")
