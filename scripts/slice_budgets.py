@@ -1,0 +1,272 @@
+#!/usr/bin/env python3
+"""Slice port budgets against the slice's own sign-off clock and the flat timing of the top."""
+
+import argparse
+import hashlib
+import json
+import sys
+import tkinter
+from fnmatch import fnmatchcase
+from pathlib import Path
+
+MODES = ["func", "shift"]
+
+# The slice SDC is read in a Tcl interpreter of its own, with the timing commands replaced
+# by procs that only record their arguments.
+SDC_STUBS = r"""
+set ::clocks {}
+set ::delays {}
+set ::uncertainty {}
+proc source {args} {}
+proc create_clock {args} {
+    set name [lindex $args [expr {[lsearch $args -name] + 1}]]
+    set period [lindex $args [expr {[lsearch $args -period] + 1}]]
+    lappend ::clocks $name $period
+}
+proc set_clock_uncertainty {side value args} { dict set ::uncertainty $side $value }
+proc get_ports {patterns} { return [list ports $patterns] }
+proc get_clocks {name} { return $name }
+proc get_lib_cells {args} { return {} }
+proc all_inputs {} { return {ports *} }
+proc all_outputs {} { return {ports *} }
+proc at_mean_arrival {clock} { return [list -clock $clock] }
+proc set_timing_derate {args} {}
+proc set_driving_cell {args} {}
+proc set_load {args} {}
+proc record_delay {direction arguments} {
+    set side [expr {"-max" in $arguments ? "max" : "min"}]
+    set value ""
+    set ports ""
+    for {set index 0} {$index < [llength $arguments]} {incr index} {
+        set word [lindex $arguments $index]
+        if {$word eq "-clock"} { incr index; continue }
+        if {[string index $word 0] eq "-"} continue
+        if {[lindex $word 0] eq "ports"} { set ports [lindex $word 1] } else { set value $word }
+    }
+    lappend ::delays [list $direction $ports $side $value]
+}
+proc set_input_delay {args} { record_delay input $args }
+proc set_output_delay {args} { record_delay output $args }
+"""
+
+
+def read_sdc(path):
+    tcl = tkinter.Tcl()
+    tcl.eval(SDC_STUBS)
+    tcl.eval(Path(path).read_text())
+    clocks = tcl.splitlist(tcl.eval("set ::clocks"))
+    uncertainty = dict(zip(*[iter(tcl.splitlist(tcl.eval("set ::uncertainty")))] * 2))
+    groups = {}
+    for entry in tcl.splitlist(tcl.eval("set ::delays")):
+        direction, ports, side, value = tcl.splitlist(entry)
+        key = (direction, " ".join(tcl.splitlist(ports)))
+        groups.setdefault(key, {})[side] = float(value)
+    return {"period": float(clocks[1]), "setup_uncertainty": float(uncertainty.get("-setup", 0)),
+            "hold_uncertainty": float(uncertainty.get("-hold", 0)), "groups": groups}
+
+
+def group_of(pin, direction, groups):
+    for key in groups:
+        if key[0] == direction and any(fnmatchcase(pin, pattern) for pattern in key[1].split()):
+            return key
+    return None
+
+
+def read_table(path):
+    lines = Path(path).read_text().splitlines()
+    header = lines[0].split("\t")
+    return [dict(zip(header, line.split("\t"))) for line in lines[1:]]
+
+
+def signoff_clock(signoff, mode, corner, groups):
+    """Clock insertion delay at the registers behind each port group, from the sign-off timing run."""
+    latency = {}
+    slacks = []
+    for line in (signoff / "timing" / mode / corner / "sta.tsv").read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "sink":
+            latency[fields[2].rsplit("/", 1)[0]] = float(fields[3]) * 1000
+        elif fields[0] == "slack":
+            slacks.append(fields)
+    registers = {}
+    worst = {}
+    for fields in slacks:
+        side, endpoint, startpoint, slack = fields[1], fields[5], fields[6], float(fields[4]) * 1000
+        if "/" not in startpoint:
+            key, register = group_of(startpoint, "input", groups), endpoint.rsplit("/", 1)[0]
+        elif "/" not in endpoint:
+            key, register = group_of(endpoint, "output", groups), startpoint.rsplit("/", 1)[0]
+        else:
+            continue
+        if key is None:
+            continue
+        if register in latency:
+            registers.setdefault(key, set()).add(register)
+        check = "setup" if side == "max" else "hold"
+        worst[key, check] = min(worst.get((key, check), slack), slack)
+    found = {}
+    for key, names in registers.items():
+        times = [latency[name] for name in names]
+        found[key] = {"registers": len(times), "mean": sum(times) / len(times), "skew": max(times) - min(times)}
+    return found, worst
+
+
+def flat_margins(folder, groups, sdc, check):
+    """Per port group, worst over the copies: flat arrival and required, and the margin each side keeps."""
+    clock = {row["copy"]: row for row in read_table(folder / "slice_clock.tsv")}
+    if len(clock) != 8:
+        raise ValueError(f"{len(clock)} slice copies in {folder / 'slice_clock.tsv'}")
+    found = {}
+    for row in read_table(folder / "slice_pins.tsv"):
+        key = group_of(row["pin"], row["direction"], groups)
+        if key is None or not row["slack"]:
+            continue
+        arrival, required, slack = float(row["arrival"]), float(row["required"]), float(row["slack"])
+        mean = float(clock[row["copy"]]["mean_arrival"])
+        budget = groups[key]["max" if check == "setup" else "min"]
+        if row["direction"] == "input" and check == "setup":
+            expected = mean + budget
+            top, inner = expected - arrival, required - expected
+        elif row["direction"] == "input":
+            expected = mean + budget
+            top, inner = arrival - expected, expected - required
+        elif check == "setup":
+            expected = sdc["period"] + mean - budget - sdc["setup_uncertainty"]
+            inner, top = expected - arrival, required - expected
+        else:
+            expected = mean - budget + sdc["hold_uncertainty"]
+            inner, top = arrival - expected, expected - required
+        pin = f"{row['copy']}/{row['pin']}"
+        entry = found.setdefault(key, {"pins": 0})
+        entry["pins"] += 1
+        if "top" not in entry or top < entry["top"]:
+            entry.update(top=top, top_pin=pin)
+        if "slice" not in entry or inner < entry["slice"]:
+            entry.update(slice=inner, slice_pin=pin)
+        if "slack" not in entry or slack < entry["slack"]:
+            entry.update(slack=slack, arrival=arrival, required=required, slack_pin=pin)
+    return found
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def number(value):
+    return "-" if value is None else f"{value:.1f}"
+
+
+def format_table(table):
+    widths = [max(len(line[column]) for line in table) for column in range(len(table[0]))]
+    return "\n".join("  ".join(cell.rjust(width) for cell, width in zip(line, widths)).rstrip() for line in table)
+
+
+def rst_table(table):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for line in table:
+        for column, cell in enumerate(line):
+            lines.append(("   * - " if column == 0 else "     - ") + cell)
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--sdc", action="append", required=True, help="MODE=FILE, the slice's SDC of each mode")
+    parser.add_argument("--signoff", required=True, help="the slice's sign-off folder")
+    parser.add_argument("--gds", required=True, help="the slice GDS that is handed off")
+    parser.add_argument("--flat", required=True, help="the flat timing folder")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--rst", help="also write the table as an RST list-table")
+    args = parser.parse_args()
+
+    faults = []
+    signoff = Path(args.signoff)
+    flat = Path(args.flat)
+    sdcs = dict(entry.split("=", 1) for entry in args.sdc)
+    try:
+        report = json.loads((signoff / "report.json").read_text())
+    except (OSError, ValueError) as error:
+        print(f"SLICE BUDGETS FAIL: no sign-off report ({error})")
+        return 1
+
+    # The sign-off run must have judged the GDS that is handed off.
+    judged = next((digest for name, digest in report.get("inputs", {}).items() if name.endswith("hacc_slice.gds")), None)
+    if report.get("verdict") != "PASS":
+        faults.append(f"the slice's sign-off run says {report.get('verdict')}")
+    if not Path(args.gds).is_file():
+        faults.append(f"no {args.gds}")
+    elif judged != sha256(args.gds):
+        faults.append(f"the slice's sign-off run judged another GDS than {args.gds}")
+
+    table = [["ports", "mode", "check", "budget", "mean clock arrival", "port registers", "insertion",
+              "skew", "flat arrival", "flat required", "flat slack", "top margin", "slice margin", "slice slack"]]
+    notes = []
+    for mode in MODES:
+        sdc = read_sdc(sdcs[mode])
+        groups = sdc["groups"]
+        for check, corner in (("setup", "SS"), ("hold", "FF")):
+            try:
+                clock, own = signoff_clock(signoff, mode, corner, groups)
+                margins = flat_margins(flat / f"{mode}_{corner}", groups, sdc, check)
+            except (OSError, KeyError, IndexError, ValueError) as error:
+                faults.append(f"{mode} {check}: inputs missing or unreadable ({error})")
+                continue
+            mean = report["figures"].get(f"clock_arrival_clk_{mode}_{corner}_ns")
+            for key, budget in groups.items():
+                direction, ports = key
+                side = budget["max" if check == "setup" else "min"]
+                registers = clock.get(key, {})
+                margin = margins.get(key)
+                row = [ports, mode, f"{check} {corner}", f"{direction} {side:.1f}",
+                       number(mean * 1000 if mean is not None else None), str(registers.get("registers", "-")),
+                       number(registers.get("mean")), number(registers.get("skew"))]
+                if margin:
+                    row += [number(margin["arrival"]), number(margin["required"]), number(margin["slack"]),
+                            number(margin["top"]), number(margin["slice"])]
+                    if margin["slack"] < 0:
+                        faults.append(f"{mode} {check}: {ports} {direction}s fail by {-margin['slack']:.1f} ps "
+                                      f"at {margin['slack_pin']}")
+                    for label in ("top", "slice"):
+                        if margin[label] < 0:
+                            notes.append(f"{mode} {check}: {ports} {direction}s exceed the budget by "
+                                         f"{-margin[label]:.1f} ps on the {label} side at {margin[label + '_pin']}")
+                else:
+                    row += ["-"] * 5
+                    notes.append(f"{mode} {check}: {ports} {direction}s have no timed path in the flat run")
+                row.append(number(own.get((key, check))))
+                table.append(row)
+
+    gds_note = f"GDS sha256 {judged[:12]}" if judged else "no GDS named"
+    text = "\n".join([
+        "Slice port budgets, times in ps",
+        "",
+        "budget: the slice's own SDC of the mode (constraints/hacc_slice_MODE.sdc), input or output delay",
+        "  against the mean clock arrival at the slice's registers",
+        f"mean clock arrival, port registers, insertion, skew, slice slack: the slice's sign-off run ({signoff},",
+        f"  verdict {report.get('verdict')}, {gds_note}): the mean clock arrival, and the registers behind",
+        "  each port group with their mean insertion delay and spread, and the group's worst slack there",
+        f"flat arrival, flat required, flat slack: the flat timing run of both levels ({flat}), at the",
+        "  slice pin with the least slack over the eight copies",
+        "top margin, slice margin: the least part of the flat slack left on each side of the budget, over",
+        "  every pin and copy, each copy's budget counted from the mean clock arrival at its own registers",
+        "  in the flat run. A negative margin is a budget that one side exceeds and the other side covers.",
+        "",
+        format_table(table),
+        ""] + [f"note: {note}" for note in notes])
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text(text + "\n")
+    if args.rst:
+        Path(args.rst).write_text(rst_table(table))
+    print(text)
+    for fault in faults:
+        print("  " + fault)
+    print("SLICE BUDGETS " + ("FAIL" if faults else "PASS"))
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
