@@ -232,22 +232,49 @@ signoff: slice-final slice-views top-final
 	signoff run signoff/hacc_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/hacc_top
 	$(MAKE) own-checks
 
-# Hand-off for chip integration: each level's GDS, LEF, Liberty by corner, netlist, SPEF and
-# SDC by mode, and the readout macro's black-box views
+# Hand-off for chip integration: each level's routed database, DEF, GDS, LEF, Liberty by
+# corner, netlist, SPEF and SDC by mode, the readout macro's black-box views, the slice's
+# port budgets, the flat timing and IR reports, and a manifest of it all. HANDOFF_RUN names
+# the run in the manifest.
 HANDOFF := build/handoff
+HANDOFF_RUN ?= unrecorded
 
-.PHONY: handoff
+.PHONY: handoff handoff-reports
 handoff: slice-final slice-views top-final top-handoff-views
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/hacc_slice $(HANDOFF)/hacc_top $(HANDOFF)/zone_readout
+	cp $(SLICE_RESULTS)/6_final.odb $(HANDOFF)/hacc_slice/hacc_slice.odb
+	cp $(SLICE_DEF)/final.def $(HANDOFF)/hacc_slice/hacc_slice.def
 	cp $(SLICE)/hacc_slice.gds $(SLICE_VIEW_FILES) $(HANDOFF)/hacc_slice/
 	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/hacc_slice/hacc_slice.v
 	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/hacc_slice/hacc_slice.spef
 	cp constraints/hacc_slice_func.sdc constraints/hacc_slice_shift.sdc $(HANDOFF)/hacc_slice/
+	cp $(TOP_RESULTS)/6_final.odb $(HANDOFF)/hacc_top/hacc_top.odb
+	cp $(TOP_DEF)/final.def $(HANDOFF)/hacc_top/hacc_top.def
 	cp $(TOP_GDS) $(TOP_VIEW_FILES) $(HANDOFF)/hacc_top/
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/hacc_top/hacc_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/hacc_top/hacc_top.spef
 	cp constraints/hacc_top.sdc constraints/hacc_top_shift.sdc $(HANDOFF)/hacc_top/
 	cp $(READOUT_VIEWS) $(READOUT)/zone_readout.v $(HANDOFF)/zone_readout/
+	$(MAKE) --no-print-directory handoff-reports
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --run "$(HANDOFF_RUN)"
+
+# The reports read both levels' sign-off runs and the own checks that sign-off runs after
+# them. Flat timing is run again only when the netlists, parasitics or its scripts are newer
+# than its log. The macro IR check is not, because it takes some 25 minutes.
+handoff-reports: $(FLAT_DIR)/flat_timing.log
+	mkdir -p $(HANDOFF)/reports $(HANDOFF)/hacc_slice
+	cp $(FLAT_DIR)/summary.txt $(HANDOFF)/reports/flat_summary.txt
+	cp $(FLAT_DIR)/reports/* $(HANDOFF)/reports/
+	python3 scripts/slice_budgets.py --sdc func=constraints/hacc_slice_func.sdc --sdc shift=constraints/hacc_slice_shift.sdc \
+	  --signoff $(SIGNOFF_OUT)/hacc_slice --gds $(SLICE)/hacc_slice.gds --flat $(FLAT_DIR) \
+	  --out $(HANDOFF)/hacc_slice/hacc_slice_budgets.txt --rst $(HANDOFF)/reports/hacc_slice_budgets.rst
+	python3 scripts/ir_reports.py --top $(SIGNOFF_OUT)/hacc_top/ir --slice $(SIGNOFF_OUT)/hacc_slice/ir \
+	  --macro-ir $(MACRO_IR_DIR)/macro_ir.rpt --limit-pct $(MACRO_IR_LIMIT_PCT) --out $(HANDOFF)/reports
+
+$(FLAT_DIR)/flat_timing.log: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) \
+  $(wildcard scripts/flat_timing/*)
+	$(MAKE) --no-print-directory flat-timing
 
 vt-share: $(SLICE_DEF)/final.def $(TOP_DEF)/final.def
 	python3 scripts/vt_share.py $(SLICE_DEF)/final.def
