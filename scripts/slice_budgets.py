@@ -202,8 +202,9 @@ def main():
     elif judged != sha256(args.gds):
         faults.append(f"the slice's sign-off run judged another GDS than {args.gds}")
 
-    table = [["ports", "mode", "check", "budget", "mean clock arrival", "port registers", "insertion",
-              "skew", "flat arrival", "flat required", "flat slack", "top margin", "slice margin", "slice slack"]]
+    table = [["ports", "mode", "check", "budget (SDC)", "mean clock arrival (sign-off)", "port registers (sign-off)",
+              "insertion (sign-off)", "skew (sign-off)", "arrival (flat)", "required (flat)", "slack (flat)",
+              "top margin (flat)", "slice margin (flat)", "slice slack (sign-off)"]]
     notes = []
     for mode in MODES:
         sdc = read_sdc(sdcs[mode])
@@ -244,14 +245,14 @@ def main():
     text = "\n".join([
         "Slice port budgets, times in ps",
         "",
-        "budget: the slice's own SDC of the mode (constraints/hacc_slice_MODE.sdc), input or output delay",
+        "SDC: the slice's own SDC of the mode (constraints/hacc_slice_MODE.sdc), input or output delay",
         "  against the mean clock arrival at the slice's registers",
-        f"mean clock arrival, port registers, insertion, skew, slice slack: the slice's sign-off run ({signoff},",
+        f"sign-off: the slice's sign-off run ({signoff},",
         f"  verdict {report.get('verdict')}, {gds_note}): the mean clock arrival, and the registers behind",
         "  each port group with their mean insertion delay and spread, and the group's worst slack there",
-        f"flat arrival, flat required, flat slack: the flat timing run of both levels ({flat}), at the",
+        f"flat: the flat timing run of both levels ({flat}), arrival, required time and slack at the",
         "  slice pin with the least slack over the eight copies",
-        "top margin, slice margin: the least part of the flat slack left on each side of the budget, over",
+        "  The margins are the least part of the flat slack left on each side of the budget, over",
         "  every pin and copy, each copy's budget counted from the mean clock arrival at its own registers",
         "  in the flat run. A negative margin is a budget that one side exceeds and the other side covers.",
         "",
