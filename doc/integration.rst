@@ -163,6 +163,320 @@ outputs load 10 fF. In the top the slices are ``g_slice[0].u_slice`` to ``g_slic
 Slices 0 to 3 form the west column (R0) and 4 to 7 the east column (MY), each north to south in lane
 order.
 
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The slice's SDCs give every port group half the period as input or output delay against the
+mean clock arrival at the slice's registers, and 0 ps as the minimum. The table checks these
+budgets against both sign-off runs. The budget comes from the slice's SDC. The clock arrival and
+the insertion delay and spread at the registers behind each group, and the group's own slack,
+come from the slice's sign-off run. Arrival, required time and slack come from the flat timing
+of both levels (``scripts/flat_timing``), at the slice pin with the least slack of the eight
+copies, setup at SS and hold at FF. The two margins split that slack at the budget, each copy's
+budget counted from the mean clock arrival at its own registers in the flat run, and each is the
+least over every pin and copy. Times are in ps, and ``make handoff`` writes the same table to
+``hacc_slice/hacc_slice_budgets.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - check
+     - budget (SDC)
+     - mean clock arrival (sign-off)
+     - port registers (sign-off)
+     - insertion (sign-off)
+     - skew (sign-off)
+     - arrival (flat)
+     - required (flat)
+     - slack (flat)
+     - top margin (flat)
+     - slice margin (flat)
+     - slice slack (sign-off)
+   * - in_* rst_n
+     - func
+     - setup SS
+     - input 444.4
+     - 192.3
+     - 329
+     - 191.0
+     - 8.1
+     - 1234.5
+     - 1328.9
+     - 94.4
+     - -121.3
+     - 176.9
+     - 187.8
+   * - rec_* collision
+     - func
+     - setup SS
+     - output 444.4
+     - 192.3
+     - 35
+     - 193.7
+     - 11.1
+     - 986.9
+     - 1117.8
+     - 130.9
+     - -75.5
+     - 54.2
+     - 134.4
+   * - scan_en scan_in*
+     - func
+     - setup SS
+     - input 444.4
+     - 192.3
+     - 4521
+     - 192.3
+     - 15.2
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 80.1
+   * - scan_out*
+     - func
+     - setup SS
+     - output 444.4
+     - 192.3
+     - 4
+     - 194.1
+     - 9.9
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 274.4
+   * - in_* rst_n
+     - func
+     - hold FF
+     - input 0.0
+     - 112.2
+     - 329
+     - 110.1
+     - 8.6
+     - 419.5
+     - 393.2
+     - 26.3
+     - -6.3
+     - 25.3
+     - 11.8
+   * - rec_* collision
+     - func
+     - hold FF
+     - output 0.0
+     - 112.2
+     - 35
+     - 115.5
+     - 9.8
+     - 451.6
+     - 415.8
+     - 35.8
+     - 0.0
+     - 13.3
+     - 52.8
+   * - scan_en scan_in*
+     - func
+     - hold FF
+     - input 0.0
+     - 112.2
+     - 4521
+     - 112.2
+     - 15.0
+     - 423.8
+     - 404.5
+     - 19.3
+     - 4.8
+     - 8.0
+     - 14.8
+   * - scan_out*
+     - func
+     - hold FF
+     - output 0.0
+     - 112.2
+     - 4
+     - 112.2
+     - 5.8
+     - 439.3
+     - 370.7
+     - 68.6
+     - 56.6
+     - 7.5
+     - 45.0
+   * - in_* rst_n
+     - shift
+     - setup SS
+     - input 2500.0
+     - 192.3
+     - 329
+     - 191.0
+     - 8.1
+     - 1234.5
+     - 5440.0
+     - 4205.5
+     - 1934.2
+     - 2232.5
+     - 2243.4
+   * - rec_* collision
+     - shift
+     - setup SS
+     - output 2500.0
+     - 192.3
+     - 35
+     - 193.7
+     - 11.1
+     - 986.9
+     - 5228.9
+     - 4242.0
+     - 1980.0
+     - 2109.8
+     - 2190.0
+   * - scan_en scan_in*
+     - shift
+     - setup SS
+     - input 2500.0
+     - 192.3
+     - 4521
+     - 192.3
+     - 15.2
+     - 3829.7
+     - 5449.2
+     - 1619.5
+     - -661.0
+     - 2255.6
+     - 2135.6
+   * - scan_out*
+     - shift
+     - setup SS
+     - output 2500.0
+     - 192.3
+     - 4
+     - 194.1
+     - 9.9
+     - 839.4
+     - 2520.0
+     - 1680.6
+     - -623.7
+     - 2283.9
+     - 2329.9
+   * - in_* rst_n
+     - shift
+     - hold FF
+     - input 0.0
+     - 112.2
+     - 329
+     - 110.1
+     - 8.6
+     - 419.5
+     - 393.2
+     - 26.3
+     - -6.3
+     - 25.3
+     - 11.8
+   * - rec_* collision
+     - shift
+     - hold FF
+     - output 0.0
+     - 112.2
+     - 35
+     - 115.5
+     - 9.8
+     - 451.6
+     - 415.8
+     - 35.8
+     - 0.0
+     - 13.3
+     - 52.8
+   * - scan_en scan_in*
+     - shift
+     - hold FF
+     - input 0.0
+     - 112.2
+     - 4521
+     - 112.2
+     - 15.0
+     - 423.8
+     - 404.5
+     - 19.3
+     - 4.8
+     - 8.0
+     - 14.8
+   * - scan_out*
+     - shift
+     - hold FF
+     - output 0.0
+     - 112.2
+     - 4
+     - 112.2
+     - 5.8
+     - 439.3
+     - 370.7
+     - 68.6
+     - 56.6
+     - 7.5
+     - 45.0
+
+A negative margin is a budget that one side exceeds and the other covers. In functional mode the
+top delivers the beat inputs up to 121 ps after their budget (``in_group`` from the mid spine) and
+takes the records up to 76 ps early, and the slice's own margin covers both. A change to either
+level must therefore be checked flat, not against the budgets alone. The scan ports have no setup
+path in functional mode, where the top's SDC leaves their setup to the shift mode.
+
+Hand-off files
+--------------
+
+``make handoff`` runs after sign-off and gathers the files below in ``build/handoff``. It writes
+``MANIFEST.txt`` beside them with each file's size and sha1, the commit (with a note if the tree
+was dirty) and the run, which ``HANDOFF_RUN`` names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content and use
+   * - ``hacc_slice/hacc_slice.odb``, ``hacc_top/hacc_top.odb``
+     - routed database (the flow's ``6_final.odb``), which only the layout tool reads back
+   * - ``hacc_slice/hacc_slice.def``, ``hacc_top/hacc_top.def``
+     - routed layout as DEF, which OpenROAD and sign-off read
+   * - ``hacc_slice/hacc_slice.gds``, ``hacc_top/hacc_top.gds``
+     - layout for the chip's GDS merge, the top with the slices merged in
+   * - ``hacc_slice/hacc_slice.lef``, ``hacc_top/hacc_top.lef``
+     - LEF abstracts for placement and routing
+   * - ``*_ss.lib``, ``*_tt.lib``, ``*_ff.lib``
+     - Liberty models of each level at the slow, typical and fast corners
+   * - ``hacc_slice/hacc_slice.v``, ``hacc_top/hacc_top.v``
+     - routed netlists with the scan chains stitched
+   * - ``hacc_slice/hacc_slice.spef``, ``hacc_top/hacc_top.spef``
+     - parasitics of each routed level, for flat timing
+   * - ``hacc_slice_func.sdc``, ``hacc_slice_shift.sdc``, ``hacc_top.sdc``, ``hacc_top_shift.sdc``
+     - constraints of each level in the functional and the scan shift mode
+   * - ``zone_readout/``
+     - the readout macro's black-box LEF, Liberty at three corners and Verilog stub
+   * - ``hacc_slice/hacc_slice_budgets.txt``, ``reports/hacc_slice_budgets.rst``
+     - the slice port budgets above
+   * - ``reports/flat_summary.txt``
+     - flat timing slack of both levels by mode and corner, with the worst paths through the slice pins
+   * - ``reports/flat_MODE_CHECK_classes.txt``
+     - flat timing by path class (inside a slice, top to slice, slice to top, inside the top, ports,
+       readout macro pins), setup at SS and hold at FF, with the worst slack, the endpoint count and
+       the worst five paths of each class. Each endpoint counts once, in the class of its worst path.
+   * - ``reports/flat_MODE_CHECK_paths.rpt``
+     - full reports of the worst three paths of each class
+   * - ``reports/flat_MODE_CHECK_slice_pins.txt``
+     - arrival and required time at every slice pin by port group, for the copy with the least slack
+   * - ``reports/ir_summary.txt``
+     - static IR drop of both levels per supply net with its location, and at the readout macro's pins
+       from sign-off (40 mW on every net) and from the own check (40 mW on ``VDD``, 15 mW on ``VDDA``)
+   * - ``reports/hacc_top_ir_VDD.png``, ``reports/hacc_top_ir_VSS.png``
+     - maps of the top's drop, 2 µm a pixel, with a colour bar from no drop to the worst
+
+The reports read ``build/signoff`` and the own checks that sign-off runs after it. Flat timing is
+run again when the netlists, parasitics or its scripts are newer than its log. The macro IR check
+is not, because it takes about 25 minutes, so ``make macro-ir`` must have run on the same layout.
+
 Neighbours
 ----------
 
