@@ -273,8 +273,8 @@ handoff: slice-final slice-views top-final top-handoff-views
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --run "$(HANDOFF_RUN)"
 
 # The reports read both levels' sign-off runs and the own checks that sign-off runs after
-# them. Flat timing is run again only when the netlists, parasitics or its scripts are newer
-# than its log. The macro IR check is not, because it takes some 25 minutes.
+# them. Flat timing is run again only when the content of the netlists, parasitics or its
+# scripts has changed since its log. The macro IR check is not, because it takes some 25 minutes.
 handoff-reports: $(FLAT_DIR)/flat_timing.log
 	mkdir -p $(HANDOFF)/reports $(HANDOFF)/hacc_slice
 	cp $(FLAT_DIR)/summary.txt $(HANDOFF)/reports/flat_summary.txt
@@ -285,8 +285,8 @@ handoff-reports: $(FLAT_DIR)/flat_timing.log
 	python3 scripts/ir_reports.py --top $(SIGNOFF_OUT)/hacc_top/ir --slice $(SIGNOFF_OUT)/hacc_slice/ir \
 	  --macro-ir $(MACRO_IR_DIR)/macro_ir.rpt --limit-pct $(MACRO_IR_LIMIT_PCT) --out $(HANDOFF)/reports
 
-$(FLAT_DIR)/flat_timing.log: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) \
-  $(wildcard scripts/flat_timing/*)
+$(FLAT_DIR)/flat_timing.log: $(call content,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) \
+  $(wildcard scripts/flat_timing/*))
 	$(MAKE) --no-print-directory flat-timing
 
 vt-share: $(SLICE_DEF)/final.def $(TOP_DEF)/final.def
