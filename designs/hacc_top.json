@@ -15,8 +15,9 @@
     "data": ["tests/cases/*.hex"],
     "seconds": 20,
     "plusargs": ["+test=workload", "+test=backpressure", "+test=core_reset", "+test=ahb_reset",
-                 "+test=shift_table", "+test=clear_window", "+test=cadence", "+test=ahb", "+test=decay",
-                 "+test=echo", "+test=reset_edges", "+test=late_table"]
+                 "+test=shift_table+frame_advance", "+test=clear_window", "+test=cadence", "+test=ahb",
+                 "+test=decay", "+test=echo", "+test=reset_edges+start_reset_edge",
+                 "+test=late_table+switch_edges"]
   },
   "spec": "doc/specification.rst",
   "model": "model/hacc_model.py",

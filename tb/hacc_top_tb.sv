@@ -78,12 +78,24 @@ module hacc_top_tb;
   real clk_period = 0.8889;
   real hclk_period = 2.0;
   string test_name = "workload";
+  string test_parts [$];
   int errors = 0;
   bit finished = 0;
 
+  // A run may chain several parts, as in +test=late_table+switch_edges
   initial begin
+    string part;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", clk_period));
+    part = "";
+    for (int index = 0; index < test_name.len(); index++)
+      if (test_name[index] == "+") begin
+        test_parts.push_back(part);
+        part = "";
+      end else begin
+        part = {part, test_name.substr(index, index)};
+      end
+    test_parts.push_back(part);
   end
 
   initial begin : core_clock
@@ -177,8 +189,9 @@ module hacc_top_tb;
   endfunction
 
   initial begin : watchdog
-    #(150_000.0);
-    fail("watchdog: the run did not end within 150 us");
+    #0.05;
+    #(150_000.0 * test_parts.size() - 0.05);
+    fail($sformatf("watchdog: the run did not end within %0d us", 150 * test_parts.size()));
     finish_run();
   end
 
@@ -198,6 +211,7 @@ module hacc_top_tb;
   int shadow_frame = 0;
   int shadow_shifts [BLOCKS];
   int unsigned shadow_complete_cycle = 0;
+  int unsigned dropped_complete_cycle = 0;
 
   // frame of the last group-0 switch, as the shift port knows it two edges after T1
   bit switched = 0;
@@ -235,6 +249,17 @@ module hacc_top_tb;
   int unsigned edge_beat_cycle = 0;
   int edge_beat_offset = 0;
   logic [63:0] edge_beat;
+
+  // Beats offered from set edges after the one where T1 captures a burst's group 0, one at a time, each
+  // held until it is taken, and shift_ready as sampled at the last 4,096 edges
+  logic [63:0] timed_beats [$];
+  int timed_offsets [$];
+  int unsigned timed_cycles [$];
+  int unsigned timed_tag = 0;
+  int timed_next = 0;
+  bit timed_live = 0;
+  localparam int READY_HISTORY = 4096;
+  bit ready_seen [READY_HISTORY];
 
   // core reset tracking
   bit reset_pending = 0;
@@ -296,7 +321,7 @@ module hacc_top_tb;
   endfunction
 
   // Activation of a burst's shifts when its group 0 reaches the capture register. The decision sees the shadow
-  // as it stood three edges earlier.
+  // as it stood three edges earlier. The shadow itself is kept or dropped only at the switch event.
   function automatic void activate(Burst burst);
     int frame;
     bit complete;
@@ -306,14 +331,11 @@ module hacc_top_tb;
     if (complete && shadow_frame == frame) begin
       burst.shifts = shadow_shifts;
       burst.noshift = 0;
-      shadow_mask = 0;
     end else begin
       for (int block = 0; block < BLOCKS; block++)
         burst.shifts[block] = 0;
       burst.noshift = 1;
       expect_noshift = 1;
-      if (complete && !ahead(shadow_frame, frame))
-        shadow_mask = 0;
     end
     switch_pending = 1;
     switch_next_frame = frame;
@@ -329,6 +351,8 @@ module hacc_top_tb;
     frame = int'(spare[6:3]);
     if (shadow_mask == 255)
       fail($sformatf("shift beat %h taken while a complete table for frame %0d waits", beat, shadow_frame));
+    if (dropped_complete_cycle == cycle)
+      fail($sformatf("shift beat %h taken at the switch event that dropped a complete table", beat));
     if (switched && !ahead(frame, switched_frame))
       return;
     if (frame != shadow_frame || shadow_mask == 0) begin
@@ -477,17 +501,25 @@ module hacc_top_tb;
       switch_pending = 0;
       switched = 1;
       switched_frame = switch_next_frame;
-      if (!ahead(shadow_frame, switched_frame))
+      if (!ahead(shadow_frame, switched_frame)) begin
+        if (shadow_mask == 255)
+          dropped_complete_cycle = cycle;
         shadow_mask = 0;
+      end
     end
 
     // shift port
     taken = shift_valid && shift_ready === 1'b1;
+    ready_seen[cycle % READY_HISTORY] = shift_ready === 1'b1;
     if (taken) begin
       take_shift_beat(shift_data);
       if (edge_beat_live) begin
         edge_beat_live = 0;
         edge_beat_cycle = cycle;
+      end else if (timed_live) begin
+        timed_live = 0;
+        timed_cycles.push_back(cycle);
+        timed_next++;
       end else begin
         void'(shift_queue.pop_front());
       end
@@ -502,7 +534,7 @@ module hacc_top_tb;
     end else begin
       ready_low_run = 0;
     end
-    if (edge_beat_live && !taken) begin
+    if ((edge_beat_live || timed_live) && !taken) begin
       shift_valid <= 1;
     end else if (shift_queue.size() != 0 && ((shift_valid && !taken) || !shift_pause)) begin
       shift_valid <= 1;
@@ -546,6 +578,14 @@ module hacc_top_tb;
       shift_valid = 1;
       shift_data = edge_beat;
     end
+
+    // a timed beat is on the port from the negedge before its edge
+    if (timed_next < timed_beats.size() && !timed_live && !edge_beat_live && launches_of_group0 > timed_tag
+        && int'(cycle) >= int'(first_launch_edge[timed_tag % SLOTS]) + timed_offsets[timed_next]) begin
+      timed_live = 1;
+      shift_valid = 1;
+      shift_data = timed_beats[timed_next];
+    end
   end
 
   function automatic bit rst_n_recent();
@@ -566,6 +606,7 @@ module hacc_top_tb;
     logic [31:0] data;
     bit error;
     bit two_cycle;
+    int unsigned data_edge;
   } bus_result_t;
 
   // Pin drivers. Class methods never write the design's inputs, because Verilator then misses the change in
@@ -617,8 +658,8 @@ module hacc_top_tb;
             read_data = '0;
           if (data_op.other_waits > 0)
             response = 0;
-          bus_results.push_back('{read_data, response === 1'b1, saw_first});
           last_data_edge = bus_cycle;
+          bus_results.push_back('{read_data, response === 1'b1, saw_first, bus_cycle});
           if (response !== 1'b0 && response !== 1'b1)
             fail($sformatf("hresp is %b at the end of a transfer to %h", response, data_op.address));
           if (response === 1'b1 && !saw_first)
@@ -649,7 +690,7 @@ module hacc_top_tb;
           repeat (bus_ops[sent].reset_cycles) @(posedge hclk);
           #0.3;
           hresetn = 1;
-          bus_results.push_back('{32'h0, 0, 0});
+          bus_results.push_back('{32'h0, 0, 0, bus_cycle});
           sent++;
         end
         if (sent < bus_ops.size() && bus_ops[sent].reset_cycles == 0) begin
@@ -2178,27 +2219,441 @@ module hacc_top_tb;
       check_status();
     endtask
 
+    // Between the parts of a chained run: a core reset, so that each part starts with no last frame
+    task restart_core(input string part);
+      wait_idle();
+      wait_clk(30);
+      if (current_burst() != null)
+        fail($sformatf("burst %0d still waits for records before part %s", current_burst().number, part));
+      quiet = 0;
+      shift_pause = 0;
+      $display("%s: core reset before the part", part);
+      core_reset(20 * clk_period);
+      wait_idle_core();
+      check_status();
+    endtask
+
+    // Edge c, at which T1 captures a burst's group 0: the edge after the readout model launched it
+    function int group0_edge(Burst burst);
+      return int'(first_launch_edge[burst.tag % SLOTS]) + 1;
+    endfunction
+
+    // With the FIFO empty and depth_ready high, group 0's word is taken 12 edges after c
+    function void check_group0_edge(Burst burst);
+      if (int'(burst.first_cycle) != group0_edge(burst) + 12)
+        fail($sformatf("burst %0d: the depth_first word was taken at c + %0d, not at c + 12 (c = %0d from the macro's return)",
+                       burst.number, int'(burst.first_cycle) - group0_edge(burst), group0_edge(burst)));
+    endfunction
+
+    // Beats for the next burst, each offered from the given edge after its c
+    function void arm_timed(input logic [63:0] beats [$], input int offsets [$]);
+      timed_beats = beats;
+      timed_offsets = offsets;
+      timed_cycles = {};
+      timed_next = 0;
+      timed_tag = requests_of_group0;
+    endfunction
+
+    function void check_timed(Burst burst, input int taken [$], input string where);
+      int c;
+      c = group0_edge(burst);
+      if (timed_cycles.size() != taken.size() || timed_live) begin
+        fail($sformatf("%s: %0d of %0d timed beats taken", where, timed_cycles.size(), taken.size()));
+        return;
+      end
+      foreach (taken[index])
+        if (int'(timed_cycles[index]) != c + taken[index])
+          fail($sformatf("%s: the beat offered from edge c + %0d was taken at c + %0d, expected at c + %0d", where,
+                         timed_offsets[index], int'(timed_cycles[index]) - c, taken[index]));
+    endfunction
+
+    function void check_ready(Burst burst, input int offset, input bit level, input string where);
+      if (ready_seen[(group0_edge(burst) + offset) % READY_HISTORY] != level)
+        fail($sformatf("%s: shift_ready is %b at edge c + %0d, expected %b", where, !level, offset, level));
+    endfunction
+
+    function void check_used(Burst burst, input bit used, input string where);
+      if (burst.noshift == used)
+        fail($sformatf("%s: burst %0d of frame %0d %s", where, burst.number, burst.settings.frame,
+                       used ? "ran with zero shifts" : "used a table"));
+    endfunction
+
+    // FRAME not advanced by 1 to 7: 14 to 6 and 14 to 14. Each table is sent during the burst before its
+    // own, after that burst's switch event.
+    task run_frame_advance();
+      int shifts [BLOCKS];
+      Burst burst;
+      int frames [8] = '{12, 13, 14, 6, 7, 14, 14, 15};
+      bit used [8] = '{0, 1, 1, 0, 1, 1, 0, 1};
+      make_scene(0);
+      start_burst(burst, settings(1, 3, 64, 320, frames[0]), 0);
+      for (int step = 1; step < 8; step++) begin
+        string where;
+        where = $sformatf("frame_advance: frame %0d after %0d", frames[step], frames[step - 1]);
+        $display("%s", where);
+        random_shifts(shifts, step);
+        queue_table(shifts, frames[step]);
+        wait_shift_queue_empty();
+        if (burst.checked == GROUPS)
+          fail($sformatf("%s: table %0d was taken only after burst %0d had ended", where, frames[step], burst.number));
+        if (shift_ready !== !used[step])
+          fail($sformatf("%s: shift_ready is %b after the table, expected %b", where, shift_ready, !used[step]));
+        wait_done(burst);
+        check_status();
+        if (used[step])
+          move_targets(shifts);
+        start_burst(burst, settings(0, 3, 64, 320, frames[step]), step);
+        check_used(burst, used[step], where);
+      end
+      wait_done(burst);
+      check_status();
+    endtask
+
+    // Shift beats at edges c + 1 and c + 2 around the switch event of a burst. c is found from the readout
+    // model, as the edge after it launched group 0, and checked against the depth_first word at c + 12.
+    task run_switch_edges();
+      int shifts [BLOCKS];
+      int next [BLOCKS];
+      int junk [BLOCKS];
+      Burst burst;
+      string where;
+      make_scene(0);
+      for (int block = 0; block < BLOCKS; block++)
+        junk[block] = 31 - block;
+
+      // first burst after the reset, without a table
+      start_burst(burst, settings(1, 3, 64, 320, 1), 0);
+      check_used(burst, 0, "switch_edges: first burst");
+      wait_done(burst);
+      check_group0_edge(burst);
+      check_status();
+
+      // c + 1, frame 3 ahead of both 1 and 2: the beat completes table 3, which the switch keeps for burst 3
+      where = "switch_edges: last beat of table 3 at c + 1 of frame 2";
+      $display("%s", where);
+      random_shifts(shifts, 3);
+      queue_table(shifts, 3, 0, 0, 6);
+      wait_shift_queue_empty();
+      arm_timed('{table_beat(shifts, 7, 3)}, '{1});
+      start_burst(burst, settings(0, 3, 64, 320, 2), 1);
+      check_timed(burst, '{1}, where);
+      check_ready(burst, 2, 0, where);
+      check_ready(burst, 3, 0, where);
+      check_used(burst, 0, where);
+      wait_done(burst);
+      check_group0_edge(burst);
+      if (shift_ready !== 1'b0)
+        fail($sformatf("%s: shift_ready is %b after burst 2, while table 3 waits", where, shift_ready));
+      check_status();
+      move_targets(shifts);
+      start_burst(burst, settings(0, 3, 64, 320, 3), 2);
+      check_used(burst, 1, where);
+      check_ready(burst, 2, 0, where);
+      check_ready(burst, 3, 1, where);
+      wait_done(burst);
+      check_status();
+
+      // c + 1, frame 4 of the burst itself: ahead of 3, so the beat completes table 4 too late; the switch
+      // drops it at c + 2, which takes no beat, and a beat of table 5 offered from c + 2 is taken at c + 3
+      where = "switch_edges: last beat of table 4 at c + 1 of frame 4";
+      $display("%s", where);
+      random_shifts(shifts, 4);
+      queue_table(shifts, 4, 0, 0, 6);
+      wait_shift_queue_empty();
+      random_shifts(next, 5);
+      arm_timed('{table_beat(shifts, 7, 4), table_beat(next, 0, 5)}, '{1, 2});
+      start_burst(burst, settings(0, 3, 64, 320, 4), 3);
+      check_timed(burst, '{1, 3}, where);
+      check_ready(burst, 1, 1, where);
+      check_ready(burst, 2, 0, where);
+      check_ready(burst, 3, 1, where);
+      check_used(burst, 0, where);
+      queue_table(next, 5, 0, 1, 7);
+      wait_shift_queue_empty();
+      wait_done(burst);
+      check_group0_edge(burst);
+      check_status();
+
+      // table 5 used; a beat of table 6 offered from c + 1 waits for the switch and is taken at c + 3
+      where = "switch_edges: table 5 used, first beat of table 6 from c + 1";
+      $display("%s", where);
+      move_targets(next);
+      random_shifts(shifts, 6);
+      arm_timed('{table_beat(shifts, 0, 6)}, '{1});
+      start_burst(burst, settings(0, 3, 64, 320, 5), 4);
+      check_used(burst, 1, where);
+      check_timed(burst, '{3}, where);
+      check_ready(burst, 0, 0, where);
+      check_ready(burst, 1, 0, where);
+      check_ready(burst, 2, 0, where);
+      check_ready(burst, 3, 1, where);
+      queue_table(shifts, 6, 0, 1, 7);
+      wait_shift_queue_empty();
+      wait_done(burst);
+      check_group0_edge(burst);
+      check_status();
+      move_targets(shifts);
+      start_burst(burst, settings(0, 3, 64, 320, 6), 5);
+      check_used(burst, 1, where);
+      wait_done(burst);
+      check_status();
+
+      // c + 2, frame 7 of the burst: ahead of 6 but not of 7, so it is discarded and the partial table 8
+      // kept by the switch is not restarted
+      where = "switch_edges: beat of frame 7 at c + 2 of frame 7";
+      $display("%s", where);
+      random_shifts(shifts, 8);
+      queue_table(shifts, 8, 0, 0, 6);
+      wait_shift_queue_empty();
+      arm_timed('{table_beat(junk, 7, 7)}, '{2});
+      start_burst(burst, settings(0, 3, 64, 320, 7), 6);
+      check_timed(burst, '{2}, where);
+      check_used(burst, 0, where);
+      shift_queue.push_back(table_beat(shifts, 7, 8));
+      wait_shift_queue_empty();
+      wait_done(burst);
+      check_group0_edge(burst);
+      check_status();
+      move_targets(shifts);
+      start_burst(burst, settings(0, 3, 64, 320, 8), 7);
+      check_used(burst, 1, where);
+      wait_done(burst);
+      check_status();
+
+      // c + 2, frame 10 ahead of 9, while the partial table 9 is dropped: the shadow restarts with this
+      // beat alone, and table 10 completes from the other seven
+      where = "switch_edges: beat of table 10 at c + 2 of frame 9";
+      $display("%s", where);
+      queue_table(junk, 9, 0, 0, 6);
+      wait_shift_queue_empty();
+      random_shifts(shifts, 10);
+      arm_timed('{table_beat(shifts, 3, 10)}, '{2});
+      start_burst(burst, settings(0, 3, 64, 320, 9), 8);
+      check_timed(burst, '{2}, where);
+      check_used(burst, 0, where);
+      queue_table(shifts, 10, 0, 0, 2);
+      queue_table(shifts, 10, 0, 4, 7);
+      wait_shift_queue_empty();
+      wait_done(burst);
+      check_group0_edge(burst);
+      check_status();
+      move_targets(shifts);
+      start_burst(burst, settings(0, 3, 64, 320, 10), 9);
+      check_used(burst, 1, where);
+      wait_done(burst);
+      check_status();
+
+      // c + 1, frame 2 (eight ahead of 10, seven ahead of 11): judged against 10 and discarded, so the
+      // partial table 12 stays whole
+      where = "switch_edges: beat of frame 2 at c + 1 of frame 11";
+      $display("%s", where);
+      random_shifts(shifts, 12);
+      queue_table(shifts, 12, 0, 0, 6);
+      wait_shift_queue_empty();
+      arm_timed('{table_beat(junk, 7, 2)}, '{1});
+      start_burst(burst, settings(0, 3, 64, 320, 11), 10);
+      check_timed(burst, '{1}, where);
+      check_used(burst, 0, where);
+      shift_queue.push_back(table_beat(shifts, 7, 12));
+      wait_shift_queue_empty();
+      wait_done(burst);
+      check_group0_edge(burst);
+      check_status();
+      move_targets(shifts);
+      start_burst(burst, settings(0, 3, 64, 320, 12), 11);
+      check_used(burst, 1, where);
+      wait_done(burst);
+      check_group0_edge(burst);
+      check_status();
+    endtask
+
+    localparam int SWEEP_TRANSFERS = 40;
+    localparam int SWEEP_LEAD = 6;
+    localparam int SWEEP_REACH = 3;
+
+    // Back-to-back transfers across a core reset, all STATUS reads but a CTRL write at start_index (none
+    // if negative). Transfer k ends at hclk edge fall_edge - 4 + k, where rst_n falls after fall_edge. That
+    // edge is moved to (phase + 0.5) / 8 of a clk period after a clk edge, so that no hclk edge of the
+    // sweep meets a clk edge.
+    task reset_sweep(input int phase, input real hold_ns, input int start_index, input logic [31:0] start_word,
+                     output bus_result_t results [$], output int unsigned fall_edge);
+      bus_op_t ops [$];
+      real fall_phase, stretch;
+      @(posedge hclk);
+      fall_phase = ($realtime - clk_rise_ns + SWEEP_LEAD * hclk_period) / clk_period;
+      stretch = (real'(phase) + 0.5) / 8.0 - (fall_phase - $floor(fall_phase));
+      if (stretch < 0.0)
+        stretch += 1.0;
+      #0.5;
+      fall_edge = bus_cycle + SWEEP_LEAD;
+      hclk_stretch_ns = stretch * clk_period;
+      core_reset_edge = fall_edge;
+      core_reset_hold_ns = hold_ns;
+      core_reset_late_edges = 0;
+      core_reset_armed = 1;
+      for (int index = 0; index < SWEEP_TRANSFERS; index++)
+        ops.push_back(index == start_index ? op(1, CTRL, start_word) : op(0, STATUS));
+      bus_run(ops, results);
+      while (core_reset_armed || core_reset_running)
+        @(posedge clk);
+      if (core_reset_fall_edge != fall_edge)
+        fail($sformatf("rst_n fell after hclk edge %0d, not %0d", core_reset_fall_edge, fall_edge));
+      if (results.size() != SWEEP_TRANSFERS)
+        fail($sformatf("%0d of %0d transfers of the sweep completed", results.size(), SWEEP_TRANSFERS));
+      else
+        for (int index = 0; index < SWEEP_TRANSFERS; index++)
+          if (results[index].error || results[index].data_edge != fall_edge - 4 + index)
+            fail($sformatf("sweep transfer %0d ended at hclk edge %0d (error %b), not at %0d", index,
+                           results[index].data_edge, results[index].error, fall_edge - 4 + index));
+    endtask
+
+    // A START whose data phase ends at the hclk edge R at which CORE_RESET rises, and at R - 3 to R + 3.
+    // R is found from a sweep of reads alone at the same phase: a read shows the registers as they stood
+    // after the edge that began its data phase, so the first read with CORE_RESET = 1 ends at R + 1.
+    task run_start_reset_edge();
+      Burst burst;
+      Burst stale;
+      bus_result_t results [$];
+      real minimum_ns;
+      int unsigned filled_tag;
+      int at_edge, accepted, ignored;
+      make_scene(0);
+      minimum_ns = $ceil(RESET_MIN_PERIODS * clk_period * 1000.0) / 1000.0;
+      filled_tag = '1;
+      at_edge = 0;
+      accepted = 0;
+      ignored = 0;
+      quiet_watch = 1;
+      for (int setup = 0; setup < 10; setup++) begin
+        int phase, rise, drop;
+        int unsigned fall_edge;
+        real hold_ns;
+        phase = setup < 8 ? setup : 4 * (setup - 8) + 1;
+        hold_ns = setup < 8 ? minimum_ns : RESET_LONG_PERIODS * clk_period;
+
+        // reads alone
+        reset_sweep(phase, hold_ns, -1, 0, results, fall_edge);
+        rise = -1;
+        drop = -1;
+        foreach (results[index]) begin
+          logic [31:0] status;
+          status = results[index].data;
+          if (status[0] !== 1'b0)
+            fail($sformatf("start_reset_edge: STATUS reads %h in a sweep without START", status));
+          if (status[1] === 1'b1 && rise < 0)
+            rise = index - 4 - 1;
+          if (status[1] === 1'b0 && rise >= 0 && drop < 0)
+            drop = index - 4 - 1;
+        end
+        expect_core_reset_over("start_reset_edge: sweep without START");
+        wait_clk(100);
+        if (rise < 0) begin
+          fail($sformatf("start_reset_edge: CORE_RESET never read 1 in the sweep at phase %0d", phase));
+          continue;
+        end
+        $display("start_reset_edge: rst_n low %0.3f ns at phase %0d/8: CORE_RESET rises at hclk edge F + %0d and falls at F + %0s",
+                 hold_ns, phase, rise, drop < 0 ? "(after the sweep)" : $sformatf("%0d", drop));
+
+        for (int offset = -SWEEP_REACH; offset <= SWEEP_REACH; offset++) begin
+          config_t value;
+          string where;
+          int start_index, start_edge;
+          start_edge = rise + offset;
+          start_index = start_edge + 4;
+          where = $sformatf("start_reset_edge: rst_n low %0.3f ns, phase %0d/8, START ending at R %s %0d", hold_ns,
+                            phase, offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+          if (drop >= 0 && start_edge + 2 >= drop) begin
+            $display("%s: skipped, CORE_RESET has fallen by then", where);
+            continue;
+          end
+          value = settings(1, 3, 64, 320, phase);
+          stale = new_burst(value);
+          if (stale.tag != filled_tag) begin
+            fill_slot(stale.tag, 0);
+            filled_tag = stale.tag;
+          end
+          reset_sweep(phase, hold_ns, start_index, ctrl_word(value), results, fall_edge);
+          if (results.size() != SWEEP_TRANSFERS)
+            continue;
+
+          // every read against the sweep without START: CORE_RESET as there, BUSY from the START up to R
+          foreach (results[index]) begin
+            logic [31:0] status;
+            int from_fall;
+            bit expect_busy;
+            if (index == start_index)
+              continue;
+            status = results[index].data;
+            from_fall = index - 4;
+            expect_busy = offset < 0 && from_fall > start_edge && from_fall <= rise;
+            if (status[1:0] === 2'b11)
+              fail($sformatf("%s: STATUS reads %h at edge R %s %0d, with BUSY and CORE_RESET both 1", where, status,
+                             from_fall - rise < 0 ? "-" : "+", from_fall - rise < 0 ? rise - from_fall : from_fall - rise));
+            else if (index == start_index + 1 && status[1:0] !== (offset < 0 ? 2'b01 : 2'b10))
+              fail($sformatf("%s: the STATUS read right after the START gives %h, expected BUSY = %0d and CORE_RESET = %0d",
+                             where, status, offset < 0, offset >= 0));
+            else if (status[0] !== expect_busy)
+              fail($sformatf("%s: BUSY reads %b in the read that ends at edge R %s %0d", where, status[0],
+                             from_fall - rise < 0 ? "-" : "+", from_fall - rise < 0 ? rise - from_fall : from_fall - rise));
+            if (from_fall <= rise && status[1] !== 1'b0 || from_fall == rise + 1 && status[1] !== 1'b1)
+              fail($sformatf("%s: CORE_RESET reads %b in the read that ends at edge R %s %0d, unlike the sweep without START",
+                             where, status[1], from_fall - rise < 0 ? "-" : "+",
+                             from_fall - rise < 0 ? rise - from_fall : from_fall - rise));
+          end
+          if (offset == 0)
+            at_edge++;
+          else if (offset < 0)
+            accepted++;
+          else
+            ignored++;
+
+          // BUSY falls for good, and no burst runs, also after the release
+          expect_core_reset_over(where);
+          wait_clk(200);
+          bus_expect(STATUS, 32'h0, 32'h3);
+        end
+      end
+      $display("start_reset_edge: %0d START writes at R, %0d accepted before it and withdrawn, %0d ignored after it",
+               at_edge, accepted, ignored);
+      if (at_edge == 0)
+        fail("start_reset_edge: no START ended at the edge where CORE_RESET rises");
+
+      // a START with CLEAR after all that runs normally
+      quiet_watch = 0;
+      quiet = 0;
+      start_burst(burst, settings(1, 3, 64, 320, 9), 1);
+      wait_done(burst);
+      check_status();
+    endtask
+
   endclass
 
   Stimulus stimulus = new;
 
   initial begin : main
     stimulus.power_on();
-    case (test_name)
-      "workload": stimulus.run_workload();
-      "backpressure": stimulus.run_backpressure();
-      "core_reset": stimulus.run_core_reset();
-      "ahb_reset": stimulus.run_ahb_reset();
-      "shift_table": stimulus.run_shift_table();
-      "clear_window": stimulus.run_clear_window();
-      "cadence": stimulus.run_cadence();
-      "ahb": stimulus.run_ahb();
-      "decay": stimulus.run_decay();
-      "echo": stimulus.run_echo();
-      "reset_edges": stimulus.run_reset_edges();
-      "late_table": stimulus.run_late_table();
-      default: fail($sformatf("no run named %s", test_name));
-    endcase
+    foreach (test_parts[index]) begin
+      if (index > 0)
+        stimulus.restart_core(test_parts[index]);
+      case (test_parts[index])
+        "workload": stimulus.run_workload();
+        "backpressure": stimulus.run_backpressure();
+        "core_reset": stimulus.run_core_reset();
+        "ahb_reset": stimulus.run_ahb_reset();
+        "shift_table": stimulus.run_shift_table();
+        "clear_window": stimulus.run_clear_window();
+        "cadence": stimulus.run_cadence();
+        "ahb": stimulus.run_ahb();
+        "decay": stimulus.run_decay();
+        "echo": stimulus.run_echo();
+        "reset_edges": stimulus.run_reset_edges();
+        "late_table": stimulus.run_late_table();
+        "frame_advance": stimulus.run_frame_advance();
+        "switch_edges": stimulus.run_switch_edges();
+        "start_reset_edge": stimulus.run_start_reset_edge();
+        default: fail($sformatf("no run named %s", test_parts[index]));
+      endcase
+    end
     stimulus.wait_clk(30);
     if (current_burst() != null)
       fail($sformatf("burst %0d still waits for records", current_burst().number));
