@@ -29,35 +29,48 @@ is a hardened partition of which eight copies are placed, as one master.
    * - Level
      - Module
      - Copies
-     - Cells
+     - Estimate
+     - Measured
      - Contains
    * - top
      - ``hacc_top``
      - 1
-     - 21,951 own cells, 11,645 flops (synthesis)
+     - 15,000
+     - 21,986 own cells, 11,654 flops (synthesis, R010)
      - ``g_slice[0..7].u_slice``, ``u_readout`` and the top's own groups (see `Groups`_)
    * - partition
      - ``hacc_slice``
      - 8
-     - 18,215 synthesized (4,521 flops), 23,626 routed
+     - 26,000 in the plan, now 18,215
+     - 18,215 synthesized (4,521 flops), 23,626 routed (R010)
      - 6 x ``fakeram_256x128`` behind ``hacc_sram``
    * - black box
      - ``zone_readout``
      - 1
      - none
+     - none
      - the sensor's readout macro, instance ``u_readout``
 
-The cell counts are measured. The slice figures come from the synthesis that fed its first layout
-and from that layout after routing, and the top's from the synthesis of its own logic with the
-slices and the macro as black boxes (run table in ``runs/index.rst``). The plan had estimated 26,000
-cells a slice and 15,000 for the top. The top's estimate was low, as the plan's review expected,
-because T1, T2, the FIFO and the shift table alone hold most of its 11,645 flops. Of the routed
-slice's 23,626 cells, 3,699 are hold buffers.
+The measured counts come from the synthesis that feeds each level's layout, the top's with the
+slices and the macro as black boxes, and the slice's routed count from its final layout (run table in
+``runs/index.rst``). The limits allow twice each estimate, and the synthesized count is held to that.
+
+The slice comes out below the plan's 26,000 at the widest legal bin width (B = 10), so the plan's slice
+figure is replaced by the measured one. Nothing was added to reach the estimate or removed to stay
+under it. At B = 8 the first synthesis gave 16,643 cells. Of the routed slice's 23,626 cells, 3,699
+are hold buffers.
+
+The top is larger than its estimate because most of its cells are registers that the data path
+needs. Its 11,654 flops are the depth FIFO (5,185), T1 under the macro (2,155), the mid-spine stage
+T2 (2,143), the active shift table with its copy of the shadow (777), the mid-spine control stage
+(441), the shadow at the shift port (403), the record spine (268), the bridge (147), the sequencer
+(84), the AHB registers (45) and the reset synchronizers (6). The rest are their clock gates, the
+FIFO's read multiplexers and the table's row selection.
 
 SRAMs, clock gates and reset synchronizers appear only inside the wrappers ``hacc_sram``,
 ``hacc_icg`` and ``hacc_sync``. The slice's bin width is the parameter ``BIN_WIDTH`` (B below),
-10 by default and legal from 8 to 10. The top never overrides it. We keep B = 10 because it comes
-nearest to the planned slice size: at B = 8 the first synthesis gave 16,643 cells.
+10 by default and legal from 8 to 10. The top never overrides it. We keep B = 10, the plan's width and
+the one nearest the planned slice size.
 
 Data flow
 ---------
@@ -651,7 +664,9 @@ shadow, every beat is taken and discarded, so the shadow stays empty. The first 
 reset must use CLEAR, so it loses nothing by running without shifts, and a table sent again after the
 reset (for a frame from before it, say) can never wait in the shadow for a later burst that happens to
 carry the same frame number. The estimator starts again with the table for the second burst after
-the reset, once the first burst's group 0 has returned.
+the reset, once the first burst's group 0 has returned. Power-up counts as a core reset here, since
+``rst_n`` must be applied then, so the first burst after power-up also runs without shifts and sets
+NOSHIFT.
 
 As an example, burst 5 captures group 0 in T1 at edge 1000, and the last beat of table 5 is taken at
 edge 998:
@@ -778,8 +793,9 @@ the third edge after ``rst_n`` rises. From power-up until the third edge with ``
 ``rst_n`` must be held low for at least 8 ``clk`` periods (7.1 ns). A shorter pulse is either missed
 by the synchronizer or taken as a reset of one or more periods. After such a reset the histories, the
 records in flight and the shift table are not usable, but the host's view stays consistent: CORE_RESET
-reads 1 for at least one ``hclk`` cycle, BUSY falls, a START in flight is withdrawn, and a START
-accepted after CORE_RESET falls runs normally with CLEAR. The slices receive the reset from a
+reads 1 for at least one ``hclk`` cycle, BUSY falls, FRAME_COUNT, CADENCE and NOSHIFT are cleared, a
+START in flight is withdrawn, no depth word leaves after the reset edge, and a START accepted after
+CORE_RESET falls runs normally with CLEAR. The slices receive the reset from a
 register in the spine and register it once more, so they clear two edges after the top and are
 released two edges after it. The record spine drops the slices' records and collision pulses until
 both of these registers are out of reset, and STATUS.CORE_RESET is shown by the handshake described
@@ -1019,7 +1035,7 @@ wires from T2 and to the record spine registers. Each lane's record spine regist
 enough south that the second leg fits in one period. In shift mode the slice budgets are 50% of 5.0
 ns.
 
-On the hold side the macro's views assume 0 ps hold on its inputs and at least 50 ps clock-to-output.
+On the hold side the macro's views assume 20 ps hold on its inputs and at least 50 ps clock-to-output.
 
 Power
 -----
