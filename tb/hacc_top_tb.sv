@@ -2375,9 +2375,21 @@ module hacc_top_tb;
       for (int block = 0; block < BLOCKS; block++)
         junk[block] = 31 - block;
 
-      // first burst after the reset, without a table
+      // c + 1 of the first burst after the reset: the switch event has not yet reached the shadow, so a beat
+      // of table 2 is discarded and the other seven leave table 2 open
+      where = "switch_edges: first beat of table 2 at c + 1 of the first burst";
+      $display("%s", where);
+      random_shifts(next, 2);
+      arm_timed('{table_beat(next, 0, 2)}, '{1});
       start_burst(burst, settings(1, 3, 64, 320, 1), 0);
-      check_used(burst, 0, "switch_edges: first burst");
+      check_used(burst, 0, where);
+      check_timed(burst, '{1}, where);
+      check_ready(burst, 2, 1, where);
+      check_ready(burst, 3, 1, where);
+      queue_table(next, 2, 0, 1, 7);
+      wait_shift_queue_empty();
+      if (shift_ready !== 1'b1)
+        fail($sformatf("%s: shift_ready is %b after beats 1 to 7, so the beat at c + 1 was kept", where, shift_ready));
       wait_done(burst);
       check_group0_edge(burst);
       check_status();
