@@ -8,8 +8,10 @@ that review. A second review of the corrected plan, again by reading with nothin
 to S6, and the specification now follows them.
 
 Each row names the bench run or flow run that covers it. Bench runs are selected by name on the
-testbench (workload, backpressure, core_reset, ahb_reset, shift_table, clear_window, cadence, ahb,
-decay, echo, reset_edges, late_table). Whether a run passes is kept in the results table of the repository's README.
+testbench, and a run can chain several parts with a core reset between them (workload, backpressure,
+core_reset+core_reset_short, ahb_reset, shift_table+frame_advance+stale_table, clear_window, cadence,
+ahb, decay, echo, reset_edges+start_reset_edge, late_table+switch_edges). Every part also runs alone
+under its own name. Whether a run passes is kept in the results table of the repository's README.
 
 .. list-table::
    :header-rows: 1
