@@ -252,10 +252,12 @@ under its own name. Whether a run passes is kept in the results table of the rep
        is kept until the first switch event, so table 5 waits ahead through bursts 0 to 4, closing the
        shift port, and is applied to the new burst 5 without NOSHIFT.
      - serious
-     - Open. Proposed: an integration rule that the estimator sends nothing after a core reset until
-       the host has named the first burst's frame, or discarding every beat until the first switch
-       event.
-     - none yet
+     - Fixed in the RTL after the freeze (commit 661ed34): the shadow discards every beat until the
+       first switch event after a core reset, power-up included. The first burst after a reset must
+       use CLEAR, so it loses nothing. The integration notes ask the estimator to start again with the
+       second burst's table.
+     - stale_table (fails on the old RTL: tables 1 to 4 never taken), switch_edges (a beat at c + 1
+       of the first burst)
    * - S19
      - How the core side of the two handshakes leaves reset was unstated.
      - With cleared synchronizers and a sender that starts ready, a stale acknowledge sets the alive
@@ -263,46 +265,50 @@ under its own name. Whether a run passes is kept in the results table of the rep
        not cleared, so the withdrawn START stays untaken, but a stale status acknowledge at the release
        still sets the alive flag at once.
      - serious
-     - Open. Proposed: the status sender leaves reset as if a report were outstanding and counts only
-       an acknowledge that follows a request sent after the release, and the specification states it.
-     - none yet
+     - Fixed in the RTL after the freeze (commit 661ed34): the status sender counts only the
+       acknowledge of a report it sent after the release, and waits for a stale one to fall. The
+       specification states it and what a pulse below the minimum does.
+     - core_reset_short (fails on the old RTL: no CORE_RESET = 1 after a one-period pulse, BUSY
+       stuck at 1)
    * - S20
      - No rule says how FRAME must advance.
      - From FRAME 14 to 6, or 14 to 14, the table is not ahead and is discarded, and a waiting table for
        a skipped frame costs the next burst its shifts.
      - minor
-     - Open. Proposed: the integration notes require FRAME to advance by 1 to 7 modulo 16 and the
-       estimator to send only the announced frame's table.
-     - none yet
+     - Settled in the integration notes: FRAME advances by 1 to 7 modulo 16, and the estimator sends
+       only the announced frame's table. The interface gives the outcome otherwise.
+     - frame_advance (14 to 6 and 14 to 14 run with NOSHIFT)
    * - S21
      - Beats one and two edges after T1 captures group 0 are missing from the interface.
      - A beat at the edge of the switch event could be read as completing a stale table, which would
        close the shift port.
      - minor
-     - Open. Proposed: interface rows for both edges (a beat at the event's edge is judged against the
-       new frame).
-     - late_table covers beats up to the edge of group 0
+     - Settled: the interface has rows for beats at c + 1 (judged against the previous frame) and
+       c + 2 (judged against the new frame).
+     - switch_edges, late_table
    * - S22
      - The specification and the interface word a handshake at the core reset edge differently.
      - A shift beat taken at the edge where the shadow clears counts as transferred in the interface,
        while the specification calls it taken by logic not yet in reset.
      - minor
-     - Open. Proposed: one wording in both, saying that such a beat is lost with the table.
-     - none
+     - Settled: both now say that such a beat counts as transferred at the port and is lost with
+       the table.
+     - core_reset (reading only for the wording)
    * - S23
      - A START at the edge where CORE_RESET rises has no stated outcome.
      - Depending on which wins, the next STATUS read shows BUSY = 1 with CORE_RESET = 1, against the
        BUSY row.
      - minor
-     - Open. Proposed: the clear wins and the START is withdrawn.
-     - none
+     - Settled: the clear wins and the START is withdrawn, in the specification and the interface.
+     - start_reset_edge (START swept from 3 hclk edges before to 3 after the rise)
    * - S24
      - The core's configuration copy and the START's own snapshot overlap.
      - A START kept through ``hresetn`` and the reload after it have no stated order, so a reading in
        which the START uses the core copy runs the burst with the reset DECAY.
      - minor
-     - Open. Proposed: state that every START carries its whole configuration and what the core copy
-       feeds, or drop the copy. The reset_edges run checks that such a START uses its own snapshot.
+     - Settled in the specification: every START carries its own snapshot, and the core copy is read
+       only at the START's edge, so a reload between STARTs changes no burst. The copy is kept as the
+       register that takes the snapshot.
      - reset_edges (``hresetn`` after START)
 
 S7 and S8 came from the first placement of the top, not from a review of the plan. They change the
@@ -318,8 +324,9 @@ specification, the interface and the integration notes. Rows S17 to S24 are what
 frame numbers wrapping at 16, back-to-back tables, late tables, core resets near a switch event,
 ``hresetn`` 0 to 3 edges after a START, core resets of 8 and 100 periods with a START in each
 ``hclk`` cycle, and overlapping resets, and those held except as the rows say. S17 was a gap in the
-specification alone. The others are open, with the proposed fixes, and were found after the whole
-sign-off runs of both levels.
+specification alone. S18 and S19 were fixed in the RTL after the freeze, each with a bench check that
+failed on the old RTL first, and S20 to S24 were settled in the specification, the interface and the
+integration notes.
 
 S5 replaces the asynchronous gating of R6. That gating let the handshake outputs fall at any point in
 a cycle, and ``burst_req`` goes to a macro that captures it with 580 ps setup and has no reset of its
