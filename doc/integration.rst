@@ -654,8 +654,10 @@ ahead than the next burst waits in the shadow and closes the port for the tables
 
 After a core reset HACC discards every beat until the first burst's group 0 has returned, and that
 burst runs without shifts, which costs nothing because it must use CLEAR. The estimator therefore
-starts again with the table for the second burst after the reset and sends nothing from before the
-reset again.
+sends nothing from before the reset again, and starts with the table for the second burst after the
+reset once the first burst's ``depth_first`` word has been offered at the depth port. That word must
+therefore reach the estimator, or the host must tell it. A table started before that word may lose its
+first beats, and the second burst then runs without shifts and sets NOSHIFT.
 
 Resets and test mode
 --------------------

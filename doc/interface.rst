@@ -390,7 +390,9 @@ dropped unless its frame is ahead of F.
      - Taken (``shift_ready`` high) and discarded, from the switch event until the next one.
    * - Beat after a core reset, before the first switch event has reached the shift port
      - Taken (``shift_ready`` high) and discarded, whatever its frame. The first burst after the
-       reset runs with zero shifts and NOSHIFT is set.
+       reset runs with zero shifts and NOSHIFT is set. The port does not show when the event has
+       passed. A table whose first beat is offered after the first burst's ``depth_first`` word is
+       taken whole.
    * - Beat taken at the first edge after T1 captures group 0 (edge c + 1)
      - Judged against the previous last switched frame (discarded after a core reset, see above). If
        stored, it is part of the shadow that the switch event at c + 2 keeps or drops.
@@ -450,8 +452,8 @@ macro inside HACC. From that edge on they are low until the reset ends.
        cycle, BUSY falls and a START in flight is withdrawn. A START accepted after CORE_RESET falls,
        with CLEAR, runs normally.
    * - START whose data phase ends at the ``hclk`` edge where CORE_RESET rises
-     - Withdrawn (the clear wins). The next STATUS read gives BUSY = 0 and CORE_RESET = 1, and no
-       burst runs for this START.
+     - Withdrawn (the clear wins). A STATUS read in the next transfer gives BUSY = 0 and
+       CORE_RESET = 1, and no burst runs for this START.
    * - AHB access while the core is in reset
      - Served normally. Configuration writes are stored and reach the core when the reset ends.
        START is ignored.
@@ -476,5 +478,11 @@ macro inside HACC. From that edge on they are low until the reset ends.
        that burst ends. FRAME_COUNT reads 0 until the core's first status report after the reset and
        the core's count from then on. The next START uses the reset values unless the host writes the
        registers again.
+   * - ``hresetn`` held low for longer than a burst that an accepted START runs
+     - Status reports are still taken while ``hresetn`` is low, so BUSY falls when the burst ends, and a
+       START is accepted in the first transfer served after the release.
+   * - Core reset while a report with a NOSHIFT or CADENCE event is crossing
+     - The event is discarded. NOSHIFT, CADENCE and FRAME_COUNT read 0 while CORE_RESET reads 1 and
+       after it falls, until a later event or report.
    * - ``hresetn`` while the core is idle
      - BUSY stays 0, and a START is accepted in the first transfer served.

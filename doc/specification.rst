@@ -661,10 +661,14 @@ therefore never closes the port.
 
 After a core reset there is no last frame until the first switch event. Until that event reaches the
 shadow, every beat is taken and discarded, so the shadow stays empty. The first burst after a core
-reset must use CLEAR, so it loses nothing by running without shifts, and a table sent again after the
-reset (for a frame from before it, say) can never wait in the shadow for a later burst that happens to
-carry the same frame number. The estimator starts again with the table for the second burst after
-the reset, once the first burst's group 0 has returned. Power-up counts as a core reset here, since
+reset must use CLEAR, so it loses nothing by running without shifts, and a table from before the reset
+that is offered again before that event cannot wait in the shadow for a later burst that happens to
+carry the same frame number. The port does not show when the event has passed, so the estimator starts
+again with the table for the second burst after the reset only once the first burst's ``depth_first``
+word has been offered at the depth port. That word comes 9 edges after the event or later. A table
+started earlier may lose its first beats, and the second burst then runs without shifts and sets
+NOSHIFT. A table from before the reset that is offered after the event is judged like any other beat,
+so it is ahead of the first burst's frame and waits, and only the estimator's rule keeps it out. Power-up counts as a core reset here, since
 ``rst_n`` must be applied then, so the first burst after power-up also runs without shifts and sets
 NOSHIFT.
 
@@ -722,26 +726,36 @@ flag is crossing back.
 
 The core keeps an alive flag, which its reset clears and which is set only when the first report sent
 after the release has been acknowledged. The status sender leaves its reset as if a report were
-outstanding. It waits until it sees the acknowledge low, then sends its first report, and it counts
-only the acknowledge of that report, so an acknowledge still high from a report sent before the reset
-never sets the flag. STATUS.CORE_RESET is this flag, inverted and synchronized in
+outstanding. It sends its first report only once it has seen the acknowledge low at 12 consecutive
+``clk`` edges, and it counts only the acknowledge of that report. An acknowledge from before the reset
+can still be on its way for about 9 ns after the reset edge: ``hclk`` can take a report until its
+synchronizer sees the request fall (up to three ``hclk`` edges, 6 ns), and the acknowledge then needs up
+to three ``clk`` edges to cross. The 12 edges (10.7 ns) start at the release, which is at least one edge
+after the reset edge, so such an acknowledge is always seen, waited out and never counted. STATUS.CORE_RESET is this flag, inverted and synchronized in
 ``hclk``. The acknowledge can only come after ``hclk`` has taken that report, so CORE_RESET reads 1 for
-at least one ``hclk`` cycle after every core reset, however short. While CORE_RESET reads 1 the
+at least one ``hclk`` cycle after every core reset, however short. A report that ``hclk`` takes while CORE_RESET reads
+1 is acknowledged and discarded: FRAME_COUNT, CADENCE and NOSHIFT are held at 0 while CORE_RESET reads
+1, this clear wins over a report's event, and so a NOSHIFT or CADENCE event of the last report before
+the reset is never shown after it. While CORE_RESET reads 1 the
 ``hclk`` side sends nothing to the core. It withdraws a START that is waiting to be sent or is still
 crossing, and BUSY reads 0. The core's side of the configuration handshake comes out of its reset
 acknowledging, so it takes no request until it has seen the request low once, and the core drops a
 START that arrives while its alive flag is clear. A START accepted shortly before CORE_RESET reads 1
 therefore never runs after the core's release. A START whose data phase ends at the ``hclk`` edge at
-which CORE_RESET rises is withdrawn too, because the clear wins: the next STATUS read gives BUSY = 0
+which CORE_RESET rises is withdrawn too, because the clear wins: a STATUS read in the next transfer gives BUSY = 0
 and CORE_RESET = 1, and no burst runs for it. When CORE_RESET falls, the bridge reloads the core's
 configuration copy and a START can be accepted again.
 
 ``hresetn`` clears neither BUSY, nor the flag that a busy report has been taken since the START, nor
 the crossing of an accepted START (the waiting START, the request and its held snapshot). Only the core
-reset clears them. A START accepted in a data phase that ends before the edge at which ``hresetn``
+reset clears them. The ``hclk`` side of both handshakes, the core-alive synchronizer, BUSY and its flag
+keep running while ``hresetn`` is low, so status reports are still taken then and BUSY follows the core
+through a reset of any length. FRAME_COUNT, CADENCE and NOSHIFT are registers and stay at 0 while
+``hresetn`` is low. A START accepted in a data phase that ends before the edge at which ``hresetn``
 takes effect therefore crosses with the snapshot of its own write and runs, and BUSY stays 1 until the
 core reports the end of that burst. This holds for a reset that takes effect one, two or three
-``hclk`` edges after the acceptance. A CTRL write whose data phase ends at the edge where the reset
+``hclk`` edges after the acceptance, and for a reset that lasts longer than the burst (BUSY falls during
+the reset, at the core's first idle report after a busy one). A CTRL write whose data phase ends at the edge where the reset
 takes effect is ignored, like every transfer during the reset. After ``hresetn`` BUSY reads 1 exactly
 while a burst or an accepted START is in progress, so it never stays at 1 and a START is never
 accepted while a burst started before the reset still runs.
