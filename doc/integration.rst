@@ -83,9 +83,10 @@ Timing
        count of outstanding requests is cleared at that edge.
 
 The setup and clock-to-output figures (580 ps, 65% of the core period) are the macro's own and are
-given with the other figures in the contract. The 20 ps hold and the 50 ps minimum clock-to-output
-are our assumption. If the real macro has more hold or less minimum clock-to-output, the top's hold
-fixing must be redone. HACC relies on the fixed two-cycle return. A macro that adds an odd gap shorter than 7 cycles between returns makes the slices
+given with the other figures in the contract. The 20 ps hold is our assumption. The top's hold was
+closed against the stand-in's own minimum clock-to-output at each corner (580.0 ps at SS, 407.7 ps at
+TT and 301.0 ps at FF), not against the 50 ps floor of the timing budgets. If the real macro has more
+hold or a faster output at any corner, the top's hold must be closed again. HACC relies on the fixed two-cycle return. A macro that adds an odd gap shorter than 7 cycles between returns makes the slices
 drop reads, which STATUS.CADENCE reports.
 
 Views
@@ -196,7 +197,8 @@ An item whose file or figure cannot be read fails.
        40 fF), with an output transition at most the stand-in's (12 ps at 1 fF to 58 ps at 40 fF)
    * - CLK-Q-MIN
      - minimum clock-to-output
-     - at least 50 ps at every corner
+     - at each corner at least the stand-in's own minimum, read from its Liberty (580.0 ps at SS,
+       407.7 ps at TT, 301.0 ps at FF), which is the figure that the top's hold was closed against
    * - SETUP
      - input setup
      - at most 580 ps at every corner, ``burst_req`` and ``pixel_addr`` to ``clk`` rising
@@ -225,9 +227,9 @@ leakage figure, plus the clock pin's rise and fall energy once a cycle and every
 energy once a cycle, at 1.125 GHz. The stand-in carries no power in its Liberty, because sign-off
 adds the macro's 40 mW on each supply net from ``signoff/hacc_top.limits.toml``.
 
-Note that the stand-in's own minimum clock-to-output is 301 ps at FF, so the top's hold on the paths
-from the macro to T1 was closed against that figure. A delivered macro between 50 and 301 ps passes
-CLK-Q-MIN, and the flat timing at FF shows the hold margin that is left.
+The 2,049 paths from the macro's outputs into T1 have hold fixed only as far as the stand-in's
+outputs need. A macro at 60 ps at FF would need up to 241 ps more on each of them, so a faster output
+is a change to HACC even when it stays above the 50 ps of the timing budgets.
 
 Integrating the delivered macro
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -238,7 +240,10 @@ When the sensor team delivers the macro, integration proceeds as follows.
    ``build/`` (for example ``build/zone_readout_delivery``), with the names of the stand-in's views.
 #. ``make macro-accept MACRO_VIEWS=build/zone_readout_delivery`` is run while the stand-in is still
    in ``views/zone_readout``, because the geometry and load items compare with it. Every item must
-   pass. A failed item goes back to the sensor team, because accepting it changes HACC.
+   pass. A failed item goes back to the sensor team, because accepting it changes HACC. A macro that
+   fails only CLK-Q-MIN can be taken if the top's hold is closed again: the top is built with the
+   delivered views (step 5), whose hold repair then sees their figures, and the flat timing at FF
+   (step 7) must show hold met on every path from the macro to T1. Its run record gives that slack.
 #. The stand-in and its generator are moved to ``views/zone_readout_stand_in``, and
    ``MACRO_REFERENCE`` in ``flow/macro_accept.mk`` is set to that folder. The ``top-views`` rule in
    ``flow/top/top.mk`` is removed in the same commit, because in a fresh build folder it would

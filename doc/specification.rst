@@ -1049,7 +1049,10 @@ wires from T2 and to the record spine registers. Each lane's record spine regist
 enough south that the second leg fits in one period. In shift mode the slice budgets are 50% of 5.0
 ns.
 
-On the hold side the macro's views assume 20 ps hold on its inputs and at least 50 ps clock-to-output.
+On the hold side the budget allows the macro 20 ps hold on its inputs and at least 50 ps
+clock-to-output. The top's hold was closed against the stand-in's own, slower minimum (301.0 ps at
+FF), so that is the floor that a delivered macro must keep (``doc/integration.rst``, Drop-in
+contract).
 
 Power
 -----

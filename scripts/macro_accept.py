@@ -13,7 +13,6 @@ PERIOD_PS = 888.9
 # budgets of the specification
 CLOCK_TO_OUTPUT_PS = 580.0
 SETUP_PS = 580.0
-MIN_CLOCK_TO_OUTPUT_PS = 50.0
 POWER_MW = {"VDD": 40.0, "VDDA": 15.0}
 
 # floorplan and grid rules that the views must fit
@@ -717,21 +716,26 @@ def main():
         return passed, "worst margin on delay (580 ps plus the reference's rise with load) and transition, %s ps at %s fF" % (
             ", ".join("%s %+.1f" % item for item in margins), ", ".join("%g" % load for load in reference_loads("ss")))
 
+    def fastest_output(view):
+        fastest = None
+        for pin in output_bits(view):
+            value = worst(view, arcs(view, pin, ("rising_edge",)), ("cell_rise", "cell_fall"), min)
+            if value is None:
+                raise Unreadable("%s: no delay table on %s" % (view.path, pin))
+            fastest = value * view.time if fastest is None else min(fastest, value * view.time)
+        return fastest
+
+    # The top's hold into T1 was closed against the stand-in's own fastest output at each
+    # corner, so that figure is the floor and not the budget's 50 ps.
     def clock_to_output_min():
         need_libs()
         figures = []
         passed = True
         for corner in CORNERS:
-            view = libs[corner]
-            fastest = None
-            for pin in output_bits(view):
-                value = worst(view, arcs(view, pin, ("rising_edge",)), ("cell_rise", "cell_fall"), min)
-                if value is None:
-                    raise Unreadable("%s: no delay table on %s" % (view.path, pin))
-                fastest = value * view.time if fastest is None else min(fastest, value * view.time)
-            passed &= fastest >= MIN_CLOCK_TO_OUTPUT_PS - 0.05
-            figures.append("%s %.1f" % (corner, fastest))
-        return passed, "fastest %s ps (at least %g)" % (", ".join(figures), MIN_CLOCK_TO_OUTPUT_PS)
+            fastest, floor = fastest_output(libs[corner]), fastest_output(references[corner])
+            passed &= fastest >= floor - 0.05
+            figures.append("%s %.1f (at least %.1f)" % (corner, fastest, floor))
+        return passed, "fastest %s ps, the floor being the reference's own" % ", ".join(figures)
 
     def constraint(kind, limit_of):
         need_libs()
