@@ -134,8 +134,8 @@ Drop-in contract
 The real macro drops in unchanged when its views meet every item below. The stand-in views in
 ``views/zone_readout`` are the reference for the abstract and for the loads, and the budgets of the
 specification (``doc/specification.rst``, Timing budgets and Power) set the limits. ``make
-macro-accept MACRO_VIEWS=DIR`` reads ``zone_readout.lef`` and ``zone_readout_ss.lib``, ``_tt.lib``
-and ``_ff.lib`` from ``DIR`` and prints one line for each item under its id, then a verdict line.
+macro-accept MACRO_VIEWS=DIR`` reads ``zone_readout.lef``, ``zone_readout_ss.lib``, ``_tt.lib``,
+``_ff.lib`` and the Verilog stub ``zone_readout.v`` from ``DIR`` and prints one line for each item under its id, then a verdict line.
 An item whose file or figure cannot be read fails.
 
 .. list-table::
@@ -156,6 +156,11 @@ An item whose file or figure cannot be read fails.
      - pin layers and positions
      - each signal pin has the layer (M3, M5 or M7) and the rectangle of the stand-in's LEF, to
        0.5 nm
+   * - STUB
+     - Verilog stub
+     - module ``zone_readout`` with exactly the stand-in stub's ports, each with its direction and
+       its range as written (``pixel_addr[8:0]``, ``readout_data[2047:0]``). A range written the
+       other way (``[0:2047]``) would reverse the lanes at the top.
    * - FACE
      - pin face
      - every signal pin on the south face, reaching at most 0.5 µm in from the edge, and none in the

@@ -170,6 +170,54 @@ def signal_pins(macro):
     return {name: pin for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
 
 
+# Verilog stub
+
+def read_stub(path):
+    """Direction and range of every port of the stub's module."""
+    try:
+        text = Path(path).read_text(errors="replace")
+    except OSError as error:
+        raise Unreadable("cannot read %s (%s)" % (path, error.strerror))
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    found = re.search(r"\bmodule\s+%s\b(.*?)\bendmodule\b" % MACRO, text, re.S)
+    if not found:
+        raise Unreadable("no module %s in %s" % (MACRO, path))
+    module = found[1]
+    start = module.find("(")
+    depth, end = 0, -1
+    for position in range(start, len(module)):
+        depth += {"(": 1, ")": -1}.get(module[position], 0)
+        if depth == 0:
+            end = position
+            break
+    if start < 0 or end < 0:
+        raise Unreadable("%s: port list of %s not understood" % (path, MACRO))
+    declaration = re.compile(r"^\s*(input|output|inout)?\s*(?:wire|logic|reg|tri)?\s*(?:signed)?\s*"
+                             r"(?:\[\s*(-?\d+)\s*:\s*(-?\d+)\s*\])?\s*([\w\s,]*?)\s*$")
+    ports = {}
+    listed = []
+    direction, bits = None, None
+    for piece in module[start + 1:end].split(","):
+        match = declaration.match(piece)
+        if not match or not match[4]:
+            raise Unreadable("%s: port '%s' not understood" % (path, piece.strip()))
+        if match[1]:
+            direction, bits = match[1], (int(match[2]), int(match[3])) if match[2] else None
+        listed.append(match[4])
+        if direction:
+            ports[match[4]] = (direction, bits)
+    for statement in module[end + 1:].split(";"):
+        match = declaration.match(statement)
+        if match and match[1]:
+            for name in re.split(r"[\s,]+", match[4].strip()):
+                ports[name] = (match[1], (int(match[2]), int(match[3])) if match[2] else None)
+    missing = [name for name in listed if name not in ports]
+    if missing:
+        raise Unreadable("%s: no direction for %s" % (path, short(missing)))
+    return {name: ports[name] for name in listed}
+
+
 # Liberty
 
 class Group:
@@ -455,6 +503,9 @@ def main():
         for error in lib_errors + reference_errors:
             raise Unreadable(error)
 
+    stub, stub_error = load(read_stub, args.views / ("%s.v" % MACRO))
+    reference_stub, reference_stub_error = load(read_stub, args.reference / ("%s.v" % MACRO))
+
     print("views: %s, reference: %s" % (args.views, args.reference))
 
     # abstract
@@ -521,6 +572,21 @@ def main():
             return False, "%d of %d pins differ from the reference, %s at %s (reference %s)" % (
                 len(moved), len(reference), name, place(lef["pins"].get(name)), place(reference[name]))
         return True, "every signal pin on its reference layer (%s) and rectangle" % ", ".join(layers)
+
+    def stub_ports():
+        for error in (stub_error, reference_stub_error):
+            if error:
+                raise Unreadable(error)
+
+        def written(name, port):
+            return "%s %s%s" % (port[0], name, "[%d:%d]" % port[1] if port[1] else "")
+
+        problems = ["%s (reference %s)" % (written(name, stub[name]) if name in stub else "no " + name,
+                                           written(name, port))
+                    for name, port in reference_stub.items() if stub.get(name) != port]
+        problems += ["extra %s" % written(name, port) for name, port in stub.items() if name not in reference_stub]
+        return not problems, "; ".join(problems) or "%s, as the reference" % ", ".join(
+            written(name, port) for name, port in stub.items())
 
     def face():
         need_lef()
@@ -838,6 +904,7 @@ def main():
     report.item("OUTLINE", outline)
     report.item("PINS", pin_names)
     report.item("PIN-GEOM", pin_geometry)
+    report.item("STUB", stub_ports)
     report.item("FACE", face)
     report.item("KEEP-OUT", keep_out)
     report.item("ROUTING", routing)
