@@ -136,7 +136,9 @@ The real macro drops in unchanged when its views meet every item below. The stan
 specification (``doc/specification.rst``, Timing budgets and Power) set the limits. ``make
 macro-accept MACRO_VIEWS=DIR`` reads ``zone_readout.lef``, ``zone_readout_ss.lib``, ``_tt.lib``,
 ``_ff.lib`` and the Verilog stub ``zone_readout.v`` from ``DIR`` and prints one line for each item under its id, then a verdict line.
-An item whose file or figure cannot be read fails.
+An item whose file or figure cannot be read fails. The return latency is in no view, so LATENCY is
+checked by hand against the delivered datasheet or bench model and stated with ``MACRO_LATENCY=2``.
+Without it the script prints the item as MANUAL, and it counts as failed.
 
 .. list-table::
    :header-rows: 1
@@ -225,6 +227,11 @@ An item whose file or figure cannot be read fails.
    * - POWER-VDDA
      - quiet power
      - at most 15 mW from ``VDDA`` at every corner
+   * - LATENCY
+     - return latency and order
+     - each group returned exactly 2 cycles after its capture edge, in request order, as in `Timing`_.
+       One cycle more lengthens the FIFO's credit loop to 21 entries against its 20, so a burst takes
+       more than 512 cycles.
 
 The stand-in's timing does not depend on the clock's transition, so a delivered table that does is
 taken at its worst entry over that axis. The power of a net is read from the Liberty as its largest
@@ -243,7 +250,7 @@ When the sensor team delivers the macro, integration proceeds as follows.
 
 #. The delivered LEF, the three Liberty files and the Verilog stub are put in a folder under
    ``build/`` (for example ``build/zone_readout_delivery``), with the names of the stand-in's views.
-#. ``make macro-accept MACRO_VIEWS=build/zone_readout_delivery`` is run while the stand-in is still
+#. ``make macro-accept MACRO_VIEWS=build/zone_readout_delivery MACRO_LATENCY=2`` is run while the stand-in is still
    in ``views/zone_readout``, because the geometry and load items compare with it. Every item must
    pass. A failed item goes back to the sensor team, because accepting it changes HACC. A macro that
    fails only CLK-Q-MIN can be taken if the top's hold is closed again: the top is built with the

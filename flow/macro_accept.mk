@@ -4,7 +4,11 @@
 MACRO_VIEWS ?= views/zone_readout
 MACRO_REFERENCE ?= views/zone_readout
 
+# return latency in cycles, read from the datasheet or bench model; LATENCY stays open without it
+MACRO_LATENCY ?=
+
 .PHONY: macro-accept
 macro-accept:
 	python3 scripts/macro_accept.py --views $(MACRO_VIEWS) --reference $(MACRO_REFERENCE) \
-	  --floorplan flow/top/config.mk --bumps signoff/hacc_top_bumps.toml
+	  --floorplan flow/top/config.mk --bumps signoff/hacc_top_bumps.toml \
+	  $(if $(MACRO_LATENCY),--latency $(MACRO_LATENCY))

@@ -14,6 +14,7 @@ PERIOD_PS = 888.9
 CLOCK_TO_OUTPUT_PS = 580.0
 SETUP_PS = 580.0
 POWER_MW = {"VDD": 40.0, "VDDA": 15.0}
+RETURN_CYCLES = 2
 
 # floorplan and grid rules that the views must fit
 PIN_STRIP = 0.5
@@ -458,7 +459,7 @@ class Report:
         except (KeyError, IndexError, ValueError, TypeError, ZeroDivisionError) as error:
             passed, detail = False, "cannot evaluate (%s: %s)" % (type(error).__name__, error)
         self.results.append((name, passed))
-        print("%-12s %s  %s" % (name, "PASS" if passed else "FAIL", detail))
+        print("%-12s %s  %s" % (name, {True: "PASS", False: "FAIL", None: "MANUAL"}[passed], detail))
 
 
 def short(names, count=3):
@@ -473,6 +474,7 @@ def main():
     parser.add_argument("--reference", type=Path, default=Path("views/zone_readout"))
     parser.add_argument("--floorplan", type=Path, default=Path("flow/top/config.mk"))
     parser.add_argument("--bumps", type=Path, default=Path("signoff/hacc_top_bumps.toml"))
+    parser.add_argument("--latency", type=int, help="return latency in cycles, as read from the datasheet or bench model")
     args = parser.parse_args()
     report = Report()
 
@@ -901,6 +903,21 @@ def main():
             figures.append("%s %.2f" % (corner, total))
         return passed, "%s mW (at most %g)" % (", ".join(figures), POWER_MW[net])
 
+    # No view carries the return latency, so it is taken from the datasheet or the bench model
+    # and stated on the command line. Without it the item stays open and the verdict fails.
+    def latency():
+        if args.latency is None:
+            return None, ("return latency and order not in the views; confirm %d cycles after capture, "
+                          "in request order, from the datasheet or bench model and give MACRO_LATENCY=%d"
+                          % (RETURN_CYCLES, RETURN_CYCLES))
+        if args.latency != RETURN_CYCLES:
+            detail = "%d cycles given, HACC needs exactly %d, in request order" % (args.latency, RETURN_CYCLES)
+            if args.latency > RETURN_CYCLES:
+                detail += ("; the longer credit loop needs %d FIFO entries against 20, so a burst takes more "
+                           "than 512 cycles" % (20 + args.latency - RETURN_CYCLES))
+            return False, detail
+        return True, "%d cycles after capture, in request order, as stated from the datasheet or bench model" % args.latency
+
     report.item("OUTLINE", outline)
     report.item("PINS", pin_names)
     report.item("PIN-GEOM", pin_geometry)
@@ -922,8 +939,9 @@ def main():
     report.item("SLEW-IN", input_transition)
     report.item("POWER-VDD", lambda: power("VDD"))
     report.item("POWER-VDDA", lambda: power("VDDA"))
+    report.item("LATENCY", latency)
 
-    failed = [name for name, passed in report.results if not passed]
+    failed = [name + (" unchecked" if passed is None else "") for name, passed in report.results if not passed]
     if failed:
         print("MACRO ACCEPT FAIL: %d of %d items failed (%s)" % (len(failed), len(report.results), ", ".join(failed)))
         return 1
