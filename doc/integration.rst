@@ -237,7 +237,9 @@ The stand-in's timing does not depend on the clock's transition, so a delivered 
 taken at its worst entry over that axis. The power of a net is read from the Liberty as its largest
 leakage figure, plus the clock pin's rise and fall energy once a cycle and every other pin's larger
 energy once a cycle, at 1.125 GHz. The stand-in carries no power in its Liberty, because sign-off
-adds the macro's 40 mW on each supply net from ``signoff/hacc_top.limits.toml``.
+adds the macro's 40 mW on each supply net from ``signoff/hacc_top.limits.toml``. Once the delivered
+views are committed without power, ``MACRO_POWER_VIEWS=DIR`` points the power items at the delivered
+originals, and they then also fail if the committed Liberty still carries power.
 
 The 2,049 paths from the macro's outputs into T1 have hold fixed only as far as the stand-in's
 outputs need. A macro at 60 ps at FF would need up to 241 ps more on each of them, so a faster output
@@ -260,24 +262,37 @@ When the sensor team delivers the macro, integration proceeds as follows.
    ``MACRO_REFERENCE`` in ``flow/macro_accept.mk`` is set to that folder. The ``top-views`` rule in
    ``flow/top/top.mk`` is removed in the same commit, because in a fresh build folder it would
    write the stand-in over the delivered views.
-#. The delivered views replace ``zone_readout.lef``, ``zone_readout_ss.lib``, ``_tt.lib``,
-   ``_ff.lib`` and ``zone_readout.v`` in ``views/zone_readout``. The stub must keep the ports of
-   the stand-in's stub. If the sensor team gives a bench model, it replaces ``tb/zone_readout.sv``,
-   and ``make ci-function`` runs the top's bench, mutants and coverage with it. ``make
-   macro-accept`` is run again on the replaced views.
+#. The delivered files are kept unchanged in ``tests/fixtures/zone_readout``, where the project
+   keeps files taken from elsewhere. The delivered LEF and stub replace ``zone_readout.lef`` and
+   ``zone_readout.v`` in ``views/zone_readout``. Each Liberty file is replaced by a copy without
+   its power groups, because sign-off adds the macro's power from its limits::
+
+       for corner in ss tt ff; do
+         python3 scripts/strip_liberty_power.py tests/fixtures/zone_readout/zone_readout_$corner.lib \
+           views/zone_readout/zone_readout_$corner.lib
+       done
+
+   The ``[[macro]]`` entries of ``signoff/hacc_top.toml`` and ``signoff/hacc_slice.toml`` keep
+   naming ``views/zone_readout``, so sign-off and the flow read the copies. If the sensor team gives
+   a bench model, it replaces ``tb/zone_readout.sv``, and ``make ci-function`` runs the top's bench,
+   mutants and coverage with it. ``make macro-accept`` is run again on the replaced views.
 #. The top is built again with ``make top-final top-bumps``. The views are inputs of top
    synthesis and of every layout stage after it, so their content stamps redo the top from
    synthesis to the GDS. The slice is not affected. The bump map that ``top-bumps`` writes must
    equal ``signoff/hacc_top_bumps.toml``, which sign-off checks.
 #. The top's sign-off is run as in ``make signoff`` (``signoff run signoff/hacc_top.toml``, after
-   the slice's run, whose report its levels check reads). If the delivered Liberty carries power,
-   ``macro_mw.zone_readout`` in ``signoff/hacc_top.limits.toml`` and ``TOP_IR_MW`` in
-   ``flow/top/top.mk`` are lowered by that figure first, so that the macro is not counted twice.
+   the slice's run, whose report its levels check reads). The limits are left as they are.
+   ``signoff/hacc_top.limits.toml`` is locked, and its ``macro_mw.zone_readout`` is one figure that
+   sign-off draws from every macro net. Sign-off therefore keeps its 40 mW on ``VDD``, ``VDDA`` and
+   ``VSS``, and because the Liberty that it reads has no power, nothing is counted twice.
+   ``TOP_IR_MW`` in ``flow/top/top.mk`` stays as well.
 #. ``make flat-timing`` and ``make macro-ir`` are run on the new top (``make own-checks`` runs them
-   with the other own checks). The flat timing at FF shows the hold left on the macro's paths, and
-   the macro IR check holds each supply net at its own power.
-#. ``make handoff`` writes the new top's views and copies the delivered views into
-   ``build/handoff/zone_readout``.
+   with the other own checks). The flat timing at FF shows the hold left on the macro's paths. The
+   macro IR check judges each net at its own figure, 40 mW on ``VDD``, 15 mW on ``VDDA`` and 55 mW
+   on ``VSS``, which the delivered power stays within by POWER-VDD and POWER-VDDA.
+#. ``make handoff`` writes the new top's views and copies the committed macro views, with the
+   Liberty without power, into ``build/handoff/zone_readout``. The delivered originals stay in
+   ``tests/fixtures/zone_readout``.
 #. A run record in ``runs/`` gives the acceptance lines, the sign-off verdict and the figures that
    moved against R010.
 

@@ -474,6 +474,7 @@ def main():
     parser.add_argument("--reference", type=Path, default=Path("views/zone_readout"))
     parser.add_argument("--floorplan", type=Path, default=Path("flow/top/config.mk"))
     parser.add_argument("--bumps", type=Path, default=Path("signoff/hacc_top_bumps.toml"))
+    parser.add_argument("--power-views", type=Path, help="folder of the Liberty that the power items read, by default --views")
     parser.add_argument("--latency", type=int, help="return latency in cycles, as read from the datasheet or bench model")
     args = parser.parse_args()
     report = Report()
@@ -504,6 +505,14 @@ def main():
     def need_libs():
         for error in lib_errors + reference_errors:
             raise Unreadable(error)
+
+    power_libs, power_errors = libs, []
+    if args.power_views and args.power_views.resolve() != args.views.resolve():
+        power_libs = {}
+        for corner in CORNERS:
+            view, error = load(Corner, args.power_views / ("%s_%s.lib" % (MACRO, corner)))
+            power_libs[corner] = view
+            power_errors += [error] if error else []
 
     stub, stub_error = load(read_stub, args.views / ("%s.v" % MACRO))
     reference_stub, reference_stub_error = load(read_stub, args.reference / ("%s.v" % MACRO))
@@ -869,39 +878,54 @@ def main():
                                       lambda view: view.time, lambda value, limit: value >= limit)
         return passed, detail + (" ps, at least the reference's" if passed else "")
 
+    def net_power(view, net):
+        """The net's power in mW at 1.125 GHz, or None if the view has no figure for it."""
+        known = False
+        leakage = 0.0
+        for group in view.cell.find("leakage_power"):
+            if group.attributes.get("related_pg_pin") == net:
+                leakage = max(leakage, float(group.attributes["value"]) * view.leakage)
+                known = True
+        if not known and "cell_leakage_power" in view.cell.attributes:
+            leakage = float(view.cell.attributes["cell_leakage_power"]) * view.leakage
+            known = True
+        energy = 0.0
+        for pin in view.pins:
+            for group in view.pins[pin][-1:]:
+                for internal in group.find("internal_power"):
+                    if internal.attributes.get("related_pg_pin", net) != net:
+                        continue
+                    known = True
+                    rise = worst(view, [internal], ("rise_power", "power")) or 0.0
+                    fall = worst(view, [internal], ("fall_power",)) or 0.0
+                    per_cycle = rise + fall if pin == "clk" else max(rise, fall)
+                    energy += per_cycle * view.farad * view.volt ** 2
+        return leakage + energy / PERIOD_PS if known else None
+
+    # With the power read from the delivered original, the views themselves are the copy
+    # that sign-off reads, and any power left in them would count beside the limits' 40 mW.
     def power(net):
         need_libs()
+        for error in power_errors:
+            raise Unreadable(error)
         figures = []
         passed = True
+        left = []
         for corner in CORNERS:
-            view = libs[corner]
-            known = False
-            leakage = 0.0
-            groups = view.cell.find("leakage_power")
-            for group in groups:
-                if group.attributes.get("related_pg_pin") == net:
-                    leakage = max(leakage, float(group.attributes["value"]) * view.leakage)
-                    known = True
-            if not known and "cell_leakage_power" in view.cell.attributes:
-                leakage = float(view.cell.attributes["cell_leakage_power"]) * view.leakage
-                known = True
-            energy = 0.0
-            for pin in view.pins:
-                for group in view.pins[pin][-1:]:
-                    for internal in group.find("internal_power"):
-                        if internal.attributes.get("related_pg_pin", net) != net:
-                            continue
-                        known = True
-                        rise = worst(view, [internal], ("rise_power", "power")) or 0.0
-                        fall = worst(view, [internal], ("fall_power",)) or 0.0
-                        per_cycle = rise + fall if pin == "clk" else max(rise, fall)
-                        energy += per_cycle * view.farad * view.volt ** 2
-            if not known:
-                raise Unreadable("%s: no power figure for %s" % (view.path, net))
-            total = leakage + energy / PERIOD_PS
+            total = net_power(power_libs[corner], net)
+            if total is None:
+                raise Unreadable("%s: no power figure for %s" % (power_libs[corner].path, net))
             passed &= total <= POWER_MW[net] + 1e-6
             figures.append("%s %.2f" % (corner, total))
-        return passed, "%s mW (at most %g)" % (", ".join(figures), POWER_MW[net])
+            if power_libs is not libs and (net_power(libs[corner], net) or 0.0) > 1e-6:
+                left.append(corner)
+        detail = "%s mW (at most %g)" % (", ".join(figures), POWER_MW[net])
+        if power_libs is not libs:
+            detail += " from %s" % args.power_views
+            if left:
+                passed = False
+                detail += "; %s Liberty in %s still carries power" % (", ".join(left), args.views)
+        return passed, detail
 
     # No view carries the return latency, so it is taken from the datasheet or the bench model
     # and stated on the command line. Without it the item stays open and the verdict fails.
