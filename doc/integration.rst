@@ -260,8 +260,9 @@ When the sensor team delivers the macro, integration proceeds as follows.
    (step 7) must show hold met on every path from the macro to T1. Its run record gives that slack.
 #. The stand-in and its generator are moved to ``views/zone_readout_stand_in``, and
    ``MACRO_REFERENCE`` in ``flow/macro_accept.mk`` is set to that folder. The ``top-views`` rule in
-   ``flow/top/top.mk`` is removed in the same commit, because in a fresh build folder it would
-   write the stand-in over the delivered views.
+   ``flow/top/top.mk`` is removed as well, because in a fresh build folder it would write the
+   stand-in over the delivered views. This step and the next land as one commit, because after this
+   step alone ``views/zone_readout`` holds no views and the top cannot be built.
 #. The delivered files are kept unchanged in ``tests/fixtures/zone_readout``, where the project
    keeps files taken from elsewhere. The delivered LEF and stub replace ``zone_readout.lef`` and
    ``zone_readout.v`` in ``views/zone_readout``. Each Liberty file is replaced by a copy without
@@ -273,9 +274,19 @@ When the sensor team delivers the macro, integration proceeds as follows.
        done
 
    The ``[[macro]]`` entries of ``signoff/hacc_top.toml`` and ``signoff/hacc_slice.toml`` keep
-   naming ``views/zone_readout``, so sign-off and the flow read the copies. If the sensor team gives
-   a bench model, it replaces ``tb/zone_readout.sv``, and ``make ci-function`` runs the top's bench,
-   mutants and coverage with it. ``make macro-accept`` is run again on the replaced views.
+   naming ``views/zone_readout``, so sign-off and the flow read the copies. The acceptance is run
+   again on the committed views, with the power items on the originals::
+
+       make macro-accept MACRO_VIEWS=views/zone_readout MACRO_POWER_VIEWS=tests/fixtures/zone_readout \
+         MACRO_LATENCY=2
+
+   A bench model from the sensor team is also kept in ``tests/fixtures/zone_readout`` and does not
+   replace ``tb/zone_readout.sv``. The project's model stays the model of the top's bench and of
+   both ``[[macro]]`` entries, because it also checks the sequencer's requests and publishes the
+   returns to the bench's package, and the two cannot be compiled together under one module name.
+   The delivered model is run in a small bench of its own, which drives it with a burst's requests
+   in pairs with pauses and checks that each return comes exactly 2 cycles after its capture edge,
+   one a cycle and in request order. That run is the record that LATENCY is stated from.
 #. The top is built again with ``make top-final top-bumps``. The views are inputs of top
    synthesis and of every layout stage after it, so their content stamps redo the top from
    synthesis to the GDS. The slice is not affected. The bump map that ``top-bumps`` writes must
