@@ -166,7 +166,10 @@ Without it the script prints the item as MANUAL, and it counts as failed.
    * - FACE
      - pin face
      - every signal pin on the south face, reaching at most 0.5 µm in from the edge, and none in the
-       2.4 µm gaps at x = 10 + 20k µm through which the top's M7 strap pairs pass
+       eight 2.4 µm gaps centred on x = 10 + 20k µm (8.8 to 11.2 µm, 28.8 to 31.2 µm and so on to
+       148.8 to 151.2 µm). Each gap lies in line with one of the top's M7 strap pairs (two 0.544 µm
+       straps 1.144 µm apart), so that no pin leaves along a strap's column. The straps end in the
+       keep-out band, 3.24 and 6.57 µm south of the macro's edge, and never enter its outline.
    * - KEEP-OUT
      - keep-out
      - every pin and obstruction inside the outline, so that the top's 8 µm cell keep-out, measured
