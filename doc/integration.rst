@@ -255,9 +255,10 @@ When the sensor team delivers the macro, integration proceeds as follows.
 
 #. The delivered LEF, the three Liberty files and the Verilog stub are put in a folder under
    ``build/`` (for example ``build/zone_readout_delivery``), with the names of the stand-in's views.
-#. ``make macro-accept MACRO_VIEWS=build/zone_readout_delivery MACRO_LATENCY=2`` is run while the stand-in is still
-   in ``views/zone_readout``, because the geometry and load items compare with it. Every item must
-   pass. A failed item goes back to the sensor team, because accepting it changes HACC. A macro that
+#. ``make macro-accept MACRO_VIEWS=build/zone_readout_delivery MACRO_LATENCY=2`` is run while the
+   stand-in is still in ``views/zone_readout``, because the geometry and load items compare with
+   it. ``MACRO_LATENCY=2`` is given only once the datasheet, or the run of a delivered bench model
+   (step 4), shows the two-cycle, in-order return. Every item must pass. A failed item goes back to the sensor team, because accepting it changes HACC. A macro that
    fails only CLK-Q-MIN can be taken if the top's hold is closed again: the top is built with the
    delivered views (step 5), whose hold repair then sees their figures, and the flat timing at FF
    (step 7) must show hold met on every path from the macro to T1. Its run record gives that slack.
