@@ -99,6 +99,8 @@ export HOLD_SLACK_MARGIN = 10
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route.tcl
+# nets over the slew or capacitance limit after routing get buffers and are routed again
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_eco.tcl
 
 # final layout: slice layouts merged into the GDS. The readout macro has no layout, and
 # the slices' SRAMs are the kit's empty fakeram cells.
