@@ -629,8 +629,13 @@ module hacc_top_tb;
   int unsigned bus_cycle = 0;
   int unsigned last_data_edge = 0;
 
-  always @(posedge hclk)
+  localparam int EDGE_HISTORY = 256;
+  real hclk_edge_ns [EDGE_HISTORY];
+
+  always @(posedge hclk) begin
     bus_cycle++;
+    hclk_edge_ns[bus_cycle % EDGE_HISTORY] = $realtime;
+  end
 
   // Inputs change a skew after the edge and outputs are sampled at it, so that no simulator can order the
   // bench's drives ahead of the design's flip-flops.
@@ -841,6 +846,95 @@ module hacc_top_tb;
         hresetn = 1;
         bus_reset_running = 0;
       end
+    end
+  end
+
+  // A short rst_n pulse timed from the hclk edge F at which CORE_RESET falls, as back-to-back STATUS reads show
+  // it, with a START put among the reads so that it ends lead edges before the last hclk edge ahead of the
+  // pulse. The low phase after edge F + fall_pulse_stretch_edge can be lengthened, as a drift of hclk against
+  // clk. The reads must have been cleared before the run, so that only this run's results are watched.
+  bit fall_pulse_armed = 0;
+  bit fall_pulse_fired = 0;
+  real fall_pulse_offset_ns = 0;
+  real fall_pulse_length_ns = 0;
+  real fall_pulse_at_ns = 0;
+  int fall_pulse_lead = -1;
+  logic [31:0] fall_pulse_start_word = 0;
+  int fall_pulse_read = -1;
+  int fall_pulse_start_read = -1;
+  int fall_pulse_stretch_edge = 0;
+  real fall_pulse_stretch_ns = 0;
+
+  initial begin : pulse_after_core_reset_fall
+    int scanned;
+    bit seen_set;
+    forever begin
+      @(posedge hclk);
+      #(BUS_SKEW + 0.05);
+      if (!fall_pulse_armed || fall_pulse_fired) begin
+        scanned = 0;
+        seen_set = 0;
+        continue;
+      end
+      while (scanned < bus_results.size() && fall_pulse_read < 0) begin
+        if (bus_results[scanned].data[1] === 1'b1)
+          seen_set = 1;
+        else if (seen_set)
+          fall_pulse_read = scanned;
+        scanned++;
+      end
+      if (fall_pulse_read >= 0) begin
+        int unsigned fall_edge, start_edge;
+        real fall_ns;
+        int start_read;
+        fall_edge = bus_results[fall_pulse_read].data_edge - 1;
+        fall_ns = hclk_edge_ns[fall_edge % EDGE_HISTORY] + fall_pulse_offset_ns;
+
+        // The transfer ending two edges from now already has its address phase on the bus.
+        if (fall_pulse_lead >= 0) begin
+          start_edge = fall_edge + int'($floor(fall_pulse_offset_ns / hclk_period)) - fall_pulse_lead;
+          start_read = fall_pulse_read + int'(start_edge) - int'(fall_edge) - 1;
+          if (start_edge >= bus_cycle + 3 && start_read < bus_ops.size()) begin
+            bus_ops[start_read] = '{1, CTRL, fall_pulse_start_word, 3'd2, 0, 0};
+            fall_pulse_start_read = start_read;
+            quiet = 0;
+          end
+        end
+        if (fall_pulse_stretch_ns > 0.0) begin
+          #(hclk_edge_ns[fall_edge % EDGE_HISTORY] + fall_pulse_stretch_edge * hclk_period + 0.5 - $realtime);
+          hclk_stretch_ns = fall_pulse_stretch_ns;
+        end
+        fall_pulse_at_ns = 0;
+        if (fall_ns > $realtime) begin
+          #(fall_ns - $realtime);
+          off_clk_edge();
+          pulse_taken = 0;
+          rst_n = 0;
+          fall_pulse_at_ns = $realtime;
+          #(fall_pulse_length_ns);
+          off_clk_edge();
+          rst_n = 1;
+        end
+        fall_pulse_fired = 1;
+        fall_pulse_armed = 0;
+      end
+    end
+  end
+
+  // Table beats put on the shift port half a cycle after the first depth_first word is offered
+  logic [63:0] first_word_beats [$];
+  bit first_word_armed = 0;
+  int unsigned first_word_cycle = 0;
+
+  always @(negedge clk) begin
+    #0.02;
+    if (first_word_armed && depth_valid === 1'b1 && depth_first === 1'b1) begin
+      first_word_armed = 0;
+      first_word_cycle = cycle;
+      shift_queue = first_word_beats;
+      shift_pause = 0;
+      shift_valid = 1;
+      shift_data = shift_queue[0];
     end
   end
 
@@ -2919,6 +3013,502 @@ module hacc_top_tb;
       check_status();
     endtask
 
+
+    // Pulses of one and two clk periods, each after a legal core reset and timed from the hclk edge at which
+    // CORE_RESET falls again, so that over the sweep the pulse meets every point of the status handshake. A
+    // START ends zero to three hclk edges before the last hclk edge ahead of the pulse, so that its
+    // configuration request is crossing or has just arrived when the core takes the pulse. An acknowledge
+    // raised just before the pulse's reset edge is still in the core's synchronizer at the release, and it must
+    // not count for the first report after it. At the nominal periods the handshake never raises the acknowledge
+    // within a quarter clk period ahead of a clk edge, so one hclk period after F + 11 is lengthened by up to
+    // 0.3 ns, as the drift of two asynchronous clocks would.
+    localparam int STALE_OFFSETS = 32;
+    localparam int STALE_VARIANTS = 8;
+    localparam real STALE_FIRST_NS = 22.6;
+    localparam real STALE_STEP_NS = 0.1;
+    localparam int STALE_READS = 96;
+
+    task run_stale_ack();
+      Burst burst;
+      Burst pending;
+      bus_op_t ops [$];
+      bus_result_t results [$];
+      int unsigned filled_tag;
+      int taken, with_start, shortest;
+      make_scene(0);
+      filled_tag = '1;
+      taken = 0;
+      with_start = 0;
+      shortest = STALE_READS;
+      start_burst(burst, settings(1, 3, 64, 320, 0), 0);
+      wait_done(burst);
+      check_status();
+      pulse_watch = 1;
+      quiet_watch = 1;
+
+      for (int step = 0; step < STALE_VARIANTS * STALE_OFFSETS && !finished; step++) begin
+        int offset, variant, phase, delay, lead, after_pulse, set_at, clear_at, start_read;
+        real offset_ns, length_ns, stretch_ns;
+        string where;
+        offset = step / STALE_VARIANTS;
+        variant = step % STALE_VARIANTS;
+        length_ns = (1 + variant % 2) * clk_period;
+        offset_ns = STALE_FIRST_NS + offset * STALE_STEP_NS;
+        stretch_ns = 0.1 * (variant / 2);
+        phase = (3 * offset + 5 * (variant / 2)) % 8;
+        delay = (2 * offset + 4 * variant) % 9;
+        lead = (offset + variant / 2) % 4;
+        where = $sformatf("stale_ack: pulse of %0.3f ns, %0.1f ns after CORE_RESET fell, START %0d hclk edges before it, hclk at %0d/8 and %0.1f ns late from F + 11, reset %0d clk edges late",
+                          length_ns, offset_ns, lead, phase, stretch_ns, delay);
+
+        // hclk edges at (phase + 0.5) / 8 of a clk period after a clk edge. The legal reset then falls a number of
+        // clk edges later, which sets where the status handshake stands against both clocks when CORE_RESET falls.
+        begin
+          real now, stretch;
+          @(posedge hclk);
+          now = ($realtime - clk_rise_ns + hclk_period) / clk_period;
+          stretch = (real'(phase) + 0.5) / 8.0 - (now - $floor(now));
+          if (stretch < 0.0)
+            stretch += 1.0;
+          #0.5;
+          hclk_stretch_ns = stretch * clk_period;
+          wait_hclk(2);
+        end
+        wait_clk(delay);
+        pulse_taken = 0;
+        drive_rst_n(0, 0.13, minimum_reset_ns());
+        while (reset_pending)
+          @(posedge clk);
+
+        pending = new_burst(settings(1, 3, 64, 320, step & 15));
+        if (pending.tag != filled_tag) begin
+          fill_slot(pending.tag, 1);
+          filled_tag = pending.tag;
+        end
+        ops = {};
+        repeat (STALE_READS) ops.push_back(op(0, STATUS));
+        bus_results = {};
+        fall_pulse_offset_ns = offset_ns;
+        fall_pulse_length_ns = length_ns;
+        fall_pulse_lead = lead;
+        fall_pulse_stretch_edge = 11;
+        fall_pulse_stretch_ns = stretch_ns;
+        fall_pulse_start_word = ctrl_word(pending.settings);
+        fall_pulse_read = -1;
+        fall_pulse_start_read = -1;
+        fall_pulse_fired = 0;
+        fall_pulse_armed = 1;
+        bus_run(ops, results);
+        fall_pulse_armed = 0;
+        wait_clk(4);
+        if (!fall_pulse_fired || fall_pulse_at_ns == 0 || results.size() != STALE_READS) begin
+          fail($sformatf("%s: CORE_RESET did not fall in %0d reads after a legal core reset, so no pulse was applied",
+                         where, STALE_READS));
+          drop_burst(pending);
+          continue;
+        end
+        start_read = fall_pulse_start_read;
+        if (start_read < 0)
+          fail($sformatf("%s: the START could not be placed among the reads", where));
+        else if (results[start_read + 1].data[1:0] !== 2'b01)
+          fail($sformatf("%s: STATUS reads %h right after the START: BUSY 1 and CORE_RESET 0 expected", where,
+                         results[start_read + 1].data));
+        else
+          with_start++;
+
+        // CORE_RESET must rise once after the pulse, with BUSY at 0 while it is set
+        after_pulse = -1;
+        foreach (results[index])
+          if (after_pulse < 0 && hclk_edge_ns[results[index].data_edge % EDGE_HISTORY] > fall_pulse_at_ns)
+            after_pulse = index;
+        set_at = -1;
+        clear_at = -1;
+        for (int index = fall_pulse_read; index < results.size(); index++) begin
+          logic [31:0] status;
+          if (index == start_read)
+            continue;
+          status = results[index].data;
+          if (status[1] === 1'b1) begin
+            if (index < after_pulse || clear_at >= 0) begin
+              fail($sformatf("%s: CORE_RESET reads 1 again at read %0d, not after the pulse", where, index));
+              break;
+            end
+            if (set_at < 0)
+              set_at = index;
+            if (status[0] !== 1'b0)
+              fail($sformatf("%s: STATUS reads %h: BUSY must be 0 while CORE_RESET is 1", where, status));
+          end else if (set_at >= 0 && clear_at < 0) begin
+            clear_at = index;
+          end
+        end
+
+        if (!pulse_taken) begin
+          // a missed pulse leaves the START to run
+          if (start_read >= 0) begin
+            wait_done(pending);
+            check_status();
+          end
+          continue;
+        end
+        taken++;
+        if (set_at < 0) begin
+          logic [31:0] status;
+          int polls;
+          fail($sformatf("%s: the core took the pulse (shift_ready fell) but none of the %0d back-to-back STATUS reads after it gave CORE_RESET = 1",
+                         where, results.size() - after_pulse));
+          polls = 0;
+          do begin
+            read_status(status);
+            polls++;
+          end while (status[0] !== 1'b0 && polls < 200 && !finished);
+          if (status[0] !== 1'b0)
+            fail($sformatf("%s: BUSY stays 1 after the pulse, with the START lost", where));
+        end else if (clear_at < 0) begin
+          expect_core_reset_over(where);
+        end else begin
+          logic [31:0] status;
+          status = results[clear_at].data;
+          if (clear_at - set_at < shortest)
+            shortest = clear_at - set_at;
+          if (status[0] !== 1'b0 || status[15:8] !== 8'd0 || status[3:2] !== 2'b00)
+            fail($sformatf("%s: STATUS reads %h once CORE_RESET has cleared; BUSY, FRAME_COUNT, CADENCE and NOSHIFT must be 0",
+                           where, status));
+          for (int index = clear_at + 1; index < results.size(); index++)
+            if (results[index].data[1:0] !== 2'b00) begin
+              fail($sformatf("%s: STATUS reads %h after CORE_RESET has cleared, with no START since", where,
+                             results[index].data));
+              break;
+            end
+        end
+
+        // the withdrawn START must not start a burst after the release
+        wait_clk(40);
+        if (set_at >= 0)
+          bus_expect(STATUS, 32'h0, 32'h3);
+      end
+      pulse_watch = 0;
+      quiet_watch = 0;
+      quiet = 0;
+      $display("stale_ack: %0d pulses taken, %0d with a START in flight; CORE_RESET read 1 in %0d reads at the fewest",
+               taken, with_start, shortest);
+      if (taken == 0 || with_start == 0)
+        fail("stale_ack: no pulse with a START in flight was taken");
+      start_burst(burst, settings(1, 3, 64, 320, 0), 2);
+      wait_done(burst);
+      check_status();
+    endtask
+
+    // hresetn held low for longer than a whole burst, taking effect one to three hclk edges after the START.
+    // Status reports are still taken during the reset, so BUSY has fallen by the release and the first transfer
+    // served can start the next burst.
+    localparam int LONG_BUS_RESET_CYCLES = 700;
+    localparam int MID_BUS_RESET_CYCLES = 100;
+    localparam int LONG_READS = 24;
+
+    // Reads from the first transfer served after hresetn: FRAME_COUNT reads 0 until the first report and then
+    // the core's count, and BUSY reads 1 only after the START at start_read
+    function void check_after_bus_reset(input bus_result_t results [$], input int start_read, input string where);
+      bit counted;
+      bit reported;
+      counted = 0;
+      reported = 0;
+      foreach (results[index]) begin
+        logic [31:0] status;
+        if (index == start_read)
+          continue;
+        status = results[index].data;
+        if (status[1] !== 1'b0)
+          fail($sformatf("%s: STATUS reads %h at read %0d after hresetn: CORE_RESET must be 0", where, status, index));
+        if (status[0] !== (start_read >= 0 && index > start_read))
+          fail($sformatf("%s: STATUS reads %h at read %0d after hresetn: BUSY must be %0d", where, status, index,
+                         start_read >= 0 && index > start_read));
+        if (status[15:8] === 8'(frame_count) && frame_count != 0)
+          counted = 1;
+        else if ((status[15:8] !== 8'd0 || counted) && !reported) begin
+          reported = 1;
+          fail($sformatf("%s: FRAME_COUNT reads %0d at read %0d after hresetn, expected 0 until the first report and then %0d",
+                         where, status[15:8], index, frame_count));
+        end
+      end
+      if (!counted)
+        fail($sformatf("%s: FRAME_COUNT still reads 0 %0d transfers after hresetn", where, results.size()));
+    endfunction
+
+    task run_long_hresetn();
+      int shifts [BLOCKS];
+      Burst burst;
+      Burst next;
+      bus_result_t results [$];
+      bus_op_t ops [$];
+      logic [31:0] status;
+      int frame;
+      make_scene(0);
+      first_burst(0);
+      frame = 1;
+      random_shifts(shifts, frame);
+      move_targets(shifts);
+      queue_table(shifts, frame);
+      wait_shift_queue_empty();
+
+      for (int after = 1; after <= 3; after++) begin
+        int unsigned write_edge;
+        int start_read;
+        config_t value;
+        string where;
+        where = $sformatf("long_hresetn: hresetn in effect %0d hclk edges after START, low for %0d cycles", after,
+                          LONG_BUS_RESET_CYCLES);
+        $display("%s", where);
+        value = settings(0, 4 + after, 31 - after, 320, frame);
+        configure(value);
+        @(posedge hclk);
+        #0.5;
+        write_edge = bus_cycle + 4;
+        bus_reset_edge = write_edge + after - 3;
+        bus_reset_cycles = LONG_BUS_RESET_CYCLES;
+        bus_reset_armed = 1;
+        shift_pause = 1;
+        burst = new_burst(value);
+        fill_slot(burst.tag, frame);
+        write_ctrl_at(write_edge, ctrl_word(value));
+        resume_shifts(burst);
+        wait_done(burst);
+        if (burst.noshift)
+          fail($sformatf("%s: table %0d was not used", where, frame));
+
+        // the next frame's table goes in while hresetn is still low
+        frame++;
+        random_shifts(shifts, frame);
+        move_targets(shifts);
+        queue_table(shifts, frame);
+        wait_shift_queue_empty();
+        if (!bus_reset_running)
+          fail($sformatf("%s: hresetn rose before the burst and the next table were done", where));
+        while (bus_reset_armed || bus_reset_running)
+          @(posedge hclk);
+        wait_hclk(1);
+
+        // the first transfer served is a START, or a read and then the START
+        start_read = after == 2 ? 1 : 0;
+        next = new_burst(settings(0, 3, 64, 0, frame));
+        fill_slot(next.tag, frame);
+        ops = {};
+        for (int index = 0; index < LONG_READS; index++)
+          ops.push_back(index == start_read ? op(1, CTRL, ctrl_word(next.settings)) : op(0, STATUS));
+        bus_run(ops, results);
+        if (results.size() != LONG_READS)
+          fail($sformatf("%s: %0d of %0d transfers after hresetn completed", where, results.size(), LONG_READS));
+        else
+          check_after_bus_reset(results, start_read, where);
+        wait_done(next);
+        if (next.checked == 0)
+          drop_burst(next);
+        else if (next.noshift)
+          fail($sformatf("%s: table %0d, sent during hresetn, was not used", where, frame));
+        check_status();
+        frame++;
+        random_shifts(shifts, frame);
+        move_targets(shifts);
+        queue_table(shifts, frame);
+        wait_shift_queue_empty();
+      end
+
+      // hresetn released while the burst runs: BUSY reads 1 until it ends, and FRAME_COUNT 0 until the first report
+      begin
+        string where;
+        int unsigned count_before;
+        bit counted;
+        int polls;
+        where = $sformatf("long_hresetn: hresetn low for %0d cycles from group 100", MID_BUS_RESET_CYCLES);
+        $display("%s", where);
+        start_burst(burst, settings(0, 3, 64, 320, frame), frame);
+        count_before = frame_count;
+        wait_group(burst, 100);
+        bus_reset_edge = bus_cycle;
+        bus_reset_cycles = MID_BUS_RESET_CYCLES;
+        bus_reset_armed = 1;
+        while (bus_reset_armed || bus_reset_running)
+          @(posedge hclk);
+        wait_hclk(2);
+        if (burst.checked == GROUPS)
+          fail($sformatf("%s: the burst ended during hresetn", where));
+        counted = 0;
+        polls = 0;
+        do begin
+          read_status(status);
+          polls++;
+          if (status[0] !== 1'b1 && !(requests_of_group0 > burst.tag && last_request_group == GROUPS - 1))
+            fail($sformatf("%s: STATUS reads %h while the burst runs (last request group %0d)", where, status,
+                           last_request_group));
+          if (status[15:8] !== 8'd0 && status[15:8] !== 8'(count_before) && status[15:8] !== 8'(count_before + 1)
+              || counted && status[15:8] === 8'd0)
+            fail($sformatf("%s: FRAME_COUNT reads %0d, expected 0 until the first report and then %0d or %0d", where,
+                           status[15:8], count_before, count_before + 1));
+          counted |= status[15:8] !== 8'd0;
+        end while (status[0] === 1'b1 && polls < 400 && !finished);
+        if (status[0] !== 1'b0)
+          fail($sformatf("%s: STATUS.BUSY never fell", where));
+        wait_done(burst);
+        if (burst.noshift)
+          fail($sformatf("%s: table %0d was not used", where, frame));
+        check_status();
+      end
+    endtask
+
+    // A burst without a table sets NOSHIFT at its group 0, and a minimum core reset falls a few edges after
+    // that, while the report with the event is crossing. The event must not show, during CORE_RESET or after it.
+    task run_report_reset();
+      Burst burst;
+      int edges [5] = '{1, 4, 8, 13, 19};
+      bus_op_t ops [$];
+      bus_result_t results [$];
+      logic [31:0] status;
+      make_scene(0);
+      foreach (edges[step]) begin
+        string where;
+        int set_at, clear_at;
+        where = $sformatf("report_reset: minimum core reset falling after edge c + %0d of a burst without a table",
+                          edges[step]);
+        $display("%s", where);
+        start_burst(burst, settings(1, 3, 64, 320, 2 * step), 2 * step);
+        wait_done(burst);
+        check_status();
+        start_burst(burst, settings(0, 3, 64, 320, 2 * step + 1), 2 * step + 1, 1, 0);
+        wait_activated(burst);
+        #0.05;
+        while (int'(cycle) < group0_edge(burst) + edges[step])
+          @(posedge clk);
+        reset_level = 0;
+        reset_delay_ns = 0.13;
+        reset_hold_ns = minimum_reset_ns();
+        reset_requests++;
+        ops = {};
+        repeat (40) ops.push_back(op(0, STATUS));
+        bus_run(ops, results);
+        if (results.size() != 40)
+          fail($sformatf("%s: %0d of 40 reads completed", where, results.size()));
+        set_at = -1;
+        clear_at = -1;
+        foreach (results[index]) begin
+          status = results[index].data;
+          if (status[1] === 1'b1 && set_at < 0)
+            set_at = index;
+          if (status[1] !== 1'b1 && set_at >= 0 && clear_at < 0)
+            clear_at = index;
+          if (set_at >= 0 && (status[0] !== 1'b0 || status[3:2] !== 2'b00 || status[15:8] !== 8'd0))
+            fail($sformatf("%s: STATUS reads %h at read %0d, %s CORE_RESET: BUSY, NOSHIFT, CADENCE and FRAME_COUNT must be 0",
+                           where, status, index, clear_at < 0 ? "during" : "after"));
+          if (clear_at >= 0 && status[1] !== 1'b0)
+            fail($sformatf("%s: CORE_RESET rises again at read %0d", where, index));
+        end
+        if (set_at < 0)
+          fail($sformatf("%s: CORE_RESET never read 1", where));
+        else if (clear_at < 0)
+          expect_core_reset_over(where);
+        wait_clk(100);
+        bus_expect(STATUS, 32'h0);
+        shift_pause = 0;
+      end
+      start_burst(burst, settings(1, 3, 64, 320, 10), 10);
+      wait_done(burst);
+      check_status();
+    endtask
+
+    // After a core reset the estimator sends the second burst's table once the first burst's depth_first word
+    // has been offered. A table sent earlier loses its first beats to the reset's empty shadow.
+    task run_table_after_reset();
+      int shifts [BLOCKS];
+      Burst burst;
+      Burst second;
+      string where;
+      make_scene(0);
+
+      // a table in use before the reset
+      start_burst(burst, settings(1, 3, 64, 320, 3), 0);
+      random_shifts(shifts, 4);
+      move_targets(shifts);
+      queue_table(shifts, 4);
+      wait_shift_queue_empty();
+      wait_done(burst);
+      check_status();
+      start_burst(burst, settings(0, 3, 64, 320, 4), 1);
+      check_used(burst, 1, "table_after_reset: before the core reset");
+      wait_done(burst);
+      check_status();
+
+      // table 6 from the first burst's depth_first word on
+      where = "table_after_reset: table 6 from the depth_first word of frame 5";
+      $display("%s", where);
+      core_reset(minimum_reset_ns());
+      wait_idle_core();
+      random_shifts(shifts, 6);
+      first_word_beats = {};
+      for (int beat = 0; beat < 8; beat++)
+        first_word_beats.push_back(table_beat(shifts, beat, 6));
+      first_word_armed = 1;
+      start_burst(burst, settings(1, 3, 64, 320, 5), 2);
+      check_used(burst, 0, where);
+      wait_done(burst);
+      check_group0_edge(burst);
+      if (first_word_armed)
+        fail($sformatf("%s: no depth_first word was offered", where));
+      else if (int'(first_word_cycle) != group0_edge(burst) + 11)
+        fail($sformatf("%s: the depth_first word was first offered after edge c + %0d, not c + 11", where,
+                       int'(first_word_cycle) - group0_edge(burst)));
+      first_word_armed = 0;
+      wait_shift_queue_empty();
+      check_status();
+      move_targets(shifts);
+      start_burst(second, settings(0, 3, 64, 320, 6), 3);
+      check_used(second, 1, where);
+      wait_done(second);
+      check_status();
+
+      // table 8 right after the START of frame 7, the first burst after the reset
+      where = "table_after_reset: table 8 right after the START of frame 7";
+      $display("%s", where);
+      core_reset(minimum_reset_ns());
+      wait_idle_core();
+      random_shifts(shifts, 8);
+      start_burst(burst, settings(1, 3, 64, 320, 7), 4, 1, 0);
+      queue_table(shifts, 8);
+      shift_pause = 0;
+      wait_shift_queue_empty();
+      wait_done(burst);
+      check_status();
+      start_burst(second, settings(0, 3, 64, 320, 8), 5);
+      check_used(second, 0, where);
+      wait_done(second);
+      check_status();
+
+      // table 10 from the request of group 0 of frame 9, so that the switch event falls inside the table
+      where = "table_after_reset: table 10 from the group 0 request of frame 9";
+      $display("%s", where);
+      core_reset(minimum_reset_ns());
+      wait_idle_core();
+      random_shifts(shifts, 10);
+      start_burst(burst, settings(1, 3, 64, 320, 9), 6, 1, 0);
+      wait_group(burst, 0);
+      queue_table(shifts, 10);
+      shift_pause = 0;
+      wait_shift_queue_empty();
+      wait_done(burst);
+      check_status();
+      start_burst(second, settings(0, 3, 64, 320, 10), 7);
+      check_used(second, 0, where);
+      wait_done(second);
+      check_status();
+
+      // a whole table then opens the port again
+      random_shifts(shifts, 11);
+      move_targets(shifts);
+      queue_table(shifts, 11);
+      wait_shift_queue_empty();
+      start_burst(burst, settings(0, 3, 64, 320, 11), 8);
+      check_used(burst, 1, "table_after_reset: table 11 after the partial tables");
+      wait_done(burst);
+      check_status();
+    endtask
+
   endclass
 
   Stimulus stimulus = new;
@@ -2946,6 +3536,10 @@ module hacc_top_tb;
         "start_reset_edge": stimulus.run_start_reset_edge();
         "stale_table": stimulus.run_stale_table();
         "core_reset_short": stimulus.run_core_reset_short();
+        "stale_ack": stimulus.run_stale_ack();
+        "long_hresetn": stimulus.run_long_hresetn();
+        "report_reset": stimulus.run_report_reset();
+        "table_after_reset": stimulus.run_table_after_reset();
         default: fail($sformatf("no run named %s", test_parts[index]));
       endcase
     end
