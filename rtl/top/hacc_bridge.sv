@@ -3,7 +3,8 @@
 // registers of the sending side. The configuration is resent after every register write, after hresetn
 // and after the core leaves reset, and a START carries the snapshot taken at its own CTRL write. The core
 // sends status continuously, and BUSY is held in hclk from the accepted START until the core reports
-// that burst finished. hresetn leaves BUSY and the START's crossing alone, and the core reset clears them.
+// that burst finished. hresetn leaves BUSY, the START's crossing and the status handshake alone, and the
+// core reset clears them.
 
 module hacc_bridge (
   // register side
@@ -149,18 +150,23 @@ module hacc_bridge (
     .q     (core_alive_synced)
   );
 
+  // The acknowledge runs through hresetn, like BUSY, so that a burst's reports are taken during a
+  // long AHB reset. It needs no reset of its own: the core reset holds the request low, and the
+  // acknowledge follows it low.
+  always_ff @(posedge hclk) begin
+    if (status_take) begin
+      status_ack <= 1'b1;
+    end else if (~status_req_synced) begin
+      status_ack <= 1'b0;
+    end
+  end
+
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
-      status_ack <= 1'b0;
       frame_count <= '0;
       cadence_set <= 1'b0;
       noshift_set <= 1'b0;
     end else begin
-      if (status_take) begin
-        status_ack <= 1'b1;
-      end else if (~status_req_synced) begin
-        status_ack <= 1'b0;
-      end
       if (core_reset) begin
         frame_count <= '0;
       end else if (status_take) begin
@@ -236,8 +242,24 @@ module hacc_bridge (
   logic status_send;
   logic cadence_pending;
   logic noshift_pending;
+  logic [3:0] ack_quiet;
 
-  assign status_send = ~status_req & ~status_ack_synced;
+  // Edges for which the acknowledge has been seen low since the release, up to ACK_QUIET_EDGES. An
+  // acknowledge taken in hclk just before a short reset can reach the synchronizer's output up to
+  // about 9 ns after the reset edge, so the first report waits 12 quiet edges (10.7 ns).
+  localparam logic [3:0] ACK_QUIET_EDGES = 4'd12;
+
+  assign status_send = ~status_req & ~status_ack_synced & (core_alive | (ack_quiet == ACK_QUIET_EDGES));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_quiet <= '0;
+    end else if (status_ack_synced) begin
+      ack_quiet <= '0;
+    end else if (ack_quiet != ACK_QUIET_EDGES) begin
+      ack_quiet <= ack_quiet + 4'd1;
+    end
+  end
 
   hacc_sync u_status_ack_sync (
     .clk   (clk),
@@ -248,8 +270,9 @@ module hacc_bridge (
 
   // core_alive rises only when a status word sent after the reset has been acknowledged, so hclk
   // always sees CORE_RESET, however short the reset was. The sender leaves reset as if a word were
-  // outstanding: an acknowledge still high from before the reset only lets it send once it falls. A
-  // START that was in flight across the reset arrives while core_alive is low and is dropped.
+  // outstanding: it sends only after the quiet edges above, so an acknowledge from before the reset is
+  // never counted. A START that was in flight across the reset arrives while core_alive is low and is
+  // dropped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_req <= 1'b0;
