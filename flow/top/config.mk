@@ -99,8 +99,11 @@ export HOLD_SLACK_MARGIN = 10
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route.tcl
-# nets over the slew or capacitance limit after routing get buffers and are routed again
+# Nets over the slew or capacitance limit after routing get buffers, and endpoints below
+# the hold margin get delay, and are routed again. The route stage clears the flow's own
+# HOLD_SLACK_MARGIN, so the ECO's margin has a name of its own.
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_eco.tcl
+export TOP_ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # final layout: slice layouts merged into the GDS. The readout macro has no layout, and
 # the slices' SRAMs are the kit's empty fakeram cells.

@@ -1,9 +1,10 @@
-# Slew and capacitance after detailed routing
+# Slew, capacitance and hold after detailed routing
 
 # The repairs before routing judge each wire from the global route. One long scan-out net,
-# routed in M7 jogs with many vias, came out at 0.35 ns against the 0.32 ns limit there. The
-# routed nets are therefore extracted here, and a net over a limit gets buffers from the
-# resizer and is routed again. Every other cell keeps its place and every other net its wires.
+# routed in M7 jogs with many vias, came out at 0.35 ns against the 0.32 ns limit there, and
+# one scan hop in T1 lost hold from 10 ps to 5.6 ps. The routed nets are therefore extracted
+# here. Nets over a limit get buffers and endpoints below the hold margin get delay, both
+# from the resizer, and only those nets are routed again. Every other cell keeps its place.
 proc ::route_eco_extract { } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -18,13 +19,19 @@ proc ::route_eco_misses { } {
   return [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
 }
 
+proc ::route_eco_hold { } {
+  return [sta::time_sta_ui [sta::worst_slack_cmd "min"]]
+}
+
 ::route_eco_extract
-
 set misses [::route_eco_misses]
-puts "route ECO: $misses slew or capacitance violations after routing"
+set hold [::route_eco_hold]
+set hold_margin $::env(TOP_ROUTE_HOLD_MARGIN)
+puts "route ECO: $misses slew or capacitance violations, worst hold [format %.1f $hold] after routing"
 
-if { $misses > 0 } {
+if { $misses > 0 || $hold < $hold_margin } {
   report_check_types -max_slew -max_capacitance -violators
+  report_checks -path_delay min -group_path_count 5 -format end
   orfs_write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
 
   set block [ord::get_db_block]
@@ -39,7 +46,12 @@ if { $misses > 0 } {
   }
 
   global_route -start_incremental
-  repair_design_helper
+  if { $misses > 0 } {
+    repair_design_helper
+  }
+  if { $hold < $hold_margin } {
+    repair_timing -hold -hold_margin $hold_margin -verbose
+  }
 
   # new and resized cells
   set changed {}
@@ -74,14 +86,15 @@ if { $misses > 0 } {
       }
     }
   }
-  puts "route ECO: $rerouted nets to route again"
+  puts "route ECO: $rerouted more nets to route again"
 
   global_route -end_incremental
   detailed_route {*}$::all_args
 
   ::route_eco_extract
   set misses [::route_eco_misses]
-  puts "route ECO: $misses slew or capacitance violations after the ECO"
+  set hold [::route_eco_hold]
+  puts "route ECO: $misses slew or capacitance violations, worst hold [format %.1f $hold] after the ECO"
   if { $misses > 0 } {
     report_check_types -max_slew -max_capacitance -violators
   }
