@@ -310,6 +310,85 @@ under its own name. Whether a run passes is kept in the results table of the rep
        only at the START's edge, so a reload between STARTs changes no burst. The copy is kept as the
        register that takes the snapshot.
      - reset_edges (``hresetn`` after START)
+   * - S25
+     - No port shows when the discard after a core reset ends.
+     - The estimator sends table 1 right after the first burst's START. Beats 0 to 3 come before the
+       first switch event and are discarded, beats 4 to 7 are kept, and burst 2 runs without shifts
+       although every beat was accepted. A table from before the reset offered after the event is
+       ahead of frame 0 and waits for burst 4.
+     - serious
+     - Settled in the specification and the integration notes: the estimator starts the second
+       burst's table once the first burst's ``depth_first`` word is offered, 9 edges or more after the
+       event, and sends nothing from before the reset. The claim that a stale table cannot wait now
+       covers only beats offered before the event.
+     - table_after_reset
+   * - S26
+     - An acknowledge still inside the core's synchronizer at a one-period reset set the alive flag.
+     - hclk raises the acknowledge just before edge R, the core is reset for one period at R, sends
+       a report at R + 1 on the synchronizer's stale 0, and counts the 1 that arrives at R + 2. The
+       alive flag is low for under one ``hclk`` period, CORE_RESET can read 0 throughout, and a START
+       crossing at R is lost while BUSY stays 1 for good.
+     - serious
+     - Fixed in the RTL (commit 87f8a06): the first report after a reset waits until the acknowledge
+       has been low for 12 ``clk`` edges, longer than an acknowledge can take to arrive.
+     - stale_ack (fails on the RTL of 661ed34)
+   * - S27
+     - A report crossing at the core reset had no stated outcome.
+     - A burst without a table raises NOSHIFT at group 0, the report carrying it is raised at c + 2
+       and the core reset comes at c + 3. Under one rule NOSHIFT reads 1 after the reset, under the
+       other 0.
+     - serious
+     - Settled in the specification: a report taken while CORE_RESET reads 1 is discarded, and the
+       clear wins. The RTL already did so.
+     - report_reset
+   * - S28
+     - A burst that ran wholly inside a long ``hresetn`` left BUSY at 1.
+     - START, then ``hresetn`` for 1 µs. The receiver's acknowledge was held in reset, so only the
+       report pending at the reset was taken, which said idle. The busy report never came, and after
+       the release every report said idle, so BUSY never fell and every later START was ignored.
+     - serious
+     - Fixed in the RTL (commit 87f8a06): the status receiver's acknowledge runs through
+       ``hresetn``, like BUSY, and the specification says which parts of the ``hclk`` side do.
+     - long_hresetn (fails on the RTL of 661ed34)
+   * - S29
+     - The readout macro's contract accepted a minimum clock-to-output of 50 ps.
+     - The top's hold into T1 was closed against the stand-in's 301 ps at FF. A macro at 60 ps passed
+       every item and could need up to 241 ps more hold delay on 2,049 paths.
+     - serious
+     - Fixed in the contract and the acceptance script: the floor at each corner is the stand-in's own
+       minimum, and a faster macro needs the top's hold closed again.
+     - R011 (a copy at 60 ps fails CLK-Q-MIN)
+   * - S30
+     - The macro procedure asked to lower the locked macro power figure.
+     - The limits are locked, the figure serves every macro net, and the delivered Liberty's power
+       would count twice.
+     - serious
+     - Fixed in the procedure: the limits stay, sign-off reads the delivered Liberty with its power
+       removed (``scripts/strip_liberty_power.py``), and the own macro IR check judges each net.
+     - R011
+   * - S31
+     - Minor points of the macro contract and procedure.
+     - The Verilog stub was not compared (a ``[0:2047]`` range would reverse the lanes). Steps 3 and 4
+       could land apart. Step 4 left out ``MACRO_VIEWS``. A delivered bench model had no place. No
+       item covered the two-cycle, in-order return. FACE read as if M7 crossed the macro.
+     - minor
+     - Fixed: a STUB item, a LATENCY item checked by hand, one commit for both steps, the command
+       written out, the model kept in ``tests/fixtures``, and the strap gaps' bounds.
+     - R011
+   * - S32
+     - The wording of a START at the CORE_RESET edge.
+     - "The next STATUS read gives CORE_RESET = 1" holds only while CORE_RESET is still 1.
+     - minor
+     - Fixed: "a STATUS read in the next transfer".
+     - start_reset_edge
+   * - S33
+     - The core's configuration reloads change nothing at a port.
+     - Every START carries its own snapshot and the copy is read only at the START, so a reload after
+       a write or a reset is never seen.
+     - minor
+     - None. The copy is the register that takes each START's snapshot, and the reloads keep it equal
+       to the registers between STARTs. The mutant in the reload's clear survives for this reason.
+     - none (no port shows it)
 
 S7 and S8 came from the first placement of the top, not from a review of the plan. They change the
 architecture, so the changed specification had a review of its own, by reading with nothing run and
@@ -327,6 +406,15 @@ frame numbers wrapping at 16, back-to-back tables, late tables, core resets near
 specification alone. S18 and S19 were fixed in the RTL after the freeze, each with a bench check that
 failed on the old RTL first, and S20 to S24 were settled in the specification, the interface and the
 integration notes.
+
+The changes for S18 to S24 had one more reading review in the same way, with the requirements, the
+specification, the interface and the integration notes, and rows S25 to S33 are what it found. It
+worked frame numbers wrapping at 16, core resets just before, at and after a switch event, tables
+straddling the first switch after a reset, back-to-back bursts after a reset, short and legal core
+resets against both handshakes with ``hresetn`` at the same time, START around the CORE_RESET rise,
+and the readout macro's contract and procedure as an integrator would follow them. Its serious
+findings were fixed, those in the RTL each with a bench check that failed on the RTL before the fix.
+No further review round followed.
 
 S5 replaces the asynchronous gating of R6. That gating let the handshake outputs fall at any point in
 a cycle, and ``burst_req`` goes to a macro that captures it with 580 ps setup and has no reset of its
