@@ -174,3 +174,14 @@ estimated wires and an ideal clock. A record of each run is linked from the firs
      - not run
      - not run
      - not run
+   * - `R012 <r012-rtl-fixes-route-eco.rst>`_
+     - e4057b0
+     - top
+     - routed, GDS, with the route ECO; slack, electrical, placement, routing and power checks
+     - +39.0 (flat +24.7)
+     - 0
+     - +12.4 (flat +9.3)
+     - not read
+     - 0 router violations
+     - 21,944 synthesized, 58,971 placed
+     - 197,325 with slices and macro

@@ -15,16 +15,16 @@ hacc_slice,timed_endpoints,28824
 hacc_slice,wire_length_um,242315
 hacc_top,bench_latency_cycles,12
 hacc_top,bench_merge_cycles,512
-hacc_top,cell_area_um2,8087.47
+hacc_top,cell_area_um2,8473.44
 hacc_top,core_area_um2,294185
 hacc_top,die_area_um2,296998
 hacc_top,excepted_endpoints,290
 hacc_top,exceptions,16
-hacc_top,hold_slack_ns,0.005159
+hacc_top,hold_slack_ns,0.012399
 hacc_top,max_delays_ns,0.8889
 hacc_top,period_ns,0.8889
-hacc_top,power_mw,460.742
-hacc_top,setup_slack_ns,0.034724
-hacc_top,synth_cells,21986
-hacc_top,timed_endpoints,52351
-hacc_top,wire_length_um,1.98076e+06
+hacc_top,power_mw,460.792
+hacc_top,setup_slack_ns,0.038951
+hacc_top,synth_cells,21944
+hacc_top,timed_endpoints,52367
+hacc_top,wire_length_um,1.98149e+06
