@@ -230,7 +230,7 @@ ci: test ci-function ci-flow ci-early
 # top's grid, so it is built here too.
 SIGNOFF_OUT := build/signoff
 SLICE_SIGNOFF_THREADS := 6
-TOP_SIGNOFF_THREADS := 8
+TOP_SIGNOFF_THREADS := 11
 
 .PHONY: signoff signoff-slice signoff-top signoff-own-checks vt-share own-checks
 signoff:
