@@ -185,3 +185,14 @@ estimated wires and an ideal clock. A record of each run is linked from the firs
      - 0 router violations
      - 21,944 synthesized, 58,971 placed
      - 197,325 with slices and macro
+   * - `R013 <r013-release-run-slice-mutants.rst>`_
+     - 7ab50a9
+     - both
+     - ``make signoff`` from a fresh clone: slice SIGNOFF FAIL (mutants 83.3%), top not run; own checks pass
+     - +33.8 (slice), flat +24.7
+     - 0
+     - +9.0 (slice), flat +9.3
+     - 0
+     - slice drc passed
+     - 18,215 / 21,944 synthesized
+     - as R010 and R012
