@@ -185,6 +185,13 @@ top-route-image: $(TOP_DEF)/final.def
 	LAYOUT_DEF=$< LAYOUT_IMAGE=$(TOP)/route.png IMAGE_LEFS="$(TOP_IMAGE_LEFS)" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/top/save_image.tcl > $(TOP)/route_image.log 2>&1
 
+# the README's picture of the routed top, 1.67 um a pixel
+.PHONY: readme-image
+readme-image: $(TOP_DEF)/final.def
+	LAYOUT_DEF=$< LAYOUT_IMAGE=doc/images/hacc_top_routed.png IMAGE_RESOLUTION=1.67 IMAGE_LEFS="$(TOP_IMAGE_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/top/save_image.tcl \
+	  > $(TOP)/readme_image.log 2>&1
+
 # Views of the routed top for chip integration: the LEF abstract, and a Liberty model for
 # each corner written in a session of its own from an SDC without the driving cell. The
 # slices and the readout macro enter by their own views of the same corner.
