@@ -380,11 +380,11 @@ least over every pin and copy. Times are in ps, and ``make handoff`` writes the 
      - 329
      - 191.0
      - 8.1
-     - 1234.5
-     - 1328.9
-     - 94.4
-     - -121.3
-     - 176.9
+     - 1222.4
+     - 1351.2
+     - 128.8
+     - -121.2
+     - 169.8
      - 187.8
    * - rec_* collision
      - func
@@ -394,11 +394,11 @@ least over every pin and copy. Times are in ps, and ``make handoff`` writes the 
      - 35
      - 193.7
      - 11.1
-     - 986.9
-     - 1117.8
-     - 130.9
-     - -75.5
-     - 54.2
+     - 1009.3
+     - 1124.1
+     - 114.8
+     - -121.7
+     - 58.6
      - 134.4
    * - scan_en scan_in*
      - func
@@ -436,11 +436,11 @@ least over every pin and copy. Times are in ps, and ``make handoff`` writes the 
      - 329
      - 110.1
      - 8.6
-     - 419.5
-     - 393.2
-     - 26.3
-     - -6.3
-     - 25.3
+     - 425.5
+     - 391.9
+     - 33.6
+     - -0.3
+     - 23.6
      - 11.8
    * - rec_* collision
      - func
@@ -450,11 +450,11 @@ least over every pin and copy. Times are in ps, and ``make handoff`` writes the 
      - 35
      - 115.5
      - 9.8
-     - 451.6
-     - 415.8
-     - 35.8
-     - 0.0
-     - 13.3
+     - 472.2
+     - 426.6
+     - 45.6
+     - 4.2
+     - 12.6
      - 52.8
    * - scan_en scan_in*
      - func
@@ -464,11 +464,11 @@ least over every pin and copy. Times are in ps, and ``make handoff`` writes the 
      - 4521
      - 112.2
      - 15.0
-     - 423.8
-     - 404.5
-     - 19.3
-     - 4.8
-     - 8.0
+     - 432.7
+     - 397.6
+     - 35.1
+     - 19.1
+     - 8.7
      - 14.8
    * - scan_out*
      - func
@@ -478,11 +478,11 @@ least over every pin and copy. Times are in ps, and ``make handoff`` writes the 
      - 4
      - 112.2
      - 5.8
-     - 439.3
-     - 370.7
-     - 68.6
-     - 56.6
-     - 7.5
+     - 438.0
+     - 391.6
+     - 46.4
+     - 30.5
+     - 7.6
      - 45.0
    * - in_* rst_n
      - shift
@@ -492,11 +492,11 @@ least over every pin and copy. Times are in ps, and ``make handoff`` writes the 
      - 329
      - 191.0
      - 8.1
-     - 1234.5
-     - 5440.0
-     - 4205.5
-     - 1934.2
-     - 2232.5
+     - 1222.4
+     - 5462.3
+     - 4239.9
+     - 1934.4
+     - 2225.3
      - 2243.4
    * - rec_* collision
      - shift
@@ -506,11 +506,11 @@ least over every pin and copy. Times are in ps, and ``make handoff`` writes the 
      - 35
      - 193.7
      - 11.1
-     - 986.9
-     - 5228.9
-     - 4242.0
-     - 1980.0
-     - 2109.8
+     - 1009.3
+     - 5235.2
+     - 4225.9
+     - 1933.8
+     - 2114.2
      - 2190.0
    * - scan_en scan_in*
      - shift
@@ -520,11 +520,11 @@ least over every pin and copy. Times are in ps, and ``make handoff`` writes the 
      - 4521
      - 192.3
      - 15.2
-     - 3829.7
-     - 5449.2
-     - 1619.5
-     - -661.0
-     - 2255.6
+     - 3833.3
+     - 5455.4
+     - 1622.1
+     - -662.1
+     - 2250.2
      - 2135.6
    * - scan_out*
      - shift
@@ -534,11 +534,11 @@ least over every pin and copy. Times are in ps, and ``make handoff`` writes the 
      - 4
      - 194.1
      - 9.9
-     - 839.4
-     - 2520.0
-     - 1680.6
-     - -623.7
-     - 2283.9
+     - 861.9
+     - 2795.5
+     - 1933.6
+     - -352.7
+     - 2276.1
      - 2329.9
    * - in_* rst_n
      - shift
@@ -548,11 +548,11 @@ least over every pin and copy. Times are in ps, and ``make handoff`` writes the 
      - 329
      - 110.1
      - 8.6
-     - 419.5
-     - 393.2
-     - 26.3
-     - -6.3
-     - 25.3
+     - 425.5
+     - 391.9
+     - 33.6
+     - -0.3
+     - 23.6
      - 11.8
    * - rec_* collision
      - shift
@@ -562,11 +562,11 @@ least over every pin and copy. Times are in ps, and ``make handoff`` writes the 
      - 35
      - 115.5
      - 9.8
-     - 451.6
-     - 415.8
-     - 35.8
-     - 0.0
-     - 13.3
+     - 472.2
+     - 426.6
+     - 45.6
+     - 4.2
+     - 12.6
      - 52.8
    * - scan_en scan_in*
      - shift
@@ -576,11 +576,11 @@ least over every pin and copy. Times are in ps, and ``make handoff`` writes the 
      - 4521
      - 112.2
      - 15.0
-     - 423.8
-     - 404.5
-     - 19.3
-     - 4.8
-     - 8.0
+     - 432.7
+     - 397.6
+     - 35.1
+     - 19.1
+     - 8.7
      - 14.8
    * - scan_out*
      - shift
@@ -590,16 +590,17 @@ least over every pin and copy. Times are in ps, and ``make handoff`` writes the 
      - 4
      - 112.2
      - 5.8
-     - 439.3
-     - 370.7
-     - 68.6
-     - 56.6
-     - 7.5
+     - 438.0
+     - 391.6
+     - 46.4
+     - 30.5
+     - 7.6
      - 45.0
 
 A negative margin is a budget that one side exceeds and the other covers. In functional mode the
 top delivers the beat inputs up to 121 ps after their budget (``in_group`` from the mid spine) and
-takes the records up to 76 ps early, and the slice's own margin covers both. A change to either
+takes the records up to 122 ps early, and the slice's own margin covers both. The figures are those
+of the release run R014 (commit 96fe7d1). A change to either
 level must therefore be checked flat, not against the budgets alone. The scan ports have no setup
 path in functional mode, where the top's SDC leaves their setup to the shift mode.
 
@@ -608,7 +609,8 @@ Hand-off files
 
 ``make handoff`` runs after sign-off and gathers the files below in ``build/handoff``. It writes
 ``MANIFEST.txt`` beside them with each file's size and sha1, the commit (with a note if the tree
-was dirty) and the run, which ``HANDOFF_RUN`` names.
+was dirty) and the run, which ``HANDOFF_RUN`` names. Every file of release 1.0 was made by the release
+run R014 at commit 96fe7d1 (tag ``v1.0``), from the layouts that its sign-off passed.
 
 .. list-table::
    :header-rows: 1

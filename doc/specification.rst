@@ -36,13 +36,13 @@ is a hardened partition of which eight copies are placed, as one master.
      - ``hacc_top``
      - 1
      - 15,000
-     - 21,986 own cells, 11,654 flops (synthesis, R010)
+     - 21,944 own cells, 11,658 flops (synthesis, R014)
      - ``g_slice[0..7].u_slice``, ``u_readout`` and the top's own groups (see `Groups`_)
    * - partition
      - ``hacc_slice``
      - 8
      - 26,000 in the plan, now 18,215
-     - 18,215 synthesized (4,521 flops), 23,626 routed (R010)
+     - 18,215 synthesized (4,521 flops), 23,626 routed (R014)
      - 6 x ``fakeram_256x128`` behind ``hacc_sram``
    * - black box
      - ``zone_readout``
@@ -61,9 +61,9 @@ under it. At B = 8 the first synthesis gave 16,643 cells. Of the routed slice's 
 are hold buffers.
 
 The top is larger than its estimate because most of its cells are registers that the data path
-needs. Its 11,654 flops are the depth FIFO (5,185), T1 under the macro (2,155), the mid-spine stage
+needs. Its 11,658 flops are the depth FIFO (5,185), T1 under the macro (2,155), the mid-spine stage
 T2 (2,143), the active shift table with its copy of the shadow (777), the mid-spine control stage
-(441), the shadow at the shift port (403), the record spine (268), the bridge (147), the sequencer
+(441), the shadow at the shift port (403), the record spine (268), the bridge (151), the sequencer
 (84), the AHB registers (45) and the reset synchronizers (6). The rest are their clock gates, the
 FIFO's read multiplexers and the table's row selection.
 

@@ -196,3 +196,25 @@ estimated wires and an ideal clock. A record of each run is linked from the firs
      - slice drc passed
      - 18,215 / 21,944 synthesized
      - as R010 and R012
+   * - `R014 <r014-release-run.rst>`_
+     - 96fe7d1
+     - slice
+     - ``make signoff`` from a fresh clone, whole sign-off, SIGNOFF PASS; release 1.0
+     - +33.8
+     - 0
+     - +9.0
+     - 0
+     - drc passed
+     - 18,215 synthesized, 23,626 placed
+     - 3,596 cells in a 22,301 core
+   * - `R014 <r014-release-run.rst>`_
+     - 96fe7d1
+     - top
+     - the same run: whole sign-off, SIGNOFF PASS, own checks and ``make handoff`` pass; release 1.0
+     - +39.0 (flat +24.7)
+     - 0
+     - +12.4 (flat +9.3)
+     - not read
+     - drc passed, 0 router violations
+     - 21,944 synthesized, 58,971 placed
+     - 197,325 with slices and macro

@@ -1,5 +1,5 @@
 R013: first release run, stopped by the slice's mutants check
-============================================================
+=============================================================
 
 ``make signoff THREADS=8`` and then ``make handoff`` ran from a fresh clone of commit 7ab50a9, with
 ``build/`` linked to an empty folder. Both levels were built from RTL to GDS in the run (the slice's
