@@ -75,8 +75,9 @@ Closed:
   timing by path class, IR reports with a drop map, and a manifest. The readout macro's drop-in
   contract and `make macro-accept`, which passes on the stand-in views and fails on copies with one
   figure over budget (R011). Release notes: `doc/release-1.0.rst`.
-- CI (`.ci/run`) passed with an empty HOME on clean clones of 01e4746 (16 minutes) and 7ab50a9
-  (18 minutes); later commits change the slice's bench list, records and documents.
+- CI (`.ci/run`) passed with an empty HOME on clean clones of 01e4746 (16 minutes), 7ab50a9
+  (18 minutes) and c1a34aa (15 minutes), which has every change of release 1.0; the commit after it
+  changes the README alone.
 
 Open and not checked:
 
