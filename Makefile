@@ -232,15 +232,19 @@ SIGNOFF_OUT := build/signoff
 SLICE_SIGNOFF_THREADS := 6
 TOP_SIGNOFF_THREADS := 11
 
+# make signoff RELEASE=1 applies the release bars at both levels, where nothing may stay open.
+# RECORD=1 writes the run's figures into runs/signoff.csv instead of comparing them.
+SIGNOFF_BARS := $(if $(RELEASE),--release) $(if $(RECORD),--record)
+
 .PHONY: signoff signoff-slice signoff-top signoff-own-checks vt-share own-checks
 signoff:
 	$(MAKE) --no-print-directory -k -j 3 signoff-top signoff-own-checks
 
 signoff-slice: slice-final slice-views
-	signoff run signoff/hacc_slice.toml -j $(SLICE_SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/hacc_slice
+	signoff run signoff/hacc_slice.toml $(SIGNOFF_BARS) -j $(SLICE_SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/hacc_slice
 
 signoff-top: signoff-slice top-final top-bumps
-	signoff run signoff/hacc_top.toml -j $(TOP_SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/hacc_top
+	signoff run signoff/hacc_top.toml $(SIGNOFF_BARS) -j $(TOP_SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/hacc_top
 
 signoff-own-checks: slice-final top-final top-bumps
 	$(MAKE) --no-print-directory own-checks 2>&1 | tee build/own-checks.log

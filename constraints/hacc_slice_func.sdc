@@ -21,24 +21,57 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Every port is timed against the mean clock arrival at the registers. The spine
-# registers on the far side take the other half of each period.
+# Every port is timed against the mean clock arrival at the registers. The budgets split
+# each port path between the top's spine and the slice, by port group, because the spine
+# wires to the far copies need more than half a period while the slice's own side is short.
+# The specification's timing budgets derive each figure.
 set outside [at_mean_arrival clk]
-set budget [expr {0.5 * $period}]
 
-# beats from the spine register T2, and the core reset
-set beat_inputs [get_ports {in_* rst_n}]
-set_input_delay {*}$outside -max $budget $beat_inputs
-set_input_delay {*}$outside -min 0 $beat_inputs
+# beat control from the spine register T2
+set beat_control [get_ports {in_valid in_group[*]}]
+set_input_delay {*}$outside -max 555 $beat_control
+set_input_delay {*}$outside -min 0 $beat_control
 
-# records to the record spine register
-set record_outputs [get_ports {rec_* collision}]
-set_output_delay {*}$outside -max $budget $record_outputs
-set_output_delay {*}$outside -min 0 $record_outputs
+# fresh counts from T2
+# The spine reaches some copies' in_fresh pins slightly before their mean clock arrival at FF,
+# so the minimum budget is below zero and the slice keeps that much more hold on these inputs.
+set beat_fresh [get_ports {in_fresh[*]}]
+set_input_delay {*}$outside -max 615 $beat_fresh
+set_input_delay {*}$outside -min -10 $beat_fresh
+
+# beat tag and burst configuration from T2, and the core reset
+set beat_settings [get_ports {in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] rst_n}]
+set_input_delay {*}$outside -max 615 $beat_settings
+set_input_delay {*}$outside -min 0 $beat_settings
+
+# record handshake and collision to the record spine register
+set record_control [get_ports {rec_valid rec_first collision}]
+set_output_delay {*}$outside -max 620 $record_control
+set_output_delay {*}$outside -min 0 $record_control
+
+# record fields
+# The peak count (bits 15 to 6) comes from the write-back stage's register beside the banks,
+# so it gets a shorter external budget than the fields that leave from registers at the pins.
+set record_fields {}
+set record_peak_count {}
+for {set bit 0} {$bit < 32} {incr bit} {
+    if {$bit >= 6 && $bit <= 15} {
+        lappend record_peak_count "rec_data\[$bit\]"
+    } else {
+        lappend record_fields "rec_data\[$bit\]"
+    }
+}
+set record_fields [get_ports $record_fields]
+set_output_delay {*}$outside -max 575 $record_fields
+set_output_delay {*}$outside -min -10 $record_fields
+set record_peak_count [get_ports $record_peak_count]
+set_output_delay {*}$outside -max 460 $record_peak_count
+set_output_delay {*}$outside -min -10 $record_peak_count
 
 # scan
 set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -max $budget $scan_inputs
+set_input_delay {*}$outside -max 444.4 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max $budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set scan_outputs [get_ports scan_out*]
+set_output_delay {*}$outside -max 444.4 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

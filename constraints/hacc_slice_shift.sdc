@@ -21,24 +21,34 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Every port is timed against the mean clock arrival at the registers. The spine
-# registers on the far side take the other half of each period.
+# Every port is timed against the mean clock arrival at the registers. The functional ports
+# keep half the shift period and the minimum budgets of functional mode. The scan ports get
+# more, because the top's scan enable tree and chain wires take most of the period; the
+# specification's timing budgets derive each figure.
 set outside [at_mean_arrival clk]
 set budget [expr {0.5 * $period}]
 
 # beats from the spine register T2, and the core reset
-set beat_inputs [get_ports {in_* rst_n}]
-set_input_delay {*}$outside -max $budget $beat_inputs
-set_input_delay {*}$outside -min 0 $beat_inputs
+# in_fresh keeps the functional mode's minimum below zero, because hold does not follow the period.
+set beat_fresh [get_ports {in_fresh[*]}]
+set_input_delay {*}$outside -max $budget $beat_fresh
+set_input_delay {*}$outside -min -10 $beat_fresh
+set beat_others [get_ports {in_valid in_group[*] in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] rst_n}]
+set_input_delay {*}$outside -max $budget $beat_others
+set_input_delay {*}$outside -min 0 $beat_others
 
 # records to the record spine register
-set record_outputs [get_ports {rec_* collision}]
-set_output_delay {*}$outside -max $budget $record_outputs
-set_output_delay {*}$outside -min 0 $record_outputs
+set record_control [get_ports {rec_valid rec_first collision}]
+set_output_delay {*}$outside -max $budget $record_control
+set_output_delay {*}$outside -min 0 $record_control
+set record_data [get_ports {rec_data[*]}]
+set_output_delay {*}$outside -max $budget $record_data
+set_output_delay {*}$outside -min -10 $record_data
 
 # scan
 set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -max $budget $scan_inputs
+set_input_delay {*}$outside -max 3900 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max $budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set scan_outputs [get_ports scan_out*]
+set_output_delay {*}$outside -max 3815 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

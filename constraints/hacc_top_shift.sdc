@@ -6,8 +6,9 @@ create_clock -name hclk -period 5000 [get_ports hclk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# While shifting, every scan flop takes its scan input, and test mode bypasses the reset
-# synchronizers so that the tester drives both resets directly.
+# While shifting, every scan flop takes its scan input. test_mode only holds the readout
+# macro's burst request low, so the macro sees no request during test. The resets still pass
+# through their synchronizers, which are scan flops like the rest.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

@@ -4,9 +4,9 @@
 import argparse
 import hashlib
 import json
+import re
 import sys
 import tkinter
-from fnmatch import fnmatchcase
 from pathlib import Path
 
 MODES = ["func", "shift"]
@@ -40,6 +40,7 @@ proc record_delay {direction arguments} {
     for {set index 0} {$index < [llength $arguments]} {incr index} {
         set word [lindex $arguments $index]
         if {$word eq "-clock"} { incr index; continue }
+        if {[string is double -strict $word]} { set value $word; continue }
         if {[string index $word 0] eq "-"} continue
         if {[lindex $word 0] eq "ports"} { set ports [lindex $word 1] } else { set value $word }
     }
@@ -65,11 +66,21 @@ def read_sdc(path):
             "hold_uncertainty": float(uncertainty.get("-hold", 0)), "groups": groups}
 
 
+def matches(pin, pattern):
+    """Glob as get_ports reads it: * is a wildcard, and brackets are the bus index, not a set."""
+    return re.fullmatch(".*".join(re.escape(part) for part in pattern.split("*")), pin) is not None
+
+
 def group_of(pin, direction, groups):
     for key in groups:
-        if key[0] == direction and any(fnmatchcase(pin, pattern) for pattern in key[1].split()):
+        if key[0] == direction and any(matches(pin, pattern) for pattern in key[1].split()):
             return key
     return None
+
+
+def untimed_at_top(mode, check, ports):
+    """The top's functional SDC times scan port setup only in shift mode (scan_en held low)."""
+    return mode == "func" and check == "setup" and all(name.startswith("scan_") for name in ports.split())
 
 
 def read_table(path):
@@ -148,6 +159,33 @@ def flat_margins(folder, groups, sdc, check):
     return found
 
 
+def port_label(ports):
+    """Bus bits listed one by one are shown as index ranges (rec_data[0:5])."""
+    words, buses = [], {}
+    for name in ports.split():
+        base, _, index = name.partition("[")
+        if index[:-1].isdigit():
+            if base not in buses:
+                buses[base] = []
+                words.append(base)
+            buses[base].append(int(index[:-1]))
+        else:
+            words.append(name)
+    labels = []
+    for word in words:
+        if word not in buses:
+            labels.append(word)
+            continue
+        indices = sorted(buses[word])
+        runs, start = [], indices[0]
+        for previous, index in zip(indices, indices[1:] + [None]):
+            if index != previous + 1:
+                runs.append(f"{start}" if start == previous else f"{start}:{previous}")
+                start = index
+        labels.append(f"{word}[{','.join(runs)}]")
+    return " ".join(labels)
+
+
 def sha256(path):
     digest = hashlib.sha256()
     with open(path, "rb") as stream:
@@ -222,7 +260,7 @@ def main():
                 side = budget["max" if check == "setup" else "min"]
                 registers = clock.get(key, {})
                 margin = margins.get(key)
-                row = [ports, mode, f"{check} {corner}", f"{direction} {side:.1f}",
+                row = [port_label(ports), mode, f"{check} {corner}", f"{direction} {side:.1f}",
                        number(mean * 1000 if mean is not None else None), str(registers.get("registers", "-")),
                        number(registers.get("mean")), number(registers.get("skew"))]
                 if margin:
@@ -233,11 +271,21 @@ def main():
                                       f"at {margin['slack_pin']}")
                     for label in ("top", "slice"):
                         if margin[label] < 0:
-                            notes.append(f"{mode} {check}: {ports} {direction}s exceed the budget by "
-                                         f"{-margin[label]:.1f} ps on the {label} side at {margin[label + '_pin']}")
+                            faults.append(f"{mode} {check}: {ports} {direction}s exceed the budget by "
+                                          f"{-margin[label]:.1f} ps on the {label} side at {margin[label + '_pin']}")
+                elif untimed_at_top(mode, check, ports):
+                    row += ["-"] * 5
+                    notes.append(f"{mode} {check}: {ports} {direction}s are not timed at the top in this mode, "
+                                 "whose SDC leaves scan port setup to the shift mode")
                 else:
                     row += ["-"] * 5
-                    notes.append(f"{mode} {check}: {ports} {direction}s have no timed path in the flat run")
+                    faults.append(f"{mode} {check}: {ports} {direction}s have no timed path in the flat run")
+                slice_slack = own.get((key, check))
+                if slice_slack is None:
+                    faults.append(f"{mode} {check}: {ports} {direction}s have no path in the slice's sign-off run")
+                elif slice_slack < 0:
+                    faults.append(f"{mode} {check}: {ports} {direction}s miss the budget inside the slice by "
+                                  f"{-slice_slack:.1f} ps (sign-off)")
                 row.append(number(own.get((key, check))))
                 table.append(row)
 
@@ -254,7 +302,8 @@ def main():
         "  slice pin with the least slack over the eight copies",
         "  The margins are the least part of the flat slack left on each side of the budget, over",
         "  every pin and copy, each copy's budget counted from the mean clock arrival at its own registers",
-        "  in the flat run. A negative margin is a budget that one side exceeds and the other side covers.",
+        "  in the flat run. Every margin must be positive: a negative one is a budget that one side",
+        "  exceeds, and the slice could not be changed against its own SDC.",
         "",
         format_table(table),
         ""] + [f"note: {note}" for note in notes])
