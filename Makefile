@@ -152,7 +152,7 @@ SLICE_VIEW_FILES := $(SLICE_VIEWS)/hacc_slice.lef \
 slice-cts: $(SLICE_DEF)/cts.def
 slice-route: $(SLICE_DEF)/route.def
 slice-final: $(SLICE_DEF)/final.def $(SLICE)/hacc_slice.gds
-slice-views: $(SLICE_VIEW_FILES)
+slice-views: $(SLICE_VIEW_FILES) $(SLICE_BUDGET_VIEWS)
 
 $(SLICE_RESULTS)/4_cts.odb: $(call content,$(SLICE_RESULTS)/3_place.odb flow/slice/config.mk \
   flow/slice/cts_prepare.tcl flow/slice/cts_repair.tcl constraints/hacc_slice_func.sdc)
@@ -191,6 +191,19 @@ $(SLICE_VIEW_FILES) &: $(call content,$(SLICE_RESULTS)/6_final.def constraints/h
 	  VIEW_SDC=$(SLICE_VIEWS)/hacc_slice_views.sdc VIEW_DIR=$(SLICE_VIEWS) \
 	    $(PNR_SCRIPT) flow/slice/views.tcl > $(SLICE_VIEWS)/views_$$corner.log; \
 	done
+
+# Budget views for the top's implementation: the slow and fast views with every functional
+# port arc moved to the slice's budget, so that the top meets its side of each budget.
+SLICE_BUDGET_VIEWS := $(SLICE_VIEWS)/hacc_slice_ss_budget.lib $(SLICE_VIEWS)/hacc_slice_ff_budget.lib
+BUDGET_VIEW_INPUTS := constraints/hacc_slice_func.sdc scripts/budget_views.py scripts/slice_budgets.py
+
+$(SLICE_VIEWS)/hacc_slice_ss_budget.lib: $(call content,$(SLICE_VIEWS)/hacc_slice_ss.lib $(BUDGET_VIEW_INPUTS))
+	python3 scripts/budget_views.py --lib $(SLICE_VIEWS)/hacc_slice_ss.lib --log $(SLICE_VIEWS)/views_SS.log \
+	  --sdc constraints/hacc_slice_func.sdc --role slow --out $@
+
+$(SLICE_VIEWS)/hacc_slice_ff_budget.lib: $(call content,$(SLICE_VIEWS)/hacc_slice_ff.lib $(BUDGET_VIEW_INPUTS))
+	python3 scripts/budget_views.py --lib $(SLICE_VIEWS)/hacc_slice_ff.lib --log $(SLICE_VIEWS)/views_FF.log \
+	  --sdc constraints/hacc_slice_func.sdc --role fast --out $@
 
 slice-route-image: $(SLICE_DEF)/final.def
 	LAYOUT_LEFS="$(SLICE_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$(SLICE)/route.png QT_QPA_PLATFORM=offscreen \

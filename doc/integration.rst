@@ -335,8 +335,8 @@ The slice ``hacc_slice`` is hardened once and placed eight times. The top is bui
    * - SDC
      - the slice's own constraints for the functional and shift modes
 
-The slice's port budgets are 444.5 ps input and output delay in functional mode (half the period) and
-2.5 ns in shift mode, with a 0 ps minimum. Its inputs are driven by a ``BUFx4_ASAP7_75t_L`` and its
+The slice's port budgets are the input and output delays of its two SDCs, set by port group
+(the specification's Slice port budgets). Its inputs are driven by a ``BUFx4_ASAP7_75t_L`` and its
 outputs load 10 fF. In the top the slices are ``g_slice[0].u_slice`` to ``g_slice[7].u_slice``.
 Slices 0 to 3 form the west column (R0) and 4 to 7 the east column (MY), each north to south in lane
 order.
@@ -344,16 +344,23 @@ order.
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
 
-The slice's SDCs give every port group half the period as input or output delay against the
-mean clock arrival at the slice's registers, and 0 ps as the minimum. The table checks these
-budgets against both sign-off runs. The budget comes from the slice's SDC. The clock arrival and
-the insertion delay and spread at the registers behind each group, and the group's own slack,
-come from the slice's sign-off run. Arrival, required time and slack come from the flat timing
-of both levels (``scripts/flat_timing``), at the slice pin with the least slack of the eight
-copies, setup at SS and hold at FF. The two margins split that slack at the budget, each copy's
-budget counted from the mean clock arrival at its own registers in the flat run, and each is the
-least over every pin and copy. Times are in ps, and ``make handoff`` writes the same table to
-``hacc_slice/hacc_slice_budgets.txt``.
+The slice's SDCs give each port group its budget as input or output delay against the mean
+clock arrival at the slice's registers, with the minimum (hold) delays below. Each side is closed
+against these budgets on its own. The slice is implemented and signed off against its SDCs. The
+top is synthesized, placed, clocked and repaired against budget views of the slice
+(``build/hacc_slice/views/hacc_slice_{ss,ff}_budget.lib``, written by
+``scripts/budget_views.py``), in which every functional port arc of the slice's own views is moved
+so that it equals the budget, and sign-off and flat timing then read the real views. The scan
+ports keep their real arcs there, because their budgets belong to shift mode.
+
+The table checks the budgets against both sign-off runs. The budget comes from the slice's SDC.
+The clock arrival and the insertion delay and spread at the registers behind each group, and the
+group's own slack, come from the slice's sign-off run. Arrival, required time and slack come from
+the flat timing of both levels (``scripts/flat_timing``), at the slice pin with the least slack of
+the eight copies, setup at SS and hold at FF. The two margins split that slack at the budget,
+each copy's budget counted from the mean clock arrival at its own registers in the flat run, and
+each is the least over every pin and copy. Times are in ps, and ``make handoff`` writes the same
+table to ``hacc_slice/hacc_slice_budgets.txt``; it fails if any margin or slack is negative.
 
 .. list-table::
    :header-rows: 1
@@ -610,7 +617,7 @@ Hand-off files
 ``make handoff`` runs after sign-off and gathers the files below in ``build/handoff``. It writes
 ``MANIFEST.txt`` beside them with each file's size and sha1, the commit (with a note if the tree
 was dirty) and the run, which ``HANDOFF_RUN`` names. Every file of release 1.0 was made by the release
-run R014 at commit 96fe7d1 (tag ``v1.0``), from the layouts that its sign-off passed.
+run R014 at commit 96fe7d1, from the layouts that its sign-off passed.
 
 .. list-table::
    :header-rows: 1

@@ -1,10 +1,22 @@
 HACC release 1.0
 ================
 
-Release 1.0 is commit 96fe7d1, tagged ``v1.0``. It is the photon histogram accumulator for one 64 x
+Release 1.0 is commit 96fe7d1. It is the photon histogram accumulator for one 64 x
 64-pixel zone, in ASAP7 at 1.125 GHz: the top level ``hacc_top`` with the spine, the shift table, the
 depth FIFO, the AHB-Lite registers and the readout macro ``zone_readout`` as a black box, and eight
 copies of the hardened slice ``hacc_slice`` with six 256 x 128 SRAMs each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Release run
+   * - 1.0
+     - 96fe7d1
+     - R014
+
+The repository carries no tags, so a release is named by its commit.
 
 Sign-off
 --------

@@ -1021,16 +1021,16 @@ The core period is 888.9 ps, less 25 ps of setup uncertainty.
      - one period
      - about 450 µm down the spine
    * - T2 to slice pins
-     - 444.5 ps (the slice's input delay)
+     - 555 to 615 ps by port group (the slice's input delay, see `Slice port budgets`_)
      - about 340 µm from mid-spine to the input pins of the northern and southern rows
    * - slice pins to S0
-     - 444.4 ps less uncertainty
+     - the rest of the period, less uncertainty
      - inside the slice, where S0 sits at the pins
    * - slice record register to pins
-     - 444.4 ps less uncertainty
-     - inside the slice, where ``rec_*`` come straight from registers
+     - the rest of the period, less uncertainty
+     - inside the slice, where ``rec_*`` come from registers
    * - slice pins to record spine register
-     - 444.5 ps (the slice's output delay)
+     - 460 to 620 ps by port group (the slice's output delay)
      - the first leg of the record's way south
    * - record spine register to FIFO head
      - one period
@@ -1040,14 +1040,101 @@ The core period is 888.9 ps, less 25 ps of setup uncertainty.
      - 888.9 - 400 - 25 = 463.9 ps
      - output register in the south strip
 
-The slice's port budgets are 50% of the period (444.5 ps) as input and output delay, in functional
-mode, with a minimum (hold) delay of 0 ps. Its inputs are driven by a ``BUFx4_ASAP7_75t_L`` and its
-outputs load 10 fF. We split evenly because each side's share must also absorb the skew between the
-top's tree and the slice's own tree, which is known only once both are built. The slice's own half
-is short (registers at the pins), so most of it is margin, and the top's half covers the long spine
-wires from T2 and to the record spine registers. Each lane's record spine register is placed far
-enough south that the second leg fits in one period. In shift mode the slice budgets are 50% of 5.0
-ns.
+Each lane's record spine register is placed far enough south that the second leg fits in one
+period.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The slice is implemented and signed off against its own SDCs, so their input and output delays
+are its port budgets. Every budget counts from the mean clock arrival at the slice's registers.
+The slice's inputs are driven by a ``BUFx4_ASAP7_75t_L`` and its outputs load 10 fF.
+
+Release 1.0 gave every group half the period. Its flat timing (R014) showed that this does not
+fit the top: the spine from T2 to the far copies needs up to 566 ps, and the record spine
+registers need up to 566 ps from the slice pins, while the slice's own side of most port paths is
+short. We therefore set each budget between two figures from that flat timing, both counted from
+each copy's own mean clock arrival. The first is the top's worst delay to or from the group's
+pins over the eight copies. The second is the least room that the slice's own port paths leave
+(the budget at which the worst pin of the group would have no slack inside the slice), or the
+slice's own sign-off figure where that is less or where the flat run has no path (``scan_en``,
+which the top holds by case analysis in both modes). The budget is the midpoint, rounded to 5 ps,
+so that each side keeps about the same margin.
+
+One figure for all beat inputs, or for all record outputs, does not fit, because the top's worst
+pin and the slice's worst pin are not the same. The peak count field (``rec_data[15:6]``) leaves
+from the write-back stage's register, which sits beside the banks because it also feeds the SRAM
+write data. Its slice side needs 361 ps to the pin and leaves room for 503.1 ps outside, while
+``rec_valid`` of copy 0 needs 566.2 ps on the top's side. The groups below follow the ports'
+sources.
+
+.. list-table:: Functional mode, setup at SS (ps)
+   :header-rows: 1
+
+   * - Port group
+     - Top's worst (pin, copy)
+     - Slice's room (pin)
+     - Budget
+   * - beat control: ``in_valid``, ``in_group``
+     - 495.5 (``in_group``)
+     - 614.2 (``in_valid``)
+     - 555
+   * - fresh counts: ``in_fresh``
+     - 565.6 (``in_fresh[209]``, copy 7)
+     - 664.1
+     - 615
+   * - beat settings: ``in_shift``, ``in_clear``, ``in_decay``, ``in_dither``, ``in_occ_mass``,
+       ``in_window``, and ``rst_n``
+     - 554.8 (``in_dither``)
+     - 671.7 (``in_shift``)
+     - 615
+   * - record control: ``rec_valid``, ``rec_first``, ``collision``
+     - 566.2 (``rec_valid``, copy 0)
+     - 673.4 (``rec_valid``)
+     - 620
+   * - record fields: ``rec_data[5:0]`` and ``rec_data[31:16]``
+     - 532.8 (``rec_data[17]``)
+     - 614.0 (``rec_data[31]``)
+     - 575
+   * - peak count: ``rec_data[15:6]``
+     - 415.1 (``rec_data[11]``)
+     - 503.1 (``rec_data[11]``)
+     - 460
+
+The scan ports keep half the period in functional mode. The top's SDC holds ``scan_en`` low there
+and times scan port setup only in shift mode, so these paths have no setup check at the top in
+functional mode.
+
+The hold budgets (the SDCs' minimum delays, at FF) are 0 ps except for two groups. The spine
+reaches some copies' ``in_fresh`` pins up to 0.3 ps before their mean clock arrival, so the
+minimum input delay of ``in_fresh`` is -10 ps. This sits nearer the slice's side (12.5 ps of own
+hold slack at a 0 ps budget in release 1.0) than the midpoint, because the slice's flow repairs
+hold to 10 ps past its budget while the top's delivery is fixed by its layout. The records leave
+the slice early enough to allow -10 ps on ``rec_data``, which moves the top's margin on those pins
+from 4.2 ps to 14.2 ps. A minimum delay below zero asks more hold of the slice, never less.
+
+In shift mode the functional ports keep half of the 5.0 ns period. The scan ports need more at the
+top, because ``scan_en`` and the chains cross the die through the top's own scan enable tree and
+chain wires:
+
+.. list-table:: Shift mode, setup at SS (ps)
+   :header-rows: 1
+
+   * - Port group
+     - Top's worst
+     - Slice's room
+     - Budget
+   * - ``scan_en``, ``scan_in``
+     - 3,162.1 (``scan_in[2]``, copy 4)
+     - 4,635.6 (``scan_en``)
+     - 3,900
+   * - ``scan_out``
+     - 2,852.7 (``scan_out[2]``, copy 4)
+     - 4,776.1
+     - 3,815
+
+The integration notes give the margins that each side keeps in the release run, group by group
+(Slice port budgets).
 
 On the hold side the budget allows the macro 20 ps hold on its inputs and at least 50 ps
 clock-to-output. The top's hold was closed against the stand-in's own, slower minimum (301.0 ps at

@@ -12,8 +12,8 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export SDC_FILE = $(TOP_ROOT)/constraints/hacc_top.sdc
 READOUT_VIEWS = $(TOP_ROOT)/views/zone_readout
 SLICE_LEF ?= $(TOP_ROOT)/build/hacc_slice/views/hacc_slice.lef
-SLICE_LIB_SLOW ?= $(TOP_ROOT)/build/hacc_slice/views/hacc_slice_ss.lib
-SLICE_LIB_FAST ?= $(TOP_ROOT)/build/hacc_slice/views/hacc_slice_ff.lib
+SLICE_LIB_SLOW ?= $(TOP_ROOT)/build/hacc_slice/views/hacc_slice_ss_budget.lib
+SLICE_LIB_FAST ?= $(TOP_ROOT)/build/hacc_slice/views/hacc_slice_ff_budget.lib
 SLICE_GDS ?= $(TOP_ROOT)/build/hacc_slice/hacc_slice.gds
 export ADDITIONAL_LEFS = $(READOUT_VIEWS)/zone_readout.lef $(SLICE_LEF)
 export ADDITIONAL_LIBS = $(READOUT_VIEWS)/zone_readout_ss.lib $(SLICE_LIB_SLOW)
@@ -87,8 +87,14 @@ export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 export TOP_FUNC_SDC = $(TOP_ROOT)/constraints/hacc_top.sdc
 
 # The slices' mean register arrival behind their clock pin at SS, in ps, as the slice's
-# own views report it (the model's clock port carries no driver)
-export TOP_SLICE_INSERTION = 175
+# own views report it (the model's clock port carries no driver). top.mk reads it from the
+# log of the session that wrote the slow view, since it moves with every slice layout.
+export TOP_SLICE_INSERTION
+
+# Setup repair aims 45 ps past zero. The top's worst paths are the shift and depth_ready
+# ports into the south group, timed from the mean clock arrival, and they read a few ps
+# worse in sign-off than here; R014's sign-off had 39 ps on them.
+export SETUP_SLACK_MARGIN = 45
 
 # Hold repair aims 10 ps past zero at the slice pins and everywhere else, since the
 # slices' views read hold a few ps better than flat timing does.

@@ -34,6 +34,9 @@ proc mean_register_arrival {} {
   return [expr {$sum / $count}]
 }
 
+if {![string is double -strict $::env(TOP_SLICE_INSERTION)]} {
+  utl::error FLW 52 "TOP_SLICE_INSERTION is not a number: '$::env(TOP_SLICE_INSERTION)'"
+}
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 set centre [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2.0 / $units}]

@@ -12,6 +12,11 @@ TOP_SLICE_VIEWS ?= $(SLICE_VIEWS)
 TOP_SLICE_LEF := $(TOP_SLICE_VIEWS)/hacc_slice.lef
 TOP_SLICE_LIBS := $(foreach corner,ss tt ff,$(TOP_SLICE_VIEWS)/hacc_slice_$(corner).lib)
 
+# The top is synthesized and laid out against the slice's budget views, and timed in
+# sign-off and flat against its real views.
+TOP_SLICE_BUDGET_SLOW := $(TOP_SLICE_VIEWS)/hacc_slice_ss_budget.lib
+TOP_SLICE_BUDGET_FAST := $(TOP_SLICE_VIEWS)/hacc_slice_ff_budget.lib
+
 .PHONY: top-views
 top-views: $(READOUT_VIEWS)
 
@@ -21,13 +26,13 @@ $(READOUT_VIEWS) &: $(call content,$(READOUT)/generate_views.py)
 # Top synthesis at SS, the macros' views last since the first file sets the units
 
 TOP_SS_LIBS := $(filter-out %fakeram_256x128.lib,$(SS_LIBS)) \
-  $(TOP_SLICE_VIEWS)/hacc_slice_ss.lib $(READOUT)/zone_readout_ss.lib
+  $(TOP_SLICE_BUDGET_SLOW) $(READOUT)/zone_readout_ss.lib
 
 .PHONY: top-synth
 top-synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(call content,$(TOP_RTL) constraints/hacc_top.sdc tools/synthesize.tcl $(TOP_SLICE_VIEWS)/hacc_slice_ss.lib \
-  $(READOUT_VIEWS))
+$(TOP_NETLIST): $(call content,$(TOP_RTL) constraints/hacc_top.sdc tools/synthesize.tcl $(TOP_SLICE_BUDGET_SLOW) \
+  $(TOP_SLICE_BUDGET_FAST) $(READOUT_VIEWS))
 	mkdir -p $(@D)
 	SYNTH_TOP=hacc_top \
 	SYNTH_FILES="$(TOP_RTL)" \
@@ -53,8 +58,10 @@ TOP_FLOW := $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   SLICE_LEF=$(CURDIR)/$(TOP_SLICE_LEF) \
-  SLICE_LIB_SLOW=$(CURDIR)/$(TOP_SLICE_VIEWS)/hacc_slice_ss.lib \
-  SLICE_LIB_FAST=$(CURDIR)/$(TOP_SLICE_VIEWS)/hacc_slice_ff.lib \
+  TOP_SLICE_INSERTION=$$(sed -n 's/^Clock insertion at SS: mean register arrival \([0-9.]*\) ps$$/\1/p' \
+    $(TOP_SLICE_VIEWS)/views_SS.log) \
+  SLICE_LIB_SLOW=$(CURDIR)/$(TOP_SLICE_BUDGET_SLOW) \
+  SLICE_LIB_FAST=$(CURDIR)/$(TOP_SLICE_BUDGET_FAST) \
   SLICE_GDS=$(CURDIR)/$(SLICE)/hacc_slice.gds \
   $(FLOW_TOOL_VARS) \
   -o $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v \
