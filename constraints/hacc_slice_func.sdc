@@ -63,10 +63,10 @@ for {set bit 0} {$bit < 32} {incr bit} {
 }
 set record_fields [get_ports $record_fields]
 set_output_delay {*}$outside -max 575 $record_fields
-set_output_delay {*}$outside -min -10 $record_fields
+set_output_delay {*}$outside -min 0 $record_fields
 set record_peak_count [get_ports $record_peak_count]
 set_output_delay {*}$outside -max 460 $record_peak_count
-set_output_delay {*}$outside -min -10 $record_peak_count
+set_output_delay {*}$outside -min 0 $record_peak_count
 
 # scan
 set scan_inputs [get_ports {scan_en scan_in*}]

@@ -43,7 +43,7 @@ set_output_delay {*}$outside -max $budget $record_control
 set_output_delay {*}$outside -min 0 $record_control
 set record_data [get_ports {rec_data[*]}]
 set_output_delay {*}$outside -max $budget $record_data
-set_output_delay {*}$outside -min -10 $record_data
+set_output_delay {*}$outside -min 0 $record_data
 
 # scan
 set scan_inputs [get_ports {scan_en scan_in*}]

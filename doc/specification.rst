@@ -1105,13 +1105,13 @@ The scan ports keep half the period in functional mode. The top's SDC holds ``sc
 and times scan port setup only in shift mode, so these paths have no setup check at the top in
 functional mode.
 
-The hold budgets (the SDCs' minimum delays, at FF) are 0 ps except for two groups. The spine
-reaches some copies' ``in_fresh`` pins up to 0.3 ps before their mean clock arrival, so the
+The hold budgets (the SDCs' minimum delays, at FF) are 0 ps except for ``in_fresh``. The spine
+reached some copies' ``in_fresh`` pins up to 0.3 ps before their mean clock arrival, so the
 minimum input delay of ``in_fresh`` is -10 ps. This sits nearer the slice's side (12.5 ps of own
 hold slack at a 0 ps budget in release 1.0) than the midpoint, because the slice's flow repairs
-hold to 10 ps past its budget while the top's delivery is fixed by its layout. The records leave
-the slice early enough to allow -10 ps on ``rec_data``, which moves the top's margin on those pins
-from 4.2 ps to 14.2 ps. A minimum delay below zero asks more hold of the slice, never less.
+hold to 13 ps past its budget. A minimum delay below zero asks more hold of the slice, never
+less. The top is implemented against the budgets (see the integration notes), so its flow repairs
+its own side of every hold budget to its 10 ps margin.
 
 In shift mode the functional ports keep half of the 5.0 ns period. The scan ports need more at the
 top, because ``scan_en`` and the chains cross the die through the top's own scan enable tree and

@@ -56,9 +56,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_DIR)/cts_repair.tcl
 export SLICE_FUNC_SDC = $(PROJECT_ROOT)/constraints/hacc_slice_func.sdc
 
-# Hold repair aims 10 ps past zero, because hold inside a block reads a few ps
-# worse in flat timing at the top than alone.
-export HOLD_SLACK_MARGIN = 10
+# Hold repair aims 13 ps past zero, because hold inside a block reads a few ps
+# worse in flat timing at the top than alone. At 10 ps the routed slice kept 9.0 ps on its
+# scan shift paths, which flat timing read as the worst hold of both levels.
+export HOLD_SLACK_MARGIN = 13
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/global_route.tcl
