@@ -160,7 +160,7 @@ $(SLICE_RESULTS)/4_cts.odb: $(call content,$(SLICE_RESULTS)/3_place.odb flow/sli
 
 # global and detailed route, M2 to M6
 $(SLICE_RESULTS)/5_2_route.odb: $(call content,$(SLICE_RESULTS)/4_cts.odb flow/slice/global_route.tcl \
-  flow/slice/detail_route.tcl)
+  flow/slice/detail_route.tcl flow/route_eco.tcl)
 	$(SLICE_FLOW) do-5_1_grt do-5_2_route
 
 # filler cells, final database and DEF, timing at both corners, GDS merged

@@ -56,14 +56,21 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_DIR)/cts_repair.tcl
 export SLICE_FUNC_SDC = $(PROJECT_ROOT)/constraints/hacc_slice_func.sdc
 
-# Hold repair aims 13 ps past zero, because hold inside a block reads a few ps
-# worse in flat timing at the top than alone. At 10 ps the routed slice kept 9.0 ps on its
-# scan shift paths, which flat timing read as the worst hold of both levels.
-export HOLD_SLACK_MARGIN = 13
+# Hold repair aims 10 ps past zero, because hold inside a block reads a few ps
+# worse in flat timing at the top than alone.
+export HOLD_SLACK_MARGIN = 10
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(SLICE_DIR)/detail_route.tcl
+
+# After routing, endpoints below 12 ps of hold get delay and nets over a limit get buffers,
+# on the extracted wires, and only those nets are routed again. At the 10 ps margin of the
+# tree's repair the routed slice kept 9.0 ps on its scan shift hops, which flat timing read
+# as the worst hold of both levels; repairing them all to 13 ps before routing cost 18 ps of
+# setup.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_eco.tcl
+export ROUTE_ECO_HOLD_MARGIN = 12
 
 # final report, timed at each corner on its own parasitics
 export POST_FINAL_REPORT_TCL = $(SLICE_DIR)/final_report.tcl

@@ -108,8 +108,8 @@ export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route.tcl
 # Nets over the slew or capacitance limit after routing get buffers, and endpoints below
 # the hold margin get delay, and are routed again. The route stage clears the flow's own
 # HOLD_SLACK_MARGIN, so the ECO's margin has a name of its own.
-export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_eco.tcl
-export TOP_ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export POST_DETAIL_ROUTE_TCL = $(TOP_ROOT)/flow/route_eco.tcl
+export ROUTE_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # final layout: slice layouts merged into the GDS. The readout macro has no layout, and
 # the slices' SRAMs are the kit's empty fakeram cells.

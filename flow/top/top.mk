@@ -166,7 +166,7 @@ $(TOP_RESULTS)/4_cts.odb: $(call content,$(TOP_RESULTS)/3_place.odb flow/top/cts
 $(TOP_RESULTS)/5_1_grt.odb: $(call content,$(TOP_RESULTS)/4_cts.odb flow/top/global_route.tcl)
 	$(TOP_FLOW) do-5_1_grt
 
-$(TOP_RESULTS)/5_2_route.odb: $(call content,$(TOP_RESULTS)/5_1_grt.odb flow/top/detail_route.tcl flow/top/route_eco.tcl)
+$(TOP_RESULTS)/5_2_route.odb: $(call content,$(TOP_RESULTS)/5_1_grt.odb flow/top/detail_route.tcl flow/route_eco.tcl)
 	$(TOP_FLOW) do-5_2_route
 
 # filler cells, final database and DEF, timing at both corners, GDS merged with the

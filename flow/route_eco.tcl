@@ -1,8 +1,9 @@
 # Slew, capacitance and hold after detailed routing
 
-# The repairs before routing judge each wire from the global route. One long scan-out net,
-# routed in M7 jogs with many vias, came out at 0.35 ns against the 0.32 ns limit there, and
-# one scan hop in T1 lost hold from 10 ps to 5.6 ps. The routed nets are therefore extracted
+# The repairs before routing judge each wire from the global route. At the top one long
+# scan-out net, routed in M7 jogs with many vias, came out at 0.35 ns against the 0.32 ns limit
+# there, and one scan hop in T1 lost hold from 10 ps to 5.6 ps. In the slice the scan shift
+# hops kept 9.0 ps of a 10 ps hold margin. The routed nets are therefore extracted
 # here. Nets over a limit get buffers and endpoints below the hold margin get delay, both
 # from the resizer, and only those nets are routed again. Every other cell keeps its place.
 proc ::route_eco_extract { } {
@@ -26,7 +27,7 @@ proc ::route_eco_hold { } {
 ::route_eco_extract
 set misses [::route_eco_misses]
 set hold [::route_eco_hold]
-set hold_margin $::env(TOP_ROUTE_HOLD_MARGIN)
+set hold_margin $::env(ROUTE_ECO_HOLD_MARGIN)
 puts "route ECO: $misses slew or capacitance violations, worst hold [format %.1f $hold] after routing"
 
 if { $misses > 0 || $hold < $hold_margin } {
