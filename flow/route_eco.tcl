@@ -24,16 +24,43 @@ proc ::route_eco_hold { } {
   return [sta::time_sta_ui [sta::worst_slack_cmd "min"]]
 }
 
+# One delay cell ahead of each endpoint below the margin, where the level names the cell.
+# The resizer's hold repair strings many buffers on side paths here: in the slice it put
+# 1,290 of them on 82 endpoints. Endpoints within 100 ps of setup are left alone.
+proc ::route_eco_hold_cells { margin cell round } {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set count 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    set setup [get_property $pin slack_max]
+    if { ![string is double -strict $setup] || $setup < 100 } {
+      continue
+    }
+    set inst [$block findInst [get_name [get_cells -of_objects $pin]]]
+    set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+    insert_buffer -buffer_cell $cell -load_pins $pin \
+      -location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]] \
+      -buffer_name route_eco_hold${round}_$count -net_name route_eco_hold${round}_${count}_net
+    incr count
+  }
+  puts "route ECO: $count delay cells ahead of endpoints below [format %.1f $margin] ps of hold"
+}
+
 ::route_eco_extract
 set misses [::route_eco_misses]
 set hold [::route_eco_hold]
 set hold_margin $::env(ROUTE_ECO_HOLD_MARGIN)
 puts "route ECO: $misses slew or capacitance violations, worst hold [format %.1f $hold] after routing"
 
-if { $misses > 0 || $hold < $hold_margin } {
+# A delay cell takes an SI pin's load off its driver, which then reaches its other loads
+# sooner, so the slice runs up to ROUTE_ECO_ROUNDS rounds.
+set rounds [expr {[info exists ::env(ROUTE_ECO_ROUNDS)] ? $::env(ROUTE_ECO_ROUNDS) : 1}]
+for {set round 1} {$round <= $rounds && ($misses > 0 || $hold < $hold_margin)} {incr round} {
   report_check_types -max_slew -max_capacitance -violators
   report_checks -path_delay min -group_path_count 5 -format end
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_before_eco$round.odb
 
   set block [ord::get_db_block]
   set masters [dict create]
@@ -50,7 +77,9 @@ if { $misses > 0 || $hold < $hold_margin } {
   if { $misses > 0 } {
     repair_design_helper
   }
-  if { $hold < $hold_margin } {
+  if { $hold < $hold_margin && [info exists ::env(ROUTE_ECO_HOLD_CELL)] } {
+    ::route_eco_hold_cells $hold_margin $::env(ROUTE_ECO_HOLD_CELL) $round
+  } elseif { $hold < $hold_margin } {
     repair_timing -hold -hold_margin $hold_margin -verbose
   }
 
@@ -95,7 +124,7 @@ if { $misses > 0 || $hold < $hold_margin } {
   ::route_eco_extract
   set misses [::route_eco_misses]
   set hold [::route_eco_hold]
-  puts "route ECO: $misses slew or capacitance violations, worst hold [format %.1f $hold] after the ECO"
+  puts "route ECO: $misses slew or capacitance violations, worst hold [format %.1f $hold] after round $round"
   if { $misses > 0 } {
     report_check_types -max_slew -max_capacitance -violators
   }

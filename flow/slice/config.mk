@@ -71,6 +71,8 @@ export PRE_DETAIL_ROUTE_TCL = $(SLICE_DIR)/detail_route.tcl
 # setup.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_eco.tcl
 export ROUTE_ECO_HOLD_MARGIN = 12
+export ROUTE_ECO_HOLD_CELL = BUFx2_ASAP7_75t_L
+export ROUTE_ECO_ROUNDS = 3
 
 # final report, timed at each corner on its own parasitics
 export POST_FINAL_REPORT_TCL = $(SLICE_DIR)/final_report.tcl
