@@ -147,6 +147,7 @@ slice-early: $(SLICE_DEF)/place.def
 SLICE_VIEWS := $(SLICE)/views
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/hacc_slice.lef \
   $(foreach corner,ss tt ff,$(SLICE_VIEWS)/hacc_slice_$(corner).lib)
+SLICE_INSERTIONS := $(foreach corner,ss tt ff,$(SLICE_VIEWS)/hacc_slice_$(corner)_insertion.txt)
 
 .PHONY: slice-cts slice-route slice-final slice-views slice-route-image
 slice-cts: $(SLICE_DEF)/cts.def
@@ -183,7 +184,7 @@ $(SLICE)/hacc_slice.gds: $(SLICE_RESULTS)/6_final.gds
 
 # Views for the top: the LEF abstract, and a Liberty model for each corner
 # written in a session of its own from an SDC without the driving cell.
-$(SLICE_VIEW_FILES) &: $(call content,$(SLICE_RESULTS)/6_final.def constraints/hacc_slice_func.sdc flow/slice/views.tcl)
+$(SLICE_VIEW_FILES) $(SLICE_INSERTIONS) &: $(call content,$(SLICE_RESULTS)/6_final.def constraints/hacc_slice_func.sdc flow/slice/views.tcl)
 	mkdir -p $(SLICE_VIEWS)
 	grep -v set_driving_cell constraints/hacc_slice_func.sdc > $(SLICE_VIEWS)/hacc_slice_views.sdc
 	for corner in SS TT FF; do \
@@ -197,12 +198,14 @@ $(SLICE_VIEW_FILES) &: $(call content,$(SLICE_RESULTS)/6_final.def constraints/h
 SLICE_BUDGET_VIEWS := $(SLICE_VIEWS)/hacc_slice_ss_budget.lib $(SLICE_VIEWS)/hacc_slice_ff_budget.lib
 BUDGET_VIEW_INPUTS := constraints/hacc_slice_func.sdc scripts/budget_views.py scripts/slice_budgets.py
 
-$(SLICE_VIEWS)/hacc_slice_ss_budget.lib: $(call content,$(SLICE_VIEWS)/hacc_slice_ss.lib $(BUDGET_VIEW_INPUTS))
-	python3 scripts/budget_views.py --lib $(SLICE_VIEWS)/hacc_slice_ss.lib --log $(SLICE_VIEWS)/views_SS.log \
+$(SLICE_VIEWS)/hacc_slice_ss_budget.lib: $(call content,$(SLICE_VIEWS)/hacc_slice_ss.lib \
+  $(SLICE_VIEWS)/hacc_slice_ss_insertion.txt $(BUDGET_VIEW_INPUTS))
+	python3 scripts/budget_views.py --lib $(SLICE_VIEWS)/hacc_slice_ss.lib --insertion $(SLICE_VIEWS)/hacc_slice_ss_insertion.txt \
 	  --sdc constraints/hacc_slice_func.sdc --role slow --out $@
 
-$(SLICE_VIEWS)/hacc_slice_ff_budget.lib: $(call content,$(SLICE_VIEWS)/hacc_slice_ff.lib $(BUDGET_VIEW_INPUTS))
-	python3 scripts/budget_views.py --lib $(SLICE_VIEWS)/hacc_slice_ff.lib --log $(SLICE_VIEWS)/views_FF.log \
+$(SLICE_VIEWS)/hacc_slice_ff_budget.lib: $(call content,$(SLICE_VIEWS)/hacc_slice_ff.lib \
+  $(SLICE_VIEWS)/hacc_slice_ff_insertion.txt $(BUDGET_VIEW_INPUTS))
+	python3 scripts/budget_views.py --lib $(SLICE_VIEWS)/hacc_slice_ff.lib --insertion $(SLICE_VIEWS)/hacc_slice_ff_insertion.txt \
 	  --sdc constraints/hacc_slice_func.sdc --role fast --out $@
 
 slice-route-image: $(SLICE_DEF)/final.def

@@ -11,8 +11,8 @@ functional port arc moved to the slice's SDC budget."""
 #   output, fast view:     clock to output  = L - minimum output budget + hold uncertainty
 #   input, setup:          setup constraint = T - setup uncertainty - L - input budget
 #   input, hold:           hold constraint  = L + minimum input budget - hold uncertainty
-# L is the mean clock arrival at the slice's registers behind its clock pin in the session that
-# wrote the view, and T the period. The scan ports keep their real arcs, because their budgets
+# L is the mean clock arrival at the slice's registers behind its clock pin, which the session that
+# wrote the view puts beside it, and T the period. The scan ports keep their real arcs, because their budgets
 # belong to shift mode, which the top's flow does not time.
 
 import argparse
@@ -70,18 +70,19 @@ def format_rows(rows, indent):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lib", required=True, help="the slice's Liberty view of one corner")
-    parser.add_argument("--log", required=True, help="the log of the session that wrote it, with the mean clock arrival")
+    parser.add_argument("--insertion", required=True, help="the mean clock arrival at the slice's registers, in ps, "
+                        "written beside the view")
     parser.add_argument("--sdc", required=True, help="the slice's functional SDC")
     parser.add_argument("--role", choices=["slow", "fast"], required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     text = Path(args.lib).read_text()
-    found = re.search(r"mean register arrival ([\d.]+) ps", Path(args.log).read_text())
-    if not found:
-        print(f"BUDGET VIEW FAIL: no mean register arrival in {args.log}")
+    try:
+        arrival = float(Path(args.insertion).read_text())
+    except (OSError, ValueError) as error:
+        print(f"BUDGET VIEW FAIL: no mean clock arrival in {args.insertion} ({error})")
         return 1
-    arrival = float(found.group(1))
     sdc = read_sdc(args.sdc)
     period, setup_margin, hold_margin = sdc["period"], sdc["setup_uncertainty"], sdc["hold_uncertainty"]
     templates = read_templates(text)

@@ -19,7 +19,15 @@ set_propagated_clock [all_clocks]
 
 set name hacc_slice_[string tolower $corner]
 write_timing_model -library_name $name -cell_name hacc_slice $::env(VIEW_DIR)/$name.lib
-puts [format "Clock insertion at %s: mean register arrival %.1f ps" $corner [mean_clock_arrival clk]]
+
+# The top balances its tree against this figure, and the top's leaves reach the clock pin
+# with about 25 ps of slew, which the model's ideal clock port leaves out.
+set_input_transition 25 [get_ports clk]
+set insertion [format %.1f [mean_clock_arrival clk]]
+puts "Clock insertion at $corner: mean register arrival $insertion ps"
+set stream [open $::env(VIEW_DIR)/${name}_insertion.txt w]
+puts $stream $insertion
+close $stream
 report_clock_latency -digits 1
 
 # The follow-pin rails end at the east and west edges, where the grid also

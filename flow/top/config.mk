@@ -87,8 +87,8 @@ export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 export TOP_FUNC_SDC = $(TOP_ROOT)/constraints/hacc_top.sdc
 
 # The slices' mean register arrival behind their clock pin at SS, in ps, as the slice's
-# own views report it (the model's clock port carries no driver). top.mk reads it from the
-# log of the session that wrote the slow view, since it moves with every slice layout.
+# own views report it with 25 ps of slew at the clock pin. top.mk reads it from the file that
+# the session writing the slow view leaves beside it, since it moves with every slice layout.
 export TOP_SLICE_INSERTION
 
 # Setup repair aims 45 ps past zero. The top's worst paths are the shift and depth_ready

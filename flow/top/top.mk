@@ -58,8 +58,7 @@ TOP_FLOW := $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   SLICE_LEF=$(CURDIR)/$(TOP_SLICE_LEF) \
-  TOP_SLICE_INSERTION=$$(sed -n 's/^Clock insertion at SS: mean register arrival \([0-9.]*\) ps$$/\1/p' \
-    $(TOP_SLICE_VIEWS)/views_SS.log) \
+  TOP_SLICE_INSERTION=$$(cat $(TOP_SLICE_VIEWS)/hacc_slice_ss_insertion.txt) \
   SLICE_LIB_SLOW=$(CURDIR)/$(TOP_SLICE_BUDGET_SLOW) \
   SLICE_LIB_FAST=$(CURDIR)/$(TOP_SLICE_BUDGET_FAST) \
   SLICE_GDS=$(CURDIR)/$(SLICE)/hacc_slice.gds \
