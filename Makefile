@@ -108,7 +108,8 @@ $(SLICE_RESULTS)/2_3_floorplan_tapcell.odb: $(call content,$(SLICE_RESULTS)/1_sy
 $(SLICE_RESULTS)/2_floorplan.odb: $(call content,$(SLICE_RESULTS)/2_3_floorplan_tapcell.odb flow/slice/pdn.tcl)
 	$(SLICE_FLOW) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
-$(SLICE_RESULTS)/3_place.odb: $(call content,$(SLICE_RESULTS)/2_floorplan.odb flow/slice/scan_stitch.tcl)
+$(SLICE_RESULTS)/3_place.odb: $(call content,$(SLICE_RESULTS)/2_floorplan.odb flow/slice/config.mk flow/slice/scan_stitch.tcl \
+  flow/spare_cells.tcl)
 	$(SLICE_FLOW) do-place
 
 # DEF after each stage, for pictures, checks and sign-off

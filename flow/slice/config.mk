@@ -49,6 +49,14 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 
+# Spare cell groups go in before detailed placement, one at each point of an 18 um grid
+# that lies 3 um or more from the SRAMs, which keeps them out of the pin channels too.
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/spare_cells.tcl
+export SPARE_PITCH = 18
+export SPARE_CLEARANCE = 3
+export SPARE_FLOP = 1
+export SPARE_CLOCK = clk
+
 # clock tree; repair runs in the hook once the SDC is read again with the tree in place
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(SLICE_DIR)/cts_prepare.tcl
