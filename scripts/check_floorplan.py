@@ -15,6 +15,7 @@ UTILIZATION_TOLERANCE = 2.0
 BEAT_BAND = (0.3, 0.7)
 TOP_LAYER = "M6"
 ROW_HEIGHT = 0.27
+SPARE_PREFIX = "spare_"
 
 
 def read_config(path):
@@ -275,11 +276,15 @@ def check_scan(design, directions, report):
     netlist = Netlist(design, directions)
     components = design["components"]
     scan_flops = {name for name, value in components.items() if value[0].startswith("SDFH")}
-    plain_flops = sorted(name for name, value in components.items()
-                         if re.match(r"(DFF|ASYNC_DFF)", value[0]))
+    # Spare flops (spare_*) are left out: they hold no state of the design and wait, tied
+    # and unconnected, for a metal-only fix, so they belong on no chain.
+    flops = [name for name, value in components.items() if re.match(r"(DFF|ASYNC_DFF)", value[0])]
+    spare_flops = [name for name in flops if name.startswith(SPARE_PREFIX)]
+    plain_flops = sorted(name for name in flops if not name.startswith(SPARE_PREFIX))
     report.result(bool(scan_flops) and not plain_flops, "full scan",
                   f"{len(scan_flops)} scan flops, {len(plain_flops)} plain flops"
-                  + (f" such as {' '.join(plain_flops[:4])}" if plain_flops else ""))
+                  + (f" such as {' '.join(plain_flops[:4])}" if plain_flops else "")
+                  + (f", {len(spare_flops)} spare flops left out" if spare_flops else ""))
 
     visited = set()
     for chain in range(CHAIN_COUNT):
