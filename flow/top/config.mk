@@ -78,6 +78,14 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/release_groups.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 
+# Spare cell groups go in before detailed placement, on a 26.5 um grid along the spine and
+# in the south strip, 3 um or more from the slices and the readout macro's keep-out.
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/spare_cells.tcl
+export SPARE_PITCH = 26.5
+export SPARE_CLEARANCE = 3
+export SPARE_FLOP = 1
+export SPARE_CLOCK = clk
+
 # clock tree; repair runs in the hook once the SDC is read again with the tree in place
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_prepare.tcl

@@ -78,8 +78,8 @@ $(TOP_RESULTS)/2_floorplan.odb: $(call content,$(TOP_RESULTS)/2_3_floorplan_tapc
   flow/top/quiet_supply.tcl)
 	$(TOP_FLOW) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
-$(TOP_RESULTS)/3_place.odb: $(call content,$(TOP_RESULTS)/2_floorplan.odb flow/top/release_groups.tcl \
-  flow/top/place_repair.tcl flow/top/scan_stitch.tcl)
+$(TOP_RESULTS)/3_place.odb: $(call content,$(TOP_RESULTS)/2_floorplan.odb flow/top/config.mk flow/top/release_groups.tcl \
+  flow/top/place_repair.tcl flow/top/scan_stitch.tcl flow/top/spare_cells.tcl flow/spare_cells.tcl)
 	$(TOP_FLOW) do-place
 
 $(TOP_DEF)/floorplan.def: $(call content,$(TOP_RESULTS)/2_3_floorplan_tapcell.odb)
