@@ -79,10 +79,12 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/release_groups.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 
 # Spare cell groups go in before detailed placement, on a 26.5 um grid along the spine and
-# in the south strip, 3 um or more from the slices and the readout macro's keep-out.
+# in the south strip. They keep 13 um from the slices and the readout macro's keep-out, which
+# also keeps them out of the 12 um landing strip, because a group there sat among the cells
+# of the worst setup path, from the macro with a third of a period.
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/spare_cells.tcl
 export SPARE_PITCH = 26.5
-export SPARE_CLEARANCE = 3
+export SPARE_CLEARANCE = 13
 export SPARE_FLOP = 1
 export SPARE_CLOCK = clk
 
