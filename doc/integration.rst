@@ -657,6 +657,40 @@ The reports read ``build/signoff`` and the own checks that sign-off runs after i
 run again when the netlists, parasitics or its scripts are newer than its log. The macro IR check
 is not, because it takes about 25 minutes, so ``make macro-ir`` must have run on the same layout.
 
+Spare cells
+-----------
+
+Both levels contain groups of spare cells, so that a logic fix found late can be made in the metal
+layers alone. Each slice has 32 groups on an 18 µm grid over its logic, clear of the SRAMs and their
+pin channels. The top has 80 on a 26.5 µm grid along the spine and in the south strip, clear of the
+slices, the channels between them, the readout macro's keep-out and the landing strip. A group holds
+``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AO21x1``, ``OA21x2``, ``AO22x1``, ``XOR2x1`` and
+``DFFHQNx1``, all LVT, with every input on the net of its own ``TIELOx1`` and every output open. The
+flop's clock pin is on ``clk``, so it is already a sink of the clock tree. Instances are named
+``spare_gN_KIND`` (``spare_g12_nand2``), and the tie cell ``spare_gN_tielo`` drives the net
+``spare_gN_tie``. The specification gives the grid in full (``doc/specification.rst``, Spare
+cells).
+
+A metal-only ECO starts from the routed database and changes no cell and no placement:
+
+#. Pick the groups nearest to the nets of the fix, by the location of their cells. A 2:1
+   multiplexer is the group's ``AO22x1`` with its inverter on the select.
+#. Disconnect each input that the fix uses from ``spare_gN_tie`` and connect it, and the output,
+   to the fix's nets. Inputs left over stay tied. A used flop takes its D input and ``QN``.
+#. Route incrementally: start an incremental global route, remove the wires of every touched net,
+   end the incremental route and run the detailed router. The base layers stay as they are.
+#. Time, extract and sign off the level again. A check of the frozen layout takes ``spare_*`` as
+   an exception, with the fix as the reason, so that beyond the spare cells it reports only the
+   design cells that the fix reconnects.
+
+As an example, a fix that makes a register take ``new_data`` in place of its old input ``old_data``
+while ``sel`` is high cuts the register's D input from ``old_data`` and drives it from the nearest
+group's ``AO22x1``. ``sel`` goes to ``A1`` and to the group's inverter, ``new_data`` to ``A2``, the
+inverter's output to ``B1`` and ``old_data`` to ``B2``. The other cells of the group stay tied.
+
+A fix inside the slice changes its master, so all eight copies take it, and the top is checked
+again with the slice's new views.
+
 Neighbours
 ----------
 

@@ -31,29 +31,34 @@ is a hardened partition of which eight copies are placed, as one master.
      - Copies
      - Estimate
      - Measured
+     - Spare cells
      - Contains
    * - top
      - ``hacc_top``
      - 1
      - 15,000
      - 21,944 own cells, 11,658 flops (synthesis, R014)
+     - 800 in 80 groups
      - ``g_slice[0..7].u_slice``, ``u_readout`` and the top's own groups (see `Groups`_)
    * - partition
      - ``hacc_slice``
      - 8
      - 26,000 in the plan, now 18,215
      - 18,215 synthesized (4,521 flops), 23,626 routed (R014)
+     - 320 in 32 groups
      - 6 x ``fakeram_256x128`` behind ``hacc_sram``
    * - black box
      - ``zone_readout``
      - 1
      - none
      - none
+     - none
      - the sensor's readout macro, instance ``u_readout``
 
 The measured counts come from the synthesis that feeds each level's layout, the top's with the
 slices and the macro as black boxes, and the slice's routed count from its final layout (run table in
-``runs/index.rst``). The limits allow twice each estimate, and the synthesized count is held to that.
+``runs/index.rst``). Spare cells (`Spare cells`_) are added in layout and counted apart from the
+design's cells. The limits allow twice each estimate, and the synthesized count is held to that.
 
 The slice comes out below the plan's 26,000 at the widest legal bin width (B = 10), so the plan's slice
 figure is replaced by the measured one. Nothing was added to reach the estimate or removed to stay
@@ -987,6 +992,81 @@ the pop, 426 wires) and south (15 wires), about 3,800 in all. An 80 µm spine of
 1,250 M7 tracks, so at 70% use it carries about 2,040 of them, and the rest run on M7 over the inner
 80 µm or so of each slice column. Nothing but power crosses the macro. Slices route M1 to M6, the top
 M1 to M7, and M8 and M9 carry only power.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells, so that a logic fix found late can be made by changing the
+metal layers alone. A group holds ten LVT cells, with every input tied low by its own tie cell and
+every output left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Instance
+     - Note
+   * - ``TIELOx1``
+     - ``spare_gN_tielo``
+     - drives the net ``spare_gN_tie``, which holds every input of the group
+   * - ``INVx2``, ``BUFx2``
+     - ``spare_gN_inv``, ``spare_gN_buf``
+     -
+   * - ``NAND2x1``, ``NOR2x1``, ``XOR2x1``
+     - ``spare_gN_nand2``, ``spare_gN_nor2``, ``spare_gN_xor2``
+     -
+   * - ``AO21x1``, ``OA21x2``
+     - ``spare_gN_ao21``, ``spare_gN_oa21``
+     -
+   * - ``AO22x1``
+     - ``spare_gN_ao22``
+     - makes a 2:1 multiplexer with the group's inverter on the select, since the kit has no
+       multiplexer cell
+   * - ``DFFHQNx1``
+     - ``spare_gN_dff``
+     - clock pin on ``clk``, so it is a sink of the clock tree
+
+The groups make up about 1.4% of each level's standard cells. The design cell counts below are
+those of the first layout with spare cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid pitch
+     - Groups
+     - Spare cells
+     - Share of the placed cells
+   * - slice
+     - 18 µm
+     - 32
+     - 320
+     - 1.35% (23,637 design cells)
+   * - top, own cells
+     - 26.5 µm
+     - 80
+     - 800
+     - 1.43% (55,777 design cells)
+
+The groups stand on a square grid that is symmetric about the core's centre lines, so that a fix
+anywhere in the standard-cell area has a group nearby. A grid point takes a group only where one
+row holds the whole group, at a clearance from every macro and its halo and from every placement
+blockage. In the slice the clearance is 3 µm, so the groups fill the datapath band east of the SRAM
+field and the band between the two banks, and the SRAMs' pin channels stay free. At the top the grid
+is narrowed to the spine and the south strip, so no group lies in a slice, in the readout macro or
+its 8 µm keep-out, in the 10 µm channels between slices or in the margins beside them. The top's
+clearance is 13 µm, which also keeps the groups out of the 12 µm landing strip under the keep-out,
+whose cells have only a third of a period on the macro's paths. The pitch is ``SPARE_PITCH`` and the clearance ``SPARE_CLEARANCE`` in
+each level's ``config.mk``.
+
+The groups are added after global placement, before detailed placement
+(``flow/spare_cells.tcl``, with ``flow/top/spare_cells.tcl`` for the top's areas), each at its grid
+point, and the detailed placer legalizes them. The combinational cells, the tie cells and the tie
+nets are marked dont_touch, so that repair leaves them alone. The flop is not, because the tree
+builder cannot connect a dont_touch sink. Every spare instance and tie net begins with ``spare_``,
+so that a check of a frozen layout can except them by the pattern ``spare_*``. The slice's floorplan
+check leaves the spare flops out of its full scan rule, because they hold no state of the design and
+sit on no scan chain.
 
 Clocking
 ~~~~~~~~
