@@ -675,6 +675,8 @@ A metal-only ECO starts from the routed database and changes no cell and no plac
 
 #. Pick the groups nearest to the nets of the fix, by the location of their cells. A 2:1
    multiplexer is the group's ``AO22x1`` with its inverter on the select.
+#. Clear dont_touch on the spare cells that the fix uses and on their tie net
+   (``unset_dont_touch``), because the database refuses to rewire a dont_touch cell or net.
 #. Disconnect each input that the fix uses from ``spare_gN_tie`` and connect it, and the output,
    to the fix's nets. Inputs left over stay tied. A used flop takes its D input and ``QN``.
 #. Route incrementally: start an incremental global route, remove the wires of every touched net,
