@@ -151,6 +151,7 @@ foreach point $points {
         $term connect $tie_net
       }
     }
+    # The flop is left free, since the tree builder stops at a dont_touch sink.
     if {$kind ne "dff"} {
       set_dont_touch [get_cells ${prefix}_$kind]
     }
