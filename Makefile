@@ -161,13 +161,13 @@ $(SLICE_RESULTS)/4_cts.odb: $(call content,$(SLICE_RESULTS)/3_place.odb flow/sli
 	$(SLICE_FLOW) do-cts
 
 # global and detailed route, M2 to M6
-$(SLICE_RESULTS)/5_2_route.odb: $(call content,$(SLICE_RESULTS)/4_cts.odb flow/slice/global_route.tcl \
+$(SLICE_RESULTS)/5_2_route.odb: $(call content,$(SLICE_RESULTS)/4_cts.odb flow/slice/config.mk flow/slice/global_route.tcl \
   flow/slice/detail_route.tcl flow/route_eco.tcl)
 	$(SLICE_FLOW) do-5_1_grt do-5_2_route
 
 # filler cells, final database and DEF, timing at both corners, GDS merged
 # with the cell layouts
-$(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.gds &: $(call content,$(SLICE_RESULTS)/5_2_route.odb \
+$(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.gds &: $(call content,$(SLICE_RESULTS)/5_2_route.odb flow/slice/config.mk \
   flow/slice/final_report.tcl)
 	$(SLICE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 	$(SLICE_FLOW) do-gds

@@ -604,12 +604,13 @@ table to ``hacc_slice/hacc_slice_budgets.txt``; it fails if any margin or slack 
      - 7.6
      - 45.0
 
-A negative margin is a budget that one side exceeds and the other covers. In functional mode the
-top delivers the beat inputs up to 121 ps after their budget (``in_group`` from the mid spine) and
-takes the records up to 122 ps early, and the slice's own margin covers both. The figures are those
-of the release run R014 (commit 96fe7d1). A change to either
-level must therefore be checked flat, not against the budgets alone. The scan ports have no setup
-path in functional mode, where the top's SDC leaves their setup to the shift mode.
+Every margin is positive, on both sides, in every group, mode and corner, so either level can be
+changed and closed against the budgets alone: the slice against its SDCs, the top against the
+budget views. Flat timing (``make flat-timing``) stays a check of the pair, not a cover for a
+budget. The figures are those of the release run RELEASE_RUN (commit RELEASE_COMMIT). The scan
+ports have no setup path at the top in functional mode, where the top's SDC holds ``scan_en`` low
+and leaves their setup to the shift mode; the slice's own run times them there against half the
+period.
 
 Hand-off files
 --------------

@@ -157,20 +157,21 @@ top-grt: $(TOP_DEF)/grt.def
 top-route: $(TOP_DEF)/route.def
 top-final: $(TOP_DEF)/final.def $(TOP_GDS)
 
-$(TOP_RESULTS)/4_cts.odb: $(call content,$(TOP_RESULTS)/3_place.odb flow/top/cts_prepare.tcl tools/top_cts.tcl \
+$(TOP_RESULTS)/4_cts.odb: $(call content,$(TOP_RESULTS)/3_place.odb flow/top/config.mk flow/top/cts_prepare.tcl tools/top_cts.tcl \
   flow/top/cts_repair.tcl constraints/hacc_top.sdc)
 	$(TOP_FLOW) do-cts
 
 # global route with repair on its parasitics, then detailed route on M2 to M7
-$(TOP_RESULTS)/5_1_grt.odb: $(call content,$(TOP_RESULTS)/4_cts.odb flow/top/global_route.tcl)
+$(TOP_RESULTS)/5_1_grt.odb: $(call content,$(TOP_RESULTS)/4_cts.odb flow/top/config.mk flow/top/global_route.tcl)
 	$(TOP_FLOW) do-5_1_grt
 
-$(TOP_RESULTS)/5_2_route.odb: $(call content,$(TOP_RESULTS)/5_1_grt.odb flow/top/detail_route.tcl flow/route_eco.tcl)
+$(TOP_RESULTS)/5_2_route.odb: $(call content,$(TOP_RESULTS)/5_1_grt.odb flow/top/config.mk flow/top/detail_route.tcl \
+  flow/route_eco.tcl)
 	$(TOP_FLOW) do-5_2_route
 
 # filler cells, final database and DEF, timing at both corners, GDS merged with the
 # cell and slice layouts
-$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds &: $(call content,$(TOP_RESULTS)/5_2_route.odb \
+$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds &: $(call content,$(TOP_RESULTS)/5_2_route.odb flow/top/config.mk \
   flow/top/final_prepare.tcl flow/top/final_report.tcl $(SLICE)/hacc_slice.gds)
 	$(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 	$(TOP_FLOW) do-gds
