@@ -279,7 +279,7 @@ handoff: slice-final slice-views top-final top-handoff-views
 	mkdir -p $(HANDOFF)/hacc_slice $(HANDOFF)/hacc_top $(HANDOFF)/zone_readout
 	cp $(SLICE_RESULTS)/6_final.odb $(HANDOFF)/hacc_slice/hacc_slice.odb
 	cp $(SLICE_DEF)/final.def $(HANDOFF)/hacc_slice/hacc_slice.def
-	cp $(SLICE)/hacc_slice.gds $(SLICE_VIEW_FILES) $(HANDOFF)/hacc_slice/
+	cp $(SLICE)/hacc_slice.gds $(SLICE_VIEW_FILES) $(SLICE_BUDGET_VIEWS) $(HANDOFF)/hacc_slice/
 	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/hacc_slice/hacc_slice.v
 	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/hacc_slice/hacc_slice.spef
 	cp constraints/hacc_slice_func.sdc constraints/hacc_slice_shift.sdc $(HANDOFF)/hacc_slice/

@@ -617,8 +617,8 @@ Hand-off files
 
 ``make handoff`` runs after sign-off and gathers the files below in ``build/handoff``. It writes
 ``MANIFEST.txt`` beside them with each file's size and sha1, the commit (with a note if the tree
-was dirty) and the run, which ``HANDOFF_RUN`` names. Every file of release 1.0 was made by the release
-run R014 at commit 96fe7d1, from the layouts that its sign-off passed.
+was dirty) and the run, which ``HANDOFF_RUN`` names. Every file of a release is made by its release
+run, from the layouts that its sign-off passed (see the README's release table).
 
 .. list-table::
    :header-rows: 1
@@ -645,6 +645,8 @@ run R014 at commit 96fe7d1, from the layouts that its sign-off passed.
      - the readout macro's black-box LEF, Liberty at three corners and Verilog stub
    * - ``hacc_slice/hacc_slice_budgets.txt``, ``reports/hacc_slice_budgets.rst``
      - the slice port budgets above
+   * - ``hacc_slice/hacc_slice_ss_budget.lib``, ``hacc_slice/hacc_slice_ff_budget.lib``
+     - budget views of the slice, against which the top is synthesized and laid out
    * - ``reports/flat_summary.txt``
      - flat timing slack of both levels by mode and corner, with the worst paths through the slice pins
    * - ``reports/flat_MODE_CHECK_classes.txt``
