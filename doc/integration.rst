@@ -607,7 +607,7 @@ table to ``hacc_slice/hacc_slice_budgets.txt``; it fails if any margin or slack 
 Every margin is positive, on both sides, in every group, mode and corner, so either level can be
 changed and closed against the budgets alone: the slice against its SDCs, the top against the
 budget views. Flat timing (``make flat-timing``) stays a check of the pair, not a cover for a
-budget. The figures are those of the release run RELEASE_RUN (commit RELEASE_COMMIT). The scan
+budget. The figures are those of the release run of release 1.1 (see the README's release table). The scan
 ports have no setup path at the top in functional mode, where the top's SDC holds ``scan_en`` low
 and leaves their setup to the shift mode; the slice's own run times them there against half the
 period.
