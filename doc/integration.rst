@@ -379,230 +379,398 @@ table to ``hacc_slice/hacc_slice_budgets.txt``; it fails if any margin or slack 
      - top margin (flat)
      - slice margin (flat)
      - slice slack (sign-off)
-   * - in_* rst_n
+   * - in_valid in_group[*]
      - func
      - setup SS
-     - input 444.4
-     - 192.3
-     - 329
-     - 191.0
-     - 8.1
-     - 1222.4
-     - 1351.2
-     - 128.8
-     - -121.2
-     - 169.8
-     - 187.8
-   * - rec_* collision
+     - input 555.0
+     - 189.8
+     - 29
+     - 178.4
+     - 12.8
+     - 1017.2
+     - 1251.6
+     - 234.4
+     - 116.4
+     - 77.3
+     - 69.5
+   * - in_fresh[*]
      - func
      - setup SS
-     - output 444.4
-     - 192.3
-     - 35
-     - 193.7
-     - 11.1
-     - 1009.3
-     - 1124.1
-     - 114.8
-     - -121.7
-     - 58.6
-     - 134.4
-   * - scan_en scan_in*
-     - func
-     - setup SS
-     - input 444.4
-     - 192.3
-     - 4521
-     - 192.3
-     - 15.2
-     - -
-     - -
-     - -
-     - -
-     - -
-     - 80.1
-   * - scan_out*
-     - func
-     - setup SS
-     - output 444.4
-     - 192.3
-     - 4
-     - 194.1
-     - 9.9
-     - -
-     - -
-     - -
-     - -
-     - -
-     - 274.4
-   * - in_* rst_n
-     - func
-     - hold FF
-     - input 0.0
-     - 112.2
-     - 329
-     - 110.1
-     - 8.6
-     - 425.5
-     - 391.9
-     - 33.6
-     - -0.3
-     - 23.6
-     - 11.8
-   * - rec_* collision
-     - func
-     - hold FF
-     - output 0.0
-     - 112.2
-     - 35
-     - 115.5
-     - 9.8
-     - 472.2
-     - 426.6
-     - 45.6
-     - 4.2
-     - 12.6
-     - 52.8
-   * - scan_en scan_in*
-     - func
-     - hold FF
-     - input 0.0
-     - 112.2
-     - 4521
-     - 112.2
-     - 15.0
-     - 432.7
-     - 397.6
-     - 35.1
-     - 19.1
-     - 8.7
-     - 14.8
-   * - scan_out*
-     - func
-     - hold FF
-     - output 0.0
-     - 112.2
-     - 4
-     - 112.2
-     - 5.8
-     - 438.0
-     - 391.6
-     - 46.4
-     - 30.5
+     - input 615.0
+     - 189.8
+     - 256
+     - 180.8
      - 7.6
-     - 45.0
-   * - in_* rst_n
+     - 1097.4
+     - 1315.4
+     - 218.0
+     - 135.3
+     - 46.3
+     - 50.7
+   * - in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] rst_n
+     - func
+     - setup SS
+     - input 615.0
+     - 189.8
+     - 44
+     - 182.1
+     - 9.9
+     - 1073.1
+     - 1335.0
+     - 261.9
+     - 152.9
+     - 75.6
+     - 81.7
+   * - rec_valid rec_first collision
+     - func
+     - setup SS
+     - output 620.0
+     - 189.8
+     - 3
+     - 173.9
+     - 0.7
+     - 741.9
+     - 1047.0
+     - 305.1
+     - 192.1
+     - 81.9
+     - 124.9
+   * - rec_data[0:5,16:31]
+     - func
+     - setup SS
+     - output 575.0
+     - 189.8
+     - 22
+     - 191.4
+     - 8.5
+     - 797.8
+     - 1079.5
+     - 281.7
+     - 179.6
+     - 62.1
+     - 113.5
+   * - rec_data[6:15]
+     - func
+     - setup SS
+     - output 460.0
+     - 189.8
+     - 10
+     - 187.3
+     - 3.0
+     - 908.8
+     - 1190.0
+     - 281.2
+     - 157.1
+     - 89.2
+     - 144.8
+   * - scan_en scan_in*
+     - func
+     - setup SS
+     - input 444.4
+     - 189.8
+     - 4521
+     - 189.8
+     - 26.1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 56.9
+   * - scan_out*
+     - func
+     - setup SS
+     - output 444.4
+     - 189.8
+     - 4
+     - 182.7
+     - 6.1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 150.9
+   * - in_valid in_group[*]
+     - func
+     - hold FF
+     - input 0.0
+     - 110.5
+     - 29
+     - 106.2
+     - 7.9
+     - 447.2
+     - 370.8
+     - 76.4
+     - 45.1
+     - 23.7
+     - 13.0
+   * - in_fresh[*]
+     - func
+     - hold FF
+     - input -10.0
+     - 110.5
+     - 256
+     - 105.6
+     - 6.8
+     - 423.2
+     - 365.0
+     - 58.2
+     - 25.5
+     - 27.7
+     - 11.4
+   * - in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] rst_n
+     - func
+     - hold FF
+     - input 0.0
+     - 110.5
+     - 44
+     - 106.6
+     - 6.0
+     - 433.1
+     - 368.3
+     - 64.8
+     - 22.8
+     - 24.4
+     - 13.7
+   * - rec_valid rec_first collision
+     - func
+     - hold FF
+     - output 0.0
+     - 110.5
+     - 3
+     - 103.2
+     - 0.9
+     - 429.7
+     - 355.5
+     - 74.2
+     - 59.1
+     - 8.2
+     - 45.3
+   * - rec_data[0:5,16:31]
+     - func
+     - hold FF
+     - output 0.0
+     - 110.5
+     - 22
+     - 112.2
+     - 7.5
+     - 441.6
+     - 368.5
+     - 73.1
+     - 46.0
+     - 14.0
+     - 52.9
+   * - rec_data[6:15]
+     - func
+     - hold FF
+     - output 0.0
+     - 110.5
+     - 10
+     - 106.3
+     - 4.4
+     - 470.7
+     - 367.5
+     - 103.2
+     - 47.1
+     - 45.8
+     - 81.3
+   * - scan_en scan_in*
+     - func
+     - hold FF
+     - input 0.0
+     - 110.5
+     - 4521
+     - 110.5
+     - 15.0
+     - 414.7
+     - 382.1
+     - 32.6
+     - 18.4
+     - 6.9
+     - 14.3
+   * - scan_out*
+     - func
+     - hold FF
+     - output 0.0
+     - 110.5
+     - 4
+     - 106.7
+     - 6.3
+     - 437.2
+     - 358.7
+     - 78.5
+     - 45.6
+     - 9.7
+     - 48.1
+   * - in_fresh[*]
      - shift
      - setup SS
      - input 2500.0
-     - 192.3
-     - 329
-     - 191.0
-     - 8.1
-     - 1222.4
-     - 5462.3
-     - 4239.9
-     - 1934.4
-     - 2225.3
+     - 189.8
+     - 256
+     - 180.8
+     - 7.6
+     - 1097.4
+     - 5426.5
+     - 4329.1
+     - 2020.3
+     - 2272.4
+     - 2276.8
+   * - in_valid in_group[*] in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] rst_n
+     - shift
+     - setup SS
+     - input 2500.0
+     - 189.8
+     - 73
+     - 180.6
+     - 12.8
+     - 1017.2
+     - 5362.7
+     - 4345.5
+     - 2037.9
      - 2243.4
-   * - rec_* collision
+     - 2235.6
+   * - rec_valid rec_first collision
      - shift
      - setup SS
      - output 2500.0
-     - 192.3
-     - 35
-     - 193.7
-     - 11.1
-     - 1009.3
-     - 5235.2
-     - 4225.9
-     - 1933.8
-     - 2114.2
-     - 2190.0
+     - 189.8
+     - 3
+     - 173.9
+     - 0.7
+     - 741.9
+     - 5158.1
+     - 4416.2
+     - 2072.1
+     - 2313.0
+     - 2356.0
+   * - rec_data[*]
+     - shift
+     - setup SS
+     - output 2500.0
+     - 189.8
+     - 32
+     - 190.1
+     - 8.5
+     - 908.8
+     - 5301.1
+     - 4392.3
+     - 2104.6
+     - 2160.3
+     - 2215.9
    * - scan_en scan_in*
      - shift
      - setup SS
-     - input 2500.0
-     - 192.3
+     - input 3900.0
+     - 189.8
      - 4521
-     - 192.3
-     - 15.2
-     - 3833.3
-     - 5455.4
-     - 1622.1
-     - -662.1
-     - 2250.2
-     - 2135.6
+     - 189.8
+     - 26.1
+     - 3862.7
+     - 5402.4
+     - 1539.7
+     - 648.3
+     - 875.2
+     - 712.4
    * - scan_out*
      - shift
      - setup SS
-     - output 2500.0
-     - 192.3
+     - output 3815.0
+     - 189.8
      - 4
-     - 194.1
-     - 9.9
-     - 861.9
-     - 2795.5
-     - 1933.6
-     - -352.7
-     - 2276.1
-     - 2329.9
-   * - in_* rst_n
+     - 182.7
+     - 6.1
+     - 901.4
+     - 2782.2
+     - 1880.8
+     - 920.7
+     - 837.5
+     - 891.4
+   * - in_fresh[*]
+     - shift
+     - hold FF
+     - input -10.0
+     - 110.5
+     - 256
+     - 105.6
+     - 6.8
+     - 423.2
+     - 365.0
+     - 58.2
+     - 25.5
+     - 27.7
+     - 11.4
+   * - in_valid in_group[*] in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] rst_n
      - shift
      - hold FF
      - input 0.0
-     - 112.2
-     - 329
-     - 110.1
-     - 8.6
-     - 425.5
-     - 391.9
-     - 33.6
-     - -0.3
-     - 23.6
-     - 11.8
-   * - rec_* collision
+     - 110.5
+     - 73
+     - 106.4
+     - 8.5
+     - 433.1
+     - 368.3
+     - 64.8
+     - 22.8
+     - 23.7
+     - 13.0
+   * - rec_valid rec_first collision
      - shift
      - hold FF
      - output 0.0
-     - 112.2
-     - 35
-     - 115.5
-     - 9.8
-     - 472.2
-     - 426.6
-     - 45.6
-     - 4.2
-     - 12.6
-     - 52.8
-   * - scan_en scan_in*
+     - 110.5
+     - 3
+     - 103.2
+     - 0.9
+     - 429.7
+     - 355.5
+     - 74.2
+     - 59.1
+     - 8.2
+     - 45.3
+   * - rec_data[*]
      - shift
      - hold FF
-     - input 0.0
-     - 112.2
-     - 4521
-     - 112.2
-     - 15.0
-     - 432.7
-     - 397.6
-     - 35.1
-     - 19.1
+     - output 0.0
+     - 110.5
+     - 32
+     - 110.3
      - 8.7
-     - 14.8
+     - 441.6
+     - 368.5
+     - 73.1
+     - 46.0
+     - 14.0
+     - 52.9
+   * - scan_en scan_in*
+     - shift
+     - hold FF
+     - input 0.0
+     - 110.5
+     - 4521
+     - 110.5
+     - 15.0
+     - 414.7
+     - 382.1
+     - 32.6
+     - 18.4
+     - 6.9
+     - 14.3
    * - scan_out*
      - shift
      - hold FF
      - output 0.0
-     - 112.2
+     - 110.5
      - 4
-     - 112.2
-     - 5.8
-     - 438.0
-     - 391.6
-     - 46.4
-     - 30.5
-     - 7.6
-     - 45.0
+     - 106.7
+     - 6.3
+     - 437.2
+     - 358.7
+     - 78.5
+     - 45.6
+     - 9.7
+     - 48.1
 
 Every margin is positive, on both sides, in every group, mode and corner, so either level can be
 changed and closed against the budgets alone: the slice against its SDCs, the top against the

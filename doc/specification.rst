@@ -37,14 +37,14 @@ is a hardened partition of which eight copies are placed, as one master.
      - ``hacc_top``
      - 1
      - 15,000
-     - 21,944 own cells, 11,658 flops (synthesis, R014)
+     - 21,952 own cells, 11,658 flops (synthesis, R017), 51,228 placed
      - 800 in 80 groups
      - ``g_slice[0..7].u_slice``, ``u_readout`` and the top's own groups (see `Groups`_)
    * - partition
      - ``hacc_slice``
      - 8
-     - 26,000 in the plan, now 18,215
-     - 18,215 synthesized (4,521 flops), 23,626 routed (R014)
+     - 26,000 in the plan, now 18,244
+     - 18,244 synthesized (4,521 flops), 24,670 routed (R017)
      - 320 in 32 groups
      - 6 x ``fakeram_256x128`` behind ``hacc_sram``
    * - black box
@@ -62,8 +62,8 @@ design's cells. The limits allow twice each estimate, and the synthesized count 
 
 The slice comes out below the plan's 26,000 at the widest legal bin width (B = 10), so the plan's slice
 figure is replaced by the measured one. Nothing was added to reach the estimate or removed to stay
-under it. At B = 8 the first synthesis gave 16,643 cells. Of the routed slice's 23,626 cells, 3,699
-are hold buffers.
+under it. At B = 8 the first synthesis gave 16,643 cells. Of the routed slice's 24,670 cells, 4,599
+are hold buffers (R017).
 
 The top is larger than its estimate because most of its cells are registers that the data path
 needs. Its 11,658 flops are the depth FIFO (5,185), T1 under the macro (2,155), the mid-spine stage
@@ -1026,8 +1026,8 @@ every output left open.
      - ``spare_gN_dff``
      - clock pin on ``clk``, so it is a sink of the clock tree
 
-The groups make up about 1.4% of each level's standard cells. The design cell counts below are
-those of the first layout with spare cells.
+The groups make up 1.3% of the slice's and 1.6% of the top's own placed standard cells, counted
+without fill and taps in the layouts of R017.
 
 .. list-table::
    :header-rows: 1
@@ -1041,12 +1041,12 @@ those of the first layout with spare cells.
      - 18 µm
      - 32
      - 320
-     - 1.35% (23,637 design cells)
+     - 1.30% (24,670 design cells)
    * - top, own cells
      - 26.5 µm
      - 80
      - 800
-     - 1.43% (55,777 design cells)
+     - 1.56% (51,228 design cells)
 
 The groups stand on a square grid that is symmetric about the core's centre lines, so that a fix
 anywhere in the standard-cell area has a group nearby. A grid point takes a group only where one

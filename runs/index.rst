@@ -218,3 +218,58 @@ estimated wires and an ideal clock. A record of each run is linked from the firs
      - drc passed, 0 router violations
      - 21,944 synthesized, 58,971 placed
      - 197,325 with slices and macro
+   * - `R015 <r015-slice-port-budgets.rst>`_
+     - c7ce2c1
+     - both
+     - routed, flat timing: new slice budgets, budget table fails on the top's side of the records (-40.0 ps)
+     - +19.8 flat; top +23.7 (sign-off slack only)
+     - 0
+     - +8.8 flat
+     - not read
+     - not run
+     - not read
+     - not read
+   * - `R015 <r015-slice-port-budgets.rst>`_
+     - 45d1c5c
+     - both
+     - routed, flat timing: top against the budget views, slice route ECO, slice insertion at 25 ps of slew; budget table passes
+     - +35.7 flat
+     - 0
+     - +12.0 flat
+     - not read
+     - not run
+     - not read
+     - not read
+   * - `R016 <r016-spare-cells.rst>`_
+     - 5fc5f2c
+     - both
+     - routed with spare cells, ten sign-off checks pass at each level (release 1.0 budgets)
+     - +37.6 (slice), +24.9 (top)
+     - 0
+     - +8.0 (slice), +12.5 (top)
+     - not read
+     - not run
+     - 23,637 / 55,777 placed, 320 / 800 spare
+     - not read
+   * - `R017 <r017-recorded-runs.rst>`_
+     - 01b2ad9
+     - slice
+     - fresh clone, whole sign-off with ``--record``, SIGNOFF PASS (28 checks); own checks pass
+     - +44.8 (flat +31.0)
+     - 0
+     - +9.8 (flat +12.0)
+     - 0
+     - drc passed
+     - 18,244 synthesized, 24,670 placed, 320 spare
+     - 3,715 cells in a 22,301 core
+   * - `R017 <r017-recorded-runs.rst>`_
+     - 01b2ad9
+     - top
+     - the same clone: nine checks with ``--record`` pass, power within the record
+     - +49.9
+     - 0
+     - +12.9
+     - not read
+     - routing passed, drc not run
+     - 21,952 synthesized, 51,228 placed, 800 spare
+     - 8,066 cells
