@@ -27,7 +27,7 @@ Sign-off
 The release run R018 made ``make signoff RELEASE=1 THREADS=8`` and then ``make handoff`` from a
 fresh clone of ddf2777, with ``build/`` linked to an empty folder. ``RELEASE=1`` gives the sign-off
 command ``--release`` at both levels, under which nothing may stay open, and the run compared its
-figures with ``runs/signoff.csv`` as R017 had renewed it. @@RESULT@@ The run record is
+figures with ``runs/signoff.csv`` as R017 had renewed it. At the time of writing the run was in progress. The run record is
 ``runs/r018-release-run.rst``.
 
 .. list-table::

@@ -19,7 +19,7 @@ slice of release 1.0 (105.4 x 216.0 um, SRAMs on its outer edge, pins on the spi
 | Release | Commit | Release run | Verdict |
 |---|---|---|---|
 | 1.0 | 96fe7d1 | R014 | SIGNOFF PASS at the slice (29 checks) and the top (31) |
-| 1.1 | ddf2777 | R018, with the release bars | @@VERDICT@@ |
+| 1.1 | ddf2777 | R018, with the release bars | in progress when this was written |
 
 A release is named by its commit; the repository carries no tags. Each release builds from its
 commit with `make signoff` and `make handoff`. Release notes: `doc/release-1.0.rst`,
@@ -47,12 +47,12 @@ layouts.
 | Utilization (the slice's target) | slice 52% | 52.8% of the core placed, 55% with the routed cells | 67%, slices and macro included | `make slice-check`, placement |
 | Channels between slices | at most 12 um | | 9.98 um | `scripts/top_check_floorplan.py` |
 | SLVT share | at most 25% | 4.65% | 6.90%, both levels' cells | `scripts/vt_share.py` |
-| Static IR per core rail | slice 0.5%, top 2.0% | 0.41% | @@TOPIR@@ | ir |
+| Static IR per core rail | slice 0.5%, top 2.0% | 0.41% | R014: 1.60% VDD, 1.18% VSS, 1.13% VDDA (at 40 mW); R018 pending | ir |
 | Readout macro pins, own power | at most 2% per net | | 1.59% VDD at 40 mW, 0.42% VDDA at 15 mW, 0.24% VSS at 55 mW | `make macro-ir` |
 | Scan chains shifted | every chain | 4 | 39 (the slices' 32 and the top's 7) | `make scan-shift` |
-| Coverage | 90% lines and branches | 100% / 100% | @@TOPCOV@@ | coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% / 95% | @@TOPMUT@@ | mutants |
-| Whole sign-off, release bars | SIGNOFF PASS | @@SLICEV@@ | @@TOPV@@ | R018 |
+| Coverage | 90% lines and branches | 100% / 100% | R014: 99.8% / 99.5%; R018 pending | coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% / 95% | R014: 93.3% / 85%; R018 pending | mutants |
+| Whole sign-off, release bars | SIGNOFF PASS | R017: SIGNOFF PASS, 28 checks (without the release bars) | pending | R018 |
 
 Figures that rest on the kit's `fakeram_256x128` view (an abstract with one timing view, which the
 sign-off command derates by 10%) or on the readout macro's stand-in views are estimates: the SRAM paths'
@@ -60,7 +60,7 @@ timing, and the power and IR at the SRAMs and the macro.
 
 ## Closed and open
 
-@@STATE@@
+Release 1.0 is signed off (R014). Release 1.1's release run R018 was still running at this commit; the slice passed its recorded whole sign-off R017, and the top passed the checks R017 ran.
 
 Closed in release 1.1:
 
@@ -106,7 +106,7 @@ Open and not checked:
 - The slice side of three hold budgets is thin in flat timing (6.9 ps on `scan_in`, 8.2 ps on the
   record control outputs, 9.7 ps on `scan_out`), while the slice's own sign-off reads 14.3, 45.3
   and 48.1 ps there; flat timing reads the slice's hold a few ps worse than the slice alone does.
-- @@CI@@
+- CI on release 1.1's commits has not been run yet at this commit.
 
 ## Using the repository
 
