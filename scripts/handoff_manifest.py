@@ -15,6 +15,8 @@ USES = [
     ("*.gds", "layout for the chip's GDS merge"),
     ("zone_readout.lef", "black-box LEF abstract of the readout macro"),
     ("*.lef", "LEF abstract for placement and routing"),
+    ("*_ss_budget.lib", "budget view at SS: each functional port arc equals its budget, for closing the top"),
+    ("*_ff_budget.lib", "budget view at FF: each functional port arc equals its budget, for closing the top"),
     ("*_ss.lib", "Liberty model at the slow corner (SS)"),
     ("*_tt.lib", "Liberty model at the typical corner (TT)"),
     ("*_ff.lib", "Liberty model at the fast corner (FF)"),
