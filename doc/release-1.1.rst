@@ -1,7 +1,7 @@
 HACC release 1.1
 ================
 
-Release 1.1 is commit ddf2777, the next release of the block after 1.0. It keeps release 1.0's RTL,
+Release 1.1 is commit f8105e4, the next release of the block after 1.0. It keeps release 1.0's RTL,
 testbench and floorplan, and changes the slice's port budgets, the way the top is closed against
 them, the hold repair after routing at both levels, and adds spare cells.
 
@@ -15,8 +15,8 @@ them, the hold repair after routing at both levels, and adds spare cells.
      - 96fe7d1
      - R014
    * - 1.1
-     - ddf2777
-     - R018
+     - f8105e4
+     - R021
 
 The repository carries no tags, so a release is named by its commit. Release 1.0 still builds from
 96fe7d1 with ``make signoff``.
@@ -24,20 +24,24 @@ The repository carries no tags, so a release is named by its commit. Release 1.0
 Sign-off
 --------
 
-The release run R018 made ``make signoff RELEASE=1 THREADS=8`` and then ``make handoff`` from a
-fresh clone of ddf2777, with ``build/`` linked to an empty folder. ``RELEASE=1`` gives the sign-off
+The release run R021 made ``make signoff RELEASE=1 THREADS=8`` and then ``make handoff`` from a
+fresh clone of f8105e4, with ``build/`` linked to an empty folder. ``RELEASE=1`` gives the sign-off
 command ``--release`` at both levels, under which nothing may stay open, and the run compared its
-figures with ``runs/signoff.csv`` as R017 had renewed it. At the time of writing the run was in progress. The run record is
-``runs/r018-release-run.rst``.
+figures with ``runs/signoff.csv`` as R017 had renewed it. Both levels passed: ``SIGNOFF PASS
+hacc_slice: 29 passed`` and ``SIGNOFF PASS hacc_top: 31 passed``, every own check passed, and
+``make handoff`` passed. The tries before it are recorded with it in ``runs/r021-release-run.rst``:
+R018 (ddf2777) and R019 (833c593) were cut off when the machine was shut down, R019 after its
+sign-off had passed, and R020 (833c593) passed sign-off but its hand-off manifest failed on the
+budget views, which it did not know; commit f8105e4 adds them to the manifest.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Slice R014
-     - Slice R018
+     - Slice R021
      - Top R014
-     - Top R018
+     - Top R021
    * - Setup WNS at SS, func
      - +33.8 ps
      - +44.8 ps

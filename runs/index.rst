@@ -273,3 +273,58 @@ estimated wires and an ideal clock. A record of each run is linked from the firs
      - routing passed, drc not run
      - 21,952 synthesized, 51,228 placed, 800 spare
      - 8,066 cells
+   * - `R018 <r021-release-run.rst>`_
+     - ddf2777
+     - both
+     - release run, ``make signoff RELEASE=1``: cut off by a machine shutdown, no verdict
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+   * - `R019 <r021-release-run.rst>`_
+     - 833c593
+     - both
+     - release run: SIGNOFF PASS at both levels with the release bars; cut off by a machine shutdown before ``make handoff``
+     - +44.8 (slice), +49.9 (top)
+     - 0
+     - +9.8 (slice), +12.9 (top)
+     - not read
+     - drc passed
+     - as R021
+     - as R021
+   * - `R020 <r021-release-run.rst>`_
+     - 833c593
+     - both
+     - release run: SIGNOFF PASS at both levels with the release bars; ``make handoff`` fails at its manifest (budget views unknown)
+     - +44.8 (slice), +49.9 (top), flat +31.0
+     - 0
+     - +9.8 (slice), +12.9 (top), flat +12.0
+     - 1 (slice), 3 (top), global route
+     - drc passed
+     - as R021
+     - as R021
+   * - `R021 <r021-release-run.rst>`_
+     - f8105e4
+     - slice
+     - the release run: whole sign-off with the release bars, SIGNOFF PASS (29 checks); release 1.1
+     - +44.8
+     - 0
+     - +9.8
+     - 1 at global route
+     - drc passed, router check passed
+     - 18,244 synthesized, 24,670 placed, 320 spare
+     - 3,715 cells in a 22,301 core
+   * - `R021 <r021-release-run.rst>`_
+     - f8105e4
+     - top
+     - the same run: whole sign-off with the release bars, SIGNOFF PASS (31 checks), own checks and ``make handoff`` pass; release 1.1
+     - +49.9 (flat +31.0)
+     - 0
+     - +12.9 (flat +12.0)
+     - 3 at global route
+     - drc passed, router check passed
+     - 21,952 synthesized, 51,228 placed, 800 spare
+     - 8,066 cells

@@ -19,7 +19,7 @@ slice of release 1.0 (105.4 x 216.0 um, SRAMs on its outer edge, pins on the spi
 | Release | Commit | Release run | Verdict |
 |---|---|---|---|
 | 1.0 | 96fe7d1 | R014 | SIGNOFF PASS at the slice (29 checks) and the top (31) |
-| 1.1 | ddf2777 | R018, with the release bars | in progress when this was written |
+| 1.1 | f8105e4 | R021, with the release bars (R018 to R020 were cut off or failed; see the run record) | SIGNOFF PASS at the slice (29 checks) and the top (31), release bars at both |
 
 A release is named by its commit; the repository carries no tags. Each release builds from its
 commit with `make signoff` and `make handoff`. Release notes: `doc/release-1.0.rst`,
@@ -27,14 +27,14 @@ commit with `make signoff` and `make handoff`. Release notes: `doc/release-1.0.r
 
 ## Targets and results
 
-Every figure below comes from the release run R018 of release 1.1: `make signoff RELEASE=1` and
-then `make handoff` from a fresh clone of ddf2777 with an empty build folder, which built both
+Every figure below comes from the release run R021 of release 1.1: `make signoff RELEASE=1` and
+then `make handoff` from a fresh clone of f8105e4 with an empty build folder, which built both
 levels from RTL to GDS, ran the sign-off command with its release bars at both levels and every
 own check. Later commits change records and documents only. Timing is at the slow corner (SS,
 0.63 V, 100 C) for setup and the fast corner for hold, with parasitics extracted from the routed
 layouts.
 
-| Target (the specification's) | Limit | Slice | Top | Source in R018 |
+| Target (the specification's) | Limit | Slice | Top | Source in R021 |
 |---|---|---|---|---|
 | Merge of one burst, `depth_ready` high | 512 cycles | 512 | 512 | bench, workload run |
 | Macro data pins to depth record | at most 14 cycles | 12 | 12 | bench, workload run |
@@ -47,12 +47,12 @@ layouts.
 | Utilization (the slice's target) | slice 52% | 52.8% of the core placed, 55% with the routed cells | 67%, slices and macro included | `make slice-check`, placement |
 | Channels between slices | at most 12 um | | 9.98 um | `scripts/top_check_floorplan.py` |
 | SLVT share | at most 25% | 4.65% | 6.90%, both levels' cells | `scripts/vt_share.py` |
-| Static IR per core rail | slice 0.5%, top 2.0% | 0.41% | R014: 1.60% VDD, 1.18% VSS, 1.13% VDDA (at 40 mW); R018 pending | ir |
+| Static IR per core rail | slice 0.5%, top 2.0% | 0.41% | 1.60% VDD, 1.18% VSS, 1.13% VDDA (readout macro at 40 mW) | ir |
 | Readout macro pins, own power | at most 2% per net | | 1.59% VDD at 40 mW, 0.42% VDDA at 15 mW, 0.24% VSS at 55 mW | `make macro-ir` |
 | Scan chains shifted | every chain | 4 | 39 (the slices' 32 and the top's 7) | `make scan-shift` |
-| Coverage | 90% lines and branches | 100% / 100% | R014: 99.8% / 99.5%; R018 pending | coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% / 95% | R014: 93.3% / 85%; R018 pending | mutants |
-| Whole sign-off, release bars | SIGNOFF PASS | R017: SIGNOFF PASS, 28 checks (without the release bars) | pending | R018 |
+| Coverage | 90% lines and branches | 100% / 100% | 99.8% / 99.5% | coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% / 95% | 93.3% / 85% | mutants |
+| Whole sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | `signoff run --release` |
 
 Figures that rest on the kit's `fakeram_256x128` view (an abstract with one timing view, which the
 sign-off command derates by 10%) or on the readout macro's stand-in views are estimates: the SRAM paths'
@@ -60,7 +60,9 @@ timing, and the power and IR at the SRAMs and the macro.
 
 ## Closed and open
 
-Release 1.0 is signed off (R014). Release 1.1's release run R018 was still running at this commit; the slice passed its recorded whole sign-off R017, and the top passed the checks R017 ran.
+Release 1.0 is signed off (R014). Release 1.1 is signed off by its release run R021 at commit f8105e4:
+SIGNOFF PASS at both levels under the sign-off command's release bars, every own check passing and
+`make handoff` passing (`runs/r021-release-run.rst`). Later commits change records and documents only.
 
 Closed in release 1.1:
 
