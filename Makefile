@@ -213,6 +213,13 @@ slice-route-image: $(SLICE_DEF)/final.def
 	LAYOUT_LEFS="$(SLICE_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$(SLICE)/route.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui flow/slice/save_image.tcl
 
+# The README's small picture of the routed slice, at 0.88 um a pixel.
+.PHONY: slice-readme-image
+slice-readme-image: $(SLICE_DEF)/final.def
+	LAYOUT_LEFS="$(SLICE_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=doc/images/hacc_slice_routed.png IMAGE_RESOLUTION=0.88 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/slice/save_image.tcl \
+	  > $(SLICE)/readme_image.log 2>&1
+
 # Top level
 -include flow/top/top.mk
 include flow/checks.mk

@@ -17,7 +17,9 @@ The slice's whole run (21 minutes 48 seconds) ended::
 The top's partial run passed all nine checks. Its power check ran afterwards on its own
 (``--only power``, without ``--record``), since it reads the slice's finished run: 463.29 mW
 against the recorded 460.79 mW, within the 2% that ``record`` allows, so that row was left as it
-was. The renewed rows went into commit ddf2777, which is the release commit.
+was. The renewed rows went into commit ddf2777. The release run of release 1.1 is R021, at commit
+f8105e4, which since ddf2777 changes the hand-off manifest, records, documents and the README
+picture, and nothing that the layouts or the sign-off read.
 
 .. list-table::
    :header-rows: 1

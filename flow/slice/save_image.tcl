@@ -12,5 +12,10 @@ set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]
 
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -area $area -resolution 0.2 $::env(LAYOUT_IMAGE)
+# um per pixel: IMAGE_RESOLUTION, or 0.2 for a full-size picture
+set resolution 0.2
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -area $area -resolution $resolution $::env(LAYOUT_IMAGE)
 exit

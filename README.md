@@ -11,8 +11,9 @@ spine, the shift table, the depth FIFO and the AHB-Lite registers; eight copies 
 
 <img src="doc/images/hacc_top_routed.png" alt="routed top level" width="120"> <img src="doc/images/hacc_slice_routed.png" alt="routed slice" width="80">
 
-The routed top of release 1.1 (300.5 x 988.2 um, readout macro on the north edge, ports on the south edge) and the routed
-slice of release 1.0 (105.4 x 216.0 um, SRAMs on its outer edge, pins on the spine side), drawn by `make readme-image` and `make slice-route-image`.
+The routed top (300.5 x 988.2 um, readout macro on the north edge, ports on the south edge) and the routed
+slice (105.4 x 216.0 um, SRAMs on its outer edge, pins on the spine side) of release 1.1, drawn from the layouts of
+the release run R021 by `make readme-image` and `make slice-readme-image`.
 
 ## Releases
 
