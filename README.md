@@ -64,6 +64,9 @@ timing, and the power and IR at the SRAMs and the macro.
 Release 1.0 is signed off (R014). Release 1.1 is signed off by its release run R021 at commit f8105e4:
 SIGNOFF PASS at both levels under the sign-off command's release bars, every own check passing and
 `make handoff` passing (`runs/r021-release-run.rst`). Later commits change records and documents only.
+CI (`.ci/run` with an empty HOME, on a fresh clone with no build folder) passed at f81dd49 in 10
+minutes 9 seconds; the commits after it add the make target of the slice's picture and change
+documents.
 
 Closed in release 1.1:
 
@@ -109,7 +112,6 @@ Open and not checked:
 - The slice side of three hold budgets is thin in flat timing (6.9 ps on `scan_in`, 8.2 ps on the
   record control outputs, 9.7 ps on `scan_out`), while the slice's own sign-off reads 14.3, 45.3
   and 48.1 ps there; flat timing reads the slice's hold a few ps worse than the slice alone does.
-- CI on release 1.1's commits has not been run yet at this commit.
 
 ## Using the repository
 
@@ -118,9 +120,11 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the reference model's unit tests and the X check, the sign-off command's function groups (lock,
-design, testbench, mutants, coverage) at both levels, the slice through placement with its placed-design,
-floorplan and scan checks and the equivalence of its placed netlist with the RTL, and the early
-constraint checks at both levels. `make` builds every result from the committed files, up to the slice's
+design and testbench at both levels, mutants and coverage at the top, whose bench holds the eight
+slices), the slice through placement with its placed-design, floorplan and scan checks and the
+equivalence of its placed netlist with the RTL, and the early constraint checks at both levels; the
+top's early check reads the top's netlist, whose synthesis needs the slice's views, so CI also
+routes the slice and writes its views. `make` builds every result from the committed files, up to the slice's
 views and the placed top; `make signoff` rebuilds both levels to GDS and runs the sign-off command and
 the project's own checks (`RELEASE=1` applies the release bars, `RECORD=1` renews
 `runs/signoff.csv`), and `make handoff` gathers the hand-off files and reports in `build/handoff`
