@@ -508,6 +508,7 @@ module hacc_slice #(
   logic [15:0]          depth;
   logic [7:0]           confidence;
   logic [3:0]           record_confidence;
+  logic                 peak_present;
 
   hacc_slice_peak_final #(
     .WIDTH (BIN_WIDTH)
@@ -518,12 +519,15 @@ module hacc_slice #(
     .count   (peak_count)
   );
 
+  assign peak_present = |peak_count;
+
   hacc_slice_record u_record (
     .window             (peak_window),
     .peak_index         (peak_index),
     .target             (peak_target),
     .confidence_allowed (peak_confidence_allowed),
     .confidence_up      (peak_confidence_up),
+    .peak_present       (peak_present),
     .depth              (depth),
     .confidence         (confidence),
     .record_confidence  (record_confidence)

@@ -42,7 +42,7 @@ module hacc_ahb_regs (
   input  logic        noshift_set
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4841_4301;
+  localparam logic [31:0] ID_VALUE = 32'h4841_4302;
 
   localparam logic [2:0] REG_ID = 3'd0;
   localparam logic [2:0] REG_CTRL = 3'd1;
