@@ -4,7 +4,9 @@ FLOW_HOME ?= /opt/orfs/flow
 
 EQUIV_DIR := build/eqcheck
 EQUIV_THREADS := 8
-EQUIV_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+# The placed slice is the ECO's base, so it is proved against release 1.1's RTL, the
+# patched copy under build/base.
+EQUIV_RTL := $(SLICE_RTL)
 
 # The slice flow's results. The stages of its synthesis guide the proof.
 EQUIV_SLICE_SYNTH := build/hacc_slice/synth/hacc_slice.v
