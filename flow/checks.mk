@@ -33,7 +33,7 @@ ifdef FLAT_TOP_LAYOUT
 	mkdir -p $(FLAT_DIR)/top
 	FLOW_HOME=$(FLOW_HOME) FLAT_LAYOUT=$(FLAT_TOP_LAYOUT) \
 	  FLAT_NETLIST_OUT=$(FLAT_TOP_NETLIST) FLAT_SPEF_OUT=$(FLAT_TOP_SPEF) \
-	  FLAT_BLOCK_LIBS="$(TOP_SLICE_VIEWS)/hacc_slice_ss.lib $(READOUT)/zone_readout_ss.lib" \
+	  FLAT_BLOCK_LIBS="$(SLICE_RELEASE_VIEWS)/hacc_slice_ss.lib $(READOUT)/zone_readout_ss.lib" \
 	  $(PNR_SCRIPT) scripts/flat_timing/top_parasitics.tcl > $(FLAT_DIR)/top/parasitics.log 2>&1 \
 	  || { tail -n 5 $(FLAT_DIR)/top/parasitics.log; echo "FLAT TIMING FAIL: no netlist or parasitics"; exit 1; }
 	grep -h '^parasitics of' $(FLAT_DIR)/top/parasitics.log
@@ -68,7 +68,7 @@ macro-ir:
 	FLOW_HOME=$(FLOW_HOME) IR_LAYOUT=$(MACRO_IR_LAYOUT) IR_SOURCES=$(TOP_BUMPS)/sources.tcl \
 	  IR_SDC=constraints/hacc_top.sdc IR_OUT=$(MACRO_IR_DIR) \
 	  IR_LEFS="$(TOP_IMAGE_LEFS) $(ASAP7)/lef/fakeram_256x128.lef" \
-	  IR_BLOCK_LIBS="$(TOP_SLICE_VIEWS)/hacc_slice_tt.lib $(READOUT)/zone_readout_tt.lib" \
+	  IR_BLOCK_LIBS="$(SLICE_RELEASE_VIEWS)/hacc_slice_tt.lib $(READOUT)/zone_readout_tt.lib" \
 	  IR_BLOCK_MW="$(MACRO_IR_BLOCK_MW)" IR_MACRO_MW="$(MACRO_IR_MW)" IR_LIMIT_PCT=$(MACRO_IR_LIMIT_PCT) \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/macro_ir/macro_ir.tcl \
 	  > $(MACRO_IR_DIR)/macro_ir.log 2>&1 || status=$$?; \

@@ -25,6 +25,7 @@ USES = [
     ("*.spef", "parasitics extracted from the routed layout"),
     ("*_shift.sdc", "constraints of the scan shift mode"),
     ("*.sdc", "constraints of the functional mode"),
+    ("release_note.rst", "release note: what changed in this release, its views, the ID value and the spares left"),
     ("*_budgets.txt", "slice port budgets against the slice's sign-off clock and the flat timing"),
     ("*_budgets.rst", "the same budgets as an RST table"),
     ("flat_summary.txt", "flat timing of both levels, slack by mode and corner"),

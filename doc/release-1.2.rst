@@ -1,0 +1,55 @@
+HACC release 1.2
+================
+
+Release 1.2 is an ECO on the signed-off layouts of release 1.1 (f8105e4). It changes two things
+that a chip team sees:
+
+* The confidence of a pixel grows only when the merged peak count is 1 or more, so a pixel that
+  receives no photon keeps confidence 0 instead of reaching 15 at the window base (the
+  specification's Peak, confidence and metadata).
+* The ID register reads 0x48414302. Its low byte is the revision, 0x01 in releases 1.0 and 1.1 and
+  0x02 from release 1.2 on (the interface's register map).
+
+Everything else is release 1.1's: the RTL of every other module, the testbench's other runs, the
+floorplan, the power grid, the clock trees, the placement of every release 1.1 cell, and the
+slice's LEF abstract and pins.
+
+How the release is built
+------------------------
+
+``rtl/`` holds release 1.2's RTL. ``make`` first restores release 1.1's RTL of the two changed
+modules in a copy (``eco/release-1.1.patch``, applied under ``build/base``) and builds both levels'
+release 1.1 layouts from it, to the final DEF with fill and taps. The top's base is built against
+the base slice views, never against the patched ones. The ECO stage (``flow/eco``) then works on
+each level's final DEF:
+
+#. ``edit.tcl`` applies the level's patch (``eco/hacc_slice.tcl``, ``eco/hacc_top.tcl``): spare
+   cells, and at the slice new cells, are connected to named nets of the base and loads move onto
+   their outputs.
+#. ``route.tcl`` routes the changed nets in a scratch session in which every other net is special
+   with its wires fixed, on M2 to M4 only. A net that only gains a pin keeps its wires and gets a
+   branch.
+#. ``scripts/eco_splice.py`` puts those wires into the base DEF, whose other nets stay byte for
+   byte, and ``check.tcl`` runs the router's check on the whole result.
+#. The flow's final report and GDS stream run on the result as the flow variant ``eco``. Sign-off,
+   the views, scan shift, flat timing, IR and the hand-off all read that variant.
+
+The frozen check of each level's sign-off compares the final layout with the base's final DEF.
+
+The slice's patch is a placement ECO
+------------------------------------
+
+The zero test needs all ten bits of the merged peak count, which arrive about 820 ps into the
+888.9 ps cycle at the peak stage, while the gates that form the stored and record confidence need
+the result by about 945 ps (``make slice-eco-probe``). A tree of spare NOR2 and NAND2 cells, 15 to
+40 um apart on the spare grid, missed setup by 237 ps, and two new OR5 cells with the spare AO21
+and AO22 beside the loads by 36 ps. The patch that ships adds five cells (two OR5x2 beside the count
+logic and three OAI21x1 beside the confidence gates) on sites that filler cells held, and uses two
+spare inverters. This is a miss of the metal-only target at the slice. The top's patch is
+metal-only.
+
+Release run
+-----------
+
+The release run of release 1.2 is in progress. Its record will give the commit, the verdicts, the
+frozen check's figures, the spares used and left, and the figures against release 1.1's R021.
