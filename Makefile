@@ -257,8 +257,10 @@ slice-eco-probe: $(SLICE_RESULTS)/6_final.def
 	grep -v '^\[\|^read ' $(SLICE_ECO)/probe.rpt | head -40
 slice-eco-views: $(SLICE_RELEASE_VIEW_FILES) $(SLICE_RELEASE_BUDGET_VIEWS)
 
-# ECO_PLACEMENT = 1: the slice's patch adds cells, since no tree of spare cells meets the
-# count's timing (see the release 1.2 run record).
+# The slice's patch adds cells (ECO_PLACEMENT = 1), since no tree of spare cells met the
+# count's timing. SLICE_ECO_PATCH and SLICE_ECO_PLACEMENT repeat an earlier try.
+SLICE_ECO_PATCH ?= eco/hacc_slice.tcl
+SLICE_ECO_PLACEMENT ?= 1
 define eco_route
 	rm -rf $(2)/work
 	mkdir -p $(2)/work
@@ -274,9 +276,9 @@ define eco_route
 	grep '^ECO' $(2)/route_check.log
 endef
 
-$(SLICE_ECO)/final.def: $(call content,$(SLICE_DEF)/final.def eco/hacc_slice.tcl flow/eco/edit.tcl flow/eco/route.tcl \
+$(SLICE_ECO)/final.def: $(call content,$(SLICE_DEF)/final.def $(SLICE_ECO_PATCH) flow/eco/edit.tcl flow/eco/route.tcl \
   flow/eco/check.tcl scripts/eco_splice.py)
-	$(call eco_route,$(SLICE_DEF)/final.def,$(SLICE_ECO),$(SLICE_LEFS),eco/hacc_slice.tcl,1)
+	$(call eco_route,$(SLICE_DEF)/final.def,$(SLICE_ECO),$(SLICE_LEFS),$(SLICE_ECO_PATCH),$(SLICE_ECO_PLACEMENT))
 
 $(SLICE_ECO_RESULTS)/6_1_fill.odb: $(call content,$(SLICE_ECO)/final.def flow/eco/load.tcl $(SLICE_RESULTS)/6_final.def)
 	mkdir -p $(@D)
