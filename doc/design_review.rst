@@ -9,9 +9,10 @@ to S6, and the specification now follows them.
 
 Each row names the bench run or flow run that covers it. Bench runs are selected by name on the
 testbench, and a run can chain several parts with a core reset between them (workload, backpressure,
-core_reset+core_reset_short, ahb_reset, shift_table+frame_advance+stale_table, clear_window, cadence,
-ahb, decay, echo, reset_edges+start_reset_edge, late_table+switch_edges). Every part also runs alone
-under its own name. Whether a run passes is kept in the results table of the repository's README.
+core_reset+core_reset_short+stale_ack, ahb_reset+long_hresetn, shift_table+frame_advance+stale_table,
+clear_window, cadence+report_reset, ahb, decay+confidence, echo, reset_edges+start_reset_edge,
+late_table+switch_edges+table_after_reset). Every part also runs alone under its own name. Whether a
+run passes is kept in the results table of the repository's README.
 
 .. list-table::
    :header-rows: 1
@@ -389,6 +390,67 @@ under its own name. Whether a run passes is kept in the results table of the rep
      - None. The copy is the register that takes each START's snapshot, and the reloads keep it equal
        to the registers between STARTs. The mutant in the reload's clear survives for this reason.
      - none (no port shows it)
+   * - S34
+     - An empty pixel gained confidence every burst.
+     - A pixel that receives no photon has every new bin at 0, so its peak is bin 0 with count 0. With
+       a stored last peak bin of 0 and a block shift of 0 or +1 the rule counted that peak as on track.
+       After a CLEAR burst under WINDOW = 320 the pixel gave the records 0x0140_0004, 0x0140_0008 and
+       so on, and record confidence 15 with peak count 0 from the 16th burst on, the CLEAR burst
+       counted.
+     - serious
+     - Confidence grows only when the merged peak count is at least 1, and is 0 otherwise, in W and
+       in the record. Shipped in release 1.2, with ID[7:0] at 0x02, as an ECO on release 1.1's
+       layouts: metal-only at the top, and a placement ECO at the slice (release notes of release
+       1.2, section "The slice's patch is a placement ECO").
+     - confidence (fails on the RTL of release 1.1, where the empty pixels gain one a burst)
+   * - S35
+     - The scope of the new rule was unstated.
+     - The rule tests the merged peak count, not this burst's photons. At k = 0 a single stray count is
+       never removed, and its pixel reaches confidence 15 with peak count 1. At k = 1 to 7 a target that
+       has left keeps gaining until its history has decayed to zero.
+     - minor
+     - Settled in the specification and the integration notes, which state the scope and ask the
+       point-cloud engine to weigh confidence with the peak count. A rule on this burst's echo would
+       need the fresh counts past e8, a change to the pipeline and not an ECO.
+     - confidence (a stray count at k = 0 gives record confidence 15 with peak count 1)
+   * - S36
+     - The ECO could change the base layout unseen.
+     - A frozen start taken before fill is not the layout on the masks, so a frozen check against it
+       cannot show that the patch keeps the released base layers, fill included. The route ECO stage
+       puts a delay cell ahead of each hold endpoint below its margin, which adds cells that the base
+       layers do not have.
+     - serious
+     - The frozen start is the base's final DEF, with fill and taps. The ECO stage routes only the
+       changed nets and adds no delay cell.
+     - the sign-off frozen check at both levels, with cells_added 0 at the top and only the patch's
+       own cells at the slice (the release 1.2 run record)
+   * - S37
+     - The top's base could be rebuilt from the patched slice views.
+     - The patch writes new slice views, and a make run of the top after it takes them as newer than
+       the top's layout. The top's ECO then starts from a rebuilt top, not from the released one.
+     - serious
+     - The top's base is built against release 1.1's slice views, never the patched ones, and the
+       top's ECO starts from that base.
+     - the hash of the base's DEF and a make dry run (the release 1.2 run record)
+   * - S38
+     - The views and the hand-off could come from another layout than the GDS.
+     - Views and hand-off written from a database other than the one streamed to GDS describe a
+       slice or top that is not the one on the masks, and the top is timed against the wrong slice.
+     - serious
+     - The views, the hand-off and the GDS are all written from the ECO's final DEF.
+     - the netlist written from the final DEF compared with the hand-off's (the release 1.2 run
+       record)
+   * - S39
+     - A tap could be too late for the spare cells, or lie behind the record registers.
+     - A tap on a path with little slack cannot be built in time from the spare NAND2, NOR2 and AO
+       cells. A gate behind the record registers lies on the record's way to the slice pins and uses
+       up the port budget of the record outputs.
+     - serious
+     - The slack of each tapped path is read before the patch, and nothing is added behind the
+       record registers. Where the spare cells are too slow, new cells take sites that filler cells
+       held, as at the slice in release 1.2.
+     - the path slack read before the patch and the slice port budget table (the release 1.2 run
+       record)
 
 S7 and S8 came from the first placement of the top, not from a review of the plan. They change the
 architecture, so the changed specification had a review of its own, by reading with nothing run and
@@ -422,5 +484,11 @@ own. With the synchronized reset every output still falls at the reset edge, so 
 transfer while the logic behind it is in reset. A transfer that completed before that edge is lost
 with the reset, like everything else in flight.
 
+S34 is a fault of releases 1.0 and 1.1, and release 1.2 fixes it by an ECO on release 1.1's
+layouts. A review of the ECO's plan found
+the faults of rows S35 to S39. S35 is settled in the documents and checked by the bench. The others
+concern the ECO's flow and are covered by steps recorded in the release 1.2 run record.
+
 S4 and S6 are the worst of the serious findings, because their wrong results are silent. One shifts
-the depths and the other loses a burst.
+the depths and the other loses a burst. S34 is silent as well, since an empty pixel reads as a
+confident point at the window base.

@@ -896,6 +896,15 @@ core reset can cut a burst short, and the next burst starts again at group 0, so
 would shift every later pixel. Word g, lane s, is the pixel at row g[8:3], column 8s + g[2:0] of the
 zone. Holding ``depth_ready`` high keeps the merge at 512 cycles a burst.
 
+A record's confidence counts the bursts in which the pixel's peak stayed within one bin of where the
+block shift predicted it, and it is 0 whenever the merged peak count is 0. It does not tell whether
+this burst's photons hit the peak. A weak history keeps gaining confidence while its peak stays on
+track. With DECAY at k = 0 a single stray count reaches confidence 15 with peak count 1, and at k = 1
+to 7 a target that has left keeps gaining until its history has decayed to zero. The engine must
+therefore weigh confidence with the record's peak count (bits [15:6]) and never take a point on
+confidence alone. A record with confidence 15 and peak count 1 is a stray count, not a target. The
+rule is given in the specification, section "Peak, confidence and metadata".
+
 Motion estimator
 ~~~~~~~~~~~~~~~~
 

@@ -196,8 +196,8 @@ writes.
    * - 0x000
      - ID
      - RO
-     - [31:0] 0x48414301
-     - 0x48414301
+     - [31:8] 0x484143 ("HAC" in ASCII), [7:0] revision
+     - 0x48414302
    * - 0x004
      - CTRL
      - RW
@@ -224,6 +224,10 @@ writes.
      - [0] BUSY, [1] CORE_RESET, [2] CADENCE, [3] NOSHIFT, [4] BUSERR, [15:8] FRAME_COUNT
      - sticky bits 0 and FRAME_COUNT 0 until the core's first status report. BUSY is kept and
        CORE_RESET follows the core.
+
+ID[7:0] is the revision of the block. It reads 0x01 in releases 1.0 and 1.1 and 0x02 from release
+1.2 on, so ID reads 0x48414302. Release 1.2 changes the confidence rule, under which a pixel with
+peak count 0 now has confidence 0 (specification, section "Peak, confidence and metadata").
 
 STATUS fields:
 

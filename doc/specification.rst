@@ -406,8 +406,8 @@ n[peak]. The metadata written with W are:
      - this burst's peak and peak count
      - this burst's peak and peak count
    * - confidence
-     - min(confidence + 1, 255) if the stored last peak bin + s lies in 0..31 and the new peak is
-       within one bin of it, else 0
+     - min(confidence + 1, 255) if the new peak count is at least 1, the stored last peak bin + s
+       lies in 0..31 and the new peak is within one bin of it, else 0
      - 0
    * - frames since reset
      - min(frames + 1, 255)
@@ -418,6 +418,24 @@ n[peak]. The metadata written with W are:
 
 A static echo at bin 12 under a zero shift gains one confidence a burst. Under a shift of +2 the
 predicted peak is 14, and a peak at 13, 14 or 15 counts as the same target.
+
+A pixel that receives no photon has every new bin at 0, so its peak is bin 0 with count 0. With a
+stored last peak bin of 0 and a shift of 0 or +1 that peak lies within one bin of the prediction, and
+without the peak count term an empty pixel would reach record confidence 15 after 15 bursts (releases
+1.0 and 1.1 did). With the term its confidence stays 0 in W and in the record. Under WINDOW = 320 an
+empty pixel gives the record 0x0140_0002 in its CLEAR burst and 0x0140_0000 in every burst after
+it, whatever its shift. A single count a burst at the predicted bin gains one confidence a burst, like
+any other echo, and a peak count that decays from 1 to 0 sets the confidence back to 0.
+
+The term tests the merged peak count, not the photons of this burst, so a weak history still gains
+confidence while its peak stays on track. At k = 0 nothing is ever removed, and a single stray count
+keeps its pixel on track for good. A stray count at bin 9 in the CLEAR burst under WINDOW = 320 and
+a zero shift gives the record 0x0149_0042 in that burst, and the confidence rises by one a burst to
+0x0149_007C (peak count 1, confidence 15) from the 15th burst after it. At k = 1 to 7 a target that
+has left keeps gaining confidence until its history has decayed to zero. The fresh counts are not
+carried beyond e8, where the new bins are selected, so a rule on this burst's own echo would be a
+change to the pipeline and not an ECO on the release 1.1 layouts. Confidence must therefore be read
+together with the record's peak count (see the integration notes, section "Point-cloud engine").
 
 Record
 ~~~~~~

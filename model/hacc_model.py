@@ -104,7 +104,8 @@ def merge_pixel(history, fresh, shift, config, dither, dropped=False, width=10):
         base, frames = history.base, min(history.frames + 1, 255)
         expected = history.peak_bin + shift
         on_track = 0 <= expected < BINS and abs(peak - expected) <= 1
-        confidence = min(history.confidence + 1, 255) if on_track else 0
+        # An empty history peaks at bin 0 with count 0, which looks on track at a shift of 0 or +1.
+        confidence = min(history.confidence + 1, 255) if on_track and bins[peak] >= 1 else 0
 
     written = History(bins, base, peak, bins[peak], confidence, frames)
     return written, make_record(written, reset, width)

@@ -127,3 +127,64 @@ def test_depth_stream_and_dropped_read():
     word, _ = stream[512 + 5]
     assert word & 0x2 and not stream[512 + 6][0] & 0x2 and top.cadence
     assert stream[512 + 6][0] & 0xFFFFFFFF == (7 + 6) << 16 | (100 - (101 >> 3) + 100) << 6 | 1 << 2
+
+
+def confidence_of(record):
+    return record >> 2 & 0xF
+
+
+def run_bursts(stored, fresh, shift, config, bursts, first_burst=0):
+    """Records and written words of the same fresh counts over several bursts."""
+    records, words = [], []
+    for burst in range(bursts):
+        stored, record = hacc.merge_pixel(stored, fresh(burst), shift, config, (first_burst + burst) & 0x7F)
+        records.append(record)
+        words.append(stored)
+    return records, words
+
+
+@pytest.mark.parametrize("shift", [0, 1])
+def test_empty_pixel_never_gains_confidence(shift):
+    stored, record = hacc.merge_pixel(None, [0] * hacc.BINS, 0, hacc.Config(clear=1, window=0), 0)
+    assert record == 0x2
+    records, words = run_bursts(stored, lambda burst: [0] * hacc.BINS, shift, hacc.Config(window=0), 24, 1)
+    assert records == [0] * 24
+    assert all(word.confidence == 0 and word.peak_bin == 0 and word.peak_count == 0 for word in words)
+
+
+@pytest.mark.parametrize("shift", [0, 1])
+def test_single_count_at_predicted_bin_gains(shift):
+    stored, _ = hacc.merge_pixel(None, spike(5, 1), 0, hacc.Config(clear=1, window=320), 0)
+    records, words = run_bursts(stored, lambda burst: spike(5 + shift * (burst + 1), 1), shift, MERGE, 20, 1)
+    assert [word.peak_bin for word in words] == [5 + shift * (burst + 1) for burst in range(20)]
+    assert [word.confidence for word in words] == list(range(1, 21))
+    assert [confidence_of(record) for record in records] == [min(burst + 1, 15) for burst in range(20)]
+
+
+@pytest.mark.parametrize("shift, last_peak", [(0, 1), (1, 0)])
+def test_peak_count_falling_to_zero_drops_confidence(shift, last_peak):
+    stored = history(spike(last_peak, 1), peak_bin=last_peak, peak_count=1, confidence=7, frames=8)
+    written, record = hacc.merge_pixel(stored, [0] * hacc.BINS, shift, hacc.Config(decay=1, window=320), 1)
+    assert written.bins == (0,) * hacc.BINS and written.peak_bin == 0
+    assert written.confidence == 0 and record == 320 << 16
+    written, _ = hacc.merge_pixel(stored, [0] * hacc.BINS, shift, hacc.Config(decay=1, window=320), 0)
+    assert written.peak_count == 1 and written.confidence == 8
+
+
+def test_stray_count_at_decay_zero_reaches_fifteen():
+    stored, record = hacc.merge_pixel(None, spike(9, 1), 0, hacc.Config(clear=1, decay=0, window=320), 0)
+    assert record == (320 + 9) << 16 | 1 << 6 | 0x2
+    config = hacc.Config(decay=0, window=320)
+    records, words = run_bursts(stored, lambda burst: [0] * hacc.BINS, 0, config, 20, 1)
+    assert records == [(320 + 9) << 16 | 1 << 6 | min(burst + 1, 15) << 2 for burst in range(20)]
+    assert words[-1].confidence == 20 and words[-1].peak_count == 1
+
+
+def test_departed_target_gains_until_decayed():
+    stored = history(spike(20, 40), peak_bin=20, peak_count=40, confidence=2, frames=3)
+    _, words = run_bursts(stored, lambda burst: [0] * hacc.BINS, 0, hacc.Config(decay=1, window=320), 10)
+    counts = [word.peak_count for word in words]
+    last = max(burst for burst, count in enumerate(counts) if count > 0)
+    assert last < len(words) - 1
+    assert [word.confidence for word in words[:last + 1]] == list(range(3, last + 4))
+    assert all(word.confidence == 0 and word.peak_count == 0 for word in words[last + 1:])

@@ -110,8 +110,9 @@ package hacc_tb_pkg;
       confidence = 0;
       frames = 1;
     end else begin
+      // An empty history peaks at bin 0 with count 0, so the count must be at least 1 to be on track.
       expected = last_peak + shift;
-      if (expected >= 0 && expected < BINS && peak - expected <= 1 && expected - peak <= 1)
+      if (expected >= 0 && expected < BINS && peak - expected <= 1 && expected - peak <= 1 && merged[peak] >= 1)
         confidence = confidence < 255 ? confidence + 1 : 255;
       else
         confidence = 0;

@@ -196,6 +196,7 @@ module hacc_top_tb;
   end
 
   logic [383:0] history [LANES][GROUPS];
+  logic [255:0] depth_words [GROUPS];
   bit known [LANES][GROUPS];
 
   initial
@@ -414,6 +415,7 @@ module hacc_top_tb;
       burst.resets += record[1];
       burst.saturated += record[0];
     end
+    depth_words[group] = word;
     for (int lane = 0; lane < LANES; lane++)
       if (word[32 * lane +: 32] !== expected[32 * lane +: 32])
         fail($sformatf("burst %0d group %0d lane %0d: expected %s, got %s", burst.number, group, lane,
@@ -1504,7 +1506,7 @@ module hacc_top_tb;
       if (results.size() == 7 && (results[3].data !== 32'h3 || results[4].data !== 32'h0 || results[6].data !== 32'h3333))
         fail($sformatf("after hresetn DECAY reads %h, WINDOW %h and then %h: expected 3, 0 and 3333",
                        results[3].data, results[4].data, results[6].data));
-      bus_expect(ID, 32'h48414301);
+      bus_expect(ID, 32'h48414302);
       bus_expect(CTRL, 32'h0);
       bus_expect(DECAY, 32'h3);
       bus_expect(OCC_MASS, 32'd64);
@@ -1714,7 +1716,7 @@ module hacc_top_tb;
       make_scene(0);
 
       // reset values
-      bus_expect(ID, 32'h48414301);
+      bus_expect(ID, 32'h48414302);
       bus_expect(CTRL, 32'h0);
       bus_expect(DECAY, 32'h3);
       bus_expect(OCC_MASS, 32'd64);
@@ -1750,7 +1752,7 @@ module hacc_top_tb;
       bus_expect_error(1, ID, 2);
       bus_expect(DECAY, 32'h5);
       bus_expect(OCC_MASS, 32'h155);
-      bus_expect(ID, 32'h48414301);
+      bus_expect(ID, 32'h48414302);
       bus_expect(STATUS, 32'h10);
       bus_write(STATUS, 32'h10);
       bus_expect(STATUS, 32'h0);
@@ -1899,6 +1901,156 @@ module hacc_top_tb;
       if (step == 10 && (weak_low < 1 || weak_high > 3))
         fail($sformatf("one count a burst at k = 1 settles at %0d..%0d, not near 2", weak_low, weak_high));
     endfunction
+
+    // Confidence scene. Block rows 0 to 3 stand still and rows 4 to 7 move one bin a burst up to the
+    // probe. Each pixel is empty, tracks one count a burst at its predicted bin, holds one count until
+    // decay removes it at the drop, keeps a stray count from the CLEAR burst, or tracks a peak whose count
+    // passes every power of two up to 512. Decay is off until the drop. At the probe the empty, falling
+    // and stray pixels get one count at their predicted bin, so their records show the stored confidence
+    // plus one. After the probe every block stands still and the two tracking kinds go on until their
+    // confidence has passed 128.
+    localparam int TRACK = 11;
+    localparam int FALL = 12;
+    localparam int STRAY = 13;
+    localparam int RISING = 14;
+    localparam int CONFIDENCE_DROP = 21;
+    localparam int CONFIDENCE_PROBE = 23;
+    localparam int CONFIDENCE_LAST = 130;
+
+    function int confidence_kind(input int lane, input int group);
+      int kinds [5] = '{EMPTY, TRACK, FALL, STRAY, RISING};
+      return kinds[(lane + group) % 5];
+    endfunction
+
+    function int confidence_shift(input int group, input int step);
+      return group >= GROUPS / 2 && step <= CONFIDENCE_PROBE ? 1 : 0;
+    endfunction
+
+    // bins moved by the block shifts up to the step
+    function int confidence_moved(input int group, input int step);
+      return group >= GROUPS / 2 ? (step < CONFIDENCE_PROBE ? step : CONFIDENCE_PROBE) : 0;
+    endfunction
+
+    // One bin of fresh counts, or none (bin -1). The FALL pixels hold their count at bin 1 when still, and
+    // at bin 0 when moving, where the count is renewed every burst. Both peak at bin 0 with count 0 after
+    // the drop, within one bin of the prediction. The RISING pixels add up to 1, 2, 4 ... 256, 511 and 512.
+    function void confidence_fresh(input int kind, input int group, input int step, output int bin, output int count);
+      int moving;
+      moving = group >= GROUPS / 2;
+      bin = -1;
+      count = 1;
+      case (kind)
+        TRACK: bin = 3 + confidence_moved(group, step);
+        FALL: if (step < CONFIDENCE_DROP && (moving || step == 0)) bin = 1 - moving;
+        STRAY: if (step == 0) bin = 9;
+        RISING: if (step <= 10 || step > CONFIDENCE_PROBE) begin
+          bin = 5 + confidence_moved(group, step);
+          count = step == 0 || step >= 10 ? 1 : step == 9 ? 255 : 1 << (step - 1);
+        end
+        default: ;
+      endcase
+      if (step == CONFIDENCE_PROBE && kind != TRACK && kind != RISING) begin
+        bin = moving;
+        count = 1;
+      end
+    endfunction
+
+    function void fill_confidence(input int unsigned tag, input int step);
+      for (int lane = 0; lane < LANES; lane++)
+        for (int group = 0; group < GROUPS; group++) begin
+          int bin, count;
+          confidence_fresh(confidence_kind(lane, group), group, step, bin, count);
+          fresh[tag % SLOTS][group][256 * lane +: 256] = '0;
+          if (bin >= 0)
+            fresh[tag % SLOTS][group][256 * lane + 8 * bin +: 8] = 8'(count);
+        end
+    endfunction
+
+    // expected record of each kind, worked out by hand, with the TRACK and RISING peak counts in peaks
+    function logic [31:0] confidence_record(input int kind, input int group, input int step, input int peaks [2]);
+      int moving, bin, count, confidence;
+      moving = group >= GROUPS / 2;
+      bin = 0;
+      count = 0;
+      confidence = 0;
+      if (kind == TRACK || kind == RISING) begin
+        bin = (kind == TRACK ? 3 : 5) + confidence_moved(group, step);
+        count = peaks[kind == RISING];
+        confidence = step;
+      end else if (step == CONFIDENCE_PROBE) begin
+        bin = moving;
+        count = 1;
+        confidence = 1;
+      end else if (step < CONFIDENCE_DROP && kind == FALL) begin
+        bin = 1 - moving;
+        count = 1;
+        confidence = step;
+      end else if (step < CONFIDENCE_DROP && kind == STRAY) begin
+        bin = 9 + confidence_moved(group, step);
+        count = 1;
+        confidence = step;
+      end
+      return {16'(320 + bin), 10'(count), confidence > 15 ? 4'd15 : 4'(confidence), step == 0, 1'b0};
+    endfunction
+
+    task run_confidence();
+      int shifts [BLOCKS];
+      Burst burst;
+      int peaks [2];
+      for (int step = 0; step <= CONFIDENCE_LAST; step++) begin
+        config_t value;
+        value = settings(step == 0, step >= CONFIDENCE_DROP ? 1 : 0, 64, 320, step & 15);
+        if (step != 0) begin
+          for (int block = 0; block < BLOCKS; block++)
+            shifts[block] = confidence_shift(64 * (block / 8), step);
+          queue_table(shifts, step & 15);
+          wait_shift_queue_empty();
+        end
+        shift_pause = 1;
+        wait_clk(2);
+        burst = new_burst(value);
+        fill_confidence(burst.tag, step);
+        configure(value);
+        bus_write(CTRL, ctrl_word(value));
+        resume_shifts(burst);
+        if (step == CONFIDENCE_DROP && burst.dither % 2 != 1)
+          fail($sformatf("the drop burst has dither %0d; it needs an odd one to clear a count of 1", burst.dither));
+        wait_done(burst);
+        if (step != 0 && burst.noshift)
+          fail($sformatf("confidence step %0d ran without its table", step));
+
+        // the tracked peaks: no decay up to the drop, then k = 1 at the burst's dither
+        for (int index = 0; index < 2; index++) begin
+          int bin, count;
+          confidence_fresh(index == 0 ? TRACK : RISING, 0, step, bin, count);
+          if (bin < 0)
+            count = 0;
+          if (step == 0)
+            peaks[index] = count;
+          else if (value.decay == 0)
+            peaks[index] += count;
+          else
+            peaks[index] = peaks[index] - ((peaks[index] + (burst.dither & 1)) >> 1) + count;
+        end
+
+        // After the probe only the tracking kinds have a hand-worked record. The scoreboard checks them all.
+        for (int group = 0; group < GROUPS; group++)
+          for (int lane = 0; lane < LANES; lane++) begin
+            logic [31:0] expected;
+            int kind;
+            kind = confidence_kind(lane, group);
+            if (step > CONFIDENCE_PROBE && kind != TRACK && kind != RISING)
+              continue;
+            expected = confidence_record(kind, group, step, peaks);
+            if (depth_words[group][32 * lane +: 32] !== expected)
+              fail($sformatf("confidence step %0d group %0d lane %0d: expected %s, got %s", step, group, lane,
+                             fields(expected), fields(depth_words[group][32 * lane +: 32])));
+          end
+        if (step == 0)
+          check_status();
+      end
+      check_status();
+    endtask
 
     // Echo pairs. Each pixel holds a winner and a runner-up that would also win if the one comparison
     // between them were lost, and the runner-up ties the winner when it comes later. The other burst holds
@@ -3528,6 +3680,7 @@ module hacc_top_tb;
         "cadence": stimulus.run_cadence();
         "ahb": stimulus.run_ahb();
         "decay": stimulus.run_decay();
+        "confidence": stimulus.run_confidence();
         "echo": stimulus.run_echo();
         "reset_edges": stimulus.run_reset_edges();
         "late_table": stimulus.run_late_table();
