@@ -328,3 +328,26 @@ estimated wires and an ideal clock. A record of each run is linked from the firs
      - drc passed, router check passed
      - 21,952 synthesized, 51,228 placed, 800 spare
      - 8,066 cells
+   * - `R022 <r022-eco-tries.rst>`_
+     - 03d5160
+     - slice
+     - release 1.2 ECO tries on the base's final layout: spare cells only -237.2 (final report); the
+       placement ECO that ships, sign-off slack +32.7, frozen, equiv and rtl pass
+     - +32.7 (try 1 -237.2)
+     - 0 (try 1 -2,699)
+     - +9.8
+     - not run (ECO route of 21 nets)
+     - router check 0 violations
+     - 5 added, 2 spares used
+     - as R021
+   * - `R022 <r022-eco-tries.rst>`_
+     - 03d5160
+     - top
+     - release 1.2 metal-only ECO (ID revision): frozen, equiv pass, 0 cells added, 7 nets rerouted
+     - +49.9
+     - 0
+     - +12.9
+     - not run (ECO route of 7 nets)
+     - router check 0 violations
+     - 0 added, 2 spares used
+     - as R021
