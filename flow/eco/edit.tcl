@@ -97,6 +97,19 @@ proc eco_new_net {name} {
   return $name
 }
 
+# Supply pins of a cell that the patch places, on the supply nets of the same name
+proc eco_supply {inst} {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} continue
+    set net [[ord::get_db_block] findNet [[$iterm getMTerm] getName]]
+    if {$net eq "NULL" || ![$net isSpecial]} {
+      utl::error ECO 14 "no supply net for [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    $iterm connect $net
+  }
+}
+
 # A new cell in a placement ECO, on the filler sites nearest to a cell of the base. The
 # fillers under it are removed, and the sites that they leave free get 1-site fillers.
 set added_cells {}
@@ -160,6 +173,7 @@ proc eco_add_cell {name master_name near} {
         $fill setOrient [$row getOrient]
         $fill setLocation $fx [$box yMin]
         $fill setPlacementStatus PLACED
+        eco_supply $fill
       }
     }
     lappend removed_fillers [$filler getName]
@@ -169,6 +183,7 @@ proc eco_add_cell {name master_name near} {
   $inst setOrient [$row getOrient]
   $inst setLocation $place [$box yMin]
   $inst setPlacementStatus PLACED
+  eco_supply $inst
   lappend added_cells [list $name $master_name [expr {$place / 1000.0}] [expr {[$box yMin] / 1000.0}]]
   return $name
 }
