@@ -849,19 +849,26 @@ flop's clock pin is on ``clk``, so it is already a sink of the clock tree. Insta
 ``spare_gN_tie``. The specification gives the grid in full (``doc/specification.rst``, Spare
 cells).
 
-A metal-only ECO starts from the routed database and changes no cell and no placement:
+A metal-only ECO starts from the level's final layout, fill and taps in, and changes no cell and
+no placement. Release 1.2 made one at the top and wrote its flow as the template for the next
+(``flow/eco``, with the level's patch in ``eco/``):
 
-#. Pick the groups nearest to the nets of the fix, by the location of their cells. A 2:1
-   multiplexer is the group's ``AO22x1`` with its inverter on the select.
-#. Clear dont_touch on the spare cells that the fix uses and on their tie net
-   (``unset_dont_touch``), because the database refuses to rewire a dont_touch cell or net.
-#. Disconnect each input that the fix uses from ``spare_gN_tie`` and connect it, and the output,
-   to the fix's nets. Inputs left over stay tied. A used flop takes its D input and ``QN``.
-#. Route incrementally: start an incremental global route, remove the wires of every touched net,
-   end the incremental route and run the detailed router. The base layers stay as they are.
-#. Time, extract and sign off the level again. A check of the frozen layout takes ``spare_*`` as
-   an exception, with the fix as the reason, so that beyond the spare cells it reports only the
-   design cells that the fix reconnects.
+#. Read the slack on the base where the fix taps it (``make slice-eco-probe``, ``make
+   top-eco-probe`` with the level's probe file in ``eco/``), and pick the groups nearest to the
+   fix's nets from that. A 2:1 multiplexer is the group's ``AO22x1`` with its inverter on the select.
+#. Write the patch as calls of ``eco_connect`` (a spare pin to a net, taking an input off
+   ``spare_gN_tie``), ``eco_new_net`` and ``eco_move`` (a load onto a spare's output). Inputs left
+   over stay tied. A used flop takes its D input and ``QN``.
+#. ``make slice-eco`` or ``make top-eco`` applies it to the final DEF, routes only the changed nets
+   on M2 to M4 with every other wire held, splices them into the DEF, runs the router's check and
+   the flow's final report and GDS stream on the result.
+#. Sign off the level with a ``[frozen]`` table whose start is the base's final DEF, keeping
+   ``base_layers``, the pins, the outline and the clock tree, and listing the layers that must not
+   change. No exception is needed for the spare cells.
+
+When no tree of spare cells meets timing, as at the slice in release 1.2, the patch adds cells with
+``eco_add_cell`` on sites that filler cells hold (``ECO_PLACEMENT = 1``), and the frozen table keeps
+``placement`` in place of ``base_layers``.
 
 As an example, a fix that makes a register take ``new_data`` in place of its old input ``old_data``
 while ``sel`` is high cuts the register's D input from ``old_data`` and drives it from the nearest

@@ -48,6 +48,30 @@ logic and three OAI21x1 beside the confidence gates) on sites that filler cells 
 spare inverters. This is a miss of the metal-only target at the slice. The top's patch is
 metal-only.
 
+For chip integration
+--------------------
+
+Views that change in release 1.2:
+
+* Slice: GDS, Liberty at SS, TT and FF, the budget views, netlist, SPEF, DEF and database.
+* Top: GDS (which holds the patched slices), Liberty at SS, TT and FF, netlist, SPEF, DEF and
+  database.
+
+Views that do not change: the slice's LEF abstract and pins (compared pin by pin with release 1.1's
+abstract, ``scripts/same_abstract.py``; the file lists the two supply pins first, because the ECO
+layout was read back from DEF), the top's pins and outline, the readout macro's views and every SDC.
+A top that placed release 1.1's slice abstract takes release 1.2's slices unchanged.
+
+The ID register reads 0x48414302, so software tells release 1.2 parts from earlier ones by ID[7:0].
+
+Masks. At the top, only M1 to M4 and V1 to V3 change (the frozen check holds M5 to M9 and V4 to V8
+unchanged). In the slice the same metal layers change, and the five new cells also change the
+device layers at their sites. M5, M6, V4 and V5 of the slice are unchanged.
+
+Spare cells left: 318 of 320 in each slice (both inverters used are in groups 22 and 24) and 798 of
+800 at the top (the XOR2 of group 5 and the AO22 of group 12 are used). ``runs/r022-eco-tries.rst``
+lists each spare's nets.
+
 Release run
 -----------
 
