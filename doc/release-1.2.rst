@@ -1,7 +1,8 @@
 HACC release 1.2
 ================
 
-Release 1.2 is an ECO on the signed-off layouts of release 1.1 (f8105e4). It changes two things
+Release 1.2 is commit c42427b, an ECO on the signed-off layouts of release 1.1 (f8105e4), signed
+off by the release run R024. It changes two things
 that a chip team sees:
 
 * The confidence of a pixel grows only when the merged peak count is 1 or more, so a pixel that
@@ -72,8 +73,62 @@ Spare cells left: 318 of 320 in each slice (both inverters used are in groups 22
 800 at the top (the XOR2 of group 5 and the AO22 of group 12 are used). ``runs/r022-eco-tries.rst``
 lists each spare's nets.
 
-Release run
------------
+Sign-off
+--------
 
-The release run of release 1.2 is in progress. Its record will give the commit, the verdicts, the
-frozen check's figures, the spares used and left, and the figures against release 1.1's R021.
+The release run R024 made ``make signoff RELEASE=1 THREADS=8`` and then ``make handoff`` from a
+fresh clone of c42427b, with ``build/`` linked to an empty folder. The sign-off command ran with its
+release bars at both levels and compared the figures with ``runs/signoff.csv`` as the recorded run
+R023 had renewed it. Both levels passed (``SIGNOFF PASS hacc_slice: 30 passed``, ``SIGNOFF PASS
+hacc_top: 32 passed``), every own check passed and ``make handoff`` passed. The record is
+``runs/r024-release-run.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice R021
+     - Slice R024
+     - Top R021
+     - Top R024
+   * - Setup WNS at SS, func
+     - +44.8 ps
+     - +32.7 ps
+     - +49.9 ps
+     - +49.9 ps
+   * - Hold WNS at FF
+     - +9.8 ps
+     - +9.8 ps
+     - +12.9 ps
+     - +12.9 ps
+   * - Flat timing, func setup / hold
+     - \-
+     - \-
+     - +31.0 / +12.0 ps
+     - +13.3 / +8.2 ps
+   * - Least slice budget margin, top side / slice side
+     - \-
+     - \-
+     - +18.4 / +6.9 ps
+     - +19.0 / +7.0 ps
+   * - Frozen check: cells added / removed / resized / moved, nets rerouted
+     - \-
+     - 5 / 0 / 0 / 0, 21
+     - \-
+     - 0 / 0 / 0 / 0, 7
+   * - Spare cells used / left
+     - 0 / 320
+     - 2 / 318
+     - 0 / 800
+     - 2 / 798
+   * - Power
+     - 49.9 mW
+     - 49.9 mW
+     - 463.3 mW
+     - 463.3 mW
+
+The slice's setup falls by 12.1 ps, on the new path from the peak count through the zero test to
+``write_confidence[3]``; flat timing reads the same path. Flat hold falls at the ``depth_data``
+ports, where the SDC's reference register moved and with it the common clock path (R022). Latency
+(12 cycles), merge time (512 cycles), IR and the readout macro's own IR are release 1.1's.
+

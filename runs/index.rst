@@ -351,3 +351,38 @@ estimated wires and an ideal clock. A record of each run is linked from the firs
      - router check 0 violations
      - 0 added, 2 spares used
      - as R021
+   * - `R023 <r024-release-run.rst>`_
+     - dada165
+     - both
+     - recorded whole sign-off of release 1.2 (``make signoff RECORD=1``): SIGNOFF PASS at both
+       levels, own checks pass; renews ``runs/signoff.csv``
+     - +32.7 (slice), +49.9 (top), flat +13.3
+     - 0
+     - +9.8 (slice), +12.9 (top), flat +8.2
+     - not run (ECO)
+     - drc passed, router check passed
+     - as R024
+     - as R024
+   * - `R024 <r024-release-run.rst>`_
+     - c42427b
+     - slice
+     - the release run of release 1.2: whole sign-off with the release bars, SIGNOFF PASS (30 checks)
+     - +32.7
+     - 0
+     - +9.8
+     - not run (ECO of 21 nets)
+     - drc passed, router check passed
+     - 18,235 synthesized, 24,995 placed (320 spare, 5 added by the ECO)
+     - 3,716 cells in a 22,301 core
+   * - `R024 <r024-release-run.rst>`_
+     - c42427b
+     - top
+     - the same run: whole sign-off with the release bars, SIGNOFF PASS (32 checks), own checks and
+       ``make handoff`` pass; release 1.2
+     - +49.9 (flat +13.3)
+     - 0
+     - +12.9 (flat +8.2)
+     - not run (ECO of 7 nets)
+     - drc passed, router check passed
+     - 21,923 synthesized, 52,028 placed (800 spare)
+     - 8,066 cells
