@@ -323,6 +323,14 @@ slice-readme-image: $(SLICE_DEF)/final.def
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/slice/save_image.tcl \
 	  > $(SLICE)/readme_image.log 2>&1
 
+# Picture of the slice's ECO: the count logic (south) and the confidence gates (north),
+# 0.1 um a pixel, with the ECO's new nets highlighted
+.PHONY: slice-eco-image
+slice-eco-image: $(SLICE_RELEASE_DEF)
+	LAYOUT_LEFS="$(SLICE_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=doc/images/hacc_slice_eco.png IMAGE_RESOLUTION=0.1 \
+	  IMAGE_AREA="50 114 82 160" IMAGE_NETS="eco_*" QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/slice/save_image.tcl \
+	  > $(SLICE)/eco_image.log 2>&1
+
 # Top level, and the own checks, which read the released (ECO) layouts of both levels
 -include flow/top/top.mk
 FLAT_TOP_NETLIST ?= $(TOP_ECO_RESULTS)/6_final.v

@@ -49,6 +49,13 @@ logic and three OAI21x1 beside the confidence gates) on sites that filler cells 
 spare inverters. This is a miss of the metal-only target at the slice. The top's patch is
 metal-only.
 
+.. image:: images/hacc_slice_eco.png
+   :width: 240
+
+The slice's ECO nets (highlighted), from the new OR5 cells beside the count logic (south) to the
+gates beside the confidence registers (north, east of the SRAM field), 32 x 46 um of the die, drawn
+by ``make slice-eco-image`` from the ECO layout whose DEF hash equals that of the release run R024.
+
 For chip integration
 --------------------
 
