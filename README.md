@@ -40,7 +40,7 @@ patch of spare cells met timing (R022).
 Every figure below comes from the release run R024 of release 1.2: `make signoff RELEASE=1` and
 then `make handoff` from a fresh clone of c42427b with an empty build folder, which built both
 levels' release 1.1 layouts from RTL to GDS, the ECO of each, ran the sign-off command with its
-release bars at both levels and every own check. Later commits change records and documents only.
+release bars at both levels and every own check. Later commits change records and documents, and add the make target of the ECO picture.
 Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with
 parasitics extracted from the routed layouts. Release 1.1's figures (R021) stand in brackets where
 they differ.
@@ -76,7 +76,9 @@ timing, and the power and IR at the SRAMs and the macro.
 Release 1.0 is signed off (R014), release 1.1 by R021 at f8105e4, and release 1.2 by its release run
 R024 at commit c42427b: SIGNOFF PASS at both levels under the sign-off command's release bars, every
 own check passing and `make handoff` passing (`runs/r024-release-run.rst`). Later commits change
-records and documents only.
+records and documents, and add `make slice-eco-image`, which draws the picture of the slice's ECO
+nets in the release notes. CI (`.ci/run` with an empty HOME, on a fresh clone with no build folder)
+passed at b2582ab in 10 minutes 8 seconds.
 
 Closed in release 1.2:
 
