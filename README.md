@@ -78,7 +78,8 @@ R024 at commit c42427b: SIGNOFF PASS at both levels under the sign-off command's
 own check passing and `make handoff` passing (`runs/r024-release-run.rst`). Later commits change
 records and documents, and add `make slice-eco-image`, which draws the picture of the slice's ECO
 nets in the release notes. CI (`.ci/run` with an empty HOME, on a fresh clone with no build folder)
-passed at b2582ab in 10 minutes 8 seconds.
+passed at b2582ab (10 minutes 8 seconds), 2e7f983 (8 minutes 17 seconds) and 0b7dbca (9 minutes 38
+seconds); the commit after 0b7dbca changes this README alone.
 
 Closed in release 1.2:
 
