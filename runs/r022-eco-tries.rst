@@ -33,7 +33,7 @@ Slice tries
 -----------
 
 Each try was laid out by the ECO stage and judged by the flow's final report on the ECO layout
-(laypnr's extraction, which reads setup about 12 to 19 ps worse than sign-off here).
+(the layout tool's extraction, which reads setup about 12 to 19 ps worse than sign-off here).
 
 .. list-table::
    :header-rows: 1
