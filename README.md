@@ -79,7 +79,7 @@ own check passing and `make handoff` passing (`runs/r024-release-run.rst`). Late
 records and documents, and add `make slice-eco-image`, which draws the picture of the slice's ECO
 nets in the release notes. CI (`.ci/run` with an empty HOME, on a fresh clone with no build folder)
 passed at b2582ab (10 minutes 8 seconds), 2e7f983 (8 minutes 17 seconds) and 0b7dbca (9 minutes 38
-seconds); the commit after 0b7dbca changes this README alone.
+seconds); the commits after 0b7dbca change this README and the wording of a run record.
 
 Closed in release 1.2:
 
