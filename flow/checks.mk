@@ -9,7 +9,9 @@ TOP_CHECK_THREADS := 4
 # Flat timing: the top's final netlist, with the slice's final netlist linked in for
 # every copy
 
-FLAT_DIR := $(TOP_CHECKS)/flat_timing
+# speed grade in MHz, which picks the top's SDCs; each grade has its own folder
+FLAT_GRADE ?= 1125
+FLAT_DIR := $(TOP_CHECKS)/flat_timing$(if $(filter-out 1125,$(FLAT_GRADE)),_$(FLAT_GRADE))
 FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 FLAT_SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
@@ -41,7 +43,7 @@ endif
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/flat_timing/flat_timing.py --session "$(PNR_SCRIPT)" \
 	  --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
 	  --slice-netlist $(FLAT_SLICE_NETLIST) --slice-spef $(FLAT_SLICE_SPEF) \
-	  --readout-views $(READOUT) --period-scale $(FLAT_PERIOD_SCALE) --out $(FLAT_DIR) \
+	  --readout-views $(READOUT) --period-scale $(FLAT_PERIOD_SCALE) --grade $(FLAT_GRADE) --out $(FLAT_DIR) \
 	  | tee $(FLAT_DIR)/flat_timing.log
 
 # Readout macro IR: each supply net on its own, with the macro drawing its own power from

@@ -10,9 +10,10 @@ import time
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
-MODES = {
-    "func": ["constraints/hacc_top.sdc"],
-    "shift": ["constraints/hacc_top_shift.sdc"],
+# the top's SDCs of each speed grade, by mode
+GRADES = {
+    "1125": {"func": ["constraints/hacc_top.sdc"], "shift": ["constraints/hacc_top_shift.sdc"]},
+    "1200": {"func": ["constraints/hacc_top_1200.sdc"], "shift": ["constraints/hacc_top_shift_1200.sdc"]},
 }
 CORNERS = ["SS", "FF"]
 FIGURES = [
@@ -136,12 +137,16 @@ def main():
     parser.add_argument("--readout-views", default="views/zone_readout")
     parser.add_argument("--period-scale", type=float, default=1.0,
                         help="factor on every clock's period in every mode")
+    parser.add_argument("--grade", choices=sorted(GRADES), default="1125",
+                        help="speed grade in MHz, which picks the top's SDCs")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    inputs = [args.top_netlist, args.top_spef, args.slice_netlist, args.slice_spef]
+    # A parasitics path may hold {corner}, for files extracted at each corner.
+    inputs = [args.top_netlist, args.slice_netlist]
+    inputs += [spef.format(corner=corner) for spef in (args.top_spef, args.slice_spef) for corner in CORNERS]
     missing = [path for path in inputs if not Path(path).is_file()]
     if missing:
         print("FLAT TIMING FAIL: missing " + ", ".join(missing))
@@ -149,13 +154,14 @@ def main():
 
     print("top:   " + args.top_netlist + ", " + args.top_spef)
     print("slice: " + args.slice_netlist + ", " + args.slice_spef)
+    print(f"grade: {args.grade} MHz, " + ", ".join(sdc for mode in GRADES[args.grade].values() for sdc in mode))
     if args.period_scale != 1.0:
         print(f"every period scaled by {args.period_scale:g}")
 
     rows = []
     paths = []
     faults = []
-    for mode, sdc in MODES.items():
+    for mode, sdc in GRADES[args.grade].items():
         for corner in CORNERS:
             name = f"{mode}_{corner}"
             environment = dict(os.environ,
@@ -165,9 +171,9 @@ def main():
                                FLAT_PERIOD_SCALE=f"{args.period_scale:g}",
                                FLAT_READOUT_LIB=f"{args.readout_views}/zone_readout_{corner.lower()}.lib",
                                FLAT_TOP_NETLIST=args.top_netlist,
-                               FLAT_TOP_SPEF=args.top_spef,
+                               FLAT_TOP_SPEF=args.top_spef.format(corner=corner),
                                FLAT_SLICE_NETLIST=args.slice_netlist,
-                               FLAT_SLICE_SPEF=args.slice_spef,
+                               FLAT_SLICE_SPEF=args.slice_spef.format(corner=corner),
                                FLAT_OUT=str(out / name))
             summary = out / name / "summary.tsv"
             summary.unlink(missing_ok=True)

@@ -232,7 +232,7 @@ proc path_class {start end copies} {
 }
 
 set endpoint_file [open $out/endpoints.tsv w]
-puts $endpoint_file [join {class check slack startpoint endpoint} \t]
+puts $endpoint_file [join {class check slack startpoint endpoint start_clock end_clock} \t]
 set shown {}
 set class_report $out/class_paths.rpt
 set stream [open $class_report w]
@@ -245,7 +245,11 @@ foreach path [find_timing_paths -path_delay $check -group_path_count 10000000 -e
     set start [get_full_name $start_pin]
     set end [get_full_name $end_pin]
     set class [path_class $start $end $copies]
-    puts $endpoint_file [join [list $class $side [format %.1f [get_property $path slack]] $start $end] \t]
+    set clocks [lmap key {startpoint_clock endpoint_clock} {
+        set clock [get_property $path $key]
+        expr {$clock eq "" || $clock eq "NULL" ? "-" : [get_name $clock]}
+    }]
+    puts $endpoint_file [join [concat [list $class $side [format %.1f [get_property $path slack]] $start $end] $clocks] \t]
     dict incr shown $class
     if {[dict get $shown $class] <= 3} {
         set stream [open $class_report a]

@@ -1,0 +1,27 @@
+{
+  "top": "hacc_slice",
+  "files": ["rtl/common/*.sv", "rtl/slice/*.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.8333, "target_ns": 0.8333}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "hacc_top_tb",
+    "files": ["rtl/top/*.sv", "tb/hacc_tb_pkg.sv", "tb/hacc_top_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases/*.hex"],
+    "seconds": 20,
+    "instance": "dut.g_slice[0].u_slice",
+    "plusargs": ["+test=workload", "+test=backpressure", "+test=core_reset+core_reset_short+stale_ack",
+                 "+test=ahb_reset+long_hresetn", "+test=shift_table+frame_advance+stale_table",
+                 "+test=clear_window", "+test=cadence+report_reset", "+test=ahb", "+test=decay+confidence",
+                 "+test=echo", "+test=reset_edges+start_reset_edge",
+                 "+test=late_table+switch_edges+table_after_reset"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/hacc_model.py",
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/slice/config.mk", "sdc": null},
+  "goal": {"figure": "bench_merge_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
