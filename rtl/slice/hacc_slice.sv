@@ -519,7 +519,9 @@ module hacc_slice #(
     .count   (peak_count)
   );
 
-  assign peak_present = |peak_count;
+  // The peak count is zero only when every group's winner is, so the zero test reads the group
+  // winners at the start of the stage and runs beside the final comparison instead of after it.
+  assign peak_present = |peak_quad_values;
 
   hacc_slice_record u_record (
     .window             (peak_window),

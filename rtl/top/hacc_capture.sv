@@ -1,5 +1,6 @@
-// T1 under the readout macro. The data registers take readout_data straight from the macro pins, with
-// their clocks gated by readout_valid, because only about 300 ps remain after the macro's clock-to-output.
+// T1 under the readout macro. The data registers take readout_data straight from the macro pins, because
+// only about 200 to 250 ps remain after the macro's clock-to-output. Their clocks run while requests are
+// outstanding, which covers every accepted beat, and T2 takes T1 only behind t1_valid.
 // A returned beat is accepted only while requests are outstanding, so beats orphaned by a core reset are
 // dropped. Accepted beats are tagged with their group (by counting returns), the lane shifts and the
 // burst configuration.
@@ -61,13 +62,19 @@ module hacc_capture (
     end
   end
 
+  // readout_valid arrives too late for a clock gate's enable, so the gates open on the registered
+  // request count instead. T1 then also loads in cycles without a beat, which t1_valid marks.
+  logic returns_expected;
+
+  assign returns_expected = |outstanding;
+
   // Beat data, one gate per lane
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     logic lane_clk;
 
     hacc_icg u_gate (
       .clk     (clk),
-      .en      (readout_valid),
+      .en      (returns_expected),
       .test_en (scan_en),
       .gclk    (lane_clk)
     );
@@ -86,7 +93,7 @@ module hacc_capture (
 
   hacc_icg u_tag_gate (
     .clk     (clk),
-    .en      (readout_valid),
+    .en      (returns_expected),
     .test_en (scan_en),
     .gclk    (tag_clk)
   );
