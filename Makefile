@@ -23,22 +23,12 @@ $(STAMPS)/%.sha: % FORCE
 .PHONY: FORCE
 FORCE:
 
-# Release 1.2 is an ECO on release 1.1's layouts. Both levels' base layouts are built
-# from release 1.1's RTL, which eco/release-1.1.patch restores in a copy of rtl/. The
-# release's own RTL in rtl/ is synthesized for the equivalence checks and simulated.
-BASE := build/base
-RELEASE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
-BASE_RTL := $(addprefix $(BASE)/,$(RELEASE_RTL))
-
-$(BASE_RTL) &: $(call content,$(RELEASE_RTL) eco/release-1.1.patch)
-	rm -rf $(BASE)/rtl
-	mkdir -p $(BASE)
-	cp -R rtl $(BASE)/rtl
-	patch -s -p1 -d $(BASE) < eco/release-1.1.patch
-
 SLICE := build/hacc_slice
-SLICE_RELEASE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
-SLICE_RTL := $(addprefix $(BASE)/,$(SLICE_RELEASE_RTL))
+SLICE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+
+# One layout serves both speed grades. It is synthesized, placed, routed and repaired at the
+# 1.2 GHz grade's period, and signed off at both.
+SLICE_FUNC_SDC := constraints/hacc_slice_func_1200.sdc
 
 include tools/tools.mk
 include tools/equivalence.mk
@@ -47,10 +37,9 @@ include tools/checks.mk
 .PHONY: all
 all: slice-views top-place
 
-# Slice synthesis: release 1.1's RTL for the base layout, release 1.2's for the checks
+# Slice synthesis
 
 SLICE_NETLIST := $(SLICE)/synth/hacc_slice.v
-SLICE_RELEASE_NETLIST := $(SLICE)/synth_release/hacc_slice.v
 
 # SS Liberty: every flavour for logic, LVT alone for flops and clock gates,
 # and the SRAM view last since the first file sets the units.
@@ -68,25 +57,18 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* DFFASRHQN* SDF*
 .PHONY: slice-synth
 slice-synth: $(SLICE_NETLIST)
 
-define synthesize_slice
+$(SLICE_NETLIST): $(call content,$(SLICE_RTL) $(SLICE_FUNC_SDC) tools/synthesize.tcl)
 	mkdir -p $(@D)
 	SYNTH_TOP=hacc_slice \
-	SYNTH_FILES="$(1)" \
+	SYNTH_FILES="$(SLICE_RTL)" \
 	SYNTH_LIBS="$(SS_LIBS)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	SYNTH_SDC=constraints/hacc_slice_func.sdc \
+	SYNTH_SDC=$(SLICE_FUNC_SDC) \
 	SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_THREADS=$(THREADS) \
 	SYNTH_REPORTS=$(@D)/reports \
 	SYNTH_NETLIST=$@ \
 	$(SYNTHESIZE) 2>&1 | tee $(@D)/synth.log
-endef
-
-$(SLICE_NETLIST): $(call content,$(SLICE_RTL) constraints/hacc_slice_func.sdc tools/synthesize.tcl)
-	$(call synthesize_slice,$(SLICE_RTL))
-
-$(SLICE_RELEASE_NETLIST): $(call content,$(SLICE_RELEASE_RTL) constraints/hacc_slice_func.sdc tools/synthesize.tcl)
-	$(call synthesize_slice,$(SLICE_RELEASE_RTL))
 
 # Slice layout, one flow stage a target. Each target restarts from the
 # database of the stage before it.
@@ -118,10 +100,10 @@ slice-floorplan: $(SLICE_DEF)/floorplan.def
 slice-grid: $(SLICE_DEF)/grid.def
 slice-place: $(SLICE_DEF)/place.def
 
-$(SLICE_RESULTS)/1_synth.odb: $(call content,$(SLICE_NETLIST) constraints/hacc_slice_func.sdc)
+$(SLICE_RESULTS)/1_synth.odb: $(call content,$(SLICE_NETLIST) $(SLICE_FUNC_SDC))
 	mkdir -p $(@D)
 	cp $(SLICE_NETLIST) $(@D)/1_2_yosys.v
-	cp constraints/hacc_slice_func.sdc $(@D)/1_2_yosys.sdc
+	cp $(SLICE_FUNC_SDC) $(@D)/1_2_yosys.sdc
 	$(SLICE_FLOW) do-1_synth
 
 $(SLICE_RESULTS)/2_3_floorplan_tapcell.odb: $(call content,$(SLICE_RESULTS)/1_synth.odb flow/slice/config.mk \
@@ -180,7 +162,7 @@ slice-final: $(SLICE_DEF)/final.def $(SLICE)/hacc_slice.gds
 slice-views: $(SLICE_VIEW_FILES) $(SLICE_BUDGET_VIEWS)
 
 $(SLICE_RESULTS)/4_cts.odb: $(call content,$(SLICE_RESULTS)/3_place.odb flow/slice/config.mk \
-  flow/slice/cts_prepare.tcl flow/slice/cts_repair.tcl constraints/hacc_slice_func.sdc)
+  flow/slice/cts_prepare.tcl flow/slice/cts_repair.tcl $(SLICE_FUNC_SDC))
 	$(SLICE_FLOW) do-cts
 
 # global and detailed route, M2 to M6
@@ -207,110 +189,31 @@ $(SLICE)/hacc_slice.gds: $(SLICE_RESULTS)/6_final.gds
 	cp $< $@
 
 # Views for the top: the LEF abstract, and a Liberty model for each corner
-# written in a session of its own from an SDC without the driving cell. The base
-# layout's views feed the top's base layout; the release views come from the ECO.
-define slice_views
-	mkdir -p $(2)
-	grep -v set_driving_cell constraints/hacc_slice_func.sdc > $(2)/hacc_slice_views.sdc
+# written in a session of its own from an SDC without the driving cell
+$(SLICE_VIEW_FILES) $(SLICE_INSERTIONS) &: $(call content,$(SLICE_RESULTS)/6_final.def $(SLICE_FUNC_SDC) flow/slice/views.tcl)
+	mkdir -p $(SLICE_VIEWS)
+	grep -v set_driving_cell $(SLICE_FUNC_SDC) > $(SLICE_VIEWS)/hacc_slice_views.sdc
 	for corner in SS TT FF; do \
-	  VIEW_CORNER=$$corner VIEW_LAYOUT=$(1)/6_final.odb VIEW_SPEF=$(1)/6_final.spef \
-	  VIEW_SDC=$(2)/hacc_slice_views.sdc VIEW_DIR=$(2) \
-	    $(PNR_SCRIPT) flow/slice/views.tcl > $(2)/views_$$corner.log; \
+	  VIEW_CORNER=$$corner VIEW_LAYOUT=$(SLICE_RESULTS)/6_final.odb VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	  VIEW_SDC=$(SLICE_VIEWS)/hacc_slice_views.sdc VIEW_DIR=$(SLICE_VIEWS) \
+	    $(PNR_SCRIPT) flow/slice/views.tcl > $(SLICE_VIEWS)/views_$$corner.log; \
 	done
-endef
-
-$(SLICE_VIEW_FILES) $(SLICE_INSERTIONS) &: $(call content,$(SLICE_RESULTS)/6_final.def constraints/hacc_slice_func.sdc flow/slice/views.tcl)
-	$(call slice_views,$(SLICE_RESULTS),$(SLICE_VIEWS))
 
 # Budget views for the top's implementation: the slow and fast views with every functional
-# port arc moved to the slice's budget, so that the top meets its side of each budget.
+# port arc moved to the slice's budget at the 1.2 GHz grade, so that the top meets its side
+# of each budget.
 SLICE_BUDGET_VIEWS := $(SLICE_VIEWS)/hacc_slice_ss_budget.lib $(SLICE_VIEWS)/hacc_slice_ff_budget.lib
-BUDGET_VIEW_INPUTS := constraints/hacc_slice_func.sdc scripts/budget_views.py scripts/slice_budgets.py
+BUDGET_VIEW_INPUTS := $(SLICE_FUNC_SDC) scripts/budget_views.py scripts/slice_budgets.py
 
-# Slice ECO of release 1.2 on the base's final layout (fill and taps in): the patch's
-# connections and cells, the changed nets routed alone with every other wire held, the
-# routed nets spliced into the base DEF, and the flow's final report and GDS stream on the
-# result as a flow variant of its own. Everything downstream reads this layout.
-ECO_WINDOW_MARGIN := 20
-ECO_ROUTING_LAYERS := M2-M4
+$(SLICE_VIEWS)/hacc_slice_ss_budget.lib: $(call content,$(SLICE_VIEWS)/hacc_slice_ss.lib \
+  $(SLICE_VIEWS)/hacc_slice_ss_insertion.txt $(BUDGET_VIEW_INPUTS))
+	python3 scripts/budget_views.py --lib $(SLICE_VIEWS)/hacc_slice_ss.lib --insertion $(SLICE_VIEWS)/hacc_slice_ss_insertion.txt \
+	  --sdc $(SLICE_FUNC_SDC) --role slow --out $@
 
-SLICE_ECO := $(SLICE)/eco
-SLICE_ECO_RESULTS := $(SLICE)/flow/results/asap7/hacc_slice/eco
-SLICE_ECO_FLOW := $(SLICE_FLOW) FLOW_VARIANT=eco \
-  -o $(CURDIR)/$(SLICE_ECO_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(SLICE_ECO_RESULTS)/1_2_yosys.sdc
-SLICE_RELEASE_DEF := $(SLICE_ECO)/hacc_slice.def
-SLICE_RELEASE_GDS := $(SLICE_ECO)/hacc_slice.gds
-SLICE_RELEASE_VIEWS := $(SLICE_ECO)/views
-SLICE_RELEASE_VIEW_FILES := $(patsubst $(SLICE_VIEWS)/%,$(SLICE_RELEASE_VIEWS)/%,$(SLICE_VIEW_FILES))
-SLICE_RELEASE_INSERTIONS := $(patsubst $(SLICE_VIEWS)/%,$(SLICE_RELEASE_VIEWS)/%,$(SLICE_INSERTIONS))
-SLICE_RELEASE_BUDGET_VIEWS := $(patsubst $(SLICE_VIEWS)/%,$(SLICE_RELEASE_VIEWS)/%,$(SLICE_BUDGET_VIEWS))
-
-.PHONY: slice-eco slice-eco-views slice-eco-probe
-slice-eco: $(SLICE_RELEASE_DEF) $(SLICE_RELEASE_GDS)
-
-# slack where the patch taps the base, read before the patch was written
-slice-eco-probe: $(SLICE_RESULTS)/6_final.def
-	mkdir -p $(SLICE_ECO)
-	FLOW_HOME=$(FLOW_HOME) ECO_PROBE_LIBS=$(ASAP7_LIB)/fakeram_256x128.lib ECO_PROBE_LAYOUT=$(SLICE_RESULTS)/6_final.odb \
-	  ECO_PROBE_SDC=constraints/hacc_slice_func.sdc ECO_PROBE_SPEF=$(SLICE_RESULTS)/6_final.spef ECO_PROBE=eco/hacc_slice_probe.tcl \
-	  $(PNR_SCRIPT) flow/eco/slack_report.tcl > $(SLICE_ECO)/probe.rpt
-	grep -v '^\[\|^read ' $(SLICE_ECO)/probe.rpt | head -40
-slice-eco-views: $(SLICE_RELEASE_VIEW_FILES) $(SLICE_RELEASE_BUDGET_VIEWS)
-
-# The slice's patch adds cells (ECO_PLACEMENT = 1), since no tree of spare cells met the
-# count's timing. SLICE_ECO_PATCH and SLICE_ECO_PLACEMENT repeat an earlier try.
-SLICE_ECO_PATCH ?= eco/hacc_slice.tcl
-SLICE_ECO_PLACEMENT ?= 1
-define eco_route
-	rm -rf $(2)/work
-	mkdir -p $(2)/work
-	ECO_LEFS="$(3)" ECO_BASE_DEF=$(1) ECO_PATCH=$(4) ECO_DIR=$(2)/work ECO_PLACEMENT=$(5) \
-	  $(PNR_SCRIPT) flow/eco/edit.tcl > $(2)/work/edit.log
-	grep '^ECO' $(2)/work/edit.log
-	ECO_LEFS="$(3)" ECO_DIR=$(2)/work ECO_WINDOW_MARGIN=$(ECO_WINDOW_MARGIN) ECO_ROUTING_LAYERS=$(ECO_ROUTING_LAYERS) \
-	  $(PNR_SCRIPT) flow/eco/route.tcl > $(2)/work/route.log
-	python3 scripts/eco_splice.py --patched $(2)/work/patched.def --routed $(2)/work/routed_scratch.def \
-	  --nets $(2)/work/changed_nets.txt --branches $(2)/work/branch_nets.txt --out $(2)/final.def
-	ECO_LEFS="$(3)" ECO_DEF=$(2)/final.def ECO_REPORT=$(2)/route_check.rpt \
-	  $(PNR_SCRIPT) flow/eco/check.tcl > $(2)/route_check.log
-	grep '^ECO' $(2)/route_check.log
-endef
-
-$(SLICE_ECO)/final.def: $(call content,$(SLICE_DEF)/final.def $(SLICE_ECO_PATCH) flow/eco/edit.tcl flow/eco/route.tcl \
-  flow/eco/check.tcl scripts/eco_splice.py)
-	$(call eco_route,$(SLICE_DEF)/final.def,$(SLICE_ECO),$(SLICE_LEFS),$(SLICE_ECO_PATCH),$(SLICE_ECO_PLACEMENT))
-
-$(SLICE_ECO_RESULTS)/6_1_fill.odb: $(call content,$(SLICE_ECO)/final.def flow/eco/load.tcl $(SLICE_RESULTS)/6_final.def)
-	mkdir -p $(@D)
-	ECO_LEFS="$(SLICE_LEFS)" ECO_DEF=$(SLICE_ECO)/final.def ECO_DB=$@ $(PNR_SCRIPT) flow/eco/load.tcl > $(SLICE_ECO)/load.log
-	cp $(SLICE_RESULTS)/6_final.sdc $(@D)/6_1_fill.sdc
-	cp $(SLICE_RESULTS)/6_final.sdc $(@D)/6_final.sdc
-
-$(SLICE_ECO_RESULTS)/6_final.def $(SLICE_ECO_RESULTS)/6_final.gds &: $(call content,$(SLICE_ECO_RESULTS)/6_1_fill.odb \
-  flow/slice/config.mk flow/slice/final_report.tcl)
-	$(SLICE_ECO_FLOW) do-6_report
-	$(SLICE_ECO_FLOW) do-gds
-
-$(SLICE_RELEASE_DEF): $(call content,$(SLICE_ECO_RESULTS)/6_final.def)
-	cp $(call stamped,$<) $@
-
-$(SLICE_RELEASE_GDS): $(call content,$(SLICE_ECO_RESULTS)/6_final.gds)
-	cp $(call stamped,$<) $@
-
-$(SLICE_RELEASE_VIEW_FILES) $(SLICE_RELEASE_INSERTIONS) &: $(call content,$(SLICE_ECO_RESULTS)/6_final.def \
-  constraints/hacc_slice_func.sdc flow/slice/views.tcl)
-	$(call slice_views,$(SLICE_ECO_RESULTS),$(SLICE_RELEASE_VIEWS))
-
-# budget views of both sets
-$(filter %_ss_budget.lib,$(SLICE_BUDGET_VIEWS) $(SLICE_RELEASE_BUDGET_VIEWS)): %/hacc_slice_ss_budget.lib: \
-  $(call content,%/hacc_slice_ss.lib %/hacc_slice_ss_insertion.txt $(BUDGET_VIEW_INPUTS))
-	python3 scripts/budget_views.py --lib $*/hacc_slice_ss.lib --insertion $*/hacc_slice_ss_insertion.txt \
-	  --sdc constraints/hacc_slice_func.sdc --role slow --out $@
-
-$(filter %_ff_budget.lib,$(SLICE_BUDGET_VIEWS) $(SLICE_RELEASE_BUDGET_VIEWS)): %/hacc_slice_ff_budget.lib: \
-  $(call content,%/hacc_slice_ff.lib %/hacc_slice_ff_insertion.txt $(BUDGET_VIEW_INPUTS))
-	python3 scripts/budget_views.py --lib $*/hacc_slice_ff.lib --insertion $*/hacc_slice_ff_insertion.txt \
-	  --sdc constraints/hacc_slice_func.sdc --role fast --out $@
+$(SLICE_VIEWS)/hacc_slice_ff_budget.lib: $(call content,$(SLICE_VIEWS)/hacc_slice_ff.lib \
+  $(SLICE_VIEWS)/hacc_slice_ff_insertion.txt $(BUDGET_VIEW_INPUTS))
+	python3 scripts/budget_views.py --lib $(SLICE_VIEWS)/hacc_slice_ff.lib --insertion $(SLICE_VIEWS)/hacc_slice_ff_insertion.txt \
+	  --sdc $(SLICE_FUNC_SDC) --role fast --out $@
 
 slice-route-image: $(SLICE_DEF)/final.def
 	LAYOUT_LEFS="$(SLICE_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$(SLICE)/route.png QT_QPA_PLATFORM=offscreen \
@@ -323,21 +226,8 @@ slice-readme-image: $(SLICE_DEF)/final.def
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/slice/save_image.tcl \
 	  > $(SLICE)/readme_image.log 2>&1
 
-# Picture of the slice's ECO: the count logic (south) and the confidence gates (north),
-# 0.1 um a pixel, with the ECO's new nets highlighted
-.PHONY: slice-eco-image
-slice-eco-image: $(SLICE_RELEASE_DEF)
-	LAYOUT_LEFS="$(SLICE_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=doc/images/hacc_slice_eco.png IMAGE_RESOLUTION=0.1 \
-	  IMAGE_AREA="50 114 82 160" IMAGE_NETS="eco_*" QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/slice/save_image.tcl \
-	  > $(SLICE)/eco_image.log 2>&1
-
-# Top level, and the own checks, which read the released (ECO) layouts of both levels
+# Top level, and the own checks
 -include flow/top/top.mk
-FLAT_TOP_NETLIST ?= $(TOP_ECO_RESULTS)/6_final.v
-FLAT_TOP_SPEF ?= $(TOP_ECO_RESULTS)/6_final.spef
-FLAT_SLICE_NETLIST ?= $(SLICE_ECO_RESULTS)/6_final.v
-FLAT_SLICE_SPEF ?= $(SLICE_ECO_RESULTS)/6_final.spef
-MACRO_IR_LAYOUT ?= $(TOP_RELEASE_DEF)
 include flow/checks.mk
 include flow/macro_accept.mk
 
@@ -400,15 +290,15 @@ HANDOFF_RUN ?= unrecorded
 handoff: slice-eco slice-eco-views top-eco top-handoff-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/hacc_slice $(HANDOFF)/hacc_top $(HANDOFF)/zone_readout
-	cp $(SLICE_ECO_RESULTS)/6_final.odb $(HANDOFF)/hacc_slice/hacc_slice.odb
-	cp $(SLICE_RELEASE_DEF) $(SLICE_RELEASE_GDS) $(SLICE_RELEASE_VIEW_FILES) $(SLICE_RELEASE_BUDGET_VIEWS) $(HANDOFF)/hacc_slice/
-	cp $(SLICE_ECO_RESULTS)/6_final.v $(HANDOFF)/hacc_slice/hacc_slice.v
-	cp $(SLICE_ECO_RESULTS)/6_final.spef $(HANDOFF)/hacc_slice/hacc_slice.spef
+	cp $(SLICE_RESULTS)/6_final.odb $(HANDOFF)/hacc_slice/hacc_slice.odb
+	cp $(SLICE_DEF)/final.def $(SLICE)/hacc_slice.gds $(SLICE_VIEW_FILES) $(SLICE_BUDGET_VIEWS) $(HANDOFF)/hacc_slice/
+	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/hacc_slice/hacc_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/hacc_slice/hacc_slice.spef
 	cp constraints/hacc_slice_func.sdc constraints/hacc_slice_shift.sdc $(HANDOFF)/hacc_slice/
-	cp $(TOP_ECO_RESULTS)/6_final.odb $(HANDOFF)/hacc_top/hacc_top.odb
-	cp $(TOP_RELEASE_DEF) $(TOP_RELEASE_GDS) $(TOP_VIEW_FILES) $(HANDOFF)/hacc_top/
-	cp $(TOP_ECO_RESULTS)/6_final.v $(HANDOFF)/hacc_top/hacc_top.v
-	cp $(TOP_ECO_RESULTS)/6_final.spef $(HANDOFF)/hacc_top/hacc_top.spef
+	cp $(TOP_RESULTS)/6_final.odb $(HANDOFF)/hacc_top/hacc_top.odb
+	cp $(TOP_DEF)/final.def $(TOP_GDS) $(TOP_VIEW_FILES) $(HANDOFF)/hacc_top/
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/hacc_top/hacc_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/hacc_top/hacc_top.spef
 	cp constraints/hacc_top.sdc constraints/hacc_top_shift.sdc $(HANDOFF)/hacc_top/
 	cp $(READOUT_VIEWS) $(READOUT)/zone_readout.v $(HANDOFF)/zone_readout/
 	cp doc/release-1.2.rst $(HANDOFF)/release_note.rst
@@ -420,15 +310,15 @@ handoff: slice-eco slice-eco-views top-eco top-handoff-views
 # again from the level's final DEF and compared, comments aside. NETLIST_CHECK_*_DEF names
 # another layout, to see the check fail.
 NETLIST_CHECK := build/handoff_netlists
-NETLIST_CHECK_SLICE_DEF ?= $(SLICE_RELEASE_DEF)
-NETLIST_CHECK_TOP_DEF ?= $(TOP_RELEASE_DEF)
+NETLIST_CHECK_SLICE_DEF ?= $(SLICE_DEF)/final.def
+NETLIST_CHECK_TOP_DEF ?= $(TOP_DEF)/final.def
 
 .PHONY: handoff-netlist-check
 handoff-netlist-check:
 	mkdir -p $(NETLIST_CHECK)
 	ECO_LEFS="$(SLICE_LEFS)" ECO_DEF=$(NETLIST_CHECK_SLICE_DEF) ECO_NETLIST=$(NETLIST_CHECK)/hacc_slice.v \
 	  $(PNR_SCRIPT) flow/eco/def_netlist.tcl > $(NETLIST_CHECK)/hacc_slice.log
-	ECO_LEFS="$(TOP_ECO_LEFS)" ECO_DEF=$(NETLIST_CHECK_TOP_DEF) ECO_NETLIST=$(NETLIST_CHECK)/hacc_top.v \
+	ECO_LEFS="$(TOP_IMAGE_LEFS) $(ASAP7)/lef/fakeram_256x128.lef" ECO_DEF=$(NETLIST_CHECK_TOP_DEF) ECO_NETLIST=$(NETLIST_CHECK)/hacc_top.v \
 	  $(PNR_SCRIPT) flow/eco/def_netlist.tcl > $(NETLIST_CHECK)/hacc_top.log
 	for level in hacc_slice hacc_top; do \
 	  diff -q <(grep -v '^//' $(NETLIST_CHECK)/$$level.v) <(grep -v '^//' $(HANDOFF)/$$level/$$level.v) > /dev/null \
@@ -444,7 +334,7 @@ handoff-reports: $(FLAT_DIR)/flat_timing.log
 	cp $(FLAT_DIR)/summary.txt $(HANDOFF)/reports/flat_summary.txt
 	cp $(FLAT_DIR)/reports/* $(HANDOFF)/reports/
 	python3 scripts/slice_budgets.py --sdc func=constraints/hacc_slice_func.sdc --sdc shift=constraints/hacc_slice_shift.sdc \
-	  --signoff $(SIGNOFF_OUT)/hacc_slice --gds $(SLICE_RELEASE_GDS) --flat $(FLAT_DIR) \
+	  --signoff $(SIGNOFF_OUT)/hacc_slice --gds $(SLICE)/hacc_slice.gds --flat $(FLAT_DIR) \
 	  --out $(HANDOFF)/hacc_slice/hacc_slice_budgets.txt --rst $(HANDOFF)/reports/hacc_slice_budgets.rst
 	python3 scripts/ir_reports.py --top $(SIGNOFF_OUT)/hacc_top/ir --slice $(SIGNOFF_OUT)/hacc_slice/ir \
 	  --macro-ir $(MACRO_IR_DIR)/macro_ir.rpt --limit-pct $(MACRO_IR_LIMIT_PCT) --out $(HANDOFF)/reports
@@ -453,9 +343,9 @@ $(FLAT_DIR)/flat_timing.log: $(call content,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)
   $(wildcard scripts/flat_timing/*))
 	$(MAKE) --no-print-directory flat-timing
 
-vt-share: $(SLICE_RELEASE_DEF) $(TOP_RELEASE_DEF)
-	python3 scripts/vt_share.py $(SLICE_RELEASE_DEF)
-	python3 scripts/vt_share.py $(TOP_RELEASE_DEF) --block hacc_slice=$(SLICE_RELEASE_DEF)
+vt-share: $(SLICE_DEF)/final.def $(TOP_DEF)/final.def
+	python3 scripts/vt_share.py $(SLICE_DEF)/final.def
+	python3 scripts/vt_share.py $(TOP_DEF)/final.def --block hacc_slice=$(SLICE_DEF)/final.def
 
 # Every own check runs, also after one fails (make -k), and the target fails if any did.
 OWN_CHECKS := own-xcheck own-scan-slice own-scan-top own-flat-timing own-macro-ir own-slice-floorplan \
@@ -469,11 +359,11 @@ own-xcheck:
 	$(MAKE) xcheck
 
 own-scan-slice:
-	$(MAKE) scan-shift LEVEL=hacc_slice SCAN_LAYOUT=$(SLICE_ECO_RESULTS)/6_final.odb
+	$(MAKE) scan-shift LEVEL=hacc_slice SCAN_LAYOUT=$(SLICE_RESULTS)/6_final.odb
 
 own-scan-top:
-	$(MAKE) scan-shift LEVEL=hacc_top SCAN_LAYOUT=$(TOP_ECO_RESULTS)/6_final.odb \
-	  SCAN_MORE_NETLISTS=$(SLICE_ECO_RESULTS)/6_final.v \
+	$(MAKE) scan-shift LEVEL=hacc_top SCAN_LAYOUT=$(TOP_RESULTS)/6_final.odb \
+	  SCAN_MORE_NETLISTS=$(SLICE_RESULTS)/6_final.v \
 	  SCAN_MORE_MODELS="tb/ICGx1_ASAP7_75t_L.sv $(READOUT)/zone_readout.v" \
 	  SCAN_MORE_LEFS="$(READOUT)/zone_readout.lef $(TOP_SLICE_LEF)"
 
@@ -487,7 +377,7 @@ own-slice-floorplan:
 	$(MAKE) slice-check
 
 own-top-floorplan:
-	python3 scripts/top_check_floorplan.py --def $(TOP_RELEASE_DEF) --config flow/top/config.mk
+	python3 scripts/top_check_floorplan.py --def $(TOP_DEF)/final.def --config flow/top/config.mk
 
 own-vt-share:
 	$(MAKE) vt-share

@@ -20,6 +20,14 @@ set mix {
   ao22  AO22x1_ASAP7_75t_L
   xor2  XOR2x1_ASAP7_75t_L
 }
+# A level may give its own mix as kind=master pairs.
+if {[info exists ::env(SPARE_MIX)] && $::env(SPARE_MIX) ne ""} {
+  set mix {}
+  foreach pair $::env(SPARE_MIX) {
+    lassign [split $pair =] kind name
+    lappend mix $kind $name
+  }
+}
 if {$::env(SPARE_FLOP)} {
   lappend mix dff DFFHQNx1_ASAP7_75t_L
 }

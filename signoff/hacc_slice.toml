@@ -2,19 +2,11 @@
 include = "signoff/hacc_slice.limits.toml"
 design = "designs/hacc_slice.json"
 
-# Release 1.2: the ECO layout, checked against release 1.2's RTL resynthesized
+# One layout serves both speed grades; it is closed at the 1.2 GHz grade's period.
 [files]
-synth = "build/hacc_slice/synth_release/hacc_slice.v"
-def = "build/hacc_slice/eco/hacc_slice.def"
-gds = "build/hacc_slice/eco/hacc_slice.gds"
-
-# The ECO starts from release 1.1's final layout, fill and taps in. Its patch adds cells
-# (a placement ECO), because no tree of spare cells met the count's timing, so placement
-# is kept in place of base_layers. The new cells stand on sites that filler cells held.
-[frozen]
-start = "build/hacc_slice/def/final.def"
-keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M5", "M6", "V4", "V5"]
+synth = "build/hacc_slice/synth/hacc_slice.v"
+def = "build/hacc_slice/def/final.def"
+gds = "build/hacc_slice/hacc_slice.gds"
 
 [[mode]]
 name = "func"

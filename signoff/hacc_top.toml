@@ -20,22 +20,15 @@ model = ["tb/fakeram_256x128.sv"]
 # the slice, hardened once and placed eight times
 [[macro]]
 name = "hacc_slice"
-lef = "build/hacc_slice/eco/views/hacc_slice.lef"
-gds = "build/hacc_slice/eco/hacc_slice.gds"
-lib = { slow = "build/hacc_slice/eco/views/hacc_slice_ss.lib", typical = "build/hacc_slice/eco/views/hacc_slice_tt.lib", fast = "build/hacc_slice/eco/views/hacc_slice_ff.lib" }
+lef = "build/hacc_slice/views/hacc_slice.lef"
+gds = "build/hacc_slice/hacc_slice.gds"
+lib = { slow = "build/hacc_slice/views/hacc_slice_ss.lib", typical = "build/hacc_slice/views/hacc_slice_tt.lib", fast = "build/hacc_slice/views/hacc_slice_ff.lib" }
 
-# Release 1.2: the ECO layout, checked against release 1.2's RTL resynthesized
+# One layout serves both speed grades; it is closed at the 1.2 GHz grade's period.
 [files]
-synth = "build/hacc_top/synth_release/hacc_top.v"
-def = "build/hacc_top/eco/hacc_top.def"
-gds = "build/hacc_top/eco/hacc_top.gds"
-
-# A metal-only ECO on release 1.1's final layout, fill and taps in: spare cells only, and
-# the power grid's and upper routing's layers unchanged
-[frozen]
-start = "build/hacc_top/def/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+synth = "build/hacc_top/synth/hacc_top.v"
+def = "build/hacc_top/def/final.def"
+gds = "build/hacc_top/hacc_top.gds"
 
 # The bump map is generated from the top's grid by flow/top/bump_map.py; the committed
 # copy feeds the IR check and must equal the one just built.

@@ -9,7 +9,7 @@ export PLATFORM = asap7
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/hacc_slice/synth/hacc_slice.v
-export SDC_FILE = $(PROJECT_ROOT)/constraints/hacc_slice_func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/hacc_slice_func_1200.sdc
 
 # libraries: LVT first, so flops, taps, ties and clock buffers are LVT
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -55,6 +55,12 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/spare_cells.tcl
 export SPARE_PITCH = 18
 export SPARE_CLEARANCE = 3
 export SPARE_FLOP = 1
+# A zero test of ten inputs from x1 spares cost 60 to 110 ps a level in release 1.2's ECO,
+# so each group holds a five-input OR and two-input gates at x2 drive in place of the OA21
+# and the x1 NAND and NOR. Two neighbouring groups then build such a test in two levels.
+export SPARE_MIX = tielo=TIELOx1_ASAP7_75t_L inv=INVx2_ASAP7_75t_L buf=BUFx2_ASAP7_75t_L \
+  nand2=NAND2x2_ASAP7_75t_L nor2=NOR2x2_ASAP7_75t_L or5=OR5x2_ASAP7_75t_L ao21=AO21x1_ASAP7_75t_L \
+  ao22=AO22x1_ASAP7_75t_L xor2=XOR2x1_ASAP7_75t_L
 export SPARE_CLOCK = clk
 
 # clock tree; repair runs in the hook once the SDC is read again with the tree in place
@@ -62,7 +68,7 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(SLICE_DIR)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_DIR)/cts_repair.tcl
-export SLICE_FUNC_SDC = $(PROJECT_ROOT)/constraints/hacc_slice_func.sdc
+export SLICE_FUNC_SDC = $(PROJECT_ROOT)/constraints/hacc_slice_func_1200.sdc
 
 # Hold repair aims 10 ps past zero, because hold inside a block reads a few ps
 # worse in flat timing at the top than alone.

@@ -9,7 +9,7 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # design inputs
-export SDC_FILE = $(TOP_ROOT)/constraints/hacc_top.sdc
+export SDC_FILE = $(TOP_ROOT)/constraints/hacc_top_1200.sdc
 READOUT_VIEWS = $(TOP_ROOT)/views/zone_readout
 SLICE_LEF ?= $(TOP_ROOT)/build/hacc_slice/views/hacc_slice.lef
 SLICE_LIB_SLOW ?= $(TOP_ROOT)/build/hacc_slice/views/hacc_slice_ss_budget.lib
@@ -94,7 +94,7 @@ export PRE_CTS_TCL = $(TOP_FLOW)/cts_prepare.tcl
 export TOP_CTS_OPTIONS = $(TOP_ROOT)/tools/top_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
-export TOP_FUNC_SDC = $(TOP_ROOT)/constraints/hacc_top.sdc
+export TOP_FUNC_SDC = $(TOP_ROOT)/constraints/hacc_top_1200.sdc
 
 # The slices' mean register arrival behind their clock pin at SS, in ps, as the slice's
 # own views report it with 25 ps of slew at the clock pin. top.mk reads it from the file that

@@ -2,10 +2,11 @@
 # floorplan, grid, placement and their reports. Included by the Makefile.
 
 TOP := build/hacc_top
-TOP_RELEASE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
-TOP_RTL := $(addprefix $(BASE)/,$(TOP_RELEASE_RTL))
+TOP_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_NETLIST := $(TOP)/synth/hacc_top.v
-TOP_RELEASE_NETLIST := $(TOP)/synth_release/hacc_top.v
+
+# synthesized, laid out and repaired at the 1.2 GHz grade's period, as the slice
+TOP_SDC := constraints/hacc_top_1200.sdc
 READOUT := views/zone_readout
 READOUT_VIEWS := $(READOUT)/zone_readout.lef $(foreach corner,ss tt ff,$(READOUT)/zone_readout_$(corner).lib)
 
@@ -33,34 +34,23 @@ TOP_SS_LIBS := $(filter-out %fakeram_256x128.lib,$(SS_LIBS)) \
 .PHONY: top-synth
 top-synth: $(TOP_NETLIST)
 
-define synthesize_top
+$(TOP_NETLIST): $(call content,$(TOP_RTL) $(TOP_SDC) tools/synthesize.tcl $(TOP_SLICE_BUDGET_SLOW) \
+  $(TOP_SLICE_BUDGET_FAST) $(READOUT_VIEWS))
 	mkdir -p $(@D)
 	SYNTH_TOP=hacc_top \
-	SYNTH_FILES="$(1)" \
+	SYNTH_FILES="$(TOP_RTL)" \
 	SYNTH_LIBS="$(TOP_SS_LIBS)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	SYNTH_SDC=constraints/hacc_top.sdc \
+	SYNTH_SDC=$(TOP_SDC) \
 	SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_THREADS=$(THREADS) \
 	SYNTH_REPORTS=$(@D)/reports \
 	SYNTH_NETLIST=$@ \
 	$(SYNTHESIZE) 2>&1 | tee $(@D)/synth.log
-endef
-
-$(TOP_NETLIST): $(call content,$(TOP_RTL) constraints/hacc_top.sdc tools/synthesize.tcl $(TOP_SLICE_BUDGET_SLOW) \
-  $(TOP_SLICE_BUDGET_FAST) $(READOUT_VIEWS))
-	$(call synthesize_top,$(TOP_RTL))
-
-# release 1.2's RTL, for the equivalence checks of the top's ECO
-$(TOP_RELEASE_NETLIST): $(call content,$(TOP_RELEASE_RTL) constraints/hacc_top.sdc tools/synthesize.tcl \
-  $(TOP_SLICE_BUDGET_SLOW) $(TOP_SLICE_BUDGET_FAST) $(READOUT_VIEWS))
-	$(call synthesize_top,$(TOP_RELEASE_RTL))
 
 # Top layout, one flow stage a target
 
 TOP_RESULTS := $(TOP)/flow/results/asap7/hacc_top/base
-TOP_ECO := $(TOP)/eco
-TOP_ECO_RESULTS := $(TOP)/flow/results/asap7/hacc_top/eco
 TOP_DEF := $(TOP)/def
 TOP_FLOW_FILES := flow/top/config.mk flow/top/macro_place.tcl flow/top/place_groups.tcl \
   flow/top/keep_out_taps.tcl flow/top/pins.tcl tools/top_noise_cures.tcl flow/top/scan_swap.tcl
@@ -84,10 +74,10 @@ top-floorplan: $(TOP_DEF)/floorplan.def
 top-grid: $(TOP_DEF)/grid.def
 top-place: $(TOP_DEF)/place.def
 
-$(TOP_RESULTS)/1_synth.odb: $(call content,$(TOP_NETLIST) constraints/hacc_top.sdc $(TOP_SLICE_LEF) $(READOUT_VIEWS))
+$(TOP_RESULTS)/1_synth.odb: $(call content,$(TOP_NETLIST) $(TOP_SDC) $(TOP_SLICE_LEF) $(READOUT_VIEWS))
 	mkdir -p $(@D)
 	cp $(TOP_NETLIST) $(@D)/1_2_yosys.v
-	cp constraints/hacc_top.sdc $(@D)/1_2_yosys.sdc
+	cp $(TOP_SDC) $(@D)/1_2_yosys.sdc
 	$(TOP_FLOW) do-1_synth
 
 $(TOP_RESULTS)/2_3_floorplan_tapcell.odb: $(call content,$(TOP_RESULTS)/1_synth.odb $(TOP_FLOW_FILES))
@@ -137,7 +127,7 @@ top-ir: $(TOP_RESULTS)/3_place.odb $(TOP_BUMPS)/sources.tcl
 # current at the middle of each supply stripe as sign-off does (about 8 minutes a net)
 top-ir-final: $(TOP_DEF)/final.def $(TOP_BUMPS)/sources.tcl
 	mkdir -p $(TOP)/ir_final
-	PLATFORM_DIR=$(ASAP7) SDC_FILE=constraints/hacc_top.sdc REPORTS_DIR=$(TOP)/ir_final \
+	PLATFORM_DIR=$(ASAP7) SDC_FILE=$(TOP_SDC) REPORTS_DIR=$(TOP)/ir_final \
 	  IR_LAYOUT=$(TOP_DEF)/final.def IR_LEFS="$(TOP_IMAGE_LEFS) $(ASAP7)/lef/fakeram_256x128.lef" \
 	  IR_SOURCES=$(TOP_BUMPS)/sources.tcl IR_REPORT=$(TOP)/ir_final/ir.rpt \
 	  IR_SLICE_LIBS=$(TOP_SLICE_VIEWS)/hacc_slice_tt.lib IR_READOUT_LIB=$(READOUT)/zone_readout_tt.lib \
@@ -171,7 +161,7 @@ top-route: $(TOP_DEF)/route.def
 top-final: $(TOP_DEF)/final.def $(TOP_GDS)
 
 $(TOP_RESULTS)/4_cts.odb: $(call content,$(TOP_RESULTS)/3_place.odb flow/top/config.mk flow/top/cts_prepare.tcl tools/top_cts.tcl \
-  flow/top/cts_repair.tcl constraints/hacc_top.sdc)
+  flow/top/cts_repair.tcl $(TOP_SDC))
 	$(TOP_FLOW) do-cts
 
 # global route with repair on its parasitics, then detailed route on M2 to M7
@@ -212,7 +202,7 @@ readme-image: $(TOP_DEF)/final.def
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/top/save_image.tcl \
 	  > $(TOP)/readme_image.log 2>&1
 
-# Views of the released top (its ECO layout) for chip integration: the LEF abstract, and a Liberty model for
+# Views of the top for chip integration: the LEF abstract, and a Liberty model for
 # each corner written in a session of its own from an SDC without the driving cell. The
 # slices and the readout macro enter by their own views of the same corner.
 TOP_VIEWS := $(TOP)/views
@@ -221,67 +211,14 @@ TOP_VIEW_FILES := $(TOP_VIEWS)/hacc_top.lef $(foreach corner,ss tt ff,$(TOP_VIEW
 .PHONY: top-handoff-views
 top-handoff-views: $(TOP_VIEW_FILES)
 
-$(TOP_VIEW_FILES) &: $(call content,$(TOP_ECO_RESULTS)/6_final.def constraints/hacc_top.sdc flow/top/views.tcl \
-  $(SLICE_RELEASE_VIEW_FILES))
+$(TOP_VIEW_FILES) &: $(call content,$(TOP_RESULTS)/6_final.def $(TOP_SDC) flow/top/views.tcl \
+  $(SLICE_VIEW_FILES))
 	mkdir -p $(TOP_VIEWS)
-	grep -v set_driving_cell constraints/hacc_top.sdc > $(TOP_VIEWS)/hacc_top_views.sdc
+	grep -v set_driving_cell $(TOP_SDC) > $(TOP_VIEWS)/hacc_top_views.sdc
 	for corner in SS TT FF; do \
 	  lower=$$(echo $$corner | tr A-Z a-z); \
-	  VIEW_CORNER=$$corner VIEW_LAYOUT=$(TOP_ECO_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
-	  VIEW_BLOCK_LIBS="$(SLICE_RELEASE_VIEWS)/hacc_slice_$$lower.lib $(READOUT)/zone_readout_$$lower.lib" \
+	  VIEW_CORNER=$$corner VIEW_LAYOUT=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  VIEW_BLOCK_LIBS="$(SLICE_VIEWS)/hacc_slice_$$lower.lib $(READOUT)/zone_readout_$$lower.lib" \
 	  VIEW_SDC=$(TOP_VIEWS)/hacc_top_views.sdc VIEW_DIR=$(TOP_VIEWS) \
 	    $(PNR_SCRIPT) flow/top/views.tcl > $(TOP_VIEWS)/views_$$corner.log; \
 	done
-
-# Top ECO of release 1.2 on the base's final layout, as for the slice. The top's base was
-# built against the base slice views; its ECO, timing and GDS take the slice's release views
-# and GDS. The slice's abstract must not change, since the top's base was placed and routed
-# against it.
-TOP_ECO_LEFS := $(TOP_IMAGE_LEFS) $(ASAP7)/lef/fakeram_256x128.lef
-TOP_ECO_FLOW := $(TOP_FLOW) FLOW_VARIANT=eco \
-  SLICE_LIB_SLOW=$(CURDIR)/$(SLICE_RELEASE_VIEWS)/hacc_slice_ss_budget.lib \
-  SLICE_LIB_FAST=$(CURDIR)/$(SLICE_RELEASE_VIEWS)/hacc_slice_ff_budget.lib \
-  SLICE_GDS=$(CURDIR)/$(SLICE_RELEASE_GDS) \
-  -o $(CURDIR)/$(TOP_ECO_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(TOP_ECO_RESULTS)/1_2_yosys.sdc
-TOP_RELEASE_DEF := $(TOP_ECO)/hacc_top.def
-TOP_RELEASE_GDS := $(TOP_ECO)/hacc_top.gds
-
-.PHONY: top-eco top-eco-probe slice-abstract-unchanged
-top-eco: $(TOP_RELEASE_DEF) $(TOP_RELEASE_GDS)
-
-top-eco-probe: $(TOP_RESULTS)/6_final.def
-	mkdir -p $(TOP_ECO)
-	FLOW_HOME=$(FLOW_HOME) ECO_PROBE_LIBS="$(TOP_SLICE_VIEWS)/hacc_slice_ss.lib $(READOUT)/zone_readout_ss.lib" \
-	  ECO_PROBE_LAYOUT=$(TOP_RESULTS)/6_final.odb ECO_PROBE_SDC=constraints/hacc_top.sdc \
-	  ECO_PROBE_SPEF=$(TOP_RESULTS)/6_final.spef ECO_PROBE=eco/hacc_top_probe.tcl \
-	  $(PNR_SCRIPT) flow/eco/slack_report.tcl > $(TOP_ECO)/probe.rpt
-	grep -v '^\[\|^read ' $(TOP_ECO)/probe.rpt | head -40
-
-slice-abstract-unchanged: $(TOP_ECO)/slice_abstract.txt
-
-$(TOP_ECO)/slice_abstract.txt: $(call content,$(TOP_SLICE_LEF) $(SLICE_RELEASE_VIEWS)/hacc_slice.lef scripts/same_abstract.py)
-	mkdir -p $(@D)
-	python3 scripts/same_abstract.py $(TOP_SLICE_LEF) $(SLICE_RELEASE_VIEWS)/hacc_slice.lef > $@.tmp
-	cat $@.tmp
-	mv $@.tmp $@
-
-$(TOP_ECO)/final.def: $(call content,$(TOP_DEF)/final.def $(TOP_ECO)/slice_abstract.txt eco/hacc_top.tcl \
-  flow/eco/edit.tcl flow/eco/route.tcl flow/eco/check.tcl scripts/eco_splice.py)
-	$(call eco_route,$(TOP_DEF)/final.def,$(TOP_ECO),$(TOP_ECO_LEFS),eco/hacc_top.tcl,0)
-
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(call content,$(TOP_ECO)/final.def flow/eco/load.tcl $(TOP_RESULTS)/6_final.def)
-	mkdir -p $(@D)
-	ECO_LEFS="$(TOP_ECO_LEFS)" ECO_DEF=$(TOP_ECO)/final.def ECO_DB=$@ $(PNR_SCRIPT) flow/eco/load.tcl > $(TOP_ECO)/load.log
-	cp $(TOP_RESULTS)/6_final.sdc $(@D)/6_1_fill.sdc
-	cp $(TOP_RESULTS)/6_final.sdc $(@D)/6_final.sdc
-
-$(TOP_ECO_RESULTS)/6_final.def $(TOP_ECO_RESULTS)/6_final.gds &: $(call content,$(TOP_ECO_RESULTS)/6_1_fill.odb \
-  flow/top/config.mk flow/top/final_prepare.tcl flow/top/final_report.tcl $(SLICE_RELEASE_GDS) $(SLICE_RELEASE_BUDGET_VIEWS))
-	$(TOP_ECO_FLOW) do-6_report
-	$(TOP_ECO_FLOW) do-gds
-
-$(TOP_RELEASE_DEF): $(call content,$(TOP_ECO_RESULTS)/6_final.def)
-	cp $(call stamped,$<) $@
-
-$(TOP_RELEASE_GDS): $(call content,$(TOP_ECO_RESULTS)/6_final.gds)
-	cp $(call stamped,$<) $@
