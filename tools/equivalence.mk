@@ -4,8 +4,6 @@ FLOW_HOME ?= /opt/orfs/flow
 
 EQUIV_DIR := build/eqcheck
 EQUIV_THREADS := 8
-# The placed slice is the ECO's base, so it is proved against release 1.1's RTL, the
-# patched copy under build/base.
 EQUIV_RTL := $(SLICE_RTL)
 
 # The slice flow's results. The stages of its synthesis guide the proof.
