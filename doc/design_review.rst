@@ -451,6 +451,43 @@ run passes is kept in the results table of the repository's README.
        held, as at the slice in release 1.2.
      - the path slack read before the patch and the slice port budget table (the release 1.2 run
        record)
+   * - S40
+     - Release 1.3 takes the confidence rule's zero test from the eight group winners.
+     - None found. ``peak_present`` now reads ``|peak_quad_values`` in place of ``|peak_count``. The
+       cases worked were an empty pixel, a single count at bin 0, saturated bins, B = 8 to 10, ties
+       inside a group and between groups, and a stray count at k = 0. The argmax gives exactly one
+       winner, the lowest index on ties, so a group winner is the largest count of its group and is
+       0 only when the whole group is. The peak count is the largest of the winners, so it is 0
+       exactly when all eight are. Both tests read registers of the same stage, and the confidence
+       keeps its cycle.
+     - minor
+     - None needed. A proof over every bin value at B = 8, 9 and 10, and over every set of eight
+       winners, found no input for which the two tests differ. The same proof fails on an argmax
+       that gives no winner on a tie.
+     - workload, decay+confidence (both pass on the release 1.3 RTL and fail when the test reads
+       group 0 alone)
+   * - S41
+     - Release 1.3 opens T1's nine clock gates while requests are outstanding.
+     - None found at a port. The gates now take ``|outstanding`` in place of ``readout_valid``. The
+       cases worked were core resets of 1 to 3 and of 8 to 20 periods in mid-burst, with beats
+       returning while ``outstanding`` is 0 and in the first cycles after the release, back-pressure
+       pauses with requests outstanding, the first burst after a reset, CLEAR bursts, group 511,
+       back-to-back bursts, ``hresetn`` in mid-burst, and scan shift and capture in test mode. A
+       beat is accepted only while ``outstanding`` is not 0, so T1 still loads at every accepted
+       beat. T2 takes T1 only when ``t1_valid`` is 1, and the one other reader of T1,
+       ``last_return``, is gated by ``t1_valid`` too. T1 now also loads the idle macro's data, which
+       is X in both macro models, and nothing past T1 sees it. In scan capture T1 takes the macro's
+       outputs wherever a pattern loads a count other than 0, so only T1's own flops unload
+       differently.
+     - minor
+     - None needed. A proof on T1 and T2 of both releases, with the macro's pins free and
+       ``scan_en`` at 0, keeps T2, ``accept``, ``return_group`` and ``last_return`` equal from any
+       common start. Release 1.3's layout is stitched and its patterns made afresh, and release
+       1.2's capture already hung on ``readout_valid``, which is also a macro output. T1 takes up to
+       two more clock pulses at each pause in the requests.
+     - workload, backpressure, core_reset+core_reset_short+stale_ack and the X check (all pass on
+       the release 1.3 RTL, and the first three fail when the gates open on ``outstanding[0]``
+       alone)
 
 S7 and S8 came from the first placement of the top, not from a review of the plan. They change the
 architecture, so the changed specification had a review of its own, by reading with nothing run and
@@ -492,3 +529,12 @@ concern the ECO's flow and are covered by steps recorded in the release 1.2 run 
 S4 and S6 are the worst of the serious findings, because their wrong results are silent. One shifts
 the depths and the other loses a burst. S34 is silent as well, since an empty pixel reads as a
 confident point at the window base.
+
+The two RTL changes of release 1.3 had a reading review of their own, with short runs beside it. For
+the zero test it worked every pixel case of the confidence rule, and for T1's clock gates it worked
+core resets in mid-burst and the beats they orphan, back-pressure, the first burst after a reset and
+the CLEAR burst, the last beat and back-to-back bursts, scan shift and capture, X from the macro and
+power between bursts. Every bench run passed on the release 1.3 RTL. A simulation of both releases
+side by side, with core resets, back-pressure and test mode, showed the same values at every port in
+four states, except while ``scan_en`` was high, where the RTL's flops take their functional inputs
+and not chain data. Rows S40 and S41 came from this review, and neither is a fault.
