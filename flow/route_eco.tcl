@@ -38,7 +38,11 @@ proc ::route_eco_hold_cells { margin cell round } {
     if { ![string is double -strict $setup] || $setup < 100 } {
       continue
     }
+    # output ports have no cell to put the delay ahead of
     set inst [$block findInst [get_name [get_cells -of_objects $pin]]]
+    if { $inst eq "NULL" } {
+      continue
+    }
     set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
     insert_buffer -buffer_cell $cell -load_pins $pin \
       -location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]] \

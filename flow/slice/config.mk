@@ -78,13 +78,14 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(SLICE_DIR)/detail_route.tcl
 
-# After routing, endpoints below 12 ps of hold get delay and nets over a limit get buffers,
+# After routing, endpoints below 16 ps of hold get delay and nets over a limit get buffers,
 # on the extracted wires, and only those nets are routed again. At the 10 ps margin of the
 # tree's repair the routed slice kept 9.0 ps on its scan shift hops, which flat timing read
 # as the worst hold of both levels; repairing them all to 13 ps before routing cost 18 ps of
-# setup.
+# setup. The router's extraction serves both corners, and sign-off read the SRAM write enable's
+# hold 2 to 3 ps under it at FF (R026), so the margin is 16 ps.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_eco.tcl
-export ROUTE_ECO_HOLD_MARGIN = 12
+export ROUTE_ECO_HOLD_MARGIN = 16
 export ROUTE_ECO_HOLD_CELL = BUFx2_ASAP7_75t_L
 export ROUTE_ECO_ROUNDS = 3
 

@@ -118,11 +118,12 @@ export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route.tcl
 # Nets over the slew or capacitance limit after routing get buffers, and endpoints below
 # the hold margin get delay, and are routed again. The route stage clears the flow's own
 # HOLD_SLACK_MARGIN, so the ECO's margin has a name of its own.
-# The ECO's margin is 15 ps, above the tree's 10 ps, and each endpoint below it gets one BUFx2
-# (see the slice). At 13 ps the router's extraction read 13.0 ps of hold after the ECO and
-# sign-off's 11.5 ps, on scan hops of the depth FIFO.
+# The ECO's margin is 22 ps, above the tree's 10 ps, and each endpoint below it gets one BUFx2
+# (see the slice). The router's extraction serves both corners: at 13 ps it read 13.0 ps of hold
+# after the ECO and sign-off's 11.5 ps on scan hops of the depth FIFO, and at 15 ps sign-off
+# read 8.5 ps at depth_ready (R026).
 export POST_DETAIL_ROUTE_TCL = $(TOP_ROOT)/flow/route_eco.tcl
-export ROUTE_ECO_HOLD_MARGIN = 15
+export ROUTE_ECO_HOLD_MARGIN = 22
 export ROUTE_ECO_HOLD_CELL = BUFx2_ASAP7_75t_L
 export ROUTE_ECO_ROUNDS = 3
 
