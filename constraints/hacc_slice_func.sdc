@@ -24,7 +24,8 @@ set_load 10 [all_outputs]
 # Every port is timed against the mean clock arrival at the registers. The budgets split
 # each port path between the top's spine and the slice, by port group, because the spine
 # wires to the far copies need more than half a period while the slice's own side is short.
-# The specification's timing budgets derive each figure.
+# The specification's timing budgets derive each figure. Each maximum budget is the 1.2 GHz
+# grade's plus half the 55.6 ps between the periods, so both sides gain 27.8 ps here.
 # The record and scan outputs leave from registers beside the pins, and the scan inputs reach the
 # first flop of a chain at once, so the slice's own side of their hold is a few ps. Their minimum
 # budgets give the slice 10 ps (8 ps at the scan inputs) from the top's side, whose spine wires
@@ -33,24 +34,24 @@ set outside [at_mean_arrival clk]
 
 # beat control from the spine register T2
 set beat_control [get_ports {in_valid in_group[*]}]
-set_input_delay {*}$outside -max 555 $beat_control
+set_input_delay {*}$outside -max 519 $beat_control
 set_input_delay {*}$outside -min 0 $beat_control
 
 # fresh counts from T2
 # The spine reaches some copies' in_fresh pins slightly before their mean clock arrival at FF,
 # so the minimum budget is below zero and the slice keeps that much more hold on these inputs.
 set beat_fresh [get_ports {in_fresh[*]}]
-set_input_delay {*}$outside -max 615 $beat_fresh
+set_input_delay {*}$outside -max 548 $beat_fresh
 set_input_delay {*}$outside -min -10 $beat_fresh
 
 # beat tag and burst configuration from T2, and the core reset
 set beat_settings [get_ports {in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] rst_n}]
-set_input_delay {*}$outside -max 615 $beat_settings
+set_input_delay {*}$outside -max 570 $beat_settings
 set_input_delay {*}$outside -min 0 $beat_settings
 
 # record handshake and collision to the record spine register
 set record_control [get_ports {rec_valid rec_first collision}]
-set_output_delay {*}$outside -max 620 $record_control
+set_output_delay {*}$outside -max 563 $record_control
 set_output_delay {*}$outside -min 10 $record_control
 
 # record fields
@@ -66,10 +67,10 @@ for {set bit 0} {$bit < 32} {incr bit} {
     }
 }
 set record_fields [get_ports $record_fields]
-set_output_delay {*}$outside -max 575 $record_fields
+set_output_delay {*}$outside -max 520 $record_fields
 set_output_delay {*}$outside -min 10 $record_fields
 set record_peak_count [get_ports $record_peak_count]
-set_output_delay {*}$outside -max 460 $record_peak_count
+set_output_delay {*}$outside -max 426 $record_peak_count
 set_output_delay {*}$outside -min 10 $record_peak_count
 
 # scan

@@ -26,8 +26,13 @@ proc ::route_eco_hold { } {
 
 # One delay cell ahead of each endpoint below the margin, where the level names the cell.
 # The resizer's hold repair strings many buffers on side paths here: in the slice it put
-# 1,290 of them on 82 endpoints. Endpoints within 100 ps of setup are left alone.
+# 1,290 of them on 82 endpoints. Endpoints within ROUTE_ECO_SETUP_GUARD of setup (100 ps
+# unless the level sets it) are left alone.
 proc ::route_eco_hold_cells { margin cell round } {
+  set guard 100
+  if { [info exists ::env(ROUTE_ECO_SETUP_GUARD)] } {
+    set guard $::env(ROUTE_ECO_SETUP_GUARD)
+  }
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set count 0
@@ -35,7 +40,7 @@ proc ::route_eco_hold_cells { margin cell round } {
                   -slack_max $margin] {
     set pin [get_property $path endpoint]
     set setup [get_property $pin slack_max]
-    if { ![string is double -strict $setup] || $setup < 100 } {
+    if { ![string is double -strict $setup] || $setup < $guard } {
       continue
     }
     # output ports have no cell to put the delay ahead of
