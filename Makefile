@@ -232,8 +232,8 @@ include flow/checks.mk
 include flow/macro_accept.mk
 
 # Checks of every landing: model tests and the X check, the function sign-off groups,
-# the slice through placement with its own checks and equivalence, and the early
-# constraint checks at both levels.
+# the slice through placement with its own checks and equivalence, and the lock and early
+# constraint checks at both levels and both speed grades.
 CI := build/ci
 
 .PHONY: test ci ci-function ci-flow ci-early
@@ -244,66 +244,97 @@ test:
 ci-function:
 	signoff run signoff/hacc_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI)/hacc_top
 	signoff run signoff/hacc_slice.toml --only lock,design,bench -j $(THREADS) --out $(CI)/hacc_slice
+	signoff run signoff/hacc_top_1200.toml --only lock --out $(CI)/hacc_top_1200
+	signoff run signoff/hacc_slice_1200.toml --only lock --out $(CI)/hacc_slice_1200
 
 ci-flow: slice-place slice-place-check slice-check slice-equivalence
 
 ci-early: $(SLICE_DEF)/place.def $(TOP_NETLIST)
 	signoff run signoff/hacc_slice.toml --early $(SLICE_DEF)/place.def --out $(CI)/hacc_slice.early
+	signoff run signoff/hacc_slice_1200.toml --early $(SLICE_DEF)/place.def --out $(CI)/hacc_slice_1200.early
 	signoff run signoff/hacc_top.toml --early $(TOP_NETLIST) --out $(CI)/hacc_top.early
+	signoff run signoff/hacc_top_1200.toml --early $(TOP_NETLIST) --out $(CI)/hacc_top_1200.early
 
 ci: test ci-function ci-flow ci-early
 
-# Both levels to GDS, the whole sign-off of each (slice first, since the top's levels check
-# reads the slice's run), and the project's own checks. The slice's sign-off runs beside the
-# top's layout, and the own checks beside the top's sign-off, each at a fixed thread count.
-# The top's IR check and the readout macro's own IR check read the bump map built from the
-# top's grid, so it is built here too.
-SIGNOFF_OUT := build/signoff
+# Sign-off of both speed grades on the one layout of each level (GRADE=1125 or GRADE=1200 signs
+# one alone). Both slices run side by side, then both tops beside the own checks, then flat
+# timing of each grade on the tops' parasitics. Each top's levels check reads the slice run of
+# its grade. Every run goes ahead whatever another's verdict, and the target fails if any failed.
+# Threads are fixed for the 15 cores: 6 for each slice, then 5 for each top and 4 for the own
+# checks. A top's sign-off peaks at about 20 GB of the 47 GB, so no more than two run at once.
+SIGNOFF_GRADES := $(if $(GRADE),$(GRADE),1125 1200)
+ifneq ($(filter-out 1125 1200,$(SIGNOFF_GRADES)),)
+$(error GRADE is 1125 or 1200)
+endif
 SLICE_SIGNOFF_THREADS := 6
-TOP_SIGNOFF_THREADS := 11
+TOP_SIGNOFF_THREADS := 5
 
-# make signoff RELEASE=1 applies the release bars at both levels, where nothing may stay open.
-# RECORD=1 writes the run's figures into runs/signoff.csv instead of comparing them.
+# RELEASE=1 applies the release bars to every run, where nothing may stay open. RECORD=1
+# writes each run's figures into runs/signoff.csv instead of comparing them.
 SIGNOFF_BARS := $(if $(RELEASE),--release) $(if $(RECORD),--record)
 
-.PHONY: signoff signoff-slice signoff-top signoff-own-checks vt-share own-checks
-signoff:
-	$(MAKE) --no-print-directory -k -j 3 signoff-top signoff-own-checks
+SIGNOFF_LAYOUTS := slice-final slice-views top-final top-bumps
+SIGNOFF_SLICES := $(foreach grade,$(SIGNOFF_GRADES),signoff-hacc_slice$(call grade_suffix,$(grade)))
+SIGNOFF_TOPS := $(foreach grade,$(SIGNOFF_GRADES),signoff-hacc_top$(call grade_suffix,$(grade)))
 
-signoff-slice: slice-eco slice-eco-views $(SLICE_RELEASE_NETLIST)
-	signoff run signoff/hacc_slice.toml $(SIGNOFF_BARS) -j $(SLICE_SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/hacc_slice
+.PHONY: signoff signoff-hacc_slice signoff-hacc_slice_1200 signoff-hacc_top signoff-hacc_top_1200 signoff-own-checks \
+  signoff-flat-timing
+signoff: $(SIGNOFF_LAYOUTS)
+	status=0; \
+	$(MAKE) --no-print-directory -k -j 2 $(SIGNOFF_SLICES) || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 $(SIGNOFF_TOPS) signoff-own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-flat-timing 2>&1 | tee -a build/own-checks.log || status=1; \
+	[ $$status -eq 0 ] || echo "SIGNOFF: a run or own check failed, see above and build/own-checks.log"; \
+	exit $$status
 
-signoff-top: signoff-slice top-eco top-bumps $(TOP_RELEASE_NETLIST)
-	signoff run signoff/hacc_top.toml $(SIGNOFF_BARS) -j $(TOP_SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/hacc_top
+signoff-hacc_slice signoff-hacc_slice_1200: signoff-%: slice-final slice-views
+	signoff run signoff/$*.toml $(SIGNOFF_BARS) -j $(SLICE_SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$*
 
-signoff-own-checks: slice-eco slice-eco-views top-eco top-bumps
-	$(MAKE) --no-print-directory own-checks 2>&1 | tee build/own-checks.log
+signoff-hacc_top signoff-hacc_top_1200: signoff-%: $(SIGNOFF_LAYOUTS)
+	signoff run signoff/$*.toml $(SIGNOFF_BARS) -j $(TOP_SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$*
 
-# Hand-off for chip integration: each level's routed database, DEF, GDS, LEF, Liberty by
-# corner, netlist, SPEF and SDC by mode, the readout macro's black-box views, the slice's
-# port budgets, the flat timing and IR reports, and a manifest of it all. HANDOFF_RUN names
-# the run in the manifest.
+# own checks beside the tops, all but flat timing
+signoff-own-checks: $(SIGNOFF_LAYOUTS)
+	$(MAKE) --no-print-directory -j 1 -k $(OWN_ONCE) $(addprefix own-macro-ir-,$(SIGNOFF_GRADES)) 2>&1 \
+	  | tee build/own-checks.log
+
+# Flat timing of each grade on the sign-off runs' parasitics, run afresh. It goes by the logs'
+# rule, so that the hand-off finds them up to date.
+SIGNOFF_FLAT_LOGS = $(foreach grade,$(SIGNOFF_GRADES),$(call flat_dir,$(grade))/flat_timing.log)
+signoff-flat-timing:
+	rm -f $(SIGNOFF_FLAT_LOGS)
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target $(SIGNOFF_FLAT_LOGS) FLAT_PARASITICS=signoff
+
+# Hand-off for chip integration, with both grades: each level's routed database, DEF, GDS,
+# LEF, Liberty by corner, netlist, SPEF and SDC by grade and mode, the readout macro's
+# black-box views, the slice's port budgets, the flat timing and IR reports of each grade,
+# and a manifest of it all. HANDOFF_RUN names the run in the manifest.
 HANDOFF := build/handoff
 HANDOFF_RUN ?= unrecorded
+HANDOFF_GRADES := 1125 1200
+SLICE_SDCS := constraints/hacc_slice_func.sdc constraints/hacc_slice_func_1200.sdc constraints/hacc_slice_shift.sdc
+TOP_SDCS := constraints/hacc_top.sdc constraints/hacc_top_1200.sdc constraints/hacc_top_shift.sdc \
+  constraints/hacc_top_shift_1200.sdc
 
 .PHONY: handoff handoff-reports
-handoff: slice-eco slice-eco-views top-eco top-handoff-views
+handoff: slice-final slice-views top-final top-handoff-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/hacc_slice $(HANDOFF)/hacc_top $(HANDOFF)/zone_readout
 	cp $(SLICE_RESULTS)/6_final.odb $(HANDOFF)/hacc_slice/hacc_slice.odb
-	cp $(SLICE_DEF)/final.def $(SLICE)/hacc_slice.gds $(SLICE_VIEW_FILES) $(SLICE_BUDGET_VIEWS) $(HANDOFF)/hacc_slice/
+	cp $(SLICE_DEF)/final.def $(HANDOFF)/hacc_slice/hacc_slice.def
+	cp $(SLICE)/hacc_slice.gds $(SLICE_VIEW_FILES) $(SLICE_BUDGET_VIEWS) $(SLICE_SDCS) $(HANDOFF)/hacc_slice/
 	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/hacc_slice/hacc_slice.v
 	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/hacc_slice/hacc_slice.spef
-	cp constraints/hacc_slice_func.sdc constraints/hacc_slice_shift.sdc $(HANDOFF)/hacc_slice/
 	cp $(TOP_RESULTS)/6_final.odb $(HANDOFF)/hacc_top/hacc_top.odb
-	cp $(TOP_DEF)/final.def $(TOP_GDS) $(TOP_VIEW_FILES) $(HANDOFF)/hacc_top/
+	cp $(TOP_DEF)/final.def $(HANDOFF)/hacc_top/hacc_top.def
+	cp $(TOP_GDS) $(TOP_VIEW_FILES) $(TOP_SDCS) $(HANDOFF)/hacc_top/
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/hacc_top/hacc_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/hacc_top/hacc_top.spef
-	cp constraints/hacc_top.sdc constraints/hacc_top_shift.sdc $(HANDOFF)/hacc_top/
 	cp $(READOUT_VIEWS) $(READOUT)/zone_readout.v $(HANDOFF)/zone_readout/
-	cp doc/release-1.2.rst $(HANDOFF)/release_note.rst
+	cp doc/release-1.3.rst $(HANDOFF)/release_note.rst
 	$(MAKE) --no-print-directory handoff-netlist-check
-	$(MAKE) --no-print-directory handoff-reports
+	$(MAKE) --no-print-directory handoff-reports FLAT_PARASITICS=signoff
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --run "$(HANDOFF_RUN)"
 
 # The hand-off's netlists must be those of the layouts that it carries: each is written
@@ -326,32 +357,63 @@ handoff-netlist-check:
 	  echo "HANDOFF NETLIST PASS: $$level.v is the netlist of $$level's final DEF"; \
 	done
 
-# The reports read both levels' sign-off runs and the own checks that sign-off runs after
-# them. Flat timing is run again only when the content of the netlists, parasitics or its
-# scripts has changed since its log. The macro IR check is not, because it takes some 25 minutes.
-handoff-reports: $(FLAT_DIR)/flat_timing.log
-	mkdir -p $(HANDOFF)/reports $(HANDOFF)/hacc_slice
-	cp $(FLAT_DIR)/summary.txt $(HANDOFF)/reports/flat_summary.txt
-	cp $(FLAT_DIR)/reports/* $(HANDOFF)/reports/
-	python3 scripts/slice_budgets.py --sdc func=constraints/hacc_slice_func.sdc --sdc shift=constraints/hacc_slice_shift.sdc \
-	  --signoff $(SIGNOFF_OUT)/hacc_slice --gds $(SLICE)/hacc_slice.gds --flat $(FLAT_DIR) \
-	  --out $(HANDOFF)/hacc_slice/hacc_slice_budgets.txt --rst $(HANDOFF)/reports/hacc_slice_budgets.rst
-	python3 scripts/ir_reports.py --top $(SIGNOFF_OUT)/hacc_top/ir --slice $(SIGNOFF_OUT)/hacc_slice/ir \
-	  --macro-ir $(MACRO_IR_DIR)/macro_ir.rpt --limit-pct $(MACRO_IR_LIMIT_PCT) --out $(HANDOFF)/reports
+# The reports read the sign-off runs of both grades and the own checks that sign-off runs
+# after them, each grade's into reports/1125MHz and reports/1200MHz. Flat timing is run again
+# only when the content of the netlists, parasitics or its scripts has changed since its log,
+# and a log that does not pass stops the hand-off. The macro IR check is not run again,
+# because it takes some 25 minutes.
+define handoff_grade_reports
+	grep -q '^FLAT TIMING PASS' $(call flat_dir,$(1))/flat_timing.log \
+	  || { echo "HANDOFF FAIL: flat timing at $(1) MHz did not pass"; exit 1; }
+	mkdir -p $(HANDOFF)/reports/$(1)MHz
+	cp $(call flat_dir,$(1))/summary.txt $(HANDOFF)/reports/$(1)MHz/flat_summary.txt
+	cp $(call flat_dir,$(1))/reports/* $(HANDOFF)/reports/$(1)MHz/
+	python3 scripts/ir_reports.py --grade $(1) --top $(SIGNOFF_OUT)/hacc_top$(call grade_suffix,$(1))/ir \
+	  --slice $(SIGNOFF_OUT)/hacc_slice$(call grade_suffix,$(1))/ir --macro-ir $(call macro_ir_dir,$(1))/macro_ir.rpt \
+	  --limit-pct $(MACRO_IR_LIMIT_PCT) --out $(HANDOFF)/reports/$(1)MHz
+endef
 
-$(FLAT_DIR)/flat_timing.log: $(call content,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) \
-  $(wildcard scripts/flat_timing/*))
-	$(MAKE) --no-print-directory flat-timing
+handoff-reports: $(foreach grade,$(HANDOFF_GRADES),$(call flat_dir,$(grade))/flat_timing.log)
+	$(call handoff_grade_reports,1125)
+	$(call handoff_grade_reports,1200)
+	mkdir -p $(HANDOFF)/hacc_slice
+	python3 scripts/slice_budgets.py --sdc shift=constraints/hacc_slice_shift.sdc \
+	  $(foreach grade,$(HANDOFF_GRADES),--grade $(grade) func=constraints/hacc_slice_func$(call grade_suffix,$(grade)).sdc \
+	    signoff=$(SIGNOFF_OUT)/hacc_slice$(call grade_suffix,$(grade)) flat=$(call flat_dir,$(grade))) \
+	  --gds $(SLICE)/hacc_slice.gds --out $(HANDOFF)/hacc_slice/hacc_slice_budgets.txt \
+	  --rst $(HANDOFF)/reports/hacc_slice_budgets.rst
+
+# each grade's flat log, with the parasitics and SDCs that its run reads
+flat_inputs = $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(wildcard scripts/flat_timing/*.py scripts/flat_timing/*.tcl) \
+  $(call flat_files,$(call flat_spef,hacc_top,$(1),$(TOP_RESULTS)/6_final.spef) \
+  $(call flat_spef,hacc_slice,$(1),$(SLICE_RESULTS)/6_final.spef)) \
+  constraints/hacc_top$(call grade_suffix,$(1)).sdc constraints/hacc_top_shift$(call grade_suffix,$(1)).sdc \
+  $(READOUT)/zone_readout_ss.lib $(READOUT)/zone_readout_ff.lib
+
+$(call flat_dir,1125)/flat_timing.log: $(call content,$(call flat_inputs,1125))
+	$(MAKE) --no-print-directory flat-timing FLAT_GRADE=1125
+
+$(call flat_dir,1200)/flat_timing.log: $(call content,$(call flat_inputs,1200))
+	$(MAKE) --no-print-directory flat-timing FLAT_GRADE=1200
+
+# parasitics that only a sign-off run writes
+.PRECIOUS: $(SIGNOFF_OUT)/%.spef
+$(SIGNOFF_OUT)/%.spef:
+	@echo "no $@: the sign-off run of its level and grade writes it"; exit 1
 
 vt-share: $(SLICE_DEF)/final.def $(TOP_DEF)/final.def
 	python3 scripts/vt_share.py $(SLICE_DEF)/final.def
 	python3 scripts/vt_share.py $(TOP_DEF)/final.def --block hacc_slice=$(SLICE_DEF)/final.def
 
-# Every own check runs, also after one fails (make -k), and the target fails if any did.
-OWN_CHECKS := own-xcheck own-scan-slice own-scan-top own-flat-timing own-macro-ir own-slice-floorplan \
-  own-top-floorplan own-vt-share
+# Own checks. The X check, scan shift, both floorplan checks and the SLVT share do not depend on
+# the clock period, so they run once for both grades. Flat timing and the macro IR check run at
+# each grade that is signed (GRADE). Every check runs, also after one fails (make -k), and the
+# target fails if any did.
+OWN_ONCE := own-xcheck own-scan-slice own-scan-top own-slice-floorplan own-top-floorplan own-vt-share
+OWN_BY_GRADE := own-flat-timing-1125 own-flat-timing-1200 own-macro-ir-1125 own-macro-ir-1200
+OWN_CHECKS := $(OWN_ONCE) $(foreach grade,$(SIGNOFF_GRADES),own-flat-timing-$(grade) own-macro-ir-$(grade))
 
-.PHONY: $(OWN_CHECKS)
+.PHONY: vt-share own-checks $(OWN_ONCE) $(OWN_BY_GRADE)
 own-checks:
 	$(MAKE) --no-print-directory -j 1 -k $(OWN_CHECKS)
 
@@ -367,11 +429,11 @@ own-scan-top:
 	  SCAN_MORE_MODELS="tb/ICGx1_ASAP7_75t_L.sv $(READOUT)/zone_readout.v" \
 	  SCAN_MORE_LEFS="$(READOUT)/zone_readout.lef $(TOP_SLICE_LEF)"
 
-own-flat-timing:
-	$(MAKE) flat-timing
+own-flat-timing-1125 own-flat-timing-1200: own-flat-timing-%:
+	$(MAKE) flat-timing FLAT_GRADE=$*
 
-own-macro-ir:
-	$(MAKE) macro-ir
+own-macro-ir-1125 own-macro-ir-1200: own-macro-ir-%:
+	$(MAKE) macro-ir MACRO_IR_GRADE=$*
 
 own-slice-floorplan:
 	$(MAKE) slice-check
@@ -381,4 +443,3 @@ own-top-floorplan:
 
 own-vt-share:
 	$(MAKE) vt-share
-

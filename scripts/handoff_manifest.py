@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import re
 import subprocess
 import sys
 from fnmatch import fnmatchcase
@@ -15,18 +16,21 @@ USES = [
     ("*.gds", "layout for the chip's GDS merge"),
     ("zone_readout.lef", "black-box LEF abstract of the readout macro"),
     ("*.lef", "LEF abstract for placement and routing"),
-    ("*_ss_budget.lib", "budget view at SS: each functional port arc equals its budget, for closing the top"),
-    ("*_ff_budget.lib", "budget view at FF: each functional port arc equals its budget, for closing the top"),
+    ("*_ss_budget.lib", "budget view at SS: each functional port arc equals its 1.2 GHz budget, for closing the top"),
+    ("*_ff_budget.lib", "budget view at FF: each functional port arc equals its 1.2 GHz budget, for closing the top"),
     ("*_ss.lib", "Liberty model at the slow corner (SS)"),
     ("*_tt.lib", "Liberty model at the typical corner (TT)"),
     ("*_ff.lib", "Liberty model at the fast corner (FF)"),
     ("zone_readout.v", "Verilog stub of the readout macro, ports only"),
     ("*.v", "routed netlist, scan chains stitched"),
     ("*.spef", "parasitics extracted from the routed layout"),
-    ("*_shift.sdc", "constraints of the scan shift mode"),
-    ("*.sdc", "constraints of the functional mode"),
-    ("release_note.rst", "release note: what changed in this release, its views, the ID value and the spares left"),
-    ("*_budgets.txt", "slice port budgets against the slice's sign-off clock and the flat timing"),
+    ("hacc_slice_shift.sdc", "constraints of the scan shift mode, both speed grades"),
+    ("*_shift_1200.sdc", "constraints of the scan shift mode, 1.2 GHz grade"),
+    ("*_shift.sdc", "constraints of the scan shift mode, 1.125 GHz grade"),
+    ("*_1200.sdc", "constraints of the functional mode, 1.2 GHz grade"),
+    ("*.sdc", "constraints of the functional mode, 1.125 GHz grade"),
+    ("release_note.rst", "release note: what changed in this release, and its views"),
+    ("*_budgets.txt", "slice port budgets of both grades against the slice's sign-off clock and the flat timing"),
     ("*_budgets.rst", "the same budgets as an RST table"),
     ("flat_summary.txt", "flat timing of both levels, slack by mode and corner"),
     ("flat_*_classes.txt", "flat timing by path class, worst slack, endpoints and worst paths"),
@@ -37,8 +41,13 @@ USES = [
 ]
 
 
-def use_of(name):
-    return next((use for pattern, use in USES if fnmatchcase(name, pattern)), "")
+def use_of(path):
+    """The file's use by its name, and its speed grade by a grade folder (reports/1200MHz)."""
+    use = next((use for pattern, use in USES if fnmatchcase(path.name, pattern)), "")
+    grade = re.fullmatch(r"(\d+)MHz", path.parent.name)
+    if use and grade:
+        use += f", {int(grade.group(1)) / 1000:g} GHz grade"
+    return use
 
 
 def sha1(path):
@@ -65,12 +74,12 @@ def main():
     if not files:
         print(f"HANDOFF MANIFEST FAIL: nothing in {folder}")
         return 1
-    unknown = [str(path.relative_to(folder)) for path in files if not use_of(path.name)]
+    unknown = [str(path.relative_to(folder)) for path in files if not use_of(path)]
 
     commit = git("rev-parse", "HEAD")
     changed = git("status", "--porcelain", "--untracked-files=no")
     state = "clean tree" if not changed else f"dirty tree, {len(changed.splitlines())} tracked files changed"
-    rows = [(str(path.relative_to(folder)), str(path.stat().st_size), sha1(path), use_of(path.name)) for path in files]
+    rows = [(str(path.relative_to(folder)), str(path.stat().st_size), sha1(path), use_of(path)) for path in files]
     widths = [max(len(row[column]) for row in rows) for column in range(3)]
     lines = ["HACC hand-off", f"commit {commit} ({state})", f"run {args.run}", "",
              "  ".join(title.ljust(width) for title, width in zip(("file", "bytes", "sha1"), widths)) + "  use"]

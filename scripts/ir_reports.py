@@ -125,6 +125,7 @@ def main():
     parser.add_argument("--slice", required=True, help="the slice's sign-off IR folder")
     parser.add_argument("--macro-ir", required=True, help="macro_ir.rpt of the readout macro's own IR check")
     parser.add_argument("--limit-pct", type=float, default=2.0)
+    parser.add_argument("--grade", help="speed grade in MHz of the runs, for the title")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -174,16 +175,17 @@ def main():
         pictures.append(f"{image.name}: {net} drop, {MICRONS_PER_PIXEL:g} um a pixel, north up, colour bar on the east "
                         f"side from 0 (bottom, dark blue) to {scale * 1e3:.2f} mV (top, yellow)")
 
+    grade = f" at the {float(args.grade) / 1000:g} GHz grade" if args.grade else ""
     text = "\n".join([
-        "Static IR drop, from each level's sign-off run (TT, 0.7 V, the sign-off power of every instance)",
+        f"Static IR drop{grade}, from each level's sign-off run (TT, 0.7 V, the sign-off power of every instance)",
         f"top: {args.top}",
         f"slice: {args.slice}",
         "",
         format_table(table),
         "",
         "Readout macro pins: the worst voltage along each supply pin's shapes. Sign-off draws the macro's",
-        "40 mW and its Liberty's own power from every net. The own check draws 40 mW from VDD, 15 mW from",
-        f"VDDA and their sum from VSS ({args.macro_ir}).",
+        "figure from its limits and its Liberty's own power from every net. The own check draws the macro's",
+        f"own figure from VDD and from VDDA, and their sum from VSS ({args.macro_ir}).",
         "",
         format_table(macro),
         "",

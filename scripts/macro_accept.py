@@ -8,9 +8,10 @@ from pathlib import Path
 
 MACRO = "zone_readout"
 CORNERS = ("ss", "tt", "ff")
-PERIOD_PS = 888.9
 
-# budgets of the specification
+# budgets of the specification; the period and power are the 1.125 GHz grade's, which
+# --period-ps and --power-mw replace for another grade
+PERIOD_PS = 888.9
 CLOCK_TO_OUTPUT_PS = 580.0
 SETUP_PS = 580.0
 POWER_MW = {"VDD": 40.0, "VDDA": 15.0}
@@ -476,8 +477,21 @@ def main():
     parser.add_argument("--bumps", type=Path, default=Path("signoff/hacc_top_bumps.toml"))
     parser.add_argument("--power-views", type=Path, help="folder of the Liberty that the power items read, by default --views")
     parser.add_argument("--latency", type=int, help="return latency in cycles, as read from the datasheet or bench model")
+    parser.add_argument("--period-ps", type=float, default=PERIOD_PS, help="clock period of the speed grade")
+    parser.add_argument("--power-mw", action="append", default=[], metavar="NET=MW",
+                        help="power limit of a supply net at that period (default VDD=40 VDDA=15)")
     args = parser.parse_args()
     report = Report()
+
+    power_limits = dict(POWER_MW)
+    for entry in args.power_mw:
+        net, _, milliwatts = entry.partition("=")
+        if net not in power_limits:
+            parser.error("--power-mw names %s, not one of %s" % (net, ", ".join(power_limits)))
+        try:
+            power_limits[net] = float(milliwatts)
+        except ValueError:
+            parser.error("--power-mw %s has no figure" % entry)
 
     def load(function, *arguments):
         try:
@@ -517,7 +531,7 @@ def main():
     stub, stub_error = load(read_stub, args.views / ("%s.v" % MACRO))
     reference_stub, reference_stub_error = load(read_stub, args.reference / ("%s.v" % MACRO))
 
-    print("views: %s, reference: %s" % (args.views, args.reference))
+    print("views: %s, reference: %s, period %g ps" % (args.views, args.reference, args.period_ps))
 
     # abstract
 
@@ -879,7 +893,7 @@ def main():
         return passed, detail + (" ps, at least the reference's" if passed else "")
 
     def net_power(view, net):
-        """The net's power in mW at 1.125 GHz, or None if the view has no figure for it."""
+        """The net's power in mW at the grade's period, or None if the view has no figure for it."""
         known = False
         leakage = 0.0
         for group in view.cell.find("leakage_power"):
@@ -900,10 +914,10 @@ def main():
                     fall = worst(view, [internal], ("fall_power",)) or 0.0
                     per_cycle = rise + fall if pin == "clk" else max(rise, fall)
                     energy += per_cycle * view.farad * view.volt ** 2
-        return leakage + energy / PERIOD_PS if known else None
+        return leakage + energy / args.period_ps if known else None
 
     # With the power read from the delivered original, the views themselves are the copy
-    # that sign-off reads, and any power left in them would count beside the limits' 40 mW.
+    # that sign-off reads, and any power left in them would count beside the limits' figure.
     def power(net):
         need_libs()
         for error in power_errors:
@@ -915,11 +929,11 @@ def main():
             total = net_power(power_libs[corner], net)
             if total is None:
                 raise Unreadable("%s: no power figure for %s" % (power_libs[corner].path, net))
-            passed &= total <= POWER_MW[net] + 1e-6
+            passed &= total <= power_limits[net] + 1e-6
             figures.append("%s %.2f" % (corner, total))
             if power_libs is not libs and (net_power(libs[corner], net) or 0.0) > 1e-6:
                 left.append(corner)
-        detail = "%s mW (at most %g)" % (", ".join(figures), POWER_MW[net])
+        detail = "%s mW at %g ps (at most %g)" % (", ".join(figures), args.period_ps, power_limits[net])
         if power_libs is not libs:
             detail += " from %s" % args.power_views
             if left:
@@ -931,16 +945,17 @@ def main():
     # and stated on the command line. Without it the item stays open and the verdict fails.
     def latency():
         if args.latency is None:
-            return None, ("return latency and order not in the views; confirm %d cycles after capture, "
-                          "in request order, from the datasheet or bench model and give MACRO_LATENCY=%d"
-                          % (RETURN_CYCLES, RETURN_CYCLES))
+            return None, ("return latency and order not in the views; confirm %d cycles after capture (%.2f ns at "
+                          "%g ps), in request order, from the datasheet or bench model and give MACRO_LATENCY=%d"
+                          % (RETURN_CYCLES, RETURN_CYCLES * args.period_ps / 1000, args.period_ps, RETURN_CYCLES))
         if args.latency != RETURN_CYCLES:
             detail = "%d cycles given, HACC needs exactly %d, in request order" % (args.latency, RETURN_CYCLES)
             if args.latency > RETURN_CYCLES:
                 detail += ("; the longer credit loop needs %d FIFO entries against 20, so a burst takes more "
                            "than 512 cycles" % (20 + args.latency - RETURN_CYCLES))
             return False, detail
-        return True, "%d cycles after capture, in request order, as stated from the datasheet or bench model" % args.latency
+        return True, ("%d cycles after capture (%.2f ns at %g ps), in request order, as stated from the datasheet "
+                      "or bench model" % (args.latency, args.latency * args.period_ps / 1000, args.period_ps))
 
     report.item("OUTLINE", outline)
     report.item("PINS", pin_names)

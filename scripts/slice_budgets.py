@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Slice port budgets against the slice's own sign-off clock and the flat timing of the top."""
+"""Slice port budgets of each speed grade against the slice's own sign-off clock and the flat timing of the top."""
 
 import argparse
 import hashlib
@@ -211,94 +211,143 @@ def rst_table(table):
     return "\n".join(lines) + "\n"
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--sdc", action="append", required=True, help="MODE=FILE, the slice's SDC of each mode")
-    parser.add_argument("--signoff", required=True, help="the slice's sign-off folder")
-    parser.add_argument("--gds", required=True, help="the slice GDS that is handed off")
-    parser.add_argument("--flat", required=True, help="the flat timing folder")
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--rst", help="also write the table as an RST list-table")
-    args = parser.parse_args()
+def grade_of(sdc):
+    """Speed grade in MHz from the clock period of a slice SDC."""
+    return str(round(1e6 / read_sdc(sdc)["period"]))
 
-    faults = []
-    signoff = Path(args.signoff)
-    flat = Path(args.flat)
-    sdcs = dict(entry.split("=", 1) for entry in args.sdc)
+
+def read_grades(args, parser):
+    """Each grade's SDC by mode, slice sign-off folder and flat timing folder."""
+    shared = dict(entry.split("=", 1) for entry in args.sdc or [])
+    if not args.grade:
+        if not (args.signoff and args.flat and set(MODES) <= shared.keys()):
+            parser.error("give --grade, or --signoff, --flat and an --sdc for every mode")
+        return [{"grade": grade_of(shared["func"]), "sdcs": shared, "signoff": Path(args.signoff),
+                 "flat": Path(args.flat)}]
+    if args.signoff or args.flat:
+        parser.error("--signoff and --flat go inside each --grade")
+    grades = []
+    for name, *entries in args.grade:
+        fields = dict(entry.split("=", 1) for entry in entries if "=" in entry)
+        sdcs = {mode: fields.get(mode) or shared.get(mode) for mode in MODES}
+        known = set(MODES) | {"signoff", "flat"}
+        if (len(fields) != len(entries) or not fields.keys() <= known or not all(sdcs.values())
+                or not {"signoff", "flat"} <= fields.keys()):
+            parser.error(f"--grade {name} needs func=, shift= (or a shared --sdc), signoff= and flat=")
+        grades.append({"grade": name, "sdcs": sdcs, "signoff": Path(fields["signoff"]), "flat": Path(fields["flat"])})
+    return grades
+
+
+def grade_rows(grade, gds, faults, notes):
+    """The table's rows of one grade, and a line on its inputs."""
+    label = grade["grade"]
+    signoff, flat, sdcs = grade["signoff"], grade["flat"], grade["sdcs"]
     try:
         report = json.loads((signoff / "report.json").read_text())
     except (OSError, ValueError) as error:
-        print(f"SLICE BUDGETS FAIL: no sign-off report ({error})")
-        return 1
+        faults.append(f"{label} MHz: no sign-off report ({error})")
+        return [], f"grade {label} MHz: no sign-off report in {signoff}"
 
     # The sign-off run must have judged the GDS that is handed off.
     judged = next((digest for name, digest in report.get("inputs", {}).items() if name.endswith("hacc_slice.gds")), None)
     if report.get("verdict") != "PASS":
-        faults.append(f"the slice's sign-off run says {report.get('verdict')}")
-    if not Path(args.gds).is_file():
-        faults.append(f"no {args.gds}")
-    elif judged != sha256(args.gds):
-        faults.append(f"the slice's sign-off run judged another GDS than {args.gds}")
+        faults.append(f"{label} MHz: the slice's sign-off run says {report.get('verdict')}")
+    if not Path(gds).is_file():
+        faults.append(f"{label} MHz: no {gds}")
+    elif judged != sha256(gds):
+        faults.append(f"{label} MHz: the slice's sign-off run judged another GDS than {gds}")
 
-    table = [["ports", "mode", "check", "budget (SDC)", "mean clock arrival (sign-off)", "port registers (sign-off)",
-              "insertion (sign-off)", "skew (sign-off)", "arrival (flat)", "required (flat)", "slack (flat)",
-              "top margin (flat)", "slice margin (flat)", "slice slack (sign-off)"]]
-    notes = []
+    rows = []
     for mode in MODES:
-        sdc = read_sdc(sdcs[mode])
+        try:
+            sdc = read_sdc(sdcs[mode])
+        except (OSError, tkinter.TclError) as error:
+            faults.append(f"{label} MHz {mode}: the SDC {sdcs[mode]} can't be read ({error})")
+            continue
         groups = sdc["groups"]
         for check, corner in (("setup", "SS"), ("hold", "FF")):
+            where = f"{label} MHz {mode} {check}"
             try:
                 clock, own = signoff_clock(signoff, mode, corner, groups)
                 margins = flat_margins(flat / f"{mode}_{corner}", groups, sdc, check)
             except (OSError, KeyError, IndexError, ValueError) as error:
-                faults.append(f"{mode} {check}: inputs missing or unreadable ({error})")
+                faults.append(f"{where}: inputs missing or unreadable ({error})")
                 continue
-            mean = report["figures"].get(f"clock_arrival_clk_{mode}_{corner}_ns")
+            mean = report.get("figures", {}).get(f"clock_arrival_clk_{mode}_{corner}_ns")
             for key, budget in groups.items():
                 direction, ports = key
                 side = budget["max" if check == "setup" else "min"]
                 registers = clock.get(key, {})
                 margin = margins.get(key)
-                row = [port_label(ports), mode, f"{check} {corner}", f"{direction} {side:.1f}",
+                row = [label, port_label(ports), mode, f"{check} {corner}", f"{direction} {side:.1f}",
                        number(mean * 1000 if mean is not None else None), str(registers.get("registers", "-")),
                        number(registers.get("mean")), number(registers.get("skew"))]
                 if margin:
                     row += [number(margin["arrival"]), number(margin["required"]), number(margin["slack"]),
                             number(margin["top"]), number(margin["slice"])]
                     if margin["slack"] < 0:
-                        faults.append(f"{mode} {check}: {ports} {direction}s fail by {-margin['slack']:.1f} ps "
+                        faults.append(f"{where}: {ports} {direction}s fail by {-margin['slack']:.1f} ps "
                                       f"at {margin['slack_pin']}")
-                    for label in ("top", "slice"):
-                        if margin[label] < 0:
-                            faults.append(f"{mode} {check}: {ports} {direction}s exceed the budget by "
-                                          f"{-margin[label]:.1f} ps on the {label} side at {margin[label + '_pin']}")
+                    for side_name in ("top", "slice"):
+                        if margin[side_name] < 0:
+                            faults.append(f"{where}: {ports} {direction}s exceed the budget by "
+                                          f"{-margin[side_name]:.1f} ps on the {side_name} side "
+                                          f"at {margin[side_name + '_pin']}")
                 elif untimed_at_top(mode, check, ports):
                     row += ["-"] * 5
-                    notes.append(f"{mode} {check}: {ports} {direction}s are not timed at the top in this mode, "
+                    notes.append(f"{where}: {ports} {direction}s are not timed at the top in this mode, "
                                  "whose SDC leaves scan port setup to the shift mode")
                 else:
                     row += ["-"] * 5
-                    faults.append(f"{mode} {check}: {ports} {direction}s have no timed path in the flat run")
+                    faults.append(f"{where}: {ports} {direction}s have no timed path in the flat run")
                 slice_slack = own.get((key, check))
                 if slice_slack is None:
-                    faults.append(f"{mode} {check}: {ports} {direction}s have no path in the slice's sign-off run")
+                    faults.append(f"{where}: {ports} {direction}s have no path in the slice's sign-off run")
                 elif slice_slack < 0:
-                    faults.append(f"{mode} {check}: {ports} {direction}s miss the budget inside the slice by "
+                    faults.append(f"{where}: {ports} {direction}s miss the budget inside the slice by "
                                   f"{-slice_slack:.1f} ps (sign-off)")
-                row.append(number(own.get((key, check))))
-                table.append(row)
+                row.append(number(slice_slack))
+                rows.append(row)
 
     gds_note = f"GDS sha256 {judged[:12]}" if judged else "no GDS named"
+    source = (f"grade {label} MHz: SDC {', '.join(sdcs[mode] for mode in MODES)}, sign-off {signoff}\n"
+              f"  (verdict {report.get('verdict')}, {gds_note}), flat {flat}")
+    return rows, source
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--grade", nargs="+", action="append", metavar=("MHZ", "KEY=PATH"),
+                        help="a speed grade and its func=SDC, shift=SDC, signoff=FOLDER and flat=FOLDER")
+    parser.add_argument("--sdc", action="append", help="MODE=FILE, the slice's SDC of a mode that every grade shares, "
+                        "or of each mode without --grade")
+    parser.add_argument("--signoff", help="the slice's sign-off folder, without --grade")
+    parser.add_argument("--flat", help="the flat timing folder, without --grade")
+    parser.add_argument("--gds", required=True, help="the slice GDS that is handed off")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--rst", help="also write the table as an RST list-table")
+    args = parser.parse_args()
+
+    faults = []
+    notes = []
+    table = [["grade (MHz)", "ports", "mode", "check", "budget (SDC)", "mean clock arrival (sign-off)",
+              "port registers (sign-off)", "insertion (sign-off)", "skew (sign-off)", "arrival (flat)",
+              "required (flat)", "slack (flat)", "top margin (flat)", "slice margin (flat)", "slice slack (sign-off)"]]
+    sources = []
+    for grade in read_grades(args, parser):
+        rows, source = grade_rows(grade, args.gds, faults, notes)
+        table += rows
+        sources.append(source)
+
     text = "\n".join([
         "Slice port budgets, times in ps",
+        ""] + sources + [
         "",
-        "SDC: the slice's own SDC of the mode (constraints/hacc_slice_MODE.sdc), input or output delay",
-        "  against the mean clock arrival at the slice's registers",
-        f"sign-off: the slice's sign-off run ({signoff},",
-        f"  verdict {report.get('verdict')}, {gds_note}): the mean clock arrival, and the registers behind",
-        "  each port group with their mean insertion delay and spread, and the group's worst slack there",
-        f"flat: the flat timing run of both levels ({flat}), arrival, required time and slack at the",
+        "budget: input or output delay of the grade's slice SDC of the mode, against the mean clock",
+        "  arrival at the slice's registers",
+        "sign-off: the slice's sign-off run of the grade, the mean clock arrival, and the registers",
+        "  behind each port group with their mean insertion delay and spread, and the group's worst slack there",
+        "flat: the flat timing run of both levels at the grade, arrival, required time and slack at the",
         "  slice pin with the least slack over the eight copies",
         "  The margins are the least part of the flat slack left on each side of the budget, over",
         "  every pin and copy, each copy's budget counted from the mean clock arrival at its own registers",
@@ -310,6 +359,7 @@ def main():
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text(text + "\n")
     if args.rst:
+        Path(args.rst).parent.mkdir(parents=True, exist_ok=True)
         Path(args.rst).write_text(rst_table(table))
     print(text)
     for fault in faults:

@@ -2,6 +2,8 @@
 """Flat timing of the top with its slices linked in, every mode at the slow and the fast corner."""
 
 import argparse
+import hashlib
+import json
 import os
 import shlex
 import subprocess
@@ -126,6 +128,37 @@ def pin_report(mode, corner, folder):
     return check, text
 
 
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def stale_parasitics(spef):
+    """Faults of parasitics that lie in a sign-off run (RUN/parasitics/CORNER.spef): the run must
+    have judged the DEF that stands at its path today, or the parasitics belong to another layout."""
+    first = Path(spef.format(corner=CORNERS[0]))
+    run = first.parent.parent
+    if first.parent.name != "parasitics" or not (run / "report.json").is_file():
+        return [], None
+    try:
+        inputs = json.loads((run / "report.json").read_text())["inputs"]
+    except (OSError, ValueError, KeyError) as error:
+        return [f"{run}: no inputs in its report.json ({error})"], None
+    layouts = sorted(name for name in inputs if name.endswith(".def"))
+    if not layouts:
+        return [f"{run}: its report.json names no DEF"], None
+    faults = []
+    for name in layouts:
+        if not Path(name).is_file():
+            faults.append(f"{run} judged {name}, which is gone")
+        elif sha256(name) != inputs[name]:
+            faults.append(f"{run} judged another layout than today's {name}, so its parasitics are stale")
+    return faults, f"{run}, extracted from {', '.join(layouts)}"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--session", required=True,
@@ -151,9 +184,20 @@ def main():
     if missing:
         print("FLAT TIMING FAIL: missing " + ", ".join(missing))
         return 1
+    runs = []
+    for spef in (args.top_spef, args.slice_spef):
+        faults, run = stale_parasitics(spef)
+        if faults:
+            for fault in faults:
+                print("  " + fault)
+            print("FLAT TIMING FAIL: parasitics of another layout")
+            return 1
+        runs += [run] if run else []
 
     print("top:   " + args.top_netlist + ", " + args.top_spef)
     print("slice: " + args.slice_netlist + ", " + args.slice_spef)
+    for run in runs:
+        print("sign-off run: " + run)
     print(f"grade: {args.grade} MHz, " + ", ".join(sdc for mode in GRADES[args.grade].values() for sdc in mode))
     if args.period_scale != 1.0:
         print(f"every period scaled by {args.period_scale:g}")
