@@ -25,11 +25,8 @@ set_load 10 [all_outputs]
 # each port path between the top's spine and the slice, by port group, because the spine
 # wires to the far copies need more than half a period while the slice's own side is short.
 # The specification's timing budgets derive each figure. Each maximum budget is the 1.2 GHz
-# grade's plus half the 55.6 ps between the periods, so both sides gain 27.8 ps here.
-# The record and scan outputs leave from registers beside the pins, and the scan inputs reach the
-# first flop of a chain at once, so the slice's own side of their hold is a few ps. Their minimum
-# budgets give the slice 10 ps (8 ps at the scan inputs) from the top's side, whose spine wires
-# hold far more.
+# grade's plus half the 55.6 ps between the periods, so both sides gain 27.8 ps here, except
+# the peak count's, which is half the period, the least that the sign-off configuration allows.
 set outside [at_mean_arrival clk]
 
 # beat control from the spine register T2
@@ -52,7 +49,7 @@ set_input_delay {*}$outside -min 0 $beat_settings
 # record handshake and collision to the record spine register
 set record_control [get_ports {rec_valid rec_first collision}]
 set_output_delay {*}$outside -max 563 $record_control
-set_output_delay {*}$outside -min 10 $record_control
+set_output_delay {*}$outside -min 0 $record_control
 
 # record fields
 # The peak count (bits 15 to 6) comes from the write-back stage's register beside the banks,
@@ -68,15 +65,15 @@ for {set bit 0} {$bit < 32} {incr bit} {
 }
 set record_fields [get_ports $record_fields]
 set_output_delay {*}$outside -max 520 $record_fields
-set_output_delay {*}$outside -min 10 $record_fields
+set_output_delay {*}$outside -min 0 $record_fields
 set record_peak_count [get_ports $record_peak_count]
-set_output_delay {*}$outside -max 426 $record_peak_count
-set_output_delay {*}$outside -min 10 $record_peak_count
+set_output_delay {*}$outside -max 445 $record_peak_count
+set_output_delay {*}$outside -min 0 $record_peak_count
 
 # scan
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max 444.4 $scan_inputs
-set_input_delay {*}$outside -min 8 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
 set scan_outputs [get_ports scan_out*]
 set_output_delay {*}$outside -max 444.4 $scan_outputs
-set_output_delay {*}$outside -min 10 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

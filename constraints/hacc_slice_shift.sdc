@@ -25,10 +25,6 @@ set_load 10 [all_outputs]
 # keep half the shift period and the minimum budgets of functional mode. The scan ports get
 # more, because the top's scan enable tree and chain wires take most of the period; the
 # specification's timing budgets derive each figure.
-# The record and scan outputs leave from registers beside the pins, and the scan inputs reach the
-# first flop of a chain at once, so the slice's own side of their hold is a few ps. Their minimum
-# budgets give the slice 10 ps (8 ps at the scan inputs) from the top's side, whose spine wires
-# hold far more.
 set outside [at_mean_arrival clk]
 set budget [expr {0.5 * $period}]
 
@@ -44,15 +40,15 @@ set_input_delay {*}$outside -min 0 $beat_others
 # records to the record spine register
 set record_control [get_ports {rec_valid rec_first collision}]
 set_output_delay {*}$outside -max $budget $record_control
-set_output_delay {*}$outside -min 10 $record_control
+set_output_delay {*}$outside -min 0 $record_control
 set record_data [get_ports {rec_data[*]}]
 set_output_delay {*}$outside -max $budget $record_data
-set_output_delay {*}$outside -min 10 $record_data
+set_output_delay {*}$outside -min 0 $record_data
 
 # scan
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max 3900 $scan_inputs
-set_input_delay {*}$outside -min 8 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
 set scan_outputs [get_ports scan_out*]
 set_output_delay {*}$outside -max 3815 $scan_outputs
-set_output_delay {*}$outside -min 10 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

@@ -7,6 +7,73 @@ port and the motion estimator on the shift port. These notes give what HACC assu
 and what the neighbours and the chip must do. The ports themselves are in the interface document
 (``doc/interface.rst``).
 
+Speed grades
+------------
+
+HACC comes in two speed grades, 1.125 GHz (888.9 ps) and 1.2 GHz (833.3 ps). Each level has one
+layout, closed at 833.3 ps at SS, 0.63 V, 100 C with 25 ps of setup uncertainty and 5% on-chip
+variation, and signed off at both periods. A part is binned at test, and the chip takes the same
+GDS and views for both grades. The grades behave alike cycle by cycle, with a latency of 12 cycles
+and a merge of 512 cycles (455 ns at 1.125 GHz, 427 ns at 1.2 GHz), and they have the same ports,
+registers and ID. Only the ``clk`` period changes. ``hclk`` stays at 2.0 ns and scan shift at
+5.0 ns, and every external delay stays the same in ns (specification, section "Speed grades").
+
+Each grade has its own sign-off configurations and SDCs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Sign-off configurations
+     - Slice SDCs (functional, shift)
+     - Top SDCs (functional, shift)
+   * - 1.125 GHz
+     - ``signoff/hacc_slice.toml``, ``signoff/hacc_top.toml``
+     - ``constraints/hacc_slice_func.sdc``, ``constraints/hacc_slice_shift.sdc``
+     - ``constraints/hacc_top.sdc``, ``constraints/hacc_top_shift.sdc``
+   * - 1.2 GHz
+     - ``signoff/hacc_slice_1200.toml``, ``signoff/hacc_top_1200.toml``
+     - ``constraints/hacc_slice_func_1200.sdc``, ``constraints/hacc_slice_shift.sdc``
+     - ``constraints/hacc_top_1200.sdc``, ``constraints/hacc_top_shift_1200.sdc``
+
+All four configurations sign the same GDS of each level. The 1.2 GHz limits differ from the others
+only in the period (0.8333 ns), the longest ``set_max_delay`` (0.8333 ns) and the macros' power in
+the IR checks, which is scaled with the clock: 42.7 mW for the readout macro in place of 40 mW, and
+3.2 mW for each SRAM in place of 3.0 mW. ``make signoff`` signs both grades, and ``GRADE=1125`` or
+``GRADE=1200`` signs one. Each top's run reads the slice's run of the same grade. The project's own
+checks take the grade in the same way (``make flat-timing GRADE=1200``, ``make macro-ir
+GRADE=1200``).
+
+The readout macro's contract depends on the grade only in its return time and its power. Its
+timing figures and views are the same at both grades (`Drop-in contract`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.125 GHz
+     - 1.2 GHz
+   * - return
+     - two cycles after capture, in request order, so within 1.78 ns
+     - two cycles after capture, in request order, so within 1.67 ns
+   * - rate
+     - one group a cycle
+     - one group a cycle
+   * - digital power (``VDD``)
+     - 40 mW
+     - 42.7 mW
+   * - quiet power (``VDDA``)
+     - 15 mW
+     - 16.0 mW
+   * - acceptance
+     - ``make macro-accept``
+     - ``make macro-accept GRADE=1200``
+
+The 1.2 GHz figures are those of 1.125 GHz scaled with the clock. The 1.2 GHz grade assumes that the
+macro keeps its drop-in contract at 833.3 ps, which the sensor team has still to confirm. Until the
+real views arrive, this stays open and the 1.2 GHz grade is signed off against the stand-in views
+alone.
+
 Readout macro
 -------------
 
@@ -82,12 +149,13 @@ Timing
        ``test_mode`` = 1. The macro must accept such requests. HACC drops their returns, because its
        count of outstanding requests is cleared at that edge.
 
-The setup and clock-to-output figures (580 ps, 65% of the core period) are the macro's own and are
-given with the other figures in the contract. The 20 ps hold is our assumption. The top's hold was
-closed against the stand-in's own minimum clock-to-output at each corner (580.0 ps at SS, 407.7 ps at
-TT and 301.0 ps at FF), not against the 50 ps floor of the timing budgets. If the real macro has more
-hold or a faster output at any corner, the top's hold must be closed again. HACC relies on the fixed two-cycle return. A macro that adds an odd gap shorter than 7 cycles between returns makes the slices
-drop reads, which STATUS.CADENCE reports.
+The setup and clock-to-output figures (580 ps, 65% of the period at 1.125 GHz and 70% at 1.2 GHz)
+are the macro's own and are given with the other figures in the contract. The 20 ps hold is our
+assumption. The top's hold was closed against the stand-in's own minimum clock-to-output at each
+corner (580.0 ps at SS, 407.7 ps at TT and 301.0 ps at FF), not against the 50 ps floor of the
+timing budgets. If the real macro has more hold or a faster output at any corner, the top's hold
+must be closed again. HACC relies on the fixed two-cycle return. A macro that adds an odd gap
+shorter than 7 cycles between returns makes the slices drop reads, which STATUS.CADENCE reports.
 
 Views
 ~~~~~
@@ -114,11 +182,28 @@ Supplies
 M8/M9 straps and bump points over the macro, and is never strapped to ``VDD``, on any layer. ``VSS``
 is common to the macro and the core. LVS must keep ``VDDA`` distinct from ``VDD``.
 
-The macro draws 40 mW from ``VDD`` and 15 mW from ``VDDA``. Static IR at its pins is limited to 2.0%
-on each net. The quiet supply is judged twice. The sign-off command's IR check of the top draws the
-macro's one power figure, 40 mW, from every macro net, so it judges ``VDDA`` at 40 mW, which is
-stricter than its 15 mW. The project's own macro IR check (``make macro-ir``) judges each net at its
-own figure: 40 mW on ``VDD``, 15 mW on ``VDDA`` and 55 mW returned on ``VSS``.
+The macro draws 40 mW from ``VDD`` and 15 mW from ``VDDA`` at 1.125 GHz, and 42.7 mW and 16.0 mW at
+1.2 GHz. Static IR at its pins is limited to 2.0% on each net. The quiet supply is judged twice. The
+sign-off command's IR check of the top draws the macro's one power figure (40 mW, or 42.7 mW at
+1.2 GHz) from every macro net, so it judges ``VDDA`` far above its own figure. The project's own
+macro IR check (``make macro-ir``, with ``GRADE=1200`` for the faster grade) judges each net at its
+own figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - 1.125 GHz
+     - 1.2 GHz
+   * - ``VDD``
+     - 40 mW
+     - 42.7 mW
+   * - ``VDDA``
+     - 15 mW
+     - 16.0 mW
+   * - ``VSS`` (returned)
+     - 55 mW
+     - 58.7 mW
 
 Bump map
 ~~~~~~~~
@@ -138,7 +223,9 @@ macro-accept MACRO_VIEWS=DIR`` reads ``zone_readout.lef``, ``zone_readout_ss.lib
 ``_ff.lib`` and the Verilog stub ``zone_readout.v`` from ``DIR`` and prints one line for each item under its id, then a verdict line.
 An item whose file or figure cannot be read fails. The return latency is in no view, so LATENCY is
 checked by hand against the delivered datasheet or bench model and stated with ``MACRO_LATENCY=2``.
-Without it the script prints the item as MANUAL, and it counts as failed.
+Without it the script prints the item as MANUAL, and it counts as failed. The contract holds at
+each grade, and ``GRADE=1200`` checks it at 833.3 ps (`Speed grades`_). Only the power limits
+change with the grade, and the two cycles of LATENCY are 1.67 ns at 1.2 GHz.
 
 .. list-table::
    :header-rows: 1
@@ -226,10 +313,10 @@ Without it the script prints the item as MANUAL, and it counts as failed.
      - ``max_transition`` at least 320 ps on every input
    * - POWER-VDD
      - digital power
-     - at most 40 mW from ``VDD`` at every corner
+     - at most 40 mW from ``VDD`` at every corner, 42.7 mW at 1.2 GHz
    * - POWER-VDDA
      - quiet power
-     - at most 15 mW from ``VDDA`` at every corner
+     - at most 15 mW from ``VDDA`` at every corner, 16.0 mW at 1.2 GHz
    * - LATENCY
      - return latency and order
      - each group returned exactly 2 cycles after its capture edge, in request order, as in `Timing`_.
@@ -239,10 +326,11 @@ Without it the script prints the item as MANUAL, and it counts as failed.
 The stand-in's timing does not depend on the clock's transition, so a delivered table that does is
 taken at its worst entry over that axis. The power of a net is read from the Liberty as its largest
 leakage figure, plus the clock pin's rise and fall energy once a cycle and every other pin's larger
-energy once a cycle, at 1.125 GHz. The stand-in carries no power in its Liberty, because sign-off
-adds the macro's 40 mW on each supply net from ``signoff/hacc_top.limits.toml``. Once the delivered
-views are committed without power, ``MACRO_POWER_VIEWS=DIR`` points the power items at the delivered
-originals, and they then also fail if the committed Liberty still carries power.
+energy once a cycle, at the grade's period. The stand-in carries no power in its Liberty, because
+sign-off adds the macro's power on each supply net from the limits (40 mW from
+``signoff/hacc_top.limits.toml``, 42.7 mW from ``signoff/hacc_top_1200.limits.toml``). Once the
+delivered views are committed without power, ``MACRO_POWER_VIEWS=DIR`` points the power items at the
+delivered originals, and they then also fail if the committed Liberty still carries power.
 
 The 2,049 paths from the macro's outputs into T1 have hold fixed only as far as the stand-in's
 outputs need. A macro at 60 ps at FF would need up to 241 ps more on each of them, so a faster output
@@ -258,10 +346,13 @@ When the sensor team delivers the macro, integration proceeds as follows.
 #. ``make macro-accept MACRO_VIEWS=build/zone_readout_delivery MACRO_LATENCY=2`` is run while the
    stand-in is still in ``views/zone_readout``, because the geometry and load items compare with
    it. ``MACRO_LATENCY=2`` is given only once the datasheet, or the run of a delivered bench model
-   (step 4), shows the two-cycle, in-order return. Every item must pass. A failed item goes back to the sensor team, because accepting it changes HACC. A macro that
-   fails only CLK-Q-MIN can be taken if the top's hold is closed again: the top is built with the
-   delivered views (step 5), whose hold repair then sees their figures, and the flat timing at FF
-   (step 7) must show hold met on every path from the macro to T1. Its run record gives that slack.
+   (step 4), shows the two-cycle, in-order return. The same command is run again with
+   ``GRADE=1200``, where the power limits are those of 1.2 GHz and the return must hold at
+   833.3 ps. Every item must pass at both grades. A failed item goes back to the sensor team,
+   because accepting it changes HACC. A macro that fails only CLK-Q-MIN can be taken if the top's
+   hold is closed again: the top is built with the delivered views (step 5), whose hold repair then
+   sees their figures, and the flat timing at FF (step 7) must show hold met on every path from the
+   macro to T1. Its run record gives that slack.
 #. The stand-in and its generator are moved to ``views/zone_readout_stand_in``, and
    ``MACRO_REFERENCE`` in ``flow/macro_accept.mk`` is set to that folder. The ``top-views`` rule in
    ``flow/top/top.mk`` is removed as well, because in a fresh build folder it would write the
@@ -277,12 +368,15 @@ When the sensor team delivers the macro, integration proceeds as follows.
            views/zone_readout/zone_readout_$corner.lib
        done
 
-   The ``[[macro]]`` entries of ``signoff/hacc_top.toml`` and ``signoff/hacc_slice.toml`` keep
-   naming ``views/zone_readout``, so sign-off and the flow read the copies. The acceptance is run
-   again on the committed views, with the power items on the originals::
+   The ``[[macro]]`` entries of the four sign-off configurations (``signoff/hacc_top.toml``,
+   ``signoff/hacc_slice.toml`` and their ``_1200`` twins) keep naming ``views/zone_readout``, so
+   sign-off and the flow read the copies. The acceptance is run again on the committed views at
+   both grades, with the power items on the originals::
 
-       make macro-accept MACRO_VIEWS=views/zone_readout MACRO_POWER_VIEWS=tests/fixtures/zone_readout \
-         MACRO_LATENCY=2
+       for grade in 1125 1200; do
+         make macro-accept GRADE=$grade MACRO_VIEWS=views/zone_readout \
+           MACRO_POWER_VIEWS=tests/fixtures/zone_readout MACRO_LATENCY=2
+       done
 
    A bench model from the sensor team is also kept in ``tests/fixtures/zone_readout`` and does not
    replace ``tb/zone_readout.sv``. The project's model stays the model of the top's bench and of
@@ -295,16 +389,18 @@ When the sensor team delivers the macro, integration proceeds as follows.
    synthesis and of every layout stage after it, so their content stamps redo the top from
    synthesis to the GDS. The slice is not affected. The bump map that ``top-bumps`` writes must
    equal ``signoff/hacc_top_bumps.toml``, which sign-off checks.
-#. The top's sign-off is run as in ``make signoff`` (``signoff run signoff/hacc_top.toml``, after
-   the slice's run, whose report its levels check reads). The limits are left as they are.
-   ``signoff/hacc_top.limits.toml`` is locked, and its ``macro_mw.zone_readout`` is one figure that
-   sign-off draws from every macro net. Sign-off therefore keeps its 40 mW on ``VDD``, ``VDDA`` and
+#. The top is signed off at both grades as in ``make signoff`` (``signoff run
+   signoff/hacc_top.toml`` and ``signoff/hacc_top_1200.toml``, each after the slice's run of its
+   grade, whose report its levels check reads). The limits are left as they are. Both top limits
+   files are locked, and their ``macro_mw.zone_readout`` is one figure that sign-off draws from
+   every macro net. Sign-off therefore keeps 40 mW (42.7 mW at 1.2 GHz) on ``VDD``, ``VDDA`` and
    ``VSS``, and because the Liberty that it reads has no power, nothing is counted twice.
    ``TOP_IR_MW`` in ``flow/top/top.mk`` stays as well.
-#. ``make flat-timing`` and ``make macro-ir`` are run on the new top (``make own-checks`` runs them
-   with the other own checks). The flat timing at FF shows the hold left on the macro's paths. The
-   macro IR check judges each net at its own figure, 40 mW on ``VDD``, 15 mW on ``VDDA`` and 55 mW
-   on ``VSS``, which the delivered power stays within by POWER-VDD and POWER-VDDA.
+#. ``make flat-timing`` and ``make macro-ir`` are run on the new top at both grades (``make
+   own-checks`` runs them with the other own checks, at both grades or at the one that ``GRADE``
+   names). The flat timing at FF shows the hold left on the macro's paths. The macro IR check
+   judges each net at its own figure (`Supplies`_), which the delivered power stays within by
+   POWER-VDD and POWER-VDDA.
 #. ``make handoff`` writes the new top's views and copies the committed macro views, with the
    Liberty without power, into ``build/handoff/zone_readout``. The delivered originals stay in
    ``tests/fixtures/zone_readout``.
@@ -333,7 +429,7 @@ The slice ``hacc_slice`` is hardened once and placed eight times. The top is bui
    * - GDS
      - the layout, merged into the top's GDS
    * - SDC
-     - the slice's own constraints for the functional and shift modes
+     - the slice's own constraints for the functional mode of each grade and the shared shift mode
 
 The slice's port budgets are the input and output delays of its two SDCs, set by port group
 (the specification's Slice port budgets). Its inputs are driven by a ``BUFx4_ASAP7_75t_L`` and its
@@ -345,22 +441,27 @@ Slice port budgets
 ~~~~~~~~~~~~~~~~~~
 
 The slice's SDCs give each port group its budget as input or output delay against the mean
-clock arrival at the slice's registers, with the minimum (hold) delays below. Each side is closed
-against these budgets on its own. The slice is implemented and signed off against its SDCs. The
-top is synthesized, placed, clocked and repaired against budget views of the slice
+clock arrival at the slice's registers, with the minimum (hold) delays below. Each grade has its
+own functional budgets, and the shift mode's serve both (specification, section "Slice port
+budgets", which gives every figure). Each side is closed against these budgets on its own. The
+slice is implemented against its 1.2 GHz SDCs and signed off against the SDCs of both grades. The
+top is synthesized, placed, clocked and repaired against budget views of the slice at 1.2 GHz
 (``build/hacc_slice/views/hacc_slice_{ss,ff}_budget.lib``, written by
 ``scripts/budget_views.py``), in which every functional port arc of the slice's own views is moved
 so that it equals the budget, and sign-off and flat timing then read the real views. The scan
 ports keep their real arcs there, because their budgets belong to shift mode.
 
-The table checks the budgets against both sign-off runs. The budget comes from the slice's SDC.
+The table checks the budgets of one grade against both levels' sign-off runs at that grade. The
+budget comes from the slice's SDC.
 The clock arrival and the insertion delay and spread at the registers behind each group, and the
 group's own slack, come from the slice's sign-off run. Arrival, required time and slack come from
 the flat timing of both levels (``scripts/flat_timing``), at the slice pin with the least slack of
 the eight copies, setup at SS and hold at FF. The two margins split that slack at the budget,
 each copy's budget counted from the mean clock arrival at its own registers in the flat run, and
-each is the least over every pin and copy. Times are in ps, and ``make handoff`` writes the same
-table to ``hacc_slice/hacc_slice_budgets.txt``; it fails if any margin or slack is negative.
+each is the least over every pin and copy. Times are in ps. ``make handoff`` writes the table for
+both grades to ``hacc_slice/hacc_slice_budgets.txt`` and fails if any margin or slack is negative.
+The table below is that of the release run of release 1.1, at 1.125 GHz and with that release's
+budgets. Release 1.3's tables at both grades come from its release run.
 
 .. list-table::
    :header-rows: 1
@@ -772,12 +873,12 @@ table to ``hacc_slice/hacc_slice_budgets.txt``; it fails if any margin or slack 
      - 9.7
      - 48.1
 
-Every margin is positive, on both sides, in every group, mode and corner, so either level can be
-changed and closed against the budgets alone: the slice against its SDCs, the top against the
-budget views. Flat timing (``make flat-timing``) stays a check of the pair, not a cover for a
-budget. The figures are those of the release run of release 1.1 (see the README's release table). The scan
-ports have no setup path at the top in functional mode, where the top's SDC holds ``scan_en`` low
-and leaves their setup to the shift mode; the slice's own run times them there against half the
+In that run every margin is positive, on both sides, in every group, mode and corner, so either
+level can be changed and closed against the budgets alone: the slice against its SDCs, the top
+against the budget views. The hand-off fails unless this holds at both grades. Flat
+timing (``make flat-timing``) stays a check of the pair, not a cover for a budget. The scan ports
+have no setup path at the top in functional mode, where the top's SDC holds ``scan_en`` low and
+leaves their setup to the shift mode. The slice's own run times them there against half the
 period.
 
 Hand-off files
@@ -807,29 +908,33 @@ run, from the layouts that its sign-off passed (see the README's release table).
      - routed netlists with the scan chains stitched
    * - ``hacc_slice/hacc_slice.spef``, ``hacc_top/hacc_top.spef``
      - parasitics of each routed level, for flat timing
-   * - ``hacc_slice_func.sdc``, ``hacc_slice_shift.sdc``, ``hacc_top.sdc``, ``hacc_top_shift.sdc``
-     - constraints of each level in the functional and the scan shift mode
+   * - ``hacc_slice/*.sdc``, ``hacc_top/*.sdc``
+     - constraints of each level by grade and mode (`Speed grades`_)
    * - ``zone_readout/``
      - the readout macro's black-box LEF, Liberty at three corners and Verilog stub
    * - ``hacc_slice/hacc_slice_budgets.txt``, ``reports/hacc_slice_budgets.rst``
-     - the slice port budgets above
+     - the slice port budgets above, for both grades
    * - ``hacc_slice/hacc_slice_ss_budget.lib``, ``hacc_slice/hacc_slice_ff_budget.lib``
-     - budget views of the slice, against which the top is synthesized and laid out
-   * - ``reports/flat_summary.txt``
+     - budget views of the slice at 1.2 GHz, against which the top is synthesized and laid out
+   * - ``reports/SPEED/flat_summary.txt``
      - flat timing slack of both levels by mode and corner, with the worst paths through the slice pins
-   * - ``reports/flat_MODE_CHECK_classes.txt``
+   * - ``reports/SPEED/flat_MODE_CHECK_classes.txt``
      - flat timing by path class (inside a slice, top to slice, slice to top, inside the top, ports,
        readout macro pins), setup at SS and hold at FF, with the worst slack, the endpoint count and
        the worst five paths of each class. Each endpoint counts once, in the class of its worst path.
-   * - ``reports/flat_MODE_CHECK_paths.rpt``
+   * - ``reports/SPEED/flat_MODE_CHECK_paths.rpt``
      - full reports of the worst three paths of each class
-   * - ``reports/flat_MODE_CHECK_slice_pins.txt``
+   * - ``reports/SPEED/flat_MODE_CHECK_slice_pins.txt``
      - arrival and required time at every slice pin by port group, for the copy with the least slack
-   * - ``reports/ir_summary.txt``
+   * - ``reports/SPEED/ir_summary.txt``
      - static IR drop of both levels per supply net with its location, and at the readout macro's pins
-       from sign-off (40 mW on every net) and from the own check (40 mW on ``VDD``, 15 mW on ``VDDA``)
-   * - ``reports/hacc_top_ir_VDD.png``, ``reports/hacc_top_ir_VSS.png``
+       from sign-off (the grade's one figure on every net) and from the own check (each net at its
+       own figure, see `Supplies`_)
+   * - ``reports/SPEED/hacc_top_ir_VDD.png``, ``reports/SPEED/hacc_top_ir_VSS.png``
      - maps of the top's drop, 2 µm a pixel, with a colour bar from no drop to the worst
+
+``SPEED`` is ``1125MHz`` or ``1200MHz``, and each folder holds the reports of that grade's sign-off
+runs. The release note is copied to ``release_note.rst``.
 
 The reports read ``build/signoff`` and the own checks that sign-off runs after it. Flat timing is
 run again when the netlists, parasitics or its scripts are newer than its log. The macro IR check
@@ -841,17 +946,22 @@ Spare cells
 Both levels contain groups of spare cells, so that a logic fix found late can be made in the metal
 layers alone. Each slice has 32 groups on an 18 µm grid over its logic, clear of the SRAMs and their
 pin channels. The top has 80 on a 26.5 µm grid along the spine and in the south strip, clear of the
-slices, the channels between them, the readout macro's keep-out and the landing strip. A group holds
-``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AO21x1``, ``OA21x2``, ``AO22x1``, ``XOR2x1`` and
-``DFFHQNx1``, all LVT, with every input on the net of its own ``TIELOx1`` and every output open. The
-flop's clock pin is on ``clk``, so it is already a sink of the clock tree. Instances are named
-``spare_gN_KIND`` (``spare_g12_nand2``), and the tie cell ``spare_gN_tielo`` drives the net
-``spare_gN_tie``. The specification gives the grid in full (``doc/specification.rst``, Spare
-cells).
+slices, the channels between them, the readout macro's keep-out and the landing strip. At both
+levels a group holds ``INVx2``, ``BUFx2``, ``AO21x1``, ``AO22x1``, ``XOR2x1`` and ``DFFHQNx1``. The
+slice's groups add ``NAND2x2``, ``NOR2x2`` and ``OR5x2`` (from release 1.3), where the top's have
+``NAND2x1``, ``NOR2x1`` and ``OA21x2``. Every cell is LVT, with every input on the net of its own
+``TIELOx1`` and every output open. Two neighbouring slice groups build a zero test of ten inputs in
+two levels (two ``OR5x2`` and a ``NOR2x2``), which the x1 spares of release 1.2 could not do in
+time. The flop's clock pin is on ``clk``, so it is already a sink of the clock tree. Instances are
+named ``spare_gN_KIND`` (``spare_g12_nand2``), and the tie cell ``spare_gN_tielo`` drives the net
+``spare_gN_tie``. The specification gives the grid in full (``doc/specification.rst``, Spare cells).
 
 A metal-only ECO starts from the level's final layout, fill and taps in, and changes no cell and
-no placement. Release 1.2 made one at the top and wrote its flow as the template for the next
-(``flow/eco``, with the level's patch in ``eco/``):
+no placement. Release 1.2 was an ECO on release 1.1's layouts, metal-only at the top. Its flow
+(``flow/eco``, with each level's patch in ``eco/``) stays in release 1.2's commit c42427b. Release
+1.3's layouts are built afresh from the RTL and its tree has no ECO stage, so an ECO on them starts
+by bringing that flow back. Every ECO layout must then pass sign-off at both grades. The flow's
+steps are:
 
 #. Read the slack on the base where the fix taps it (``make slice-eco-probe``, ``make
    top-eco-probe`` with the level's probe file in ``eco/``), and pick the groups nearest to the
@@ -891,8 +1001,9 @@ Host
 * After a core reset, wait for STATUS.CORE_RESET = 0 before starting a burst.
 * Start no AHB transfer in the first two ``hclk`` cycles after ``hresetn`` rises, because the slave is
   still in reset then and ignores it.
-* Hold ``rst_n`` low for at least 8 ``clk`` periods (7.1 ns) and ``hresetn`` for at least two ``hclk``
-  periods (4.0 ns), and keep ``test_mode`` and ``scan_en`` at 0 in functional mode.
+* Hold ``rst_n`` low for at least 8 ``clk`` periods (7.1 ns at 1.125 GHz, 6.7 ns at 1.2 GHz, so
+  7.1 ns serves both grades) and ``hresetn`` for at least two ``hclk`` periods (4.0 ns), and keep
+  ``test_mode`` and ``scan_en`` at 0 in functional mode.
 
 Point-cloud engine
 ~~~~~~~~~~~~~~~~~~
@@ -941,7 +1052,8 @@ first beats, and the second burst then runs without shifts and sets NOSHIFT.
 Resets and test mode
 --------------------
 
-``rst_n`` must be held low for at least 8 ``clk`` periods (7.1 ns). HACC itself needs fewer, because
+``rst_n`` must be held low for at least 8 ``clk`` periods (7.1 ns at 1.125 GHz, 6.7 ns at 1.2 GHz).
+HACC itself needs fewer, because
 its record spine holds off the slices' late records and the core's reset is reported to ``hclk``
 through a handshake. The 8 periods keep both effects covered with margin: they hold the top in reset
 beyond the two extra edges of the slices' reset path and span more than two ``hclk`` periods plus the

@@ -28,7 +28,7 @@ capture edge. The minimum (hold) external delay is 0 ps on every port. Inputs ar
      - 1
      - in
      -
-     - 888.9 ps period
+     - 888.9 ps (1.125 GHz) or 833.3 ps (1.2 GHz) period, by speed grade
      - core clock
    * - ``rst_n``
      - 1
@@ -228,6 +228,11 @@ writes.
 ID[7:0] is the revision of the block. It reads 0x01 in releases 1.0 and 1.1 and 0x02 from release
 1.2 on, so ID reads 0x48414302. Release 1.2 changes the confidence rule, under which a pixel with
 peak count 0 now has confidence 0 (specification, section "Peak, confidence and metadata").
+
+The revision names the function, and release 1.3 leaves the function unchanged. A part of either
+speed grade, 1.125 GHz or 1.2 GHz, therefore reads 0x48414302, and its registers, ports and cycle
+behaviour are the same. The grade cannot be read from ID or from any other register, because it is
+chosen when the part is tested.
 
 STATUS fields:
 
@@ -429,9 +434,10 @@ Resets
 ~~~~~~
 
 Each reset passes through a two-flop synchronizer in its own clock and takes effect at the third
-rising edge of that clock after the pin changes (the fourth if the pin changes within the first flop's
-setup window). ``rst_n`` must be held low for at least 8 ``clk`` periods (7.1 ns), and ``hresetn`` for
-at least two ``hclk`` periods (4.0 ns).
+rising edge of that clock after the pin changes (the fourth if the pin changes within the first
+flop's setup window). ``rst_n`` must be held low for at least 8 ``clk`` periods (7.1 ns at
+1.125 GHz, 6.7 ns at 1.2 GHz, so 7.1 ns serves both grades), and ``hresetn`` for at least two
+``hclk`` periods (4.0 ns).
 
 From power-up until the third rising edge of ``clk`` with ``rst_n`` low, ``depth_valid``,
 ``depth_first`` and ``shift_ready`` are undefined, and so is ``burst_req``, the request to the readout

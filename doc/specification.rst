@@ -6,7 +6,9 @@ laser burst the zone's readout macro hands over a fresh window of 32 bins (125 p
 for each of the 4,096 pixels. HACC merges every fresh window into a per-pixel history held in SRAM,
 moving the history by its block's depth shift, letting it decay and resetting it when a new object
 occludes the old echo. For each pixel it then emits a 32-bit depth record. Readout is dead time for
-the sensor, so the whole zone merges in 512 cycles of the 1.125 GHz core clock.
+the sensor, so the whole zone merges in 512 cycles of the core clock. A part runs at 1.125 GHz or,
+in the faster speed grade, at 1.2 GHz. Both grades come from the same layout and behave alike
+cycle by cycle, and a part's grade is chosen at test (see `Speed grades`_).
 
 The method follows the sliding-histogram approach of "Laser Power Efficiency of Partial Histogram
 Direct Time-of-Flight Lidar Sensors" (section II.B, with the motion artefacts of section V.C). The
@@ -168,10 +170,11 @@ from the macro's launch of the beat.
      - occlusion and reset-path decision, new bins selected
    * - e9
      - slice
-     - first half of the peak finder
+     - first half of the peak finder, the winner of each group of four bins registered
    * - e10
      - slice
-     - peak, confidence and metadata done, write word W and record registers loaded
+     - peak, confidence and metadata done (the confidence's zero test beside the final peak
+       comparison), write word W and record registers loaded
    * - e11
      - slice and spine
      - SRAM write of W and the top's record spine register
@@ -184,6 +187,21 @@ against the limit of 14, so two cycles are in reserve. Inside the slice a beat c
 at edge t gives its record from edge t + 7 (e3 to e10), and every slice has exactly this latency.
 Stages may move inside the slice as long as this latency and the write-back distance below hold.
 Decay commutes with the shift (the zero fill decays to zero), which helps when balancing stages.
+
+Both speed grades use these stages, and the 1.2 GHz grade adds none. One more stage would lengthen
+the depth FIFO's credit loop past its 20 entries, so that a burst would take about 562 cycles, and
+a stage between the SRAM read and the write-back would also make the write-back distance even,
+which the bank schedule forbids.
+
+T1 has nine clock gates, one for each 256-bit lane and one for the tag. They open on the
+registered count of outstanding requests (when it is not zero), not on ``readout_valid``. The macro
+launches ``readout_valid`` 580 ps after its clock, while a gate sits ahead of its 256 registers, so
+its clock arrives about 100 ps before the macro's and it needs its enable 55.6 ps before that. In
+release 1.2's top layout this missed 833.3 ps by 5.7 ps (R025). T1 therefore also loads in cycles
+without an accepted beat, including up to two extra clocks at each pause in the requests, and
+``t1_valid`` marks the cycles that hold a beat. T2 loads T1 only when ``t1_valid`` is set, so every
+register from T2 on, and every port, sees exactly what it saw in release 1.2. In scan capture T1
+takes the macro's outputs whenever the request count is not zero.
 
 Bank schedule
 -------------
@@ -427,15 +445,21 @@ empty pixel gives the record 0x0140_0002 in its CLEAR burst and 0x0140_0000 in e
 it, whatever its shift. A single count a burst at the predicted bin gains one confidence a burst, like
 any other echo, and a peak count that decays from 1 to 0 sets the confidence back to 0.
 
+The zero test does not wait for the peak count. The first half of the peak finder registers the
+winner of each group of four bins at e9 (``peak_quad_values``), and the test reads the OR of these
+eight winners, so it runs at e10 beside the final comparison instead of after it. The two tests
+agree for every input. The argmax picks exactly one winner in each group, so a winner is 0 only
+when its whole group is, and the peak count is the largest of the eight winners. Release 1.2 tested
+the peak count itself, and that path missed 833.3 ps by 22.9 ps in the slice alone (R025).
+
 The term tests the merged peak count, not the photons of this burst, so a weak history still gains
 confidence while its peak stays on track. At k = 0 nothing is ever removed, and a single stray count
 keeps its pixel on track for good. A stray count at bin 9 in the CLEAR burst under WINDOW = 320 and
 a zero shift gives the record 0x0149_0042 in that burst, and the confidence rises by one a burst to
 0x0149_007C (peak count 1, confidence 15) from the 15th burst after it. At k = 1 to 7 a target that
 has left keeps gaining confidence until its history has decayed to zero. The fresh counts are not
-carried beyond e8, where the new bins are selected, so a rule on this burst's own echo would be a
-change to the pipeline and not an ECO on the release 1.1 layouts. Confidence must therefore be read
-together with the record's peak count (see the integration notes, section "Point-cloud engine").
+carried beyond e8, where the new bins are selected, so a rule on this burst's own echo would change
+the pipeline. Confidence must therefore be read together with the record's peak count (see the integration notes, section "Point-cloud engine").
 
 Record
 ~~~~~~
@@ -594,7 +618,8 @@ record in flight (requested and not yet in the FIFO) plus the pair. Pauses are t
 between bursts the sequencer waits for the next even slot.
 
 Returned beats are tagged with g by counting returns. A returned beat is accepted only while requests
-are outstanding, so beats that a core reset orphaned are dropped. The burst ends when group 511 has
+are outstanding, so beats that a core reset orphaned are dropped. T1's clock gates open on the same
+count (see `Pipeline`_). The burst ends when group 511 has
 returned to T1. The core's busy flag then falls and the frame count advances. The last records leave
 11 cycles later, or later still under back-pressure, and a new burst may already be running by then.
 
@@ -753,8 +778,8 @@ outstanding. It sends its first report only once it has seen the acknowledge low
 ``clk`` edges, and it counts only the acknowledge of that report. An acknowledge from before the reset
 can still be on its way for about 9 ns after the reset edge: ``hclk`` can take a report until its
 synchronizer sees the request fall (up to three ``hclk`` edges, 6 ns), and the acknowledge then needs up
-to three ``clk`` edges to cross. The 12 edges (10.7 ns) start at the release, which is at least one edge
-after the reset edge, so such an acknowledge is always seen, waited out and never counted. STATUS.CORE_RESET is this flag, inverted and synchronized in
+to three ``clk`` edges to cross. The 12 edges (10.7 ns, or 10.0 ns at 1.2 GHz) start at the release,
+which is at least one edge after the reset edge, so such an acknowledge is always seen, waited out and never counted. STATUS.CORE_RESET is this flag, inverted and synchronized in
 ``hclk``. The acknowledge can only come after ``hclk`` has taken that report, so CORE_RESET reads 1 for
 at least one ``hclk`` cycle after every core reset, however short. A report that ``hclk`` takes while CORE_RESET reads
 1 is acknowledged and discarded: FRAME_COUNT, CADENCE and NOSHIFT are held at 0 while CORE_RESET reads
@@ -794,7 +819,7 @@ Clocks, modes and resets
      - Scan shift mode
      - Domain
    * - ``clk``
-     - 888.9 ps (1.125 GHz) at SS, 0.63 V, 100 C
+     - 888.9 ps (1.125 GHz) or 833.3 ps (1.2 GHz) by speed grade, at SS, 0.63 V, 100 C
      - 5.0 ns (200 MHz)
      - sequencer, spine, slices, shift table, FIFO
    * - ``hclk``
@@ -802,8 +827,10 @@ Clocks, modes and resets
      - 5.0 ns
      - AHB-Lite slave and the register side of the bridge
 
-The clock uncertainty is 25 ps for setup and 8 ps for hold in both modes. The two clocks only meet in
-the bridge's handshakes and in the reset and status synchronizers.
+The clock uncertainty is 25 ps for setup and 8 ps for hold in both modes and at both grades, and the
+on-chip variation is 5% (10% on the SRAMs, whose views have a typical corner only). The two clocks
+only meet in the bridge's handshakes and in the reset and status synchronizers. The grades are
+described under `Speed grades`_.
 
 Each reset is asynchronous at its pin and passes through a two-flop synchronizer (``hacc_sync``) in
 its own clock, for assertion as well as release. State clears, and the core's handshake outputs take
@@ -827,8 +854,8 @@ so taken has left HACC. The reset is released in the same way, at
 the third edge after ``rst_n`` rises. From power-up until the third edge with ``rst_n`` low,
 ``burst_req``, ``depth_valid``, ``depth_first`` and ``shift_ready`` are undefined.
 
-``rst_n`` must be held low for at least 8 ``clk`` periods (7.1 ns). A shorter pulse is either missed
-by the synchronizer or taken as a reset of one or more periods. After such a reset the histories, the
+``rst_n`` must be held low for at least 8 ``clk`` periods (7.1 ns at 1.125 GHz, 6.7 ns at 1.2 GHz,
+so 7.1 ns serves both grades). A shorter pulse is either missed by the synchronizer or taken as a reset of one or more periods. After such a reset the histories, the
 records in flight and the shift table are not usable, but the host's view stays consistent: CORE_RESET
 reads 1 for at least one ``hclk`` cycle, BUSY falls, FRAME_COUNT, CADENCE and NOSHIFT are cleared, a
 START in flight is withdrawn, no depth word leaves after the reset edge, and a START accepted after
@@ -839,7 +866,7 @@ both of these registers are out of reset, and STATUS.CORE_RESET is shown by the 
 under `Configuration and status crossing`_, so neither needs a long reset. The 8 periods add margin
 to both. The top is still in reset when the slices' last records arrive (four periods would do),
 and the reset lasts longer than two ``hclk`` periods plus the synchronizer's two ``clk`` periods
-(5.8 ns). For a
+(5.8 ns, or 5.7 ns at 1.2 GHz). For a
 reset of exactly 8 periods that falls just after edge 0:
 
 .. list-table::
@@ -913,6 +940,70 @@ location after the first global placement. Shift runs at 200 MHz with ``scan_en`
 
 Every clock gate is the wrapper ``hacc_icg`` around the kit's ``ICGx1_ASAP7_75t_L``. Its test enable
 is tied to ``scan_en``, so every gated register shifts in scan mode.
+
+Speed grades
+~~~~~~~~~~~~
+
+HACC has two speed grades, 1.125 GHz and, from release 1.3, 1.2 GHz. Each level has one layout,
+which is closed at 833.3 ps at the same corner, uncertainty and variation and signed off at both
+periods, and a part is binned at test. Both grades run the same cycles: a beat's latency is 12
+cycles and a burst merges in 512. The merge is dead time for the sensor, and the faster grade
+shortens it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.125 GHz
+     - 1.2 GHz
+   * - ``clk`` period
+     - 888.9 ps
+     - 833.3 ps
+   * - merge of a burst, 512 cycles
+     - 455 ns
+     - 427 ns
+   * - macro data window, the macro's launch to its first register (see `Timing budgets`_)
+     - about 255 ps
+     - about 199 ps
+   * - readout macro's return, two periods from capture to launch
+     - 1.78 ns
+     - 1.67 ns
+
+Only the ``clk`` period changes with the grade. ``hclk`` stays at 2.0 ns for the AHB-Lite bus and
+scan shift at 5.0 ns. The external delays stay the same in ns, because the parts behind them do not
+speed up: the readout macro's 580 ps clock-to-output and setup (its views are the same at both
+grades), 400 ps on the depth port, 360 ps on the shift port and 1.0 ns on the AHB-Lite port.
+
+Each grade and mode has its own constraints, except the slice's shift mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and mode
+     - 1.125 GHz
+     - 1.2 GHz
+   * - slice, functional
+     - ``constraints/hacc_slice_func.sdc``
+     - ``constraints/hacc_slice_func_1200.sdc``
+   * - slice, scan shift
+     - ``constraints/hacc_slice_shift.sdc``
+     - ``constraints/hacc_slice_shift.sdc``
+   * - top, functional
+     - ``constraints/hacc_top.sdc``
+     - ``constraints/hacc_top_1200.sdc``
+   * - top, scan shift
+     - ``constraints/hacc_top_shift.sdc``
+     - ``constraints/hacc_top_shift_1200.sdc``
+
+The top's 1.2 GHz SDCs differ from the 1.125 GHz ones in the ``clk`` period and in two bounds that
+equal one core period, 833.3 ps: the crossings between ``clk`` and ``hclk`` (``set_max_delay
+-ignore_clock_latency``, in both directions and in both modes) and, in functional mode, the paths
+from the reset inputs ``rst_n`` and ``hresetn``. The slice's 1.2 GHz functional SDC differs in the
+period and in the port budgets (`Slice port budgets`_). The slice's shift SDC holds nothing that
+follows the core period, so it serves both grades.
+
+Both levels are synthesized, placed, routed and repaired against the 1.2 GHz SDCs, the top against
+the slice's budget views at 1.2 GHz. The same layouts are then signed off at both grades.
 
 Floorplan
 ---------
@@ -1016,36 +1107,58 @@ Spare cells
 
 Both levels carry groups of spare cells, so that a logic fix found late can be made by changing the
 metal layers alone. A group holds ten LVT cells, with every input tied low by its own tie cell and
-every output left open.
+every output left open. The two levels have different mixes.
 
 .. list-table::
    :header-rows: 1
 
-   * - Cell
+   * - Slice
+     - Top
      - Instance
      - Note
    * - ``TIELOx1``
+     - ``TIELOx1``
      - ``spare_gN_tielo``
      - drives the net ``spare_gN_tie``, which holds every input of the group
    * - ``INVx2``, ``BUFx2``
+     - ``INVx2``, ``BUFx2``
      - ``spare_gN_inv``, ``spare_gN_buf``
      -
-   * - ``NAND2x1``, ``NOR2x1``, ``XOR2x1``
-     - ``spare_gN_nand2``, ``spare_gN_nor2``, ``spare_gN_xor2``
+   * - ``NAND2x2``, ``NOR2x2``
+     - ``NAND2x1``, ``NOR2x1``
+     - ``spare_gN_nand2``, ``spare_gN_nor2``
      -
-   * - ``AO21x1``, ``OA21x2``
-     - ``spare_gN_ao21``, ``spare_gN_oa21``
+   * - ``XOR2x1``
+     - ``XOR2x1``
+     - ``spare_gN_xor2``
+     -
+   * - ``AO21x1``
+     - ``AO21x1``
+     - ``spare_gN_ao21``
+     -
+   * - ``OR5x2``
+     - ``OA21x2``
+     - ``spare_gN_or5``, ``spare_gN_oa21``
      -
    * - ``AO22x1``
+     - ``AO22x1``
      - ``spare_gN_ao22``
      - makes a 2:1 multiplexer with the group's inverter on the select, since the kit has no
        multiplexer cell
    * - ``DFFHQNx1``
+     - ``DFFHQNx1``
      - ``spare_gN_dff``
      - clock pin on ``clk``, so it is a sink of the clock tree
 
+The slice's mix changed in release 1.3. Release 1.2's ECO showed that a zero test of ten inputs
+built from x1 spare gates 15 to 40 µm apart costs 60 to 110 ps a level. The slice therefore holds an
+``OR5x2`` and the two-input gates at x2 drive in place of the ``OA21x2`` and the x1 ``NAND2`` and
+``NOR2``, so that two neighbouring groups build such a test in two levels (two ``OR5x2`` and a
+``NOR2x2``). The top keeps its mix. The slice's mix is ``SPARE_MIX`` in the slice's ``config.mk``.
+
 The groups make up 1.3% of the slice's and 1.6% of the top's own placed standard cells, counted
-without fill and taps in the layouts of R017.
+without fill and taps in the layouts of R017. Release 1.3 keeps the number of groups and of cells in
+each.
 
 .. list-table::
    :header-rows: 1
@@ -1092,51 +1205,71 @@ Clocking
 ``clk`` enters at the south edge. A trunk runs up the spine with taps at each slice pair, the landing
 strip and the macro. The top's tree is balanced against the slices' insertion delay, taken from their
 timing views. The SRAMs are clocked early enough to meet their 50 ps input hold. ``hclk`` stays in the
-south strip.
+south strip. Each level's tree is built once, against the 1.2 GHz SDCs, and serves both grades, and
+its structure is that of the earlier releases.
 
 Timing budgets
 --------------
 
-The core period is 888.9 ps, less 25 ps of setup uncertainty.
+The core period is 888.9 ps at the 1.125 GHz grade and 833.3 ps at the 1.2 GHz grade, less 25 ps
+of setup uncertainty at both. The external delays do not change with the grade (see `Speed
+grades`_), so every path between a register and the readout macro or a ``clk`` port loses the whole
+55.6 ps by which the period shrinks.
 
 .. list-table::
    :header-rows: 1
 
    * - Path
-     - Budget
+     - 1.125 GHz
+     - 1.2 GHz
      - Where it goes
    * - macro data to T1
-     - 888.9 - 580 = 308.9 ps, a third of the period, or 283.9 ps after uncertainty
+     - 888.9 - 580 - 25 = 283.9 ps
+     - 833.3 - 580 - 25 = 228.3 ps
      - T1's setup and the wire across the 8 µm keep-out into the landing strip
    * - request to macro
      - 888.9 - 580 (macro setup) - 25 = 283.9 ps
+     - 833.3 - 580 - 25 = 228.3 ps
      - clock-to-output of the request registers, placed beside the macro's pins, the ``test_mode``
        gate on ``burst_req`` and their wire
    * - SRAM read data to H1
      - 888.9 - 218 (read data after the clock) - 25 = 645.9 ps
+     - 833.3 - 218 - 25 = 590.3 ps
      - bank select into H1, beside the SRAM field
    * - T1 to T2
      - one period
+     - one period
      - about 450 µm down the spine
    * - T2 to slice pins
-     - 555 to 615 ps by port group (the slice's input delay, see `Slice port budgets`_)
-     - about 340 µm from mid-spine to the input pins of the northern and southern rows
+     - 519 to 570 ps by port group
+     - 491 to 542 ps by port group
+     - the slice's input delay (see `Slice port budgets`_), about 340 µm from mid-spine to the
+       input pins of the northern and southern rows
    * - slice pins to S0
+     - the rest of the period, less uncertainty
      - the rest of the period, less uncertainty
      - inside the slice, where S0 sits at the pins
    * - slice record register to pins
      - the rest of the period, less uncertainty
+     - the rest of the period, less uncertainty
      - inside the slice, where ``rec_*`` come from registers
    * - slice pins to record spine register
-     - 460 to 620 ps by port group (the slice's output delay)
-     - the first leg of the record's way south
+     - 445 to 563 ps by port group
+     - 417 to 535 ps by port group
+     - the slice's output delay, the first leg of the record's way south
    * - record spine register to FIFO head
+     - one period
      - one period
      - the rest of the way to the south strip, about 800 µm for both legs together from the
        northern row
    * - FIFO to ``depth_*`` ports
      - 888.9 - 400 - 25 = 463.9 ps
+     - 833.3 - 400 - 25 = 408.3 ps
      - output register in the south strip
+
+The macro's data path is tighter than the table shows, because the 5% late derate of the on-chip
+variation also applies to the macro's 580 ps arc and takes 29 ps more. The macro's fresh data therefore have
+about 255 ps to reach T1 at 888.9 ps and about 199 ps at 833.3 ps.
 
 Each lane's record spine register is placed far enough south that the second leg fits in one
 period.
@@ -1146,7 +1279,8 @@ Slice port budgets
 
 The slice is implemented and signed off against its own SDCs, so their input and output delays
 are its port budgets. Every budget counts from the mean clock arrival at the slice's registers.
-The slice's inputs are driven by a ``BUFx4_ASAP7_75t_L`` and its outputs load 10 fF.
+The slice's inputs are driven by a ``BUFx4_ASAP7_75t_L`` and its outputs load 10 fF. Each grade
+has its own functional budgets, and both grades share the shift mode's.
 
 Release 1.0 gave every group half the period. Its flat timing (R014) showed that this does not
 fit the top: the spine from T2 to the far copies needs up to 566 ps, and the record spine
@@ -1166,7 +1300,7 @@ write data. Its slice side needs 361 ps to the pin and leaves room for 503.1 ps 
 ``rec_valid`` of copy 0 needs 566.2 ps on the top's side. The groups below follow the ports'
 sources.
 
-.. list-table:: Functional mode, setup at SS (ps)
+.. list-table:: Release 1.1's derivation, functional mode at 1.125 GHz, setup at SS (ps)
    :header-rows: 1
 
    * - Port group
@@ -1199,23 +1333,82 @@ sources.
      - 503.1 (``rec_data[11]``)
      - 460
 
+The 1.2 GHz budgets come from the budget table of release 1.3's first layouts (R026), which were
+closed against the 1.125 GHz budgets scaled by the ratio of the periods. That table had positive
+margins everywhere, but split unevenly (``in_fresh`` kept 130.7 ps on the top's side and 18.1 ps on
+the slice's), so each budget was moved until the group's setup slack was split about evenly between
+the top and the slice. Each 1.125 GHz budget is the 1.2 GHz one plus half of the 55.6 ps between
+the periods, so both sides gain 27.8 ps at the slower grade. The peak count is the exception:
+the sign-off configuration gives the top at least half the period at every output, so its budget is
+417 ps at 1.2 GHz and 445 ps at 1.125 GHz. The table above gives release 1.1's
+derivation at 1.125 GHz, which those budgets replace.
+
+.. list-table:: Functional mode, maximum budgets by grade (ps)
+   :header-rows: 1
+
+   * - Port group
+     - 1.125 GHz
+     - 1.2 GHz
+   * - beat control: ``in_valid``, ``in_group``
+     - 519
+     - 491
+   * - fresh counts: ``in_fresh``
+     - 548
+     - 520
+   * - beat settings: ``in_shift``, ``in_clear``, ``in_decay``, ``in_dither``, ``in_occ_mass``,
+       ``in_window``, and ``rst_n``
+     - 570
+     - 542
+   * - record control: ``rec_valid``, ``rec_first``, ``collision``
+     - 563
+     - 535
+   * - record fields: ``rec_data[5:0]`` and ``rec_data[31:16]``
+     - 520
+     - 492
+   * - peak count: ``rec_data[15:6]``
+     - 445
+     - 417
+   * - scan: ``scan_en``, ``scan_in``, ``scan_out``
+     - 444.4
+     - 416.7
+
 The scan ports keep half the period in functional mode. The top's SDC holds ``scan_en`` low there
 and times scan port setup only in shift mode, so these paths have no setup check at the top in
 functional mode.
 
-The hold budgets (the SDCs' minimum delays, at FF) are 0 ps except for ``in_fresh``. The spine
-reached some copies' ``in_fresh`` pins up to 0.3 ps before their mean clock arrival, so the
-minimum input delay of ``in_fresh`` is -10 ps. This sits nearer the slice's side (12.5 ps of own
+The hold budgets (the SDCs' minimum delays, at FF) are the same at both grades and in shift mode:
+
+.. list-table:: Minimum budgets (ps)
+   :header-rows: 1
+
+   * - Port group
+     - Budget
+   * - fresh counts: ``in_fresh``
+     - -10
+   * - every other group, scan included
+     - 0
+
+The spine reached some copies' ``in_fresh`` pins up to 0.3 ps before their mean clock arrival, so
+the minimum input delay of ``in_fresh`` is -10 ps. This sits nearer the slice's side (12.5 ps of own
 hold slack at a 0 ps budget in release 1.0) than the midpoint, because the slice's flow repairs
-hold to 13 ps past its budget. A minimum delay below zero asks more hold of the slice, never
-less. The top is implemented against the budgets (see the integration notes), so its flow repairs
-its own side of every hold budget to its 10 ps margin.
+hold past its budget. A minimum delay below zero asks more hold of the slice, never less.
+
+The record and scan outputs leave from registers beside the pins, and the scan inputs reach a
+chain's first flop at once, so the slice's own side of their hold is a few ps (0.5 to 0.9 ps at the
+outputs and 3.9 ps at the scan inputs in R026), while the top's spine wires hold far more. The
+sign-off configuration allows no minimum budget above 0, so this cannot be moved to the top's side
+by the budgets. It stays a listed weakness of the slice's side.
+
+The top is implemented against the budgets (see the integration notes), so its flow repairs its
+own side of every hold budget. Both levels repair hold to 10 ps before routing. After routing the
+slice repairs to 16 ps and the top to 22 ps, because the router's single extraction, which serves
+both corners, read hold at FF 2 to 7 ps higher than sign-off's (R026).
 
 In shift mode the functional ports keep half of the 5.0 ns period. The scan ports need more at the
 top, because ``scan_en`` and the chains cross the die through the top's own scan enable tree and
 chain wires:
 
-.. list-table:: Shift mode, setup at SS (ps)
+.. list-table:: Shift mode at both grades, setup at SS (ps)
    :header-rows: 1
 
    * - Port group
@@ -1232,7 +1425,7 @@ chain wires:
      - 3,815
 
 The integration notes give the margins that each side keeps in the release run, group by group
-(Slice port budgets).
+and for each grade (Slice port budgets).
 
 On the hold side the budget allows the macro 20 ps hold on its inputs and at least 50 ps
 clock-to-output. The top's hold was closed against the stand-in's own, slower minimum (301.0 ps at
@@ -1267,19 +1460,28 @@ The static IR limit of 2.5% per core rail is split between the levels, because t
    :header-rows: 1
 
    * - Load
-     - Power
+     - 1.125 GHz
+     - 1.2 GHz
    * - each SRAM (48 in all)
-     - 3 mW, 144 mW in all
+     - 3.0 mW, 144 mW in all
+     - 3.2 mW, 153.6 mW in all
    * - macro, VDD (digital, from the core grid)
      - 40 mW
+     - 42.7 mW
    * - macro, VDDA (quiet)
      - 15 mW
+     - 16.0 mW
    * - cells
      - from the workload's activity on the placed design
+     - from the workload's activity on the placed design
+
+The SRAM and macro figures at 1.2 GHz are those at 1.125 GHz scaled with the clock. The cells'
+power is reported at both grades by the sign-off runs.
 
 At the kit's nominal 0.7 V, the macro's 15 mW on VDDA is 21 mA and 2.0% is 14 mV, so the VDDA path
-from its bumps to the macro's pins may have at most 0.65 ohm. The bump map is an integration
-assumption, and an early static IR run on the placed top checks it before the grid is fixed.
+from its bumps to the macro's pins may have at most 0.65 ohm. At 1.2 GHz the 16.0 mW are 23 mA,
+and the path may have at most 0.61 ohm. The bump map is an integration assumption, and an early
+static IR run on the placed top checks it before the grid is fixed.
 
 Threshold voltages
 ------------------
