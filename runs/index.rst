@@ -386,3 +386,58 @@ estimated wires and an ideal clock. A record of each run is linked from the firs
      - drc passed, router check passed
      - 21,923 synthesized, 52,028 placed (800 spare)
      - 8,066 cells
+   * - `R025 <r025-reading-1200.rst>`_
+     - e29fd2c
+     - slice
+     - release 1.2's layouts timed at 833.3 ps, slack check only
+     - -22.9 (flat -28.4)
+     - -361.3
+     - +9.8
+     - not run
+     - not run
+     - as R024
+     - as R024
+   * - `R025 <r025-reading-1200.rst>`_
+     - e29fd2c
+     - top
+     - the same reading
+     - -5.7
+     - -16.1
+     - +12.9 (flat +10.1)
+     - not run
+     - not run
+     - as R024
+     - as R024
+   * - `R026 <r026-first-layouts-1200.rst>`_
+     - a2a003f
+     - both
+     - first layouts of release 1.3 at 833.3 ps, slack check and flat timing
+     - slice +28.2, top +19.6, flat +17.1
+     - 0
+     - slice +9.7, top +8.5, flat +6.4
+     - 0 at detailed route
+     - not run
+     - 18,298 slice cells synthesized
+     - slice 55%, top 67% utilization
+   * - `R027 <r027-layouts-1200.rst>`_
+     - 7827d8f
+     - both
+     - second layouts: route hold ECO at 16 and 22 ps, even budgets; top stopped once at the ECO
+     - slice +27.3, top +9.3
+     - 0
+     - slice +13.7, top +1.3 (readout macro pins)
+     - 0 at detailed route
+     - not run
+     - slice 1,128 route ECO delay cells
+     - as R026
+   * - `R028 <r027-layouts-1200.rst>`_
+     - 8419aa9
+     - top
+     - the top again with a 40 ps setup guard on its route hold ECO
+     - +7.5 at 833.3 ps, +63.1 at 888.9 ps (flat +4.5, +60.1)
+     - 0
+     - +13.5 (flat +13.6)
+     - 0 at detailed route
+     - not run
+     - top 2,317 route ECO delay cells
+     - as R026
