@@ -35,12 +35,10 @@ module hacc_depth_fifo #(
   logic                   store_empty;
   logic                   head_free;
   logic                   head_load;
-  logic                   store_write;
 
   assign store_empty = (stored == '0);
   assign head_free = ~depth_valid | depth_ready;
   assign head_load = head_free & (~store_empty | record_valid);
-  assign store_write = record_valid & ~(head_free & store_empty);
 
   // Next state with the head freed and with the head held. depth_ready comes late in the cycle, so it
   // only selects between the two.
@@ -77,14 +75,16 @@ module hacc_depth_fifo #(
     end
   end
 
-  // Store words
+  // Store words. Every record is written at the write pointer, also one that goes straight to the
+  // head, so that depth_ready stays off the entries' clock gate enables. The pointer then stays, and
+  // the entry is free for the next record.
   for (genvar entry = 0; entry < STORE_DEPTH; entry++) begin : g_store
     logic entry_clk;
     logic [256:0] word;
 
     hacc_icg u_gate (
       .clk     (clk),
-      .en      (store_write & write_pointer[entry]),
+      .en      (record_valid & write_pointer[entry]),
       .test_en (scan_en),
       .gclk    (entry_clk)
     );

@@ -92,6 +92,26 @@ module hacc_shift_shadow (
     end
   end
 
+  // shift_ready falls when a beat completes the shadow. Whether each row would complete it is formed
+  // from the registers, so that the late beat fields only select the outcome.
+  logic [7:0] kept_mask;
+  logic [7:0] row_completes;
+  logic       ready_next;
+
+  assign kept_mask = drop ? '0 : shadow_mask;
+
+  for (genvar row = 0; row < 8; row++) begin : g_complete
+    assign row_completes[row] = &(kept_mask | (8'd1 << row));
+  end
+
+  always_comb begin
+    if (store) begin
+      ready_next = (beat_frame != shadow_frame) | ~row_completes[beat_index];
+    end else begin
+      ready_next = ~&kept_mask;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       shadow_mask <= '0;
@@ -104,7 +124,7 @@ module hacc_shift_shadow (
         shadow_frame <= beat_frame;
       end
       shadow_written <= store;
-      shift_ready <= ~&mask_next;
+      shift_ready <= ready_next;
     end
   end
 
