@@ -71,6 +71,33 @@ for {set count 0} {$count < 3} {incr count} {
   set_dont_touch $buffer
 }
 
+# The depth record registers in the south strip are clocked 60 to 80 ps before the mean arrival
+# over every register of both levels, against which flat timing reads the ports' budgets, and
+# there depth_data held only -5.2 ps at FF (R029). Two BUFx2 ahead of each depth port's output
+# buffer add about 20 ps; the outputs keep over 100 ps of setup.
+set depth_ports [get_ports {depth_data[*] depth_valid depth_first}]
+set port_delays {}
+foreach port $depth_ports {
+  set port_name [get_name $port]
+  set output_buffer [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]]
+  if {[llength $output_buffer] != 1} {
+    utl::error FLW 53 "no single driver of port $port_name"
+  }
+  set load [get_pins -of_objects $output_buffer -filter "direction == input"]
+  set box [[$block findInst [get_name $output_buffer]] getBBox]
+  regsub -all {\W+} $port_name _ name
+  for {set count 0} {$count < 2} {incr count} {
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $load \
+      -location [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}]] \
+      -buffer_name port_delay${count}_$name -net_name port_delay${count}_${name}_net]
+    lappend port_delays $buffer
+    set load [get_pins -of_objects $buffer -filter "direction == input"]
+  }
+}
+foreach buffer $port_delays {
+  set_dont_touch $buffer
+}
+
 detailed_placement
 estimate_parasitics -placement
 set target [expr {[mean_register_arrival] - $::env(TOP_SLICE_INSERTION)}]
