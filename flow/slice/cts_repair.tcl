@@ -82,6 +82,37 @@ foreach bank {0 1} {
   }
   puts "SRAM clock: bank $bank, $count SRAMs from [$trunk getName]"
 }
+
+# The scan outputs and the record control outputs leave from flops beside the pins, and each scan
+# input reaches its chain's first flop at once, so the slice's own side of their hold budget was a
+# few ps, and -1.4 ps at scan_out in flat timing (R029). Two BUFx2 go between each such pin's
+# buffer and the logic; setup on these ports has over 90 ps.
+set port_delays {}
+foreach port [get_ports {scan_out* rec_valid rec_first collision scan_in*}] {
+  set port_name [get_name $port]
+  set port_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "is_port == 0"]]
+  if {[llength $port_buffer] != 1} {
+    utl::error FLW 54 "no single buffer at port $port_name"
+  }
+  if {[get_property $port direction] eq "output"} {
+    set loads [get_pins -of_objects $port_buffer -filter "direction == input"]
+  } else {
+    set inner [get_nets -of_objects [get_pins -of_objects $port_buffer -filter "direction == output"]]
+    set loads [get_pins -of_objects $inner -filter "direction == input"]
+  }
+  set box [[$block findInst [get_name $port_buffer]] getBBox]
+  regsub -all {\W+} $port_name _ name
+  for {set count 0} {$count < 2} {incr count} {
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads \
+      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+      -buffer_name port_delay${count}_$name -net_name port_delay${count}_${name}_net]
+    lappend port_delays $buffer
+    set loads [get_pins -of_objects $buffer -filter "direction == input"]
+  }
+}
+foreach buffer $port_delays {
+  set_dont_touch $buffer
+}
 detailed_placement
 
 # Port delays count from the mean clock arrival, which the SDC works out

@@ -127,8 +127,10 @@ export ROUTE_ECO_HOLD_MARGIN = 22
 export ROUTE_ECO_HOLD_CELL = BUFx2_ASAP7_75t_L
 export ROUTE_ECO_ROUNDS = 3
 # The readout macro's request pins keep about 75 ps of setup, under the ECO's usual 100 ps
-# guard, and sign-off read their hold at 1.3 ps (R027), so the top's guard is 40 ps.
-export ROUTE_ECO_SETUP_GUARD = 40
+# guard, and sign-off read their hold at 1.3 ps (R027), so the top's guard is lower. At 40 ps
+# two rounds put 39 ps of delay on depth_ready's way to the FIFO's write pointer, which flat
+# timing then read at -1.3 ps (R029); at 60 ps an endpoint keeps about 40 ps after one round.
+export ROUTE_ECO_SETUP_GUARD = 60
 
 # final layout: slice layouts merged into the GDS. The readout macro has no layout, and
 # the slices' SRAMs are the kit's empty fakeram cells.
