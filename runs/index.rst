@@ -441,3 +441,15 @@ estimated wires and an ideal clock. A record of each run is linked from the firs
      - not run
      - top 2,317 route ECO delay cells
      - as R026
+   * - `R029 <r029-closing-ports-1200.rst>`_
+     - b4a9d44
+     - both
+     - five layouts that close the south input and output ports and the slice's scan and record
+       control hold budgets (two RTL changes, port delay cells, the hold ECO's guard)
+     - slice +28.6, top +29.2, flat +17.5 at 833.3 ps; +76.1, +84.8, +73.1 at 888.9 ps
+     - 0
+     - slice +13.7, top +16.9, flat +14.1
+     - 0 at detailed route
+     - not run
+     - as R026
+     - as R026
