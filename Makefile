@@ -106,7 +106,9 @@ $(SLICE_RESULTS)/1_synth.odb: $(call content,$(SLICE_NETLIST) $(SLICE_FUNC_SDC))
 	cp $(SLICE_FUNC_SDC) $(@D)/1_2_yosys.sdc
 	$(SLICE_FLOW) do-1_synth
 
-$(SLICE_RESULTS)/2_3_floorplan_tapcell.odb: $(call content,$(SLICE_RESULTS)/1_synth.odb flow/slice/config.mk \
+# The SDC rides along in the databases, but a changed SDC can leave them byte for byte the same,
+# so every stage from the floorplan on names it too.
+$(SLICE_RESULTS)/2_3_floorplan_tapcell.odb: $(call content,$(SLICE_RESULTS)/1_synth.odb $(SLICE_FUNC_SDC) flow/slice/config.mk \
   flow/slice/floorplan.tcl flow/slice/scan_swap.tcl flow/slice/pins.tcl flow/slice/macros.tcl)
 	$(SLICE_FLOW) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell
 

@@ -110,6 +110,10 @@ export SETUP_SLACK_MARGIN = 45
 # slices' views read hold a few ps better than flat timing does.
 export HOLD_SLACK_MARGIN = 10
 
+# Slew repair aims 5% under the Liberty limit of 320 ps, because sign-off's extraction read one
+# repeater input at 324 ps where the router's read it under the limit (R030).
+export SLEW_MARGIN = 5
+
 # routing; the global router may take 100 rounds, in place of the flow's 30, on the last
 # overflowing edges
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose

@@ -80,7 +80,10 @@ $(TOP_RESULTS)/1_synth.odb: $(call content,$(TOP_NETLIST) $(TOP_SDC) $(TOP_SLICE
 	cp $(TOP_SDC) $(@D)/1_2_yosys.sdc
 	$(TOP_FLOW) do-1_synth
 
-$(TOP_RESULTS)/2_3_floorplan_tapcell.odb: $(call content,$(TOP_RESULTS)/1_synth.odb $(TOP_FLOW_FILES))
+# As at the slice, the SDC and the slice's budget views, which the repairs read, are named here
+# because the synthesized database can stay the same when they change.
+$(TOP_RESULTS)/2_3_floorplan_tapcell.odb: $(call content,$(TOP_RESULTS)/1_synth.odb $(TOP_SDC) $(TOP_SLICE_BUDGET_SLOW) \
+  $(TOP_SLICE_BUDGET_FAST) $(TOP_FLOW_FILES))
 	$(TOP_FLOW) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell
 
 $(TOP_RESULTS)/2_floorplan.odb: $(call content,$(TOP_RESULTS)/2_3_floorplan_tapcell.odb flow/top/pdn.tcl \
