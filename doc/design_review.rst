@@ -488,6 +488,52 @@ run passes is kept in the results table of the repository's README.
      - workload, backpressure, core_reset+core_reset_short+stale_ack and the X check (all pass on
        the release 1.3 RTL, and the first three fail when the gates open on ``outstanding[0]``
        alone)
+   * - S42
+     - Release 1.3 forms ``shift_ready``'s next value from per-row completion terms.
+     - None found. ``shift_ready`` now takes ``ready_next``, which the beat's index and frame select
+       from ``row_completes``, formed from the registers and the drop term, in place of
+       ``~&mask_next``. The cases worked were tables of eight beats in order and out of order, a
+       repeated beat, a beat of a new frame in mid-table, a switch event that drops seven beats at
+       the edge of another frame's beat, one that keeps seven beats at the edge of their last, beats
+       before the first switch after a core reset and one at that switch's edge, a complete shadow
+       with ``shift_valid`` high, frame numbers wrapping, and core resets in mid-table and with a
+       complete shadow. A beat of another frame restarts the shadow with one bit, so it never
+       completes it, and a beat of the shadow's frame completes it exactly when the kept mask lacks
+       no row but its own. A dropping switch and a stored beat never name the same frame, because
+       the drop needs the shadow's frame not to be ahead of F and the store needs the beat's frame
+       to be ahead of it. The registers are the same.
+     - minor
+     - None needed. An equivalence of both releases' shadows with their registers matched proves
+       every register input and output equal within one cycle. It fails when one row's test reads
+       another row's bit, when the frame test is left out, and when the held term ignores the drop.
+     - the shadow proof in ``formal/release13``, and late_table+switch_edges+table_after_reset
+       (passes on the release 1.3 RTL and fails when the held term ignores the drop). No bench run
+       fails when one row's test or the frame test is wrong, because those faults change
+       ``shift_ready`` at a single edge that no run checks.
+   * - S43
+     - Release 1.3 opens a depth FIFO store gate on every record.
+     - None found at a port. The store entries' gates now take ``record_valid &
+       write_pointer[entry]`` without ``depth_ready``, so a record that goes straight to the head
+       is also written into the entry at the write pointer, which stays. The cases worked were
+       ``depth_ready`` held high, back-pressure filling the 19 stored words behind the head and
+       draining them, a record as the head leaves a full FIFO, ``depth_ready`` toggling every
+       cycle, records at the edge where the head frees with the store empty and with two words
+       stored, the pointers wrapping, core resets with 11 words stored and during pass-through,
+       both with records arriving, and ``scan_en`` high with records arriving. The extra write
+       happens only while the store is empty, and the store then fills only through a write to
+       that same entry, which both releases make, so the head never takes a word that only release
+       1.3 wrote. After a core reset the count is 0, and every word read later was written after
+       the reset. In scan shift every gate is open in both releases. In scan capture that one
+       entry takes the spine's record where release 1.2 kept its word, so only its flops unload
+       differently, and release 1.3's patterns are made afresh.
+     - minor
+     - None needed. A proof of both releases' FIFOs keeps ``depth_valid``, ``depth_first``,
+       ``depth_data`` and ``record_pop`` equal from a common reset for any inputs within the
+       credits, and fails when the gates also need ``depth_ready``. While records pass straight
+       through, each one now also loads a 257-bit entry. The cells' power at sign-off comes from
+       the workload's activity, so it counts these loads.
+     - backpressure and reset_edges+start_reset_edge (both pass on the release 1.3 RTL and fail
+       when the gates also need ``depth_ready``), and the FIFO proofs in ``formal/release13``
 
 S7 and S8 came from the first placement of the top, not from a review of the plan. They change the
 architecture, so the changed specification had a review of its own, by reading with nothing run and
@@ -537,4 +583,16 @@ the CLEAR burst, the last beat and back-to-back bursts, scan shift and capture, 
 power between bursts. Every bench run passed on the release 1.3 RTL. A simulation of both releases
 side by side, with core resets, back-pressure and test mode, showed the same values at every port in
 four states, except while ``scan_en`` was high, where the RTL's flops take their functional inputs
-and not chain data. Rows S40 and S41 came from this review, and neither is a fault.
+and not chain data. Rows S40 and S41 came from this review, and neither is a fault. Two later
+changes shorten the south strip's input paths from the beat fields and from ``depth_ready``, which
+missed 833.3 ps by 5.2 ps (R029), and they were reviewed in the same way, with both releases'
+shift shadow and depth FIFO side by side in four states. For the shadow the review worked tables in
+and out of order, repeated beats, new frames in mid-table, switch events that drop or keep the
+shadow at the edge of a beat, the first switch after a core reset, a complete shadow with a beat
+offered, wrapping frame numbers and core resets in mid-table, followed by 20,000 random cycles. For
+the FIFO it worked pass-through, back-pressure to 19 stored words and back, ``depth_ready``
+toggling, records at the edge where the head frees, wrapping pointers, core resets with records in
+flight and ``scan_en`` high, followed by 200,000 random cycles within the credits. Every port agreed
+in every cycle, and the FIFO's ports also agreed over 200,000 cycles that overran the credits. Every
+bench run passed at both grades, and proofs in ``formal/release13`` cover both changes. Rows S42
+and S43 came from this review, and neither is a fault.
