@@ -5,6 +5,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 FLOW_HOME ?= /opt/orfs/flow
+# the flow's own scripts and ours read it from the environment
+export FLOW_HOME
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB := $(ASAP7)/lib/NLDM
 THREADS ?= 8
@@ -260,17 +262,18 @@ ci-early: $(SLICE_DEF)/place.def $(TOP_NETLIST)
 ci: test ci-function ci-flow ci-early
 
 # Sign-off of both speed grades on the one layout of each level (GRADE=1125 or GRADE=1200 signs
-# one alone). Both slices run side by side, then both tops beside the own checks, then flat
-# timing of each grade on the tops' parasitics. Each top's levels check reads the slice run of
-# its grade. Every run goes ahead whatever another's verdict, and the target fails if any failed.
-# Threads are fixed for the 15 cores: 6 for each slice, then 5 for each top and 4 for the own
-# checks. A top's sign-off peaks at about 20 GB of the 47 GB, so no more than two run at once.
+# one alone). Both slices run side by side, then the tops one after the other beside the own
+# checks, then flat timing of each grade on the tops' parasitics. Each top's levels check
+# reads the slice run of its grade. Every run goes ahead whatever another's verdict, and the
+# target fails if any failed. Threads are fixed for the 15 cores: 6 for each slice, then 10 for
+# a top and 4 for the own checks. The two tops side by side with the macro IR check ran out of
+# the machine's 47 GB (R031), so they run one after the other.
 SIGNOFF_GRADES := $(if $(GRADE),$(GRADE),1125 1200)
 ifneq ($(filter-out 1125 1200,$(SIGNOFF_GRADES)),)
 $(error GRADE is 1125 or 1200)
 endif
 SLICE_SIGNOFF_THREADS := 6
-TOP_SIGNOFF_THREADS := 5
+TOP_SIGNOFF_THREADS := 10
 
 # RELEASE=1 applies the release bars to every run, where nothing may stay open. RECORD=1
 # writes each run's figures into runs/signoff.csv instead of comparing them.
@@ -285,13 +288,20 @@ SIGNOFF_TOPS := $(foreach grade,$(SIGNOFF_GRADES),signoff-hacc_top$(call grade_s
 signoff: $(SIGNOFF_LAYOUTS)
 	status=0; \
 	$(MAKE) --no-print-directory -k -j 2 $(SIGNOFF_SLICES) || status=1; \
-	$(MAKE) --no-print-directory -k -j 3 $(SIGNOFF_TOPS) signoff-own-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-tops signoff-own-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-flat-timing 2>&1 | tee -a build/own-checks.log || status=1; \
 	[ $$status -eq 0 ] || echo "SIGNOFF: a run or own check failed, see above and build/own-checks.log"; \
 	exit $$status
 
 signoff-hacc_slice signoff-hacc_slice_1200: signoff-%: slice-final slice-views
 	signoff run signoff/$*.toml $(SIGNOFF_BARS) -j $(SLICE_SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$*
+
+# the tops one after the other
+.PHONY: signoff-tops
+signoff-tops: $(SIGNOFF_LAYOUTS)
+	status=0; \
+	$(foreach top,$(SIGNOFF_TOPS),$(MAKE) --no-print-directory $(top) || status=1;) \
+	exit $$status
 
 signoff-hacc_top signoff-hacc_top_1200: signoff-%: $(SIGNOFF_LAYOUTS)
 	signoff run signoff/$*.toml $(SIGNOFF_BARS) -j $(TOP_SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$*
