@@ -55,8 +55,8 @@ about 255 ps at 888.9 ps.
 ``make macro-accept`` takes the grade in the same way. ``make handoff`` carries the SDCs, the slice
 port budget tables and the flat timing and IR reports of both grades.
 
-Two RTL changes
----------------
+Four RTL changes
+----------------
 
 Before any change we timed release 1.2's layouts at 833.3 ps (R025). These were the misses that
 set the changes:
@@ -99,9 +99,8 @@ write-back distance even, which the bank schedule forbids.
    behaves exactly as in release 1.2. In scan capture T1 takes the macro's outputs whenever the
    request count is not zero.
 
-The depth FIFO's write pointer needed no RTL change. The new layout, repaired at 833.3 ps, meets
-it. The first layouts of release 1.3 (R026) read +17.1 ps of flat setup overall, with the worst
-path at a block shift port, and every path class of R025 passed:
+The first layouts of release 1.3 (R026) passed every path class of R025, the depth FIFO's write
+pointer included:
 
 .. list-table::
    :header-rows: 1
@@ -122,14 +121,33 @@ path at a block shift port, and every path class of R025 passed:
      - -28.4 ps
      - +17.1 ps
 
-The design review (rows S40 and S41) works both changes through resets, back-pressure, the first
+Later layouts (R029) missed again at the top's south input ports, by 5.2 ps on 16 endpoints:
+``shift_data`` to ``shift_ready`` and ``shadow_mask``, and ``depth_ready`` to the enables of the
+depth FIFO's store clock gates. These registers sit near the root of the top's tree and are
+clocked 60 to 120 ps before the mean clock arrival against which the ports' budgets count. Two more
+changes followed:
+
+3. Top, shift shadow (``hacc_shift_shadow``). ``shift_ready``'s next value selects among per-row
+   completion terms, each formed from the registers and the drop term, so the beat's fields only
+   select the outcome. It is combinationally equal to release 1.2's ``~&mask_next``.
+4. Top, depth FIFO (``hacc_depth_fifo``). Every record is written into the store entry at the write
+   pointer, also one that goes straight to the head. The pointer then stays, and that entry is free
+   for the next record, so ``depth_ready`` no longer reaches the store gates' enables. The store's
+   unused entries differ from release 1.2's and nothing else does. Each record now loads one
+   257-bit entry while the FIFO passes records straight through.
+
+The design review (rows S40 to S43) works all four changes through resets, back-pressure, the first
 burst, scan and the confidence cases, and finds no fault. Each change has a proof in
-``formal/release13``. One compares the slice of release 1.3 with release 1.2's, registers matched
+``formal/release13`` (``run.sh`` for the first two, ``south.sh`` for the other two, the FIFO's by
+k-induction on copies narrowed to 8 data bits and at full width from a start with one read
+pointer). For the first two: One compares the slice of release 1.3 with release 1.2's, registers matched
 by name. The other runs T1 and T2 of both releases side by side, with the macro's pins free and
 ``scan_en`` at 0, and keeps T2, ``accept``, ``return_group`` and ``last_return`` equal from any
 common start. The testbench's runs pass on the release 1.3 RTL. The runs named in S40 fail when the
 zero test reads group 0 alone, and the first three named in S41 fail when the gates open on
-``outstanding[0]`` alone.
+``outstanding[0]`` alone. No run of the locked testbench checks the cycle at which ``shift_ready``
+falls, so a wrong per-row completion or frame test in change 3 passes every run; its proof catches
+both, and ``tb/pending`` lists the gap.
 
 New layouts
 -----------
@@ -141,7 +159,15 @@ floorplans, outlines, power grid and the structure of the clock trees are releas
 
 The route stage's hold repair now aims at 16 ps in the slice and 22 ps at the top, in place of the
 12 ps and 15 ps of R026's layouts. The router's single extraction serves both corners, and it read
-hold at FF 2 to 7 ps higher than sign-off's extraction (R026).
+hold at FF 2 to 7 ps higher than sign-off's extraction (R026). It skips output ports and, at the
+top, endpoints with less than 60 ps of setup, so that a round of delay cells cannot take a port
+path below zero (R028, R029). Two ``BUFx2`` stand ahead of each depth port's output buffer at the
+top, because flat timing reads the ports' hold against the mean arrival over both levels' registers
+(R029: -5.2 ps at ``depth_data``), and two between the slice's scan and record control pins' buffers
+and their flops, for the slice's own side of those hold budgets (R029: -1.4 ps at ``scan_out``).
+The top's slew repair aims 5% under the 320 ps limit (R030). Every layout stage from the floorplan
+on names its SDC, because a changed SDC once left the synthesized database, and so a placement,
+unchanged (R030).
 
 Slice port budgets
 ------------------

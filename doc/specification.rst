@@ -667,6 +667,12 @@ While ``depth_ready`` is high, a burst merges in 512 cycles, counted from its fi
 with both included. Back-pressure lengthens the burst, because the sequencer stops at the credit
 limit.
 
+Every arriving record is written into the stored word at the write pointer, also one that goes
+straight to the output register because the store is empty and the head is free. The pointer then
+stays, so that word is free for the next record. This keeps ``depth_ready``, a late input, off the
+store words' clock gate enables, which missed at 833.3 ps in R029. The unused words' contents are
+not visible at any port.
+
 Shift table
 ~~~~~~~~~~~
 
@@ -683,7 +689,10 @@ frame 5, spare = 0x0029, so bytes 0 to 2 carry 01, 10 and 10 in their top bits, 
 A beat whose frame number differs from the shadow's restarts the shadow, which then holds only that
 beat. A beat of the same frame is written into its slot and sets its mask bit, and a repeated beat of
 the same frame overwrites its slot. When all eight mask bits are set the shadow is complete, and
-``shift_ready`` stays low until the shadow is dropped at a switch event.
+``shift_ready`` stays low until the shadow is dropped at a switch event. Its register takes, for a
+stored beat of the shadow's frame, the precomputed test whether that beat's row is the last one
+missing, and otherwise the plain complete test, so the beat's fields only select the outcome
+(R029: the port's path missed by 5.2 ps at 833.3 ps when the full mask was formed first).
 
 The shadow sits in the south group at the shift port. The active table sits beside T1 and decides
 on a copy of the shadow, its frame and its complete flag, which passes the mid-spine stage and lags
