@@ -353,6 +353,9 @@ handoff: slice-final slice-views top-final top-handoff-views
 # again from the level's final DEF and compared, comments aside. NETLIST_CHECK_*_DEF names
 # another layout, to see the check fail.
 NETLIST_CHECK := build/handoff_netlists
+# Comments and blank lines aside, and the wire declarations in sorted order, since the two
+# writers list the wires in different orders (R031); instances and their connections keep theirs.
+NETLIST_TEXT := python3 -c 'import sys; lines = [l for l in open(sys.argv[1]).read().splitlines() if l.strip() and not l.startswith("//")]; wires = sorted(l for l in lines if l.startswith(" wire ")); print("\n".join(wires + [l for l in lines if not l.startswith(" wire ")]))'
 NETLIST_CHECK_SLICE_DEF ?= $(SLICE_DEF)/final.def
 NETLIST_CHECK_TOP_DEF ?= $(TOP_DEF)/final.def
 
@@ -364,7 +367,7 @@ handoff-netlist-check:
 	ECO_LEFS="$(TOP_IMAGE_LEFS) $(ASAP7)/lef/fakeram_256x128.lef" ECO_DEF=$(NETLIST_CHECK_TOP_DEF) ECO_NETLIST=$(NETLIST_CHECK)/hacc_top.v \
 	  $(PNR_SCRIPT) flow/eco/def_netlist.tcl > $(NETLIST_CHECK)/hacc_top.log
 	for level in hacc_slice hacc_top; do \
-	  diff -q <(grep -v '^//' $(NETLIST_CHECK)/$$level.v) <(grep -v '^//' $(HANDOFF)/$$level/$$level.v) > /dev/null \
+	  diff -q <($(NETLIST_TEXT) $(NETLIST_CHECK)/$$level.v) <($(NETLIST_TEXT) $(HANDOFF)/$$level/$$level.v) > /dev/null \
 	    || { echo "HANDOFF NETLIST FAIL: $$level.v is not the netlist of $$level's final DEF"; exit 1; }; \
 	  echo "HANDOFF NETLIST PASS: $$level.v is the netlist of $$level's final DEF"; \
 	done
