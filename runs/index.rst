@@ -453,3 +453,28 @@ estimated wires and an ideal clock. A record of each run is linked from the firs
      - not run
      - as R026
      - as R026
+   * - `R030 <r030-recorded-runs.rst>`_
+     - 408786d
+     - both
+     - recorded run, stopped: the tops failed electrical (one pin at 324 ps against 320 ps), and the
+       development tree's placement was stale; figures not kept
+     - 
+     - 
+     - 
+     - not run
+     - not run
+     - 
+     - 
+   * - `R031 <r030-recorded-runs.rst>`_
+     - db4882b
+     - both
+     - recorded run in a fresh build: SIGNOFF PASS at both slices (28 checks) and the 1.125 GHz top (30);
+       the 1.2 GHz top ran out of memory and passed alone as R031b (30 checks); every own check and
+       ``make handoff`` pass
+     - slice +42.4 / +98.0, top +34.1 / +89.7, flat +31.6 / +87.2 (833.3 / 888.9 ps)
+     - 0
+     - slice +13.5, top +19.7, flat +14.0
+     - not run
+     - drc passed (sampled), lvs passed
+     - 18,320 / 22,036 synthesized, 26,002 / 59,080 placed
+     - slice 55.1%, top 67% utilization
