@@ -460,13 +460,16 @@ the eight copies, setup at SS and hold at FF. The two margins split that slack a
 each copy's budget counted from the mean clock arrival at its own registers in the flat run, and
 each is the least over every pin and copy. Times are in ps. ``make handoff`` writes the table for
 both grades to ``hacc_slice/hacc_slice_budgets.txt`` and fails if any margin or slack is negative.
-The table below is that of the release run of release 1.1, at 1.125 GHz and with that release's
-budgets. Release 1.3's tables at both grades come from its release run.
+The table below is the hand-off's from the recorded run R031 (``make handoff HANDOFF_RUN=R031``),
+with both grades. Its least margins are 3.3 ps on the slice's side and 19.1 ps on the top's side,
+both at the hold of ``scan_en`` and ``scan_in``, and the same at both grades because hold does not
+depend on the period.
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
+   * - grade (MHz)
+     - ports
      - mode
      - check
      - budget (SDC)
@@ -480,398 +483,846 @@ budgets. Release 1.3's tables at both grades come from its release run.
      - top margin (flat)
      - slice margin (flat)
      - slice slack (sign-off)
-   * - in_valid in_group[*]
+   * - 1125
+     - in_valid in_group[*]
      - func
      - setup SS
-     - input 555.0
-     - 189.8
+     - input 519.0
+     - 188.2
      - 29
-     - 178.4
-     - 12.8
-     - 1017.2
-     - 1251.6
-     - 234.4
-     - 116.4
-     - 77.3
-     - 69.5
-   * - in_fresh[*]
+     - 181.6
+     - 7.7
+     - 1122.0
+     - 1400.5
+     - 278.5
+     - 109.3
+     - 119.6
+     - 113.1
+   * - 1125
+     - in_fresh[*]
      - func
      - setup SS
-     - input 615.0
-     - 189.8
+     - input 548.0
+     - 188.2
      - 256
-     - 180.8
-     - 7.6
-     - 1097.4
-     - 1315.4
-     - 218.0
-     - 135.3
-     - 46.3
-     - 50.7
-   * - in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] rst_n
+     - 180.0
+     - 9.5
+     - 1137.1
+     - 1394.6
+     - 257.5
+     - 147.7
+     - 88.7
+     - 105.8
+   * - 1125
+     - in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] rst_n
      - func
      - setup SS
-     - input 615.0
-     - 189.8
+     - input 570.0
+     - 188.2
      - 44
-     - 182.1
-     - 9.9
-     - 1073.1
-     - 1335.0
-     - 261.9
-     - 152.9
-     - 75.6
-     - 81.7
-   * - rec_valid rec_first collision
+     - 181.1
+     - 8.6
+     - 1125.9
+     - 1418.3
+     - 292.4
+     - 156.4
+     - 108.6
+     - 109.4
+   * - 1125
+     - rec_valid rec_first collision
      - func
      - setup SS
-     - output 620.0
-     - 189.8
+     - output 563.0
+     - 188.2
      - 3
-     - 173.9
-     - 0.7
-     - 741.9
-     - 1047.0
-     - 305.1
-     - 192.1
-     - 81.9
-     - 124.9
-   * - rec_data[0:5,16:31]
-     - func
-     - setup SS
-     - output 575.0
-     - 189.8
-     - 22
-     - 191.4
-     - 8.5
-     - 797.8
-     - 1079.5
-     - 281.7
-     - 179.6
-     - 62.1
-     - 113.5
-   * - rec_data[6:15]
-     - func
-     - setup SS
-     - output 460.0
-     - 189.8
-     - 10
-     - 187.3
-     - 3.0
-     - 908.8
-     - 1190.0
-     - 281.2
-     - 157.1
+     - 176.6
+     - 0.3
+     - 909.2
+     - 1141.3
+     - 232.1
+     - 111.4
      - 89.2
-     - 144.8
-   * - scan_en scan_in*
+     - 129.8
+   * - 1125
+     - rec_data[0:5,16:31]
+     - func
+     - setup SS
+     - output 520.0
+     - 188.2
+     - 22
+     - 187.1
+     - 2.0
+     - 923.9
+     - 1210.7
+     - 286.8
+     - 135.4
+     - 114.8
+     - 165.3
+   * - 1125
+     - rec_data[6:15]
+     - func
+     - setup SS
+     - output 445.0
+     - 188.2
+     - 10
+     - 184.5
+     - 4.2
+     - 1020.3
+     - 1254.6
+     - 234.3
+     - 104.0
+     - 98.8
+     - 149.4
+   * - 1125
+     - scan_en scan_in*
      - func
      - setup SS
      - input 444.4
-     - 189.8
+     - 188.2
      - 4521
-     - 189.8
-     - 26.1
+     - 188.2
+     - 21.8
      - -
      - -
      - -
      - -
      - -
-     - 56.9
-   * - scan_out*
+     - 109.1
+   * - 1125
+     - scan_out*
      - func
      - setup SS
      - output 444.4
-     - 189.8
+     - 188.2
      - 4
-     - 182.7
-     - 6.1
+     - 180.3
+     - 7.3
      - -
      - -
      - -
      - -
      - -
-     - 150.9
-   * - in_valid in_group[*]
+     - 239.6
+   * - 1125
+     - in_valid in_group[*]
      - func
      - hold FF
      - input 0.0
-     - 110.5
+     - 110.8
      - 29
-     - 106.2
-     - 7.9
-     - 447.2
-     - 370.8
-     - 76.4
-     - 45.1
-     - 23.7
-     - 13.0
-   * - in_fresh[*]
+     - 108.7
+     - 3.9
+     - 535.0
+     - 431.1
+     - 103.9
+     - 58.9
+     - 25.3
+     - 14.8
+   * - 1125
+     - in_fresh[*]
      - func
      - hold FF
      - input -10.0
-     - 110.5
+     - 110.8
      - 256
-     - 105.6
-     - 6.8
-     - 423.2
-     - 365.0
-     - 58.2
-     - 25.5
-     - 27.7
-     - 11.4
-   * - in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] rst_n
+     - 105.4
+     - 9.0
+     - 458.5
+     - 400.1
+     - 58.4
+     - 21.9
+     - 24.0
+     - 14.7
+   * - 1125
+     - in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] rst_n
      - func
      - hold FF
      - input 0.0
-     - 110.5
+     - 110.8
      - 44
-     - 106.6
-     - 6.0
-     - 433.1
-     - 368.3
-     - 64.8
-     - 22.8
-     - 24.4
-     - 13.7
-   * - rec_valid rec_first collision
-     - func
-     - hold FF
-     - output 0.0
-     - 110.5
-     - 3
-     - 103.2
-     - 0.9
-     - 429.7
-     - 355.5
-     - 74.2
-     - 59.1
-     - 8.2
-     - 45.3
-   * - rec_data[0:5,16:31]
-     - func
-     - hold FF
-     - output 0.0
-     - 110.5
-     - 22
-     - 112.2
-     - 7.5
-     - 441.6
-     - 368.5
-     - 73.1
-     - 46.0
-     - 14.0
-     - 52.9
-   * - rec_data[6:15]
-     - func
-     - hold FF
-     - output 0.0
-     - 110.5
-     - 10
      - 106.3
-     - 4.4
-     - 470.7
-     - 367.5
-     - 103.2
+     - 8.1
+     - 484.3
+     - 397.9
+     - 86.4
+     - 34.8
+     - 22.9
+     - 14.9
+   * - 1125
+     - rec_valid rec_first collision
+     - func
+     - hold FF
+     - output 0.0
+     - 110.8
+     - 3
+     - 105.8
+     - 0.3
+     - 489.8
+     - 410.1
+     - 79.7
      - 47.1
-     - 45.8
-     - 81.3
-   * - scan_en scan_in*
+     - 25.7
+     - 63.5
+   * - 1125
+     - rec_data[0:5,16:31]
+     - func
+     - hold FF
+     - output 0.0
+     - 110.8
+     - 22
+     - 111.9
+     - 2.0
+     - 478.3
+     - 400.9
+     - 77.4
+     - 52.3
+     - 16.1
+     - 56.2
+   * - 1125
+     - rec_data[6:15]
+     - func
+     - hold FF
+     - output 0.0
+     - 110.8
+     - 10
+     - 107.8
+     - 4.0
+     - 516.4
+     - 408.1
+     - 108.3
+     - 50.2
+     - 47.6
+     - 84.4
+   * - 1125
+     - scan_en scan_in*
      - func
      - hold FF
      - input 0.0
-     - 110.5
+     - 110.8
      - 4521
-     - 110.5
-     - 15.0
-     - 414.7
-     - 382.1
-     - 32.6
-     - 18.4
-     - 6.9
-     - 14.3
-   * - scan_out*
+     - 110.8
+     - 17.0
+     - 490.5
+     - 456.5
+     - 34.0
+     - 19.1
+     - 3.3
+     - 15.3
+   * - 1125
+     - scan_out*
      - func
      - hold FF
      - output 0.0
-     - 110.5
+     - 110.8
      - 4
-     - 106.7
-     - 6.3
-     - 437.2
-     - 358.7
-     - 78.5
-     - 45.6
-     - 9.7
-     - 48.1
-   * - in_fresh[*]
+     - 105.6
+     - 6.4
+     - 492.6
+     - 418.1
+     - 74.5
+     - 49.7
+     - 20.7
+     - 57.8
+   * - 1125
+     - in_fresh[*]
      - shift
      - setup SS
      - input 2500.0
-     - 189.8
+     - 188.2
      - 256
-     - 180.8
-     - 7.6
-     - 1097.4
-     - 5426.5
-     - 4329.1
-     - 2020.3
-     - 2272.4
-     - 2276.8
-   * - in_valid in_group[*] in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] rst_n
+     - 180.0
+     - 9.5
+     - 1137.1
+     - 5505.7
+     - 4368.6
+     - 2099.7
+     - 2247.8
+     - 2264.9
+   * - 1125
+     - in_valid in_group[*] in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] rst_n
      - shift
      - setup SS
      - input 2500.0
-     - 189.8
+     - 188.2
      - 73
-     - 180.6
-     - 12.8
-     - 1017.2
-     - 5362.7
-     - 4345.5
-     - 2037.9
-     - 2243.4
-     - 2235.6
-   * - rec_valid rec_first collision
+     - 181.3
+     - 9.2
+     - 1122.0
+     - 5511.6
+     - 4389.6
+     - 2086.4
+     - 2249.7
+     - 2243.2
+   * - 1125
+     - rec_valid rec_first collision
      - shift
      - setup SS
      - output 2500.0
-     - 189.8
+     - 188.2
      - 3
-     - 173.9
-     - 0.7
-     - 741.9
-     - 5158.1
-     - 4416.2
-     - 2072.1
-     - 2313.0
-     - 2356.0
-   * - rec_data[*]
+     - 176.6
+     - 0.3
+     - 909.2
+     - 5252.4
+     - 4343.2
+     - 2048.4
+     - 2263.3
+     - 2303.9
+   * - 1125
+     - rec_data[*]
      - shift
      - setup SS
      - output 2500.0
-     - 189.8
+     - 188.2
      - 32
-     - 190.1
-     - 8.5
-     - 908.8
-     - 5301.1
-     - 4392.3
-     - 2104.6
-     - 2160.3
-     - 2215.9
-   * - scan_en scan_in*
+     - 186.3
+     - 6.1
+     - 1020.3
+     - 5365.7
+     - 4345.4
+     - 2115.4
+     - 2154.9
+     - 2205.5
+   * - 1125
+     - scan_en scan_in*
      - shift
      - setup SS
      - input 3900.0
-     - 189.8
+     - 188.2
      - 4521
-     - 189.8
-     - 26.1
-     - 3862.7
-     - 5402.4
-     - 1539.7
-     - 648.3
-     - 875.2
-     - 712.4
-   * - scan_out*
+     - 188.2
+     - 21.8
+     - 3818.6
+     - 5502.3
+     - 1683.7
+     - 810.4
+     - 858.2
+     - 764.6
+   * - 1125
+     - scan_out*
      - shift
      - setup SS
      - output 3815.0
-     - 189.8
+     - 188.2
      - 4
-     - 182.7
-     - 6.1
-     - 901.4
-     - 2782.2
-     - 1880.8
-     - 920.7
-     - 837.5
-     - 891.4
-   * - in_fresh[*]
+     - 180.3
+     - 7.3
+     - 956.3
+     - 2836.9
+     - 1880.6
+     - 947.9
+     - 913.5
+     - 980.1
+   * - 1125
+     - in_fresh[*]
      - shift
      - hold FF
      - input -10.0
-     - 110.5
+     - 110.8
      - 256
-     - 105.6
-     - 6.8
-     - 423.2
-     - 365.0
-     - 58.2
-     - 25.5
-     - 27.7
-     - 11.4
-   * - in_valid in_group[*] in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] rst_n
+     - 105.4
+     - 9.0
+     - 458.5
+     - 400.1
+     - 58.4
+     - 21.9
+     - 24.0
+     - 14.7
+   * - 1125
+     - in_valid in_group[*] in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] rst_n
      - shift
      - hold FF
      - input 0.0
-     - 110.5
+     - 110.8
      - 73
-     - 106.4
-     - 8.5
-     - 433.1
-     - 368.3
-     - 64.8
-     - 22.8
-     - 23.7
-     - 13.0
-   * - rec_valid rec_first collision
+     - 107.2
+     - 8.6
+     - 484.3
+     - 397.9
+     - 86.4
+     - 34.8
+     - 22.9
+     - 14.8
+   * - 1125
+     - rec_valid rec_first collision
      - shift
      - hold FF
      - output 0.0
-     - 110.5
+     - 110.8
      - 3
-     - 103.2
-     - 0.9
-     - 429.7
-     - 355.5
-     - 74.2
-     - 59.1
-     - 8.2
-     - 45.3
-   * - rec_data[*]
+     - 105.8
+     - 0.3
+     - 489.8
+     - 410.1
+     - 79.7
+     - 47.1
+     - 25.7
+     - 63.5
+   * - 1125
+     - rec_data[*]
      - shift
      - hold FF
      - output 0.0
-     - 110.5
+     - 110.8
      - 32
-     - 110.3
-     - 8.7
-     - 441.6
-     - 368.5
-     - 73.1
-     - 46.0
-     - 14.0
-     - 52.9
-   * - scan_en scan_in*
+     - 110.6
+     - 7.5
+     - 478.3
+     - 400.9
+     - 77.4
+     - 50.2
+     - 16.1
+     - 56.2
+   * - 1125
+     - scan_en scan_in*
      - shift
      - hold FF
      - input 0.0
-     - 110.5
+     - 110.8
      - 4521
-     - 110.5
-     - 15.0
-     - 414.7
-     - 382.1
-     - 32.6
-     - 18.4
-     - 6.9
-     - 14.3
-   * - scan_out*
+     - 110.8
+     - 17.0
+     - 490.5
+     - 456.5
+     - 34.0
+     - 19.1
+     - 3.3
+     - 15.3
+   * - 1125
+     - scan_out*
      - shift
      - hold FF
      - output 0.0
-     - 110.5
+     - 110.8
      - 4
-     - 106.7
-     - 6.3
-     - 437.2
-     - 358.7
-     - 78.5
-     - 45.6
-     - 9.7
-     - 48.1
+     - 105.6
+     - 6.4
+     - 492.6
+     - 418.1
+     - 74.5
+     - 49.7
+     - 20.7
+     - 57.8
+   * - 1200
+     - in_valid in_group[*]
+     - func
+     - setup SS
+     - input 491.0
+     - 188.2
+     - 29
+     - 181.6
+     - 7.7
+     - 1122.0
+     - 1344.9
+     - 222.9
+     - 81.3
+     - 92.0
+     - 85.5
+   * - 1200
+     - in_fresh[*]
+     - func
+     - setup SS
+     - input 520.0
+     - 188.2
+     - 256
+     - 180.0
+     - 9.5
+     - 1137.1
+     - 1339.0
+     - 201.9
+     - 119.7
+     - 61.1
+     - 78.2
+   * - 1200
+     - in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] rst_n
+     - func
+     - setup SS
+     - input 542.0
+     - 188.2
+     - 44
+     - 181.1
+     - 8.6
+     - 1125.9
+     - 1362.7
+     - 236.8
+     - 128.4
+     - 81.0
+     - 81.8
+   * - 1200
+     - rec_valid rec_first collision
+     - func
+     - setup SS
+     - output 535.0
+     - 188.2
+     - 3
+     - 176.6
+     - 0.3
+     - 909.2
+     - 1085.7
+     - 176.5
+     - 83.4
+     - 61.6
+     - 102.2
+   * - 1200
+     - rec_data[0:5,16:31]
+     - func
+     - setup SS
+     - output 492.0
+     - 188.2
+     - 22
+     - 187.1
+     - 2.0
+     - 923.9
+     - 1155.1
+     - 231.2
+     - 107.4
+     - 87.2
+     - 137.7
+   * - 1200
+     - rec_data[6:15]
+     - func
+     - setup SS
+     - output 417.0
+     - 188.2
+     - 10
+     - 184.5
+     - 4.2
+     - 1020.3
+     - 1199.0
+     - 178.7
+     - 76.0
+     - 71.2
+     - 121.8
+   * - 1200
+     - scan_en scan_in*
+     - func
+     - setup SS
+     - input 416.7
+     - 188.2
+     - 4521
+     - 188.2
+     - 21.8
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 81.2
+   * - 1200
+     - scan_out*
+     - func
+     - setup SS
+     - output 416.7
+     - 188.2
+     - 4
+     - 180.3
+     - 7.3
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 211.7
+   * - 1200
+     - in_valid in_group[*]
+     - func
+     - hold FF
+     - input 0.0
+     - 110.8
+     - 29
+     - 108.7
+     - 3.9
+     - 535.0
+     - 431.1
+     - 103.9
+     - 58.9
+     - 25.3
+     - 14.8
+   * - 1200
+     - in_fresh[*]
+     - func
+     - hold FF
+     - input -10.0
+     - 110.8
+     - 256
+     - 105.4
+     - 9.0
+     - 458.5
+     - 400.1
+     - 58.4
+     - 21.9
+     - 24.0
+     - 14.7
+   * - 1200
+     - in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] rst_n
+     - func
+     - hold FF
+     - input 0.0
+     - 110.8
+     - 44
+     - 106.3
+     - 8.1
+     - 484.3
+     - 397.9
+     - 86.4
+     - 34.8
+     - 22.9
+     - 14.9
+   * - 1200
+     - rec_valid rec_first collision
+     - func
+     - hold FF
+     - output 0.0
+     - 110.8
+     - 3
+     - 105.8
+     - 0.3
+     - 489.8
+     - 410.1
+     - 79.7
+     - 47.1
+     - 25.7
+     - 63.5
+   * - 1200
+     - rec_data[0:5,16:31]
+     - func
+     - hold FF
+     - output 0.0
+     - 110.8
+     - 22
+     - 111.9
+     - 2.0
+     - 478.3
+     - 400.9
+     - 77.4
+     - 52.3
+     - 16.1
+     - 56.2
+   * - 1200
+     - rec_data[6:15]
+     - func
+     - hold FF
+     - output 0.0
+     - 110.8
+     - 10
+     - 107.8
+     - 4.0
+     - 516.4
+     - 408.1
+     - 108.3
+     - 50.2
+     - 47.6
+     - 84.4
+   * - 1200
+     - scan_en scan_in*
+     - func
+     - hold FF
+     - input 0.0
+     - 110.8
+     - 4521
+     - 110.8
+     - 17.0
+     - 490.5
+     - 456.5
+     - 34.0
+     - 19.1
+     - 3.3
+     - 15.3
+   * - 1200
+     - scan_out*
+     - func
+     - hold FF
+     - output 0.0
+     - 110.8
+     - 4
+     - 105.6
+     - 6.4
+     - 492.6
+     - 418.1
+     - 74.5
+     - 49.7
+     - 20.7
+     - 57.8
+   * - 1200
+     - in_fresh[*]
+     - shift
+     - setup SS
+     - input 2500.0
+     - 188.2
+     - 256
+     - 180.0
+     - 9.5
+     - 1137.1
+     - 5505.7
+     - 4368.6
+     - 2099.7
+     - 2247.8
+     - 2264.9
+   * - 1200
+     - in_valid in_group[*] in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] rst_n
+     - shift
+     - setup SS
+     - input 2500.0
+     - 188.2
+     - 73
+     - 181.3
+     - 9.2
+     - 1122.0
+     - 5511.6
+     - 4389.6
+     - 2086.4
+     - 2249.7
+     - 2243.2
+   * - 1200
+     - rec_valid rec_first collision
+     - shift
+     - setup SS
+     - output 2500.0
+     - 188.2
+     - 3
+     - 176.6
+     - 0.3
+     - 909.2
+     - 5252.4
+     - 4343.2
+     - 2048.4
+     - 2263.3
+     - 2303.9
+   * - 1200
+     - rec_data[*]
+     - shift
+     - setup SS
+     - output 2500.0
+     - 188.2
+     - 32
+     - 186.3
+     - 6.1
+     - 1020.3
+     - 5365.7
+     - 4345.4
+     - 2115.4
+     - 2154.9
+     - 2205.5
+   * - 1200
+     - scan_en scan_in*
+     - shift
+     - setup SS
+     - input 3900.0
+     - 188.2
+     - 4521
+     - 188.2
+     - 21.8
+     - 3818.6
+     - 5502.3
+     - 1683.7
+     - 810.4
+     - 858.2
+     - 764.6
+   * - 1200
+     - scan_out*
+     - shift
+     - setup SS
+     - output 3815.0
+     - 188.2
+     - 4
+     - 180.3
+     - 7.3
+     - 956.3
+     - 2836.9
+     - 1880.6
+     - 947.9
+     - 913.5
+     - 980.1
+   * - 1200
+     - in_fresh[*]
+     - shift
+     - hold FF
+     - input -10.0
+     - 110.8
+     - 256
+     - 105.4
+     - 9.0
+     - 458.5
+     - 400.1
+     - 58.4
+     - 21.9
+     - 24.0
+     - 14.7
+   * - 1200
+     - in_valid in_group[*] in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] rst_n
+     - shift
+     - hold FF
+     - input 0.0
+     - 110.8
+     - 73
+     - 107.2
+     - 8.6
+     - 484.3
+     - 397.9
+     - 86.4
+     - 34.8
+     - 22.9
+     - 14.8
+   * - 1200
+     - rec_valid rec_first collision
+     - shift
+     - hold FF
+     - output 0.0
+     - 110.8
+     - 3
+     - 105.8
+     - 0.3
+     - 489.8
+     - 410.1
+     - 79.7
+     - 47.1
+     - 25.7
+     - 63.5
+   * - 1200
+     - rec_data[*]
+     - shift
+     - hold FF
+     - output 0.0
+     - 110.8
+     - 32
+     - 110.6
+     - 7.5
+     - 478.3
+     - 400.9
+     - 77.4
+     - 50.2
+     - 16.1
+     - 56.2
+   * - 1200
+     - scan_en scan_in*
+     - shift
+     - hold FF
+     - input 0.0
+     - 110.8
+     - 4521
+     - 110.8
+     - 17.0
+     - 490.5
+     - 456.5
+     - 34.0
+     - 19.1
+     - 3.3
+     - 15.3
+   * - 1200
+     - scan_out*
+     - shift
+     - hold FF
+     - output 0.0
+     - 110.8
+     - 4
+     - 105.6
+     - 6.4
+     - 492.6
+     - 418.1
+     - 74.5
+     - 49.7
+     - 20.7
+     - 57.8
 
 In that run every margin is positive, on both sides, in every group, mode and corner, so either
 level can be changed and closed against the budgets alone: the slice against its SDCs, the top
