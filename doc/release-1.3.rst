@@ -239,7 +239,37 @@ contract for each grade, and ``make macro-accept GRADE=1200`` checks delivered v
 Sign-off
 --------
 
-The release run and its figures are recorded in runs/.
+The recorded run R031 at db4882b (``runs/r030-recorded-runs.rst``) signed the layouts that a fresh
+build of that commit gives, in all four configurations, without the release bars:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup (functional, SS)
+     - Hold (FF)
+   * - ``hacc_slice``
+     - SIGNOFF PASS, 28 checks
+     - +98.0 ps at 888.9 ps
+     - +13.5 ps
+   * - ``hacc_slice_1200``
+     - SIGNOFF PASS, 28 checks
+     - +42.4 ps at 833.3 ps
+     - +13.5 ps
+   * - ``hacc_top``
+     - SIGNOFF PASS, 30 checks
+     - +89.7 ps at 888.9 ps
+     - +19.7 ps
+   * - ``hacc_top_1200``
+     - SIGNOFF PASS, 30 checks (R031b, run alone)
+     - +34.1 ps at 833.3 ps
+     - +19.7 ps
+
+Flat timing reads +31.6 ps of setup at 833.3 ps, +87.2 ps at 888.9 ps and +14.0 ps of hold, and
+every own check and ``make handoff`` pass. Power is 53.5 mW a slice and 498.2 mW at the top at
+1.2 GHz, against 50.1 and 466.2 mW at 1.125 GHz. The release run with the release bars, from a fresh
+clone, has not been made yet.
 
 Open items
 ----------
