@@ -23,6 +23,9 @@ name = "hacc_slice"
 lef = "build/hacc_slice/views/hacc_slice.lef"
 gds = "build/hacc_slice/hacc_slice.gds"
 lib = { slow = "build/hacc_slice/views/hacc_slice_ss.lib", typical = "build/hacc_slice/views/hacc_slice_tt.lib", fast = "build/hacc_slice/views/hacc_slice_ff.lib" }
+# the levels check and each copy's power come from the slice's run at this grade; without the
+# key the command takes the latest run under build/signoff, which may be the 1.2 GHz one (R032)
+report = "build/signoff/hacc_slice/report.json"
 
 # One layout serves both speed grades; it is closed at the 1.2 GHz grade's period.
 [files]
