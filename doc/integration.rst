@@ -460,8 +460,8 @@ the eight copies, setup at SS and hold at FF. The two margins split that slack a
 each copy's budget counted from the mean clock arrival at its own registers in the flat run, and
 each is the least over every pin and copy. Times are in ps. ``make handoff`` writes the table for
 both grades to ``hacc_slice/hacc_slice_budgets.txt`` and fails if any margin or slack is negative.
-The table below is the hand-off's from the recorded run R031 (``make handoff HANDOFF_RUN=R031``),
-with both grades. Its least margins are 3.3 ps on the slice's side and 19.1 ps on the top's side,
+The table below is the hand-off's from the release run R033 (``make handoff HANDOFF_RUN=R033``),
+with both grades; the recorded run R031 gave the same table. Its least margins are 3.3 ps on the slice's side and 19.1 ps on the top's side,
 both at the hold of ``scan_en`` and ``scan_in``, and the same at both grades because hold does not
 depend on the period.
 

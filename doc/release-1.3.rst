@@ -7,6 +7,8 @@ level has one new layout, closed at 833.3 ps at SS, 0.63 V, 100 C with the same 
 8 ps hold uncertainty and 5% on-chip variation, and signed off at both periods. One part therefore
 serves both grades and is binned at test.
 
+The release commit is 7836ac6, signed off by the release run R033.
+
 We want the faster grade because a burst's merge is dead time for the sensor. The merge takes 512
 cycles at both grades, which is 455 ns at 1.125 GHz and 427 ns at 1.2 GHz.
 
@@ -239,8 +241,10 @@ contract for each grade, and ``make macro-accept GRADE=1200`` checks delivered v
 Sign-off
 --------
 
-The recorded run R031 at db4882b (``runs/r030-recorded-runs.rst``) signed the layouts that a fresh
-build of that commit gives, in all four configurations, without the release bars:
+The release run R033 (``runs/r032-release-runs.rst``) made ``make signoff RELEASE=1 THREADS=8`` and
+then ``make handoff HANDOFF_RUN=R033`` from a fresh clone of 7836ac6, with ``build/`` linked to an
+empty folder. The sign-off command ran with its release bars in all four configurations and compared
+the figures with ``runs/signoff.csv`` as the recorded runs R031 and R031b had renewed it:
 
 .. list-table::
    :header-rows: 1
@@ -250,26 +254,33 @@ build of that commit gives, in all four configurations, without the release bars
      - Setup (functional, SS)
      - Hold (FF)
    * - ``hacc_slice``
-     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
      - +98.0 ps at 888.9 ps
      - +13.5 ps
    * - ``hacc_slice_1200``
-     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
      - +42.4 ps at 833.3 ps
      - +13.5 ps
    * - ``hacc_top``
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
      - +89.7 ps at 888.9 ps
      - +19.7 ps
    * - ``hacc_top_1200``
-     - SIGNOFF PASS, 30 checks (R031b, run alone)
+     - SIGNOFF PASS, 31 checks
      - +34.1 ps at 833.3 ps
      - +19.7 ps
 
-Flat timing reads +31.6 ps of setup at 833.3 ps, +87.2 ps at 888.9 ps and +14.0 ps of hold, and
-every own check and ``make handoff`` pass. Power is 53.5 mW a slice and 498.2 mW at the top at
-1.2 GHz, against 50.1 and 466.2 mW at 1.125 GHz. The release run with the release bars, from a fresh
-clone, has not been made yet.
+Against release 1.2's release run R024 (1.125 GHz only), setup rose from +32.7 to +98.0 ps in the
+slice, from +49.9 to +89.7 ps at the top and from +13.3 to +87.2 ps flat; hold rose from +9.8 to
++13.5 ps in the slice, from +12.9 to +19.7 ps at the top and from +8.2 to +14.0 ps flat. At 833.3 ps
+flat timing reads +31.6 ps of setup. Every own check and ``make handoff`` passed (slice budget
+table: least margin 3.3 ps on the slice's side, 19.1 ps on the top's). Power is 53.5 mW a slice and
+498.2 mW at the top at 1.2 GHz, against 50.1 and 466.2 mW at 1.125 GHz.
+
+The first release run, R032 at 1ab8412, was stopped: the 1.125 GHz top failed the record check on
+power (493.6 against 466.2 mW), because its configuration named no slice report and the sign-off
+command took the 1.2 GHz slice run, which had finished last. Commit 7836ac6 names the 1.125 GHz
+slice run in ``signoff/hacc_top.toml``; the layouts of R031, R032 and R033 have the same final DEFs.
 
 Open items
 ----------

@@ -478,3 +478,28 @@ estimated wires and an ideal clock. A record of each run is linked from the firs
      - drc passed (sampled), lvs passed
      - 18,320 / 22,036 synthesized, 26,002 / 59,080 placed
      - slice 55.1%, top 67% utilization
+   * - `R032 <r032-release-runs.rst>`_
+     - 1ab8412
+     - both
+     - release run, stopped: both slices SIGNOFF PASS (29 checks); the 1.125 GHz top failed the record
+       check alone (power 493.6 against 466.2 mW: it had read the 1.2 GHz slice run, since its
+       configuration named no slice report)
+     - as R031
+     - 0
+     - as R031
+     - not run
+     - as R031
+     - as R031
+     - as R031
+   * - `R033 <r032-release-runs.rst>`_
+     - 7836ac6
+     - both
+     - release run of release 1.3 from a fresh clone: SIGNOFF PASS in all four configurations under the
+       release bars (slices 29 checks, tops 31), every own check and ``make handoff`` pass
+     - slice +42.4 / +98.0, top +34.1 / +89.7, flat +31.6 / +87.2 (833.3 / 888.9 ps)
+     - 0
+     - slice +13.5, top +19.7, flat +14.0
+     - not run
+     - drc passed (sampled), lvs passed
+     - 18,320 / 22,036 synthesized, 26,002 / 59,080 placed
+     - slice 55.1%, top 67% utilization

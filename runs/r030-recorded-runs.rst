@@ -72,7 +72,7 @@ Figures of R031 and R031b, in ps and mW:
    * - setup slack (shift, SS)
      - +764.6
      - +764.6
-     - +674.0
+     - +618.4 (first written as +674.0, the 1.125 GHz figure; corrected from R031b's report)
      - +674.0
      - / +652.3
    * - hold slack (FF)

@@ -15,8 +15,9 @@ of the spine.
 
 The routed top (300.5 x 988.2 um, readout macro on the north edge, ports on the south edge) and the
 routed slice (105.4 x 216.0 um, SRAMs on its outer edge, pins on the spine side) of release 1.3, drawn
-by `make readme-image` and `make slice-readme-image` from the layouts that the recorded run R031
-signed.
+by `make readme-image` and `make slice-readme-image` from the layouts that the release run R033
+signed (the pictures were drawn from R031's layouts, whose final DEFs have the same SHA-256 as
+R033's).
 
 ## Releases
 
@@ -25,7 +26,7 @@ signed.
 | 1.0 | 96fe7d1 | R014 | SIGNOFF PASS at the slice (29 checks) and the top (31) |
 | 1.1 | f8105e4 | R021, with the release bars (R018 to R020 were cut off or failed; see the run record) | SIGNOFF PASS at the slice (29 checks) and the top (31), release bars at both |
 | 1.2 | c42427b | R024, with the release bars (R023 renewed the recorded figures) | SIGNOFF PASS at the slice (30 checks, frozen included) and the top (32), release bars at both |
-| 1.3 | not yet released | the release run is still to come; the recorded run R031 at db4882b renewed the figures | SIGNOFF PASS in all four configurations in R031, without the release bars |
+| 1.3 | 7836ac6 | R033, with the release bars (R031 renewed the recorded figures; R032 was stopped after the 1.125 GHz top failed the record check, see the run record) | SIGNOFF PASS in all four configurations, release bars at all: the slices 29 checks each, the tops 31 each |
 
 A release is named by its commit; the repository carries no tags. Each release builds from its
 commit with `make signoff` and `make handoff`. Release notes: `doc/release-1.0.rst` to
@@ -43,21 +44,21 @@ to release 1.2 at its outputs (`formal/release13`) and passes the locked testben
 
 ## Targets and results
 
-Every figure below comes from the recorded run R031 of release 1.3 (`make signoff RECORD=1` at
-db4882b, in a work tree whose build folder held a fresh build of that commit's layouts; the top's
-1.2 GHz configuration ran again alone after the first one ran out of memory, see
-`runs/r030-recorded-runs.rst`), which ran the sign-off command in all four configurations and every
-own check at both grades. No release run of release 1.3 has been made yet. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the
+Every figure below comes from the release run R033 of release 1.3 (`make signoff RELEASE=1
+THREADS=8` and `make handoff` from a fresh clone of 7836ac6 with an empty build folder, see
+`runs/r032-release-runs.rst`), which ran the sign-off command in all four configurations with the
+release bars and every own check at both grades. Its figures equal those of the recorded run R031
+at db4882b (`runs/r030-recorded-runs.rst`) except the slice's mutant score. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the
 fast corner for hold, with parasitics extracted from the routed layouts. Release 1.2's figures (R024,
 at 1.125 GHz only) stand in brackets where they differ.
 
-| Target (the specification's) | Grade | Limit | Slice | Top | Source in R031 |
+| Target (the specification's) | Grade | Limit | Slice | Top | Source in R033 |
 |---|---|---|---|---|---|
 | Merge of one burst, `depth_ready` high | both | 512 cycles | 512 | 512 | bench, workload run |
 | Macro data pins to depth record | both | at most 14 cycles | 12 | 12 | bench, workload run |
 | Setup slack, functional mode | 1.2 GHz (833.3 ps) | at least 0 | +42.4 ps | +34.1 ps | slack |
 | Setup slack, functional mode | 1.125 GHz (888.9 ps) | at least 0 | +98.0 ps (+32.7) | +89.7 ps (+49.9) | slack |
-| Setup slack, shift mode (200 MHz) | both | at least 0 | +764.6 ps | +674.0 ps | slack |
+| Setup slack, shift mode (200 MHz) | 1.2 GHz / 1.125 GHz | at least 0 | +764.6 ps | +618.4 ps / +674.0 ps (the crossings' bound follows the grade) | slack |
 | Hold slack, both modes | both | at least 0, not below release 1.2's | +13.5 ps (+9.8) | +19.7 ps (+12.9) | slack |
 | Flat timing across both levels, setup | 1.2 GHz / 1.125 GHz | at least 0 | +31.6 ps / +87.2 ps (+13.3 at 1.125 GHz) | | `make flat-timing`, sign-off parasitics of each corner |
 | Flat timing, hold | both | at least 0 | +14.0 ps (+8.2) | | `make flat-timing` |
@@ -72,9 +73,9 @@ at 1.125 GHz only) stand in brackets where they differ.
 | Power | 1.2 GHz / 1.125 GHz | | 53.5 / 50.1 mW | 498.2 / 466.2 mW | power |
 | Scan chains shifted | | every chain | 4 | 39 (the slices' 32 and the top's 7) | `make scan-shift` |
 | Coverage | | 90% lines and branches | 100.0% / 100.0% | 99.8% / 99.5% | coverage |
-| Mutants | | 85% of 30, 70% of 20 in control | 86.7% / 95% | 93.3% / 85% | mutants |
-| Whole sign-off | 1.125 GHz | SIGNOFF PASS under the release bars | SIGNOFF PASS, 28 checks (R031, without the release bars) | SIGNOFF PASS, 30 checks (R031, without the release bars) | `signoff run --record` |
-| Whole sign-off | 1.2 GHz | SIGNOFF PASS under the release bars | SIGNOFF PASS, 28 checks (R031, without the release bars) | SIGNOFF PASS, 30 checks (R031b, without the release bars) | `signoff run --record` |
+| Mutants | | 85% of 30, 70% of 20 in control | 90.0% / 95% (R031: 86.7%) | 93.3% / 85% | mutants |
+| Whole sign-off | 1.125 GHz | SIGNOFF PASS under the release bars | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | `signoff run --release` |
+| Whole sign-off | 1.2 GHz | SIGNOFF PASS under the release bars | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | `signoff run --release` |
 
 Figures that rest on the kit's `fakeram_256x128` view (an abstract with one timing view, which the
 sign-off command derates by 10%) or on the readout macro's stand-in views are estimates: the SRAM paths'
@@ -82,8 +83,13 @@ timing, and the power and IR at the SRAMs and the macro.
 
 ## Closed and open
 
-Release 1.3 is signed off in all four configurations by the recorded runs R031 and R031b (SIGNOFF PASS at both levels and both grades, every own check and `make handoff` passing), but not yet released: no release run with the release bars from a fresh clone has been made, so the release row above stays open. Release 1.2 stays signed off by R024 at c42427b and builds from that
-commit. CI (`.ci/run` with an empty HOME, on a fresh clone with no build folder) passed at 8222e86 (18 minutes 47 seconds at THREADS=4, started with an emptied environment); the commits after it change runs/, doc/, README.md and the hand-off netlist check's comparison.
+Release 1.3 is released at 7836ac6: the release run R033 from a fresh clone signed it in all four
+configurations under the release bars (SIGNOFF PASS at both levels and both grades), every own check
+and `make handoff` passed. The commits after 7836ac6 change runs/, doc/ and README.md only. Release
+1.2 stays signed off by R024 at c42427b and builds from that commit. CI (`.ci/run` with an empty
+HOME, on a fresh clone with no build folder) passed at 8222e86 (18 minutes 47 seconds at THREADS=4,
+started with an emptied environment); the commits after it change runs/, doc/, README.md, the
+hand-off netlist check's comparison and the 1.125 GHz top's slice report key.
 
 Closed in release 1.3:
 
@@ -141,8 +147,10 @@ Open and not checked:
   against its own registers. The depth ports hold +24.5 ps flat because of their delay cells.
 - Thin budgets: the least margin of the slice budget table is 3.3 ps on the slice's side and 19.1 ps on the top's, both at the hold of `scan_en` and `scan_in` (release 1.2: 7.0 ps at `scan_in`).
 - DRC is sampled by the sign-off command at both levels: 49 of the slice's 242 windows of 10 um and 614 of the top's 3069 in each configuration, the rest checked only by the router's own rule check.
-- Mutant survivors that no port can show, as in release 1.2 (five at the top, five at the slice, the
-  same lines; listed in the run record of R024 and in the release 1.2 notes).
+- Mutant survivors that no port can show, on lines of release 1.2's list (R033: five at the top and
+  four at the slice; R031 had a fifth at the slice, the H1 clock gate's test enable stuck at 1, which
+  R033 killed, for reasons this project has not found). They are listed in the run records of R024
+  and R033.
 - The slice's die is 0.054 um wider than release 1.2's (105.408 um), because the floorplan sizes it
   from the synthesized netlist at 52%.
 - T1 now loads in every cycle with requests outstanding, and the depth FIFO writes every record into
