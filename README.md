@@ -87,9 +87,8 @@ Release 1.3 is released at 7836ac6: the release run R033 from a fresh clone sign
 configurations under the release bars (SIGNOFF PASS at both levels and both grades), every own check
 and `make handoff` passed. The commits after 7836ac6 change runs/, doc/ and README.md only. Release
 1.2 stays signed off by R024 at c42427b and builds from that commit. CI (`.ci/run` with an empty
-HOME, on a fresh clone with no build folder) passed at 8222e86 (18 minutes 47 seconds at THREADS=4,
-started with an emptied environment); the commits after it change runs/, doc/, README.md, the
-hand-off netlist check's comparison and the 1.125 GHz top's slice report key.
+HOME, on a fresh clone with no build folder, started with an emptied environment) passed at ea3c642
+in 13 minutes 21 seconds at THREADS=4; the commit after it changes README.md only.
 
 Closed in release 1.3:
 
