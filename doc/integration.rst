@@ -1465,14 +1465,26 @@ core reset can cut a burst short, and the next burst starts again at group 0, so
 would shift every later pixel. Word g, lane s, is the pixel at row g[8:3], column 8s + g[2:0] of the
 zone. Holding ``depth_ready`` high keeps the merge at 512 cycles a burst.
 
-A record's confidence counts the bursts in which the pixel's peak stayed within one bin of where the
-block shift predicted it, and it is 0 whenever the merged peak count is 0. It does not tell whether
-this burst's photons hit the peak. A weak history keeps gaining confidence while its peak stays on
-track. With DECAY at k = 0 a single stray count reaches confidence 15 with peak count 1, and at k = 1
-to 7 a target that has left keeps gaining until its history has decayed to zero. The engine must
-therefore weigh confidence with the record's peak count (bits [15:6]) and never take a point on
-confidence alone. A record with confidence 15 and peak count 1 is a stray count, not a target. The
-rule is given in the specification, section "Peak, confidence and metadata".
+A record's confidence counts the consecutive bursts in which the pixel's own fresh counts showed
+the echo where the block shift predicted it: at least CONF_MIN counts in the three bins around the
+predicted bin, and the merged peak within one bin of it. The count restarts at 0 in the first burst
+that misses, so a target that has left, or a stray count that the history keeps at DECAY k = 0,
+reads confidence 0 from the next burst on, while its peak count may still show the decaying history.
+The engine can therefore take a point with confidence at least c as a target seen in the last c
+bursts in a row. The record carries at most 15, and the history keeps counting to 255. The peak
+count (bits [15:6]) still says how strong the merged history is.
+
+For example, with CONF_MIN at its reset value 7, a target of about 40 photons a burst at depth 332
+reads confidence 1, 2, 3 and so on from its second burst. When it leaves in burst 20, the record of
+burst 20 reads confidence 0 with a peak count that falls over the following bursts at k = 3.
+
+The host sets CONF_MIN (offset 0x018) from the background it expects. The reset value 7 rejects up
+to 2 background counts a bin, the most that the workload gives a non-empty pixel, since three bins
+of such background sum to at most 6. A darker scene can use a lower value so that weak targets are
+tracked, down to 1, and a bright one a higher value. 0 acts as 1, and any value from 766 up keeps
+every confidence at 0. Like DECAY, OCC_MASS and WINDOW, the value is taken at START, so a write
+during a burst applies from the next one. The rule is given in the specification, section "Peak,
+confidence and metadata".
 
 Motion estimator
 ~~~~~~~~~~~~~~~~

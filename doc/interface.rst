@@ -197,7 +197,7 @@ writes.
      - ID
      - RO
      - [31:8] 0x484143 ("HAC" in ASCII), [7:0] revision
-     - 0x48414302
+     - 0x48414303
    * - 0x004
      - CTRL
      - RW
@@ -224,15 +224,41 @@ writes.
      - [0] BUSY, [1] CORE_RESET, [2] CADENCE, [3] NOSHIFT, [4] BUSERR, [15:8] FRAME_COUNT
      - sticky bits 0 and FRAME_COUNT 0 until the core's first status report. BUSY is kept and
        CORE_RESET follows the core.
+   * - 0x018
+     - CONF_MIN
+     - RW
+     - [9:0] fresh counts needed in the window around the predicted bin for a burst to raise a
+       pixel's confidence, 0 acting as 1
+     - 0x00000007
 
-ID[7:0] is the revision of the block. It reads 0x01 in releases 1.0 and 1.1 and 0x02 from release
-1.2 on, so ID reads 0x48414302. Release 1.2 changes the confidence rule, under which a pixel with
-peak count 0 now has confidence 0 (specification, section "Peak, confidence and metadata").
+ID[7:0] is the revision of the block. It reads 0x01 in releases 1.0 and 1.1, 0x02 in releases 1.2
+and 1.3, and 0x03 in release 1.4. Release 1.2 changed the confidence rule so that a pixel with peak
+count 0 has confidence 0.
 
-The revision names the function, and release 1.3 leaves the function unchanged. A part of either
-speed grade, 1.125 GHz or 1.2 GHz, therefore reads 0x48414302, and its registers, ports and cycle
-behaviour are the same. The grade cannot be read from ID or from any other register, because it is
-chosen when the part is tested.
+The revision names the function, and release 1.3 leaves the function unchanged. Release 1.4
+changes it again: confidence counts the bursts whose own fresh counts show the echo at the predicted
+bin, with the threshold in CONF_MIN (specification, section "Peak, confidence and metadata"), so ID
+reads 0x48414303. CONF_MIN is new in release 1.4, and its offset 0x018 got an ERROR response before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Releases
+     - ID
+     - Confidence rule
+   * - 1.0, 1.1
+     - 0x48414301
+     - peak on track
+   * - 1.2, 1.3
+     - 0x48414302
+     - peak on track and peak count at least 1
+   * - 1.4
+     - 0x48414303
+     - peak on track and this burst's window sum at least max(CONF_MIN, 1)
+
+A part of either speed grade, 1.125 GHz or 1.2 GHz, reads the same ID, and its registers, ports and
+cycle behaviour are the same. The grade cannot be read from ID or from any other register, because
+it is chosen when the part is tested.
 
 STATUS fields:
 
@@ -259,7 +285,7 @@ STATUS fields:
 A burst
 -------
 
-The host writes DECAY, OCC_MASS and WINDOW as needed, then CTRL with ENABLE = 1, START = 1, the frame
+The host writes DECAY, OCC_MASS, WINDOW and CONF_MIN as needed, then CTRL with ENABLE = 1, START = 1, the frame
 number in FRAME and, for the first burst after power-up or a core reset, CLEAR = 1. CLEAR stays set
 until the host writes it to 0, and applies to every burst started while it is set.
 
@@ -426,7 +452,7 @@ lengthen it.
 AHB errors
 ~~~~~~~~~~
 
-An ERROR response is given to a transfer to an unmapped offset (0x018 and above), with ``hsize`` other
+An ERROR response is given to a transfer to an unmapped offset (0x01C and above), with ``hsize`` other
 than word, with ``haddr[1:0]`` not 0, or writing to ID. The transfer has no effect, read data carry no
 meaning, and STATUS.BUSERR is set. When several causes hold, the outcome is the same.
 

@@ -164,17 +164,16 @@ from the macro's launch of the beat.
      - H2, the shifted history
    * - e7
      - slice
-     - decayed and merged bins, stored sums
+     - decayed and merged bins, stored sums, the fresh window sum at the predicted bin
    * - e8
      - slice
-     - occlusion and reset-path decision, new bins selected
+     - occlusion and reset-path decision, new bins selected, the window sum compared with CONF_MIN
    * - e9
      - slice
      - first half of the peak finder, the winner of each group of four bins registered
    * - e10
      - slice
-     - peak, confidence and metadata done (the confidence's zero test beside the final peak
-       comparison), write word W and record registers loaded
+     - peak, confidence and metadata done, write word W and record registers loaded
    * - e11
      - slice and spine
      - SRAM write of W and the top's record spine register
@@ -424,8 +423,8 @@ n[peak]. The metadata written with W are:
      - this burst's peak and peak count
      - this burst's peak and peak count
    * - confidence
-     - min(confidence + 1, 255) if the new peak count is at least 1, the stored last peak bin + s
-       lies in 0..31 and the new peak is within one bin of it, else 0
+     - min(confidence + 1, 255) if this burst sees its echo on the track and the new peak lies
+       within one bin of the predicted bin t, else 0 (below)
      - 0
    * - frames since reset
      - min(frames + 1, 255)
@@ -434,32 +433,62 @@ n[peak]. The metadata written with W are:
      - 0
      - 0
 
-A static echo at bin 12 under a zero shift gains one confidence a burst. Under a shift of +2 the
-predicted peak is 14, and a peak at 13, 14 or 15 counts as the same target.
+Confidence counts the consecutive bursts in which the pixel's echo was seen at the depth that the
+history predicts. The predicted bin is t = stored last peak bin + s. A burst sees its echo on the
+track when t lies in 0..31 and this burst's fresh counts in the window around t reach the burst's
+CONF_MIN:
 
-A pixel that receives no photon has every new bin at 0, so its peak is bin 0 with count 0. With a
-stored last peak bin of 0 and a shift of 0 or +1 that peak lies within one bin of the prediction, and
-without the peak count term an empty pixel would reach record confidence 15 after 15 bursts (releases
-1.0 and 1.1 did). With the term its confidence stays 0 in W and in the record. Under WINDOW = 320 an
-empty pixel gives the record 0x0140_0002 in its CLEAR burst and 0x0140_0000 in every burst after
-it, whatever its shift. A single count a burst at the predicted bin gains one confidence a burst, like
-any other echo, and a peak count that decays from 1 to 0 sets the confidence back to 0.
+    w = f[t-1] + f[t] + f[t+1] >= max(CONF_MIN, 1)
 
-The zero test does not wait for the peak count. The first half of the peak finder registers the
-winner of each group of four bins at e9 (``peak_quad_values``), and the test reads the OR of these
-eight winners, so it runs at e10 beside the final comparison instead of after it. The two tests
-agree for every input. The argmax picks exactly one winner in each group, so a winner is 0 only
-when its whole group is, and the peak count is the largest of the eight winners. Release 1.2 tested
-the peak count itself, and that path missed 833.3 ps by 22.9 ps in the slice alone (R025).
+Fresh bins outside 0..31 count 0, so w = f[0] + f[1] at t = 0 and f[30] + f[31] at t = 31. On the
+merge path the confidence then becomes min(confidence + 1, 255) if the new peak also lies within one
+bin of t, and 0 otherwise. The reset path sets it to 0, as before. w is at most 765, so a CONF_MIN
+from 766 to 1,023 keeps every confidence at 0.
 
-The term tests the merged peak count, not the photons of this burst, so a weak history still gains
-confidence while its peak stays on track. At k = 0 nothing is ever removed, and a single stray count
-keeps its pixel on track for good. A stray count at bin 9 in the CLEAR burst under WINDOW = 320 and
-a zero shift gives the record 0x0149_0042 in that burst, and the confidence rises by one a burst to
-0x0149_007C (peak count 1, confidence 15) from the 15th burst after it. At k = 1 to 7 a target that
-has left keeps gaining confidence until its history has decayed to zero. The fresh counts are not
-carried beyond e8, where the new bins are selected, so a rule on this burst's own echo would change
-the pipeline. Confidence must therefore be read together with the record's peak count (see the integration notes, section "Point-cloud engine").
+CONF_MIN is snapshotted at START with DECAY, OCC_MASS and WINDOW. Its reset value, 7, comes from the
+background that it must reject. The workload gives every non-empty pixel 0 to 2 background counts a
+bin a burst, so background alone gives a window sum of at most 6, and 7 is the smallest threshold
+that background alone never reaches. A target at the predicted bin then needs its own photons in
+the window to make up the difference: with no background one photon is not enough and seven are,
+and under full background a single photon is enough. A host that knows its background is lower can
+write a smaller value. CONF_MIN = 0 acts as 1. A window with no fresh count would otherwise pass,
+and an empty pixel (every new bin 0, so its peak is bin 0) would look on track at t = 0 or 1 and
+reach record confidence 15 after 15 bursts, as in releases 1.0 and 1.1 (review row S34).
+
+A window sum of at least 1 means that some new bin is at least 1 on the merge path, so the peak count
+is at least 1. The rule therefore needs no separate test of the peak count, and it replaces
+release 1.3's zero test (``peak_present``).
+
+Some examples, all under WINDOW = 320 and CONF_MIN = 7 unless stated:
+
+* A static echo at bin 12 (f[11..13] = 10, 20, 10) under a zero shift gains one confidence a burst.
+  Under a shift of +2 the predicted bin is 14, the window is f[13..15], and a peak at 13, 14 or 15
+  counts as the same target.
+* An empty pixel gives the record 0x0140_0002 in its CLEAR burst and 0x0140_0000 in every burst
+  after it, whatever its shift and CONF_MIN.
+* A single stray count at bin 9 in the CLEAR burst, at k = 0 and a zero shift, gives 0x0149_0042 in
+  that burst. The history keeps the count for good, so the peak stays at bin 9 with count 1, but no
+  later burst has a count in f[8..10], and the record stays 0x0149_0040 (confidence 0). Release 1.3
+  reached 0x0149_007C (confidence 15) from the 15th burst after it.
+* A target at bin 12 that leaves (its photons stop, background stays) loses its confidence in the
+  first burst without it, at k = 0 as at k = 3: the window holds background only, at most 6. The
+  history still peaks near 12 until it has decayed, and the peak count shows how much is left.
+* A weak target of one photon a burst at the predicted bin, without background, is seen only for
+  CONF_MIN = 1. With CONF_MIN = 7 its confidence stays 0.
+* A weak target at k = 3 and CONF_MIN = 1 that moves from bin 14 to 15 keeps its merged peak at 14
+  for four bursts (7-1, 6-2, 5-3 and the 4-4 tie, which goes to the lower index). Its photon at 15
+  lies in the window around t = 14 in each of them, so the track is kept.
+* A missed burst in the middle of a track (no photon in the window) sets the confidence to 0, and the
+  count starts again from 1 in the next burst that sees the echo.
+* A last peak at bin 0 under s = +31 predicts t = 31, so the window is f[30] + f[31]. A last peak at
+  bin 31 under s = -31 predicts t = 0 and the window f[0] + f[1]. A last peak at bin 1 under s = -31
+  predicts t = -30, outside 0..31, so the confidence becomes 0.
+
+The window is formed from the fresh counts and t, both registered at e6 (``h2_fresh``,
+``h2_target``). The stage to e7 selects f[t-1], f[t] and f[t+1] and adds them, and the stage to e8
+compares the sum with CONF_MIN beside the occlusion decision, so one bit goes on through e9 to the
+confidence at e10. The final peak comparison at e10 is not lengthened by it. Release 1.2 tested
+the peak count behind that comparison, which missed 833.3 ps by 22.9 ps in the slice alone (R025).
 
 Record
 ~~~~~~
@@ -530,9 +559,9 @@ in T2, and the outputs come straight from the slice's record registers.
      - in
      - 256
      - 32 fresh counts
-   * - ``in_clear``, ``in_decay``, ``in_dither``, ``in_occ_mass``, ``in_window``
+   * - ``in_clear``, ``in_decay``, ``in_dither``, ``in_occ_mass``, ``in_window``, ``in_conf_min``
      - in
-     - 1, 3, 7, 10, 16
+     - 1, 3, 7, 10, 16, 10
      - the burst configuration, sampled with each beat
    * - ``rec_valid``
      - out
@@ -604,7 +633,7 @@ Readout sequencer
 A START delivered by the AHB bridge starts a burst when the sequencer is idle and the core is not in
 reset. After a core reset the bridge also drops a START that reaches the core before the core's first
 status report has been acknowledged (see `Configuration and status crossing`_). The core then takes
-its snapshot: CLEAR, DECAY, OCC_MASS, WINDOW and FRAME as they stood when
+its snapshot: CLEAR, DECAY, OCC_MASS, WINDOW, CONF_MIN and FRAME as they stood when
 the START write was accepted, plus the dither, and the burst counter advances. The burst uses only
 this snapshot, whatever is written afterwards.
 
@@ -1052,7 +1081,7 @@ as tall as wide, all pins on the edge that faces the spine.
 The floorplan reads 51.7% utilization. Timing and hold repair add cells, and the routed slice reads
 54.2%.
 
-The master has its pins on the east edge, input pins at mid-height. Its 355 signal pins take a small
+The master has its pins on the east edge, input pins at mid-height. Its 365 signal pins take a small
 part of the 211.7 µm core edge (about 4,400 M4 tracks). The six SRAMs stand in two rows of three
 along the west (outer) edge, bank 0 flush with the north edge and bank 1 with the south edge. They
 are flipped (MY) so that their pins, on one long edge in M4, face east, with 5.4 µm pin channels
@@ -1103,10 +1132,10 @@ and no lane's bus crosses the spine's centre line. The top's own groups are plac
 `Groups`_.
 
 The spine width is set by routing, not by cells. Just north of the mid-spine stages it carries the
-T1 to T2 bus south (2,048 data bits, eight 6-bit shifts, valid, g and 37 configuration bits, 2,143
-wires), the lanes of the two northern rows north from T2 (about 1,100 wires), their records south
-(136 wires), and the control stage's wires north (the shadow copy, START with its configuration and
-the pop, 426 wires) and south (15 wires), about 3,800 in all. An 80 µm spine offers 1,666 M5 and
+T1 to T2 bus south (2,048 data bits, eight 6-bit shifts, valid, g and 47 configuration bits, 2,153
+wires, 10 more than before release 1.4 for CONF_MIN), the lanes of the two northern rows north from
+T2 (about 1,100 wires), their records south (136 wires), and the control stage's wires north (the
+shadow copy, START with its configuration and the pop, 436 wires) and south (15 wires), about 3,800 in all. An 80 µm spine offers 1,666 M5 and
 1,250 M7 tracks, so at 70% use it carries about 2,040 of them, and the rest run on M7 over the inner
 80 µm or so of each slice column. Nothing but power crosses the macro. Slices route M1 to M6, the top
 M1 to M7, and M8 and M9 carry only power.
