@@ -42,7 +42,7 @@ set_input_delay {*}$outside -max 548 $beat_fresh
 set_input_delay {*}$outside -min -10 $beat_fresh
 
 # beat tag and burst configuration from T2, and the core reset
-set beat_settings [get_ports {in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] rst_n}]
+set beat_settings [get_ports {in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] in_conf_min[*] rst_n}]
 set_input_delay {*}$outside -max 570 $beat_settings
 set_input_delay {*}$outside -min 0 $beat_settings
 

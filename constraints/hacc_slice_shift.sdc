@@ -33,7 +33,7 @@ set budget [expr {0.5 * $period}]
 set beat_fresh [get_ports {in_fresh[*]}]
 set_input_delay {*}$outside -max $budget $beat_fresh
 set_input_delay {*}$outside -min -10 $beat_fresh
-set beat_others [get_ports {in_valid in_group[*] in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] rst_n}]
+set beat_others [get_ports {in_valid in_group[*] in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] in_conf_min[*] rst_n}]
 set_input_delay {*}$outside -max $budget $beat_others
 set_input_delay {*}$outside -min 0 $beat_others
 

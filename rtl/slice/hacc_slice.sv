@@ -22,6 +22,7 @@ module hacc_slice #(
   input  logic [6:0]   in_dither,
   input  logic [9:0]   in_occ_mass,
   input  logic [15:0]  in_window,
+  input  logic [9:0]   in_conf_min,
   output logic         rec_valid,
   output logic         rec_first,
   output logic [31:0]  rec_data,
@@ -104,6 +105,7 @@ module hacc_slice #(
   logic [6:0]   s0_dither;
   logic [9:0]   s0_occ_mass;
   logic [15:0]  s0_window;
+  logic [9:0]   s0_conf_min;
 
   always_ff @(posedge clk_s0) begin
     s0_fresh <= in_fresh;
@@ -114,6 +116,7 @@ module hacc_slice #(
     s0_dither <= in_dither;
     s0_occ_mass <= in_occ_mass;
     s0_window <= in_window;
+    s0_conf_min <= in_conf_min;
   end
 
   // Bank ports and SRAMs
@@ -222,6 +225,7 @@ module hacc_slice #(
   logic [6:0]   s1_round;
   logic [9:0]   s1_occ_mass;
   logic [15:0]  s1_window;
+  logic [9:0]   s1_conf_min;
 
   always_ff @(posedge clk_s1) begin
     s1_fresh <= s0_fresh;
@@ -235,6 +239,7 @@ module hacc_slice #(
     s1_round <= s0_dither & decay_mask;
     s1_occ_mass <= s0_occ_mass;
     s1_window <= s0_window;
+    s1_conf_min <= s0_conf_min;
   end
 
   // Stage to H1: bank select and fresh echo
@@ -276,6 +281,7 @@ module hacc_slice #(
   logic [6:0]           h1_mask;
   logic [6:0]           h1_round;
   logic [15:0]          h1_window;
+  logic [9:0]           h1_conf_min;
 
   always_ff @(posedge clk_h1) begin
     for (int bin = 0; bin < 32; bin++) begin
@@ -296,6 +302,7 @@ module hacc_slice #(
     h1_mask <= s1_mask;
     h1_round <= s1_round;
     h1_window <= s1_window;
+    h1_conf_min <= s1_conf_min;
   end
 
   // Stage to H2: shift, decay decrement and metadata checks
@@ -341,6 +348,7 @@ module hacc_slice #(
   logic [7:0]           h2_frames_up;
   logic [15:0]          h2_window;
   logic [8:0]           h2_group;
+  logic [9:0]           h2_conf_min;
 
   always_ff @(posedge clk_h2) begin
     h2_bins <= shifted_bins;
@@ -356,9 +364,10 @@ module hacc_slice #(
     h2_frames_up <= h1_frames + 8'(h1_frames != 8'hff);
     h2_window <= h1_window;
     h2_group <= h1_group;
+    h2_conf_min <= h1_conf_min;
   end
 
-  // Stage to merge: saturating add, stored sums
+  // Stage to merge: saturating add, stored sums, fresh window at the prediction
 
   logic [BINS_BITS-1:0]    merged_bins;
   logic [15*SUM_WIDTH-1:0] stored_sums;
@@ -380,6 +389,14 @@ module hacc_slice #(
     .sums   (stored_sums)
   );
 
+  logic [9:0] window_sum;
+
+  hacc_slice_window u_window (
+    .counts (h2_fresh),
+    .target (h2_target),
+    .sum    (window_sum)
+  );
+
   logic [BINS_BITS-1:0]    merge_bins;
   logic [255:0]            merge_fresh;
   logic [15*SUM_WIDTH-1:0] merge_stored_sums;
@@ -393,6 +410,8 @@ module hacc_slice #(
   logic [7:0]              merge_frames_up;
   logic [15:0]             merge_window;
   logic [8:0]              merge_group;
+  logic [9:0]              merge_window_sum;
+  logic [9:0]              merge_conf_min;
 
   always_ff @(posedge clk_merge) begin
     merge_bins <= merged_bins;
@@ -408,11 +427,14 @@ module hacc_slice #(
     merge_frames_up <= h2_frames_up;
     merge_window <= h2_window;
     merge_group <= h2_group;
+    merge_window_sum <= window_sum;
+    merge_conf_min <= h2_conf_min;
   end
 
-  // Stage to select: occlusion decision and new bins
+  // Stage to select: occlusion decision, new bins, echo on the track
 
   logic [14:0]          stored_winner;
+  logic                 echo_seen;
   logic                 reset_path;
   logic [BINS_BITS-1:0] new_bins;
 
@@ -432,6 +454,9 @@ module hacc_slice #(
     .early_reset     (merge_early_reset),
     .reset_path      (reset_path)
   );
+
+  // A CONF_MIN of 0 acts as 1, so that an empty pixel whose peak sits at bin 0 never gains.
+  assign echo_seen = (merge_window_sum >= merge_conf_min) & (merge_window_sum != 10'd0);
 
   // Fresh counts fit every legal bin width, and the reset path needs no saturation.
   always_comb begin
@@ -453,7 +478,7 @@ module hacc_slice #(
   always_ff @(posedge clk_select) begin
     select_bins <= new_bins;
     select_reset <= reset_path;
-    select_confidence_allowed <= ~reset_path & merge_target_inside;
+    select_confidence_allowed <= ~reset_path & merge_target_inside & echo_seen;
     select_target <= merge_target;
     select_confidence_up <= merge_confidence_up;
     select_frames <= reset_path ? 8'd1 : merge_frames_up;
@@ -508,7 +533,6 @@ module hacc_slice #(
   logic [15:0]          depth;
   logic [7:0]           confidence;
   logic [3:0]           record_confidence;
-  logic                 peak_present;
 
   hacc_slice_peak_final #(
     .WIDTH (BIN_WIDTH)
@@ -519,17 +543,12 @@ module hacc_slice #(
     .count   (peak_count)
   );
 
-  // The peak count is zero only when every group's winner is, so the zero test reads the group
-  // winners at the start of the stage and runs beside the final comparison instead of after it.
-  assign peak_present = |peak_quad_values;
-
   hacc_slice_record u_record (
     .window             (peak_window),
     .peak_index         (peak_index),
     .target             (peak_target),
     .confidence_allowed (peak_confidence_allowed),
     .confidence_up      (peak_confidence_up),
-    .peak_present       (peak_present),
     .depth              (depth),
     .confidence         (confidence),
     .record_confidence  (record_confidence)

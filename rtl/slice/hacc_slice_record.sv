@@ -6,7 +6,6 @@ module hacc_slice_record (
   input  logic [4:0]  target,
   input  logic        confidence_allowed,
   input  logic [7:0]  confidence_up,
-  input  logic        peak_present,
   output logic [15:0] depth,
   output logic [7:0]  confidence,
   output logic [3:0]  record_confidence
@@ -20,9 +19,7 @@ module hacc_slice_record (
   assign distance = {1'b0, peak_index} - {1'b0, target};
   assign near = (distance == 6'd0) | (distance == 6'd1) | (distance == 6'h3f);
 
-  // A pixel with no count in any bin has its peak at bin 0 with count 0, which
-  // looks on track at a shift of 0 or +1, so confidence grows only on a real peak.
-  assign confidence = (confidence_allowed & near & peak_present) ? confidence_up : 8'd0;
+  assign confidence = (confidence_allowed & near) ? confidence_up : 8'd0;
   assign record_confidence = (|confidence[7:4]) ? 4'hf : confidence[3:0];
 
 endmodule

@@ -29,6 +29,7 @@ module hacc_ahb_regs (
   output logic [2:0]  decay,
   output logic [9:0]  occ_mass,
   output logic [15:0] window,
+  output logic [9:0]  conf_min,
   output logic        config_write,
   output logic        start_accept,
   output logic        start_clear,
@@ -42,7 +43,7 @@ module hacc_ahb_regs (
   input  logic        noshift_set
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4841_4302;
+  localparam logic [31:0] ID_VALUE = 32'h4841_4303;
 
   localparam logic [2:0] REG_ID = 3'd0;
   localparam logic [2:0] REG_CTRL = 3'd1;
@@ -50,6 +51,7 @@ module hacc_ahb_regs (
   localparam logic [2:0] REG_OCC_MASS = 3'd3;
   localparam logic [2:0] REG_WINDOW = 3'd4;
   localparam logic [2:0] REG_STATUS = 3'd5;
+  localparam logic [2:0] REG_CONF_MIN = 3'd6;
 
   // Address phase
   logic       transfer;
@@ -58,7 +60,7 @@ module hacc_ahb_regs (
 
   assign transfer = hsel & htrans[1] & hready;
   assign address_reg = haddr[4:2];
-  assign address_error = (haddr[11:5] != 7'd0) | (address_reg > REG_STATUS) | (haddr[1:0] != 2'd0) |
+  assign address_error = (haddr[11:5] != 7'd0) | (address_reg > REG_CONF_MIN) | (haddr[1:0] != 2'd0) |
                          (hsize != 3'b010) | (hwrite & (address_reg == REG_ID));
 
   logic       data_valid;
@@ -94,14 +96,16 @@ module hacc_ahb_regs (
   logic write_occ_mass;
   logic write_window;
   logic write_status;
+  logic write_conf_min;
 
   assign write_ctrl = data_valid & data_write & (data_reg == REG_CTRL);
   assign write_decay = data_valid & data_write & (data_reg == REG_DECAY);
   assign write_occ_mass = data_valid & data_write & (data_reg == REG_OCC_MASS);
   assign write_window = data_valid & data_write & (data_reg == REG_WINDOW);
   assign write_status = data_valid & data_write & (data_reg == REG_STATUS);
+  assign write_conf_min = data_valid & data_write & (data_reg == REG_CONF_MIN);
 
-  assign config_write = write_ctrl | write_decay | write_occ_mass | write_window;
+  assign config_write = write_ctrl | write_decay | write_occ_mass | write_window | write_conf_min;
   assign start_accept = write_ctrl & hwdata[0] & hwdata[2] & ~busy & ~core_reset & hrst_n;
   assign start_clear = hwdata[1];
   assign start_frame = hwdata[7:4];
@@ -116,6 +120,7 @@ module hacc_ahb_regs (
       decay <= 3'd3;
       occ_mass <= 10'd64;
       window <= '0;
+      conf_min <= 10'd7;
     end else begin
       if (write_ctrl) begin
         ctrl_clear <= hwdata[1];
@@ -130,6 +135,9 @@ module hacc_ahb_regs (
       end
       if (write_window) begin
         window <= hwdata[15:0];
+      end
+      if (write_conf_min) begin
+        conf_min <= hwdata[9:0];
       end
     end
   end
@@ -191,6 +199,7 @@ module hacc_ahb_regs (
         REG_OCC_MASS: hrdata = {22'd0, occ_mass};
         REG_WINDOW:   hrdata = {16'd0, window};
         REG_STATUS:   hrdata = {16'd0, core_frames, 3'd0, bus_error, core_noshift, core_cadence, core_reset, core_busy};
+        REG_CONF_MIN: hrdata = {22'd0, conf_min};
         default:      hrdata = '0;
       endcase
     end

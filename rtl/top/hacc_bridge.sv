@@ -15,6 +15,7 @@ module hacc_bridge (
   input  logic [2:0]  decay,
   input  logic [9:0]  occ_mass,
   input  logic [15:0] window,
+  input  logic [9:0]  conf_min,
   input  logic        config_write,
   input  logic        start_accept,
   input  logic        start_clear,
@@ -34,14 +35,15 @@ module hacc_bridge (
   output logic [2:0]  config_decay,
   output logic [9:0]  config_occ_mass,
   output logic [15:0] config_window,
+  output logic [9:0]  config_conf_min,
   input  logic        core_busy,
   input  logic [7:0]  core_frame_count,
   input  logic        cadence_event,
   input  logic        noshift_event
 );
 
-  // Configuration word: clear, frame, decay, occ_mass, window
-  localparam int CONFIG_BITS = 34;
+  // Configuration word: clear, frame, decay, occ_mass, window, conf_min
+  localparam int CONFIG_BITS = 44;
 
   // Handshake registers of the core side, read by the hclk side
   logic config_ack;
@@ -66,7 +68,7 @@ module hacc_bridge (
 
   always_ff @(posedge hclk) begin
     if (start_accept) begin
-      snapshot <= {start_clear, start_frame, decay, occ_mass, window};
+      snapshot <= {start_clear, start_frame, decay, occ_mass, window, conf_min};
     end
   end
 
@@ -112,7 +114,7 @@ module hacc_bridge (
   always_ff @(posedge hclk) begin
     if (config_send) begin
       config_hold_start <= start_pending;
-      config_hold <= start_pending ? snapshot : {ctrl_clear, ctrl_frame, decay, occ_mass, window};
+      config_hold <= start_pending ? snapshot : {ctrl_clear, ctrl_frame, decay, occ_mass, window, conf_min};
     end
   end
 
@@ -223,6 +225,7 @@ module hacc_bridge (
       config_decay <= 3'd3;
       config_occ_mass <= 10'd64;
       config_window <= '0;
+      config_conf_min <= 10'd7;
     end else begin
       if (config_take) begin
         config_ack <= 1'b1;
@@ -231,7 +234,7 @@ module hacc_bridge (
       end
       start <= config_take & config_hold_start & core_alive;
       if (config_take) begin
-        {config_clear, config_frame, config_decay, config_occ_mass, config_window} <= config_hold;
+        {config_clear, config_frame, config_decay, config_occ_mass, config_window, config_conf_min} <= config_hold;
       end
     end
   end

@@ -24,6 +24,7 @@ module hacc_capture (
   input  logic [6:0]    burst_dither,
   input  logic [9:0]    burst_occ_mass,
   input  logic [15:0]   burst_window,
+  input  logic [9:0]    burst_conf_min,
 
   // T1
   output logic          t1_valid,
@@ -34,6 +35,7 @@ module hacc_capture (
   output logic [6:0]    t1_dither,
   output logic [9:0]    t1_occ_mass,
   output logic [15:0]   t1_window,
+  output logic [9:0]    t1_conf_min,
   output logic [2047:0] t1_data,
   output logic          last_return
 );
@@ -106,6 +108,7 @@ module hacc_capture (
     t1_dither <= burst_dither;
     t1_occ_mass <= burst_occ_mass;
     t1_window <= burst_window;
+    t1_conf_min <= burst_conf_min;
   end
 
   assign last_return = t1_valid & (t1_group == 9'd511);

@@ -12,12 +12,14 @@ module hacc_control_pipe (
   input  logic [2:0]   config_decay,
   input  logic [9:0]   config_occ_mass,
   input  logic [15:0]  config_window,
+  input  logic [9:0]   config_conf_min,
   output logic         start_mid,
   output logic         config_clear_mid,
   output logic [3:0]   config_frame_mid,
   output logic [2:0]   config_decay_mid,
   output logic [9:0]   config_occ_mass_mid,
   output logic [15:0]  config_window_mid,
+  output logic [9:0]   config_conf_min_mid,
 
   // north-bound: FIFO pops and the shadow table
   input  logic         record_pop,
@@ -84,6 +86,7 @@ module hacc_control_pipe (
     config_decay_mid <= config_decay;
     config_occ_mass_mid <= config_occ_mass;
     config_window_mid <= config_window;
+    config_conf_min_mid <= config_conf_min;
   end
 
   // Shadow words and frame, taken after every shift beat

@@ -17,6 +17,7 @@ module hacc_sequencer #(
   input  logic [2:0]  config_decay,
   input  logic [9:0]  config_occ_mass,
   input  logic [15:0] config_window,
+  input  logic [9:0]  config_conf_min,
   output logic        busy,
   output logic [7:0]  frame_count,
 
@@ -34,7 +35,8 @@ module hacc_sequencer #(
   output logic [2:0]  burst_decay,
   output logic [6:0]  burst_dither,
   output logic [9:0]  burst_occ_mass,
-  output logic [15:0] burst_window
+  output logic [15:0] burst_window,
+  output logic [9:0]  burst_conf_min
 );
 
   localparam int CREDIT_BITS = $clog2(RECORD_DEPTH + 1);
@@ -82,6 +84,7 @@ module hacc_sequencer #(
       burst_dither <= '0;
       burst_occ_mass <= '0;
       burst_window <= '0;
+      burst_conf_min <= '0;
     end else if (start_burst) begin
       burst_clear <= config_clear;
       burst_frame <= config_frame;
@@ -89,6 +92,7 @@ module hacc_sequencer #(
       burst_dither <= burst_count[6:0];
       burst_occ_mass <= config_occ_mass;
       burst_window <= config_window;
+      burst_conf_min <= config_conf_min;
     end
   end
 

@@ -13,6 +13,7 @@ module hacc_spine_stage (
   input  logic [6:0]    t1_dither,
   input  logic [9:0]    t1_occ_mass,
   input  logic [15:0]   t1_window,
+  input  logic [9:0]    t1_conf_min,
   input  logic [2047:0] t1_data,
 
   output logic          t2_valid,
@@ -23,6 +24,7 @@ module hacc_spine_stage (
   output logic [6:0]    t2_dither,
   output logic [9:0]    t2_occ_mass,
   output logic [15:0]   t2_window,
+  output logic [9:0]    t2_conf_min,
   output logic [2047:0] t2_data
 );
 
@@ -72,6 +74,7 @@ module hacc_spine_stage (
     t2_dither <= t1_dither;
     t2_occ_mass <= t1_occ_mass;
     t2_window <= t1_window;
+    t2_conf_min <= t1_conf_min;
   end
 
 endmodule

@@ -73,6 +73,7 @@ module hacc_top (
   logic [2:0]  decay;
   logic [9:0]  occ_mass;
   logic [15:0] window;
+  logic [9:0]  conf_min;
   logic        config_write;
   logic        start_accept;
   logic        start_clear;
@@ -101,6 +102,7 @@ module hacc_top (
     .decay        (decay),
     .occ_mass     (occ_mass),
     .window       (window),
+    .conf_min     (conf_min),
     .config_write (config_write),
     .start_accept (start_accept),
     .start_clear  (start_clear),
@@ -118,6 +120,7 @@ module hacc_top (
   logic [2:0]  config_decay;
   logic [9:0]  config_occ_mass;
   logic [15:0] config_window;
+  logic [9:0]  config_conf_min;
   logic        core_busy_mid;
   logic [7:0]  core_frame_count_mid;
   logic        cadence;
@@ -131,6 +134,7 @@ module hacc_top (
     .decay            (decay),
     .occ_mass         (occ_mass),
     .window           (window),
+    .conf_min         (conf_min),
     .config_write     (config_write),
     .start_accept     (start_accept),
     .start_clear      (start_clear),
@@ -148,6 +152,7 @@ module hacc_top (
     .config_decay     (config_decay),
     .config_occ_mass  (config_occ_mass),
     .config_window    (config_window),
+    .config_conf_min  (config_conf_min),
     .core_busy        (core_busy_mid),
     .core_frame_count (core_frame_count_mid),
     .cadence_event    (cadence),
@@ -184,6 +189,7 @@ module hacc_top (
   logic [2:0]   config_decay_mid;
   logic [9:0]   config_occ_mass_mid;
   logic [15:0]  config_window_mid;
+  logic [9:0]   config_conf_min_mid;
   logic         record_pop;
   logic         record_pop_mid;
   logic         shadow_written_mid;
@@ -206,12 +212,14 @@ module hacc_top (
     .config_decay         (config_decay),
     .config_occ_mass      (config_occ_mass),
     .config_window        (config_window),
+    .config_conf_min      (config_conf_min),
     .start_mid            (start_mid),
     .config_clear_mid     (config_clear_mid),
     .config_frame_mid     (config_frame_mid),
     .config_decay_mid     (config_decay_mid),
     .config_occ_mass_mid  (config_occ_mass_mid),
     .config_window_mid    (config_window_mid),
+    .config_conf_min_mid  (config_conf_min_mid),
     .record_pop           (record_pop),
     .shadow_written       (shadow_written),
     .shadow_complete      (shadow_complete),
@@ -245,6 +253,7 @@ module hacc_top (
   logic [6:0]    burst_dither;
   logic [9:0]    burst_occ_mass;
   logic [15:0]   burst_window;
+  logic [9:0]    burst_conf_min;
 
   hacc_sequencer #(
     .RECORD_DEPTH (RECORD_DEPTH)
@@ -257,6 +266,7 @@ module hacc_top (
     .config_decay    (config_decay_mid),
     .config_occ_mass (config_occ_mass_mid),
     .config_window   (config_window_mid),
+    .config_conf_min (config_conf_min_mid),
     .busy            (core_busy),
     .frame_count     (core_frame_count),
     .burst_req       (burst_req),
@@ -268,7 +278,8 @@ module hacc_top (
     .burst_decay     (burst_decay),
     .burst_dither    (burst_dither),
     .burst_occ_mass  (burst_occ_mass),
-    .burst_window    (burst_window)
+    .burst_window    (burst_window),
+    .burst_conf_min  (burst_conf_min)
   );
 
   // The macro has no reset, so requests are held off in test mode, where scan shift and
@@ -297,6 +308,7 @@ module hacc_top (
   logic [6:0]    t1_dither;
   logic [9:0]    t1_occ_mass;
   logic [15:0]   t1_window;
+  logic [9:0]    t1_conf_min;
   logic [2047:0] t1_data;
 
   hacc_capture u_north_capture (
@@ -314,6 +326,7 @@ module hacc_top (
     .burst_dither   (burst_dither),
     .burst_occ_mass (burst_occ_mass),
     .burst_window   (burst_window),
+    .burst_conf_min (burst_conf_min),
     .t1_valid       (t1_valid),
     .t1_group       (t1_group),
     .t1_shift       (t1_shift),
@@ -322,6 +335,7 @@ module hacc_top (
     .t1_dither      (t1_dither),
     .t1_occ_mass    (t1_occ_mass),
     .t1_window      (t1_window),
+    .t1_conf_min    (t1_conf_min),
     .t1_data        (t1_data),
     .last_return    (last_return)
   );
@@ -351,6 +365,7 @@ module hacc_top (
   logic [6:0]    t2_dither;
   logic [9:0]    t2_occ_mass;
   logic [15:0]   t2_window;
+  logic [9:0]    t2_conf_min;
   logic [2047:0] t2_data;
 
   hacc_spine_stage u_mid_spine (
@@ -365,6 +380,7 @@ module hacc_top (
     .t1_dither   (t1_dither),
     .t1_occ_mass (t1_occ_mass),
     .t1_window   (t1_window),
+    .t1_conf_min (t1_conf_min),
     .t1_data     (t1_data),
     .t2_valid    (t2_valid),
     .t2_group    (t2_group),
@@ -374,6 +390,7 @@ module hacc_top (
     .t2_dither   (t2_dither),
     .t2_occ_mass (t2_occ_mass),
     .t2_window   (t2_window),
+    .t2_conf_min (t2_conf_min),
     .t2_data     (t2_data)
   );
 
@@ -399,6 +416,7 @@ module hacc_top (
       .in_dither   (t2_dither),
       .in_occ_mass (t2_occ_mass),
       .in_window   (t2_window),
+      .in_conf_min (t2_conf_min),
       .rec_valid   (rec_valid[s]),
       .rec_first   (rec_first[s]),
       .rec_data    (rec_data[32*s +: 32]),
