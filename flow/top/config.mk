@@ -122,19 +122,22 @@ export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route.tcl
 # Nets over the slew or capacitance limit after routing get buffers, and endpoints below
 # the hold margin get delay, and are routed again. The route stage clears the flow's own
 # HOLD_SLACK_MARGIN, so the ECO's margin has a name of its own.
-# The ECO's margin is 22 ps, above the tree's 10 ps, and each endpoint below it gets one BUFx2
+# The ECO's margin is 27 ps, above the tree's 10 ps, and each endpoint below it gets one BUFx2
 # (see the slice). The router's extraction serves both corners: at 13 ps it read 13.0 ps of hold
 # after the ECO and sign-off's 11.5 ps on scan hops of the depth FIFO, and at 15 ps sign-off
-# read 8.5 ps at depth_ready (R026).
+# read 8.5 ps at depth_ready (R026). At 22 ps it read 21.6 ps where sign-off read 15.2 ps on
+# the FIFO's scan hops behind their gated clocks (R034), so the margin covers that gap.
 export POST_DETAIL_ROUTE_TCL = $(TOP_ROOT)/flow/route_eco.tcl
-export ROUTE_ECO_HOLD_MARGIN = 22
+export ROUTE_ECO_HOLD_MARGIN = 27
 export ROUTE_ECO_HOLD_CELL = BUFx2_ASAP7_75t_L
 export ROUTE_ECO_ROUNDS = 3
 # The readout macro's request pins keep about 75 ps of setup, under the ECO's usual 100 ps
 # guard, and sign-off read their hold at 1.3 ps (R027), so the top's guard is lower. At 40 ps
 # two rounds put 39 ps of delay on depth_ready's way to the FIFO's write pointer, which flat
 # timing then read at -1.3 ps (R029); at 60 ps an endpoint keeps about 40 ps after one round.
-export ROUTE_ECO_SETUP_GUARD = 60
+# At 60 ps depth_ready's path to one FIFO count register kept 63.7 ps of setup but only 15.7 ps
+# of hold in sign-off (R034), so 50 ps lets it take one delay cell.
+export ROUTE_ECO_SETUP_GUARD = 50
 
 # final layout: slice layouts merged into the GDS. The readout macro has no layout, and
 # the slices' SRAMs are the kit's empty fakeram cells.
