@@ -534,6 +534,144 @@ run passes is kept in the results table of the repository's README.
        the workload's activity, so it counts these loads.
      - backpressure and reset_edges+start_reset_edge (both pass on the release 1.3 RTL and fail
        when the gates also need ``depth_ready``), and the FIFO proofs in ``formal/release13``
+   * - G1
+     - Release 1.3's plan let the latency grow within 14 cycles.
+     - The locked bench takes group 0's record at exactly c + 12 (late_table, switch_edges,
+       table_after_reset), so one more stage fails the bench at both grades.
+     - serious
+     - Latency stays 12 at both grades, and fixes stay inside the existing stages.
+     - every bench run at both grades, latency figure 12
+   * - G2
+     - One more register in the request-to-FIFO loop breaks the merge and the bank schedule.
+     - The credit loop becomes 19 edges against 20 entries, so a burst takes about 562 cycles, and a
+       stage before the write-back makes its distance even, so every pixel from group 8 on takes the
+       reset path.
+     - serious
+     - Removed with G1, since no stage is added.
+     - workload (merge figure 512)
+   * - G3
+     - The 1.2 GHz grade rests on the readout macro's contract at 833.3 ps.
+     - A macro that returns in 1.70 ns passes at 888.9 ps and misses at 833.3 ps, its 40 mW and the
+       SRAMs' 3 mW scale to 42.7 and 3.2 mW, and the fresh data keep about 199 ps after uncertainty
+       and derate.
+     - serious
+     - The 1.2 GHz limits carry 42.7 and 3.2 mW, the contract is stated per grade, and
+       ``make macro-accept`` takes the period. The dependence on the sensor team stays open.
+     - IR at both grades, macro acceptance at 833.3 ps
+   * - G4
+     - A 1.2 GHz top without a slice report key reads the 1.125 GHz slice run.
+     - Its levels check and the slices' power would come from the other grade.
+     - minor
+     - Each top names its own grade's slice report (the 1.125 GHz top only from R033 on, see R032).
+     - levels check and power at both tops
+   * - G5
+     - The 1.125 GHz configurations pointed at release 1.2's ECO folder.
+     - A release command that signs both grades could not release one grade alone.
+     - minor
+     - They moved to the new layouts, and make has a variable that signs one grade alone.
+     - the release run record of release 1.3
+   * - G6
+     - The kit's widest OR is OR5x2.
+     - A ten-input zero test needs two levels even with a revised spare mix.
+     - minor
+     - The spare mix aims at two levels at x2 drive within one group or two neighbours.
+     - the spare mix in the specification
+   * - C1
+     - A compact derivative of release 1.3 in an outline a fifth smaller breaks the utilization.
+     - The SRAMs alone need 16,206 um2 of core at 52%, and the slice's cells and SRAMs need 22,190
+       um2, so an 18,000 um2 die is at 65% (70% routed).
+     - serious
+     - The derivative was withdrawn.
+     - none needed
+   * - C2
+     - Its bank gap cannot carry the western SRAM columns' wires.
+     - The gap shrinks from 43.7 to 17.7 um (about 283 tracks) for 1,024 data wires, and release
+       1.3's one over-capacity tile was already in that gap.
+     - serious
+     - Withdrawn with C1.
+     - none needed
+   * - C3
+     - Its IR drop would exceed the slice's share.
+     - The standard-cell band shrinks from about 11,500 to 6,800 um2 on the same grid, which gives an
+       estimated 0.54 to 0.73% against the 0.5% share.
+     - serious
+     - Withdrawn with C1.
+     - none needed
+   * - C4
+     - Only the slice shrinks by a fifth.
+     - The top keeps its spine and strips, so it shrinks by 16.7% (247,400 um2), not to 237,600 um2.
+     - serious
+     - Withdrawn with C1.
+     - none needed
+   * - C5
+     - Its grid, bump sources and configurations would all need copies.
+     - A legal 2:1 slice is 94.662 x 190.08 um, and four new configurations would need recorded runs
+       first.
+     - minor
+     - Withdrawn with C1.
+     - none needed
+   * - F1
+     - One fresh count at the peak bin is passed by background.
+     - With one background count a bin a burst at k = 3, a target at bin 12 (A = 40) that leaves at
+       burst 60 keeps record confidence 15 for 35 bursts, and the empty pixel then climbs to 15 at
+       depth 320. Clean directed scenes would pass anyway.
+     - serious
+     - This burst's counts are tested against CONF_MIN, a register with a reset value (7) derived
+       from the background, and the directed runs carry the workload's background.
+     - confidence_window run (stray count, leaving target at k = 0 and 3, CONF_MIN at 0, 1, 7 and
+       1,023)
+   * - F2
+     - A test of the peak bin alone loses weak targets that drift.
+     - A weak target (one photon a burst, k = 3) that moves from bin 14 to 15 keeps its peak at 14
+       for four bursts (7-1, 6-2, 5-3, then the 4-4 tie) with f[14] = 0, so it loses its track four
+       times although a photon arrived within the tolerance every burst.
+     - serious
+     - The window f[t-1] + f[t] + f[t+1] around the prediction t is tested. It is selected from t,
+       registered at e6, and kept off the final peak comparison.
+     - confidence_window run (the drifting weak target and the tie)
+   * - F3
+     - The plan named the wrong term, proofs and area room.
+     - The term replaced is release 1.3's ``peak_present``. The release 1.3 proofs compare with
+       release 1.2, so they must run on release 1.3's tree, and the slice has about 208 um2 of
+       synthesized area before its outline steps past 23,000 um2.
+     - minor
+     - Named in the plan. The proofs of release 1.3 ran on its commit, and the synthesized area grew
+       by 52.1 um2 (11,049.0 to 11,101.1 um2).
+     - ``formal/release13`` on 7836ac6, ``formal/release14``, the die goal
+   * - F4
+     - A CONF_MIN register one stage ahead of its beat inside the slice passes every top run.
+     - With ``merge_conf_min`` loaded from ``h1_conf_min`` in place of ``h2_conf_min``, every beat of
+       a burst still carries the same CONF_MIN, and bursts reach the slice pins at least 39 cycles
+       apart, so the clock-gated stages hold the old burst's value through the gap. The workload,
+       decay+confidence and confidence_window runs pass. A slice bench that draws CONF_MIN, DECAY,
+       the dither and OCC_MASS for each beat flagged 3,220 of 20,264 records. A register one stage
+       behind its beat fails the top runs.
+     - minor
+     - None in the RTL, which carries CONF_MIN beside WINDOW through every stage. The same gap holds
+       for every burst setting, since the top keeps them constant within a burst. The slice bench
+       stayed outside the project, so the gap is listed open in tb/pending.
+     - listed open (tb/pending); the proofs in ``formal/release14`` cover the route to the slice pins
+   * - F5
+     - The maximum budget table of the beat settings left ``in_conf_min`` out.
+     - The SDCs put ``in_conf_min`` in the beat settings (570 ps at 1.125 GHz, 542 ps at 1.2 GHz),
+       but the specification's table named only the older inputs.
+     - minor
+     - The table names ``in_conf_min``.
+     - the slice's sign-off timing, which reads the SDC
+   * - F6
+     - The slice function's list of beat settings left CONF_MIN out.
+     - A slice model written from that paragraph cannot form the echo test.
+     - minor
+     - The paragraph lists CONF_MIN (10 bits).
+     - none needed
+   * - F7
+     - The drifting-target example held for two of the eight dither phases only.
+     - With bin 14 settled at 8 and r = 4 in the first burst at bin 15, the model gives 7-1, 6-2,
+       5-2, 4-2, 4-3 and 4-4, so the peak stays at 14 for six bursts, not four.
+     - minor
+     - The example names the dither (r = 0 or 1) and says that other phases take four to six bursts.
+       The track is kept in every phase.
+     - confidence_window (r = 1)
 
 S7 and S8 came from the first placement of the top, not from a review of the plan. They change the
 architecture, so the changed specification had a review of its own, by reading with nothing run and
@@ -596,3 +734,15 @@ flight and ``scan_en`` high, followed by 200,000 random cycles within the credit
 in every cycle, and the FIFO's ports also agreed over 200,000 cycles that overran the credits. Every
 bench run passed at both grades, and proofs in ``formal/release13`` cover both changes. Rows S42
 and S43 came from this review, and neither is a fault.
+
+The release 1.4 change had a review by reading, with short runs beside it, by a reviewer who had not
+written it. It worked a core reset in mid-burst and one during a START's crossing, ``hresetn`` alone
+in mid-burst and with a CONF_MIN write or a START crossing, back-pressure, the first burst after
+each reset, CLEAR, bursts without shifts, scan capture, a CONF_MIN write during a burst and just
+before a START, back-to-back bursts with different values, t at 0, 31 and outside, CONF_MIN at 0,
+1, 765, 766 and 1,023, dropped reads, saturation at B = 8 to 10 and the record's 4-bit clamp. Each of
+these held. Releases 1.3 and 1.4 run side by side at ten seeds agreed at every port except the
+record's confidence bits, ID and accesses to 0x018. A write to 0x018 is a configuration write and
+starts a reload, so a START right behind it can cross one handshake earlier or later than in
+release 1.3. Rows F4 to F7 came from this review. F4 is a gap in what the top bench can see, and F5
+to F7 were faults of the specification's wording.

@@ -269,8 +269,8 @@ Slice function
 
 Each slice merges one pixel a cycle. Per beat it receives the pixel's fresh counts f[0..31] (8 bits
 each), the block's shift s (signed, 6 bits, -32 to 31) and the burst configuration that travels with
-the beat: clear, decay k (3 bits), dither (7 bits), occlusion mass (10 bits) and window (16 bits). It
-reads the stored bins h[0..31] and the metadata, and writes back the word W.
+the beat: clear, decay k (3 bits), dither (7 bits), occlusion mass (10 bits), window (16 bits) and
+CONF_MIN (10 bits). It reads the stored bins h[0..31] and the metadata, and writes back the word W.
 
 Stored word
 ~~~~~~~~~~~
@@ -475,9 +475,11 @@ Some examples, all under WINDOW = 320 and CONF_MIN = 7 unless stated:
   history still peaks near 12 until it has decayed, and the peak count shows how much is left.
 * A weak target of one photon a burst at the predicted bin, without background, is seen only for
   CONF_MIN = 1. With CONF_MIN = 7 its confidence stays 0.
-* A weak target at k = 3 and CONF_MIN = 1 that moves from bin 14 to 15 keeps its merged peak at 14
-  for four bursts (7-1, 6-2, 5-3 and the 4-4 tie, which goes to the lower index). Its photon at 15
-  lies in the window around t = 14 in each of them, so the track is kept.
+* A weak target at k = 3 and CONF_MIN = 1, settled at 8 in bin 14, moves to bin 15. When the
+  dither r of the first burst at bin 15 is 0 or 1, the merged peak stays at 14 for four bursts
+  (7-1, 6-2, 5-3 and the 4-4 tie, which goes to the lower index). Other dither phases keep it there
+  for four to six bursts. The photon at 15 lies in the window around t = 14 in each of them, so the
+  track is kept whatever the phase.
 * A missed burst in the middle of a track (no photon in the window) sets the confidence to 0, and the
   count starts again from 1 in the next burst that sees the echo.
 * A last peak at bin 0 under s = +31 predicts t = 31, so the window is f[30] + f[31]. A last peak at
@@ -1394,7 +1396,7 @@ derivation at 1.125 GHz, which those budgets replace.
      - 548
      - 520
    * - beat settings: ``in_shift``, ``in_clear``, ``in_decay``, ``in_dither``, ``in_occ_mass``,
-       ``in_window``, and ``rst_n``
+       ``in_window``, ``in_conf_min`` (from release 1.4) and ``rst_n``
      - 570
      - 542
    * - record control: ``rec_valid``, ``rec_first``, ``collision``
