@@ -25,6 +25,7 @@ class Config:
     occ_mass: int = 64
     window: int = 0
     frame: int = 0
+    conf_min: int = 7
 
 
 @dataclass(frozen=True)
@@ -79,6 +80,11 @@ def decayed(value, decay, dither):
     return value - ((value + (dither & ((1 << decay) - 1))) >> decay)
 
 
+def window_sum(fresh, target):
+    """Fresh counts of the predicted bin and its two neighbours, bins outside 0..31 counting 0."""
+    return sum(fresh[index] for index in (target - 1, target, target + 1) if 0 <= index < BINS)
+
+
 def merge_pixel(history, fresh, shift, config, dither, dropped=False, width=10):
     """One pixel of one beat. history is None where the SRAM holds no defined word."""
     top = (1 << width) - 1
@@ -102,10 +108,9 @@ def merge_pixel(history, fresh, shift, config, dither, dropped=False, width=10):
         base, confidence, frames = config.window, 0, 1
     else:
         base, frames = history.base, min(history.frames + 1, 255)
-        expected = history.peak_bin + shift
-        on_track = 0 <= expected < BINS and abs(peak - expected) <= 1
-        # An empty history peaks at bin 0 with count 0, which looks on track at a shift of 0 or +1.
-        confidence = min(history.confidence + 1, 255) if on_track and bins[peak] >= 1 else 0
+        target = history.peak_bin + shift
+        seen = 0 <= target < BINS and window_sum(fresh, target) >= max(config.conf_min, 1)
+        confidence = min(history.confidence + 1, 255) if seen and abs(peak - target) <= 1 else 0
 
     written = History(bins, base, peak, bins[peak], confidence, frames)
     return written, make_record(written, reset, width)

@@ -11,11 +11,11 @@ GENERATOR = "model/make_cases.py"
 
 # burst settings of the workload, in START order after a core reset
 WORKLOAD = [
-    hacc.Config(clear=1, decay=1, occ_mass=64, window=320, frame=1),
-    hacc.Config(clear=0, decay=7, occ_mass=64, window=320, frame=2),
-    hacc.Config(clear=0, decay=0, occ_mass=100, window=320, frame=3),
-    hacc.Config(clear=0, decay=0, occ_mass=64, window=320, frame=4),
-    hacc.Config(clear=0, decay=3, occ_mass=64, window=320, frame=5),
+    hacc.Config(clear=1, decay=1, occ_mass=64, window=320, frame=1, conf_min=7),
+    hacc.Config(clear=0, decay=7, occ_mass=64, window=320, frame=2, conf_min=7),
+    hacc.Config(clear=0, decay=0, occ_mass=100, window=320, frame=3, conf_min=12),
+    hacc.Config(clear=0, decay=0, occ_mass=64, window=320, frame=4, conf_min=0),
+    hacc.Config(clear=0, decay=3, occ_mass=64, window=320, frame=5, conf_min=7),
 ]
 
 # blocks with extreme shifts, by burst
@@ -71,7 +71,8 @@ class Scene:
 
 
 def config_word(config):
-    return config.window | config.occ_mass << 16 | config.decay << 32 | config.clear << 36 | config.frame << 40
+    return (config.window | config.occ_mass << 16 | config.decay << 32 | config.clear << 36 | config.frame << 40
+            | config.conf_min << 48)
 
 
 def write_hex(path, what, words, digits):
@@ -92,7 +93,8 @@ def workload(folder, seed):
         fresh += beats
         records += top.burst(config, beats)
     assert not top.noshift
-    write_hex(folder / "workload_config.hex", "burst settings, {frame, clear, decay, occ_mass, window}", configs, 16)
+    write_hex(folder / "workload_config.hex", "burst settings, {conf_min, frame, clear, decay, occ_mass, window}",
+              configs, 16)
     write_hex(folder / "workload_shift.hex", "shift-port beats, 8 a burst", tables, 16)
     write_hex(folder / "workload_fresh.hex", "readout beats, 512 a burst", fresh, 512)
     write_hex(folder / "workload_records.hex", "depth words, 512 a burst", records, 64)

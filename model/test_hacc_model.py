@@ -1,3 +1,6 @@
+import random
+from dataclasses import replace
+
 import pytest
 
 import hacc_model as hacc
@@ -70,7 +73,7 @@ def test_occlusion_and_window_take_reset_path():
     written, record = hacc.merge_pixel(stored, spike(20, 64), 0, MERGE, 0)
     assert record >> 1 & 1 and written.bins == tuple(spike(20, 64)) and written.confidence == 0
     written, record = hacc.merge_pixel(stored, spike(20, 63), 0, MERGE, 0)
-    assert not record >> 1 & 1 and written.peak_bin == 4 and written.confidence == 10
+    assert not record >> 1 & 1 and written.peak_bin == 4 and written.confidence == 0
     _, record = hacc.merge_pixel(stored, spike(4, 5), 0, hacc.Config(window=321), 0)
     assert record >> 1 & 1 and record >> 16 == 321 + 4
 
@@ -134,7 +137,7 @@ def confidence_of(record):
 
 
 def run_bursts(stored, fresh, shift, config, bursts, first_burst=0):
-    """Records and written words of the same fresh counts over several bursts."""
+    """Records and written words over several bursts, fresh giving each burst's counts."""
     records, words = [], []
     for burst in range(bursts):
         stored, record = hacc.merge_pixel(stored, fresh(burst), shift, config, (first_burst + burst) & 0x7F)
@@ -143,48 +146,148 @@ def run_bursts(stored, fresh, shift, config, bursts, first_burst=0):
     return records, words
 
 
+def cleared(fresh, config=hacc.Config(window=320)):
+    stored, record = hacc.merge_pixel(None, fresh, 0, replace(config, clear=1), 0)
+    return stored, record
+
+
+def background(seed):
+    draw = random.Random(seed)
+    return [draw.randint(0, 2) for _ in range(hacc.BINS)]
+
+
+def with_echo(counts, center):
+    counts = list(counts)
+    for offset, value in ((-1, 10), (0, 20), (1, 10)):
+        counts[center + offset] += value
+    return counts
+
+
+def test_window_sum_at_the_edges():
+    fresh = list(range(1, 33))
+    assert hacc.window_sum(fresh, 12) == 12 + 13 + 14
+    assert hacc.window_sum(fresh, 0) == 1 + 2
+    assert hacc.window_sum(fresh, 31) == 31 + 32
+
+
+@pytest.mark.parametrize("conf_min", [0, 7])
 @pytest.mark.parametrize("shift", [0, 1])
-def test_empty_pixel_never_gains_confidence(shift):
-    stored, record = hacc.merge_pixel(None, [0] * hacc.BINS, 0, hacc.Config(clear=1, window=0), 0)
-    assert record == 0x2
-    records, words = run_bursts(stored, lambda burst: [0] * hacc.BINS, shift, hacc.Config(window=0), 24, 1)
-    assert records == [0] * 24
+def test_empty_pixel_never_gains_confidence(shift, conf_min):
+    config = hacc.Config(window=320, conf_min=conf_min)
+    stored, record = cleared([0] * hacc.BINS, config)
+    assert record == 0x0140_0002
+    records, words = run_bursts(stored, lambda burst: [0] * hacc.BINS, shift, config, 24, 1)
+    assert records == [0x0140_0000] * 24
     assert all(word.confidence == 0 and word.peak_bin == 0 and word.peak_count == 0 for word in words)
 
 
-@pytest.mark.parametrize("shift", [0, 1])
-def test_single_count_at_predicted_bin_gains(shift):
-    stored, _ = hacc.merge_pixel(None, spike(5, 1), 0, hacc.Config(clear=1, window=320), 0)
-    records, words = run_bursts(stored, lambda burst: spike(5 + shift * (burst + 1), 1), shift, MERGE, 20, 1)
-    assert [word.peak_bin for word in words] == [5 + shift * (burst + 1) for burst in range(20)]
+def test_static_echo_gains_one_a_burst():
+    fresh = [0] * hacc.BINS
+    fresh[11:14] = [10, 20, 10]
+    stored, _ = cleared(fresh)
+    records, words = run_bursts(stored, lambda burst: fresh, 0, MERGE, 20, 1)
+    assert [word.peak_bin for word in words] == [12] * 20
     assert [word.confidence for word in words] == list(range(1, 21))
     assert [confidence_of(record) for record in records] == [min(burst + 1, 15) for burst in range(20)]
 
 
-@pytest.mark.parametrize("shift, last_peak", [(0, 1), (1, 0)])
-def test_peak_count_falling_to_zero_drops_confidence(shift, last_peak):
-    stored = history(spike(last_peak, 1), peak_bin=last_peak, peak_count=1, confidence=7, frames=8)
-    written, record = hacc.merge_pixel(stored, [0] * hacc.BINS, shift, hacc.Config(decay=1, window=320), 1)
-    assert written.bins == (0,) * hacc.BINS and written.peak_bin == 0
-    assert written.confidence == 0 and record == 320 << 16
-    written, _ = hacc.merge_pixel(stored, [0] * hacc.BINS, shift, hacc.Config(decay=1, window=320), 0)
-    assert written.peak_count == 1 and written.confidence == 8
+@pytest.mark.parametrize("conf_min, gains", [(0, True), (1, True), (7, False)])
+@pytest.mark.parametrize("shift", [0, 1])
+def test_one_photon_target(shift, conf_min, gains):
+    config = replace(MERGE, conf_min=conf_min)
+    stored, _ = cleared(spike(5, 1), config)
+    records, words = run_bursts(stored, lambda burst: spike(5 + shift * (burst + 1), 1), shift, config, 20, 1)
+    assert [word.peak_bin for word in words] == [5 + shift * (burst + 1) for burst in range(20)]
+    assert [word.confidence for word in words] == (list(range(1, 21)) if gains else [0] * 20)
 
 
-def test_stray_count_at_decay_zero_reaches_fifteen():
-    stored, record = hacc.merge_pixel(None, spike(9, 1), 0, hacc.Config(clear=1, decay=0, window=320), 0)
-    assert record == (320 + 9) << 16 | 1 << 6 | 0x2
+def test_one_photon_under_full_background_is_enough():
+    fresh = [2] * hacc.BINS
+    fresh[12] += 1
+    stored, _ = cleared(fresh)
+    _, words = run_bursts(stored, lambda burst: fresh, 0, MERGE, 10, 1)
+    assert hacc.window_sum(fresh, 12) == 7
+    assert [word.confidence for word in words] == list(range(1, 11))
+
+
+def test_background_alone_stays_below_seven():
+    stored, _ = cleared(background(1))
+    _, words = run_bursts(stored, lambda burst: background(100 + burst), 0, hacc.Config(decay=0, window=320), 40, 1)
+    assert all(word.confidence == 0 for word in words)
+
+
+def test_stray_count_at_decay_zero_stays_at_zero():
     config = hacc.Config(decay=0, window=320)
+    stored, record = cleared(spike(9, 1), config)
+    assert record == 0x0149_0042
     records, words = run_bursts(stored, lambda burst: [0] * hacc.BINS, 0, config, 20, 1)
-    assert records == [(320 + 9) << 16 | 1 << 6 | min(burst + 1, 15) << 2 for burst in range(20)]
-    assert words[-1].confidence == 20 and words[-1].peak_count == 1
+    assert records == [0x0149_0040] * 20
+    assert words[-1].peak_bin == 9 and words[-1].peak_count == 1
 
 
-def test_departed_target_gains_until_decayed():
-    stored = history(spike(20, 40), peak_bin=20, peak_count=40, confidence=2, frames=3)
-    _, words = run_bursts(stored, lambda burst: [0] * hacc.BINS, 0, hacc.Config(decay=1, window=320), 10)
-    counts = [word.peak_count for word in words]
-    last = max(burst for burst, count in enumerate(counts) if count > 0)
-    assert last < len(words) - 1
-    assert [word.confidence for word in words[:last + 1]] == list(range(3, last + 4))
-    assert all(word.confidence == 0 and word.peak_count == 0 for word in words[last + 1:])
+@pytest.mark.parametrize("decay", [0, 3])
+def test_leaving_target_loses_confidence_at_once(decay):
+    config = hacc.Config(decay=decay, window=320)
+    stored, _ = cleared(with_echo(background(0), 12), config)
+    _, words = run_bursts(stored, lambda burst: with_echo(background(burst + 1), 12), 0, config, 5, 1)
+    assert [word.confidence for word in words] == [1, 2, 3, 4, 5]
+    _, left = run_bursts(words[-1], lambda burst: background(burst + 10), 0, config, 6, 6)
+    assert all(word.confidence == 0 for word in left)
+    assert left[0].peak_bin == 12 and left[0].peak_count > 20
+
+
+def test_weak_target_drifting_one_bin_keeps_track():
+    config = hacc.Config(decay=3, window=320, conf_min=1)
+    stored, _ = cleared(spike(14, 1), config)
+    _, settled = run_bursts(stored, lambda burst: spike(14, 1), 0, config, 31, 1)
+    assert settled[-1].bins[14] == 8 and settled[-1].confidence == 31
+    _, words = run_bursts(settled[-1], lambda burst: spike(15, 1), 0, config, 6, 32)
+    assert [(word.bins[14], word.bins[15]) for word in words[:4]] == [(7, 1), (6, 2), (5, 3), (4, 4)]
+    assert [word.peak_bin for word in words] == [14, 14, 14, 14, 15, 15]
+    assert [word.confidence for word in words] == list(range(32, 38))
+
+
+def test_missed_burst_restarts_the_count():
+    fresh = with_echo([0] * hacc.BINS, 20)
+    stored, _ = cleared(fresh)
+    _, words = run_bursts(stored, lambda burst: [0] * hacc.BINS if burst == 3 else fresh, 0, MERGE, 7, 1)
+    assert [word.confidence for word in words] == [1, 2, 3, 0, 1, 2, 3]
+    assert words[3].peak_bin == 20
+
+
+@pytest.mark.parametrize("last_peak, shift, counts, gains", [
+    (0, 31, {31: 7}, True),
+    (0, 31, {30: 7}, True),
+    (0, 31, {30: 3, 31: 3, 0: 20}, False),
+    (31, -31, {0: 7}, True),
+    (31, -31, {1: 7}, True),
+    (31, -31, {0: 3, 1: 3, 31: 20}, False),
+    (1, -31, {1: 10, 2: 20, 3: 10}, False),
+    (1, 31, {0: 20, 1: 10}, False),
+])
+def test_prediction_at_the_window_edges(last_peak, shift, counts, gains):
+    stored = history(spike(last_peak, 40), peak_bin=last_peak, peak_count=40, confidence=3, frames=4)
+    fresh = [counts.get(index, 0) for index in range(hacc.BINS)]
+    written, record = hacc.merge_pixel(stored, fresh, shift, MERGE, 0)
+    assert not record >> 1 & 1
+    assert written.confidence == (4 if gains else 0)
+
+
+@pytest.mark.parametrize("conf_min, gains", [(765, True), (766, False), (900, False), (1023, False)])
+def test_conf_min_above_the_largest_window_never_gains(conf_min, gains):
+    stored = history(spike(11, 100), peak_bin=11, peak_count=100, confidence=2, frames=3)
+    fresh = [0] * hacc.BINS
+    fresh[10:13] = [255] * 3
+    config = hacc.Config(decay=3, window=320, conf_min=conf_min)
+    _, words = run_bursts(stored, lambda burst: fresh, 0, config, 4)
+    assert [word.peak_bin for word in words] == [11] * 4 and hacc.window_sum(fresh, 11) == 765
+    assert [word.confidence for word in words] == ([3, 4, 5, 6] if gains else [0] * 4)
+
+
+def test_no_fresh_count_drops_confidence_whatever_the_history():
+    for shift, last_peak in ((0, 1), (1, 0)):
+        stored = history(spike(last_peak, 1), peak_bin=last_peak, peak_count=1, confidence=7, frames=8)
+        for dither in (0, 1):
+            written, record = hacc.merge_pixel(stored, [0] * hacc.BINS, shift, hacc.Config(decay=1, window=320),
+                                               dither)
+            assert written.confidence == 0 and record >> 2 & 0xF == 0
