@@ -13,8 +13,8 @@
     "instance": "dut.g_slice[0].u_slice",
     "plusargs": ["+test=workload", "+test=backpressure", "+test=core_reset+core_reset_short+stale_ack",
                  "+test=ahb_reset+long_hresetn", "+test=shift_table+frame_advance+stale_table",
-                 "+test=clear_window", "+test=cadence+report_reset", "+test=ahb", "+test=decay+confidence",
-                 "+test=echo", "+test=reset_edges+start_reset_edge",
+                 "+test=clear_window+echo", "+test=cadence+report_reset", "+test=ahb", "+test=decay+confidence",
+                 "+test=confidence_window", "+test=reset_edges+start_reset_edge",
                  "+test=late_table+switch_edges+table_after_reset"]
   },
   "spec": "doc/specification.rst",

@@ -29,6 +29,7 @@ package hacc_tb_pkg;
 
   // configuration word of a burst
   typedef struct packed {
+    logic [9:0] conf_min;
     logic [3:0] frame;
     logic clear;
     logic [2:0] decay;
@@ -64,7 +65,7 @@ package hacc_tb_pkg;
     int counts[BINS];
     int merged[BINS];
     int fresh_position, fresh_largest, stored_position, stored_largest;
-    int base, last_peak, confidence, frames, peak, expected, difference;
+    int base, last_peak, confidence, frames, peak, target, window_sum, threshold, difference;
     bit moved, occlusion, reset_path, saturated;
 
     for (int index = 0; index < BINS; index++) begin
@@ -110,9 +111,14 @@ package hacc_tb_pkg;
       confidence = 0;
       frames = 1;
     end else begin
-      // An empty history peaks at bin 0 with count 0, so the count must be at least 1 to be on track.
-      expected = last_peak + shift;
-      if (expected >= 0 && expected < BINS && peak - expected <= 1 && expected - peak <= 1 && merged[peak] >= 1)
+      // window of fresh counts around the predicted bin
+      target = last_peak + shift;
+      window_sum = 0;
+      for (int index = target - 1; index <= target + 1; index++)
+        if (index >= 0 && index < BINS)
+          window_sum += counts[index];
+      threshold = settings.conf_min == 0 ? 1 : int'(settings.conf_min);
+      if (target >= 0 && target < BINS && window_sum >= threshold && peak - target <= 1 && target - peak <= 1)
         confidence = confidence < 255 ? confidence + 1 : 255;
       else
         confidence = 0;

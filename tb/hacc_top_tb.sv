@@ -10,6 +10,9 @@ module hacc_top_tb;
   localparam logic [11:0] OCC_MASS = 12'h00C;
   localparam logic [11:0] WINDOW = 12'h010;
   localparam logic [11:0] STATUS = 12'h014;
+  localparam logic [11:0] CONF_MIN = 12'h018;
+  localparam logic [11:0] UNMAPPED = 12'h01C;
+  localparam logic [31:0] ID_VALUE = 32'h48414303;
   localparam int CASE_BURSTS = 5;
   localparam int MAX_ERRORS = 20;
   localparam real BUS_SKEW = 0.2;
@@ -174,10 +177,10 @@ module hacc_top_tb;
         notes = {notes, ", zero shifts"};
       if (bursts[index].aborted)
         notes = {notes, ", cut by a core reset"};
-      $display("burst %0d: frame %0d clear %b decay %0d window %0d dither %0d, %0d records, %0d pixels reset, %0d saturated%s",
+      $display("burst %0d: frame %0d clear %b decay %0d window %0d conf_min %0d dither %0d, %0d records, %0d pixels reset, %0d saturated%s",
                bursts[index].number, bursts[index].settings.frame, bursts[index].settings.clear,
-               bursts[index].settings.decay, bursts[index].settings.window, bursts[index].dither, bursts[index].checked,
-               bursts[index].resets, bursts[index].saturated, notes);
+               bursts[index].settings.decay, bursts[index].settings.window, bursts[index].settings.conf_min,
+               bursts[index].dither, bursts[index].checked, bursts[index].resets, bursts[index].saturated, notes);
     end
     if (model_errors != 0)
       errors += model_errors;
@@ -261,6 +264,11 @@ module hacc_top_tb;
   bit timed_live = 0;
   localparam int READY_HISTORY = 4096;
   bit ready_seen [READY_HISTORY];
+
+  // shift_ready that the shadow model gives for the next edge, judged from the third edge after a core reset
+  bit ready_expected = 0;
+  bit ready_judged = 0;
+  int unsigned ready_check_from = 0;
 
   // core reset tracking
   bit reset_pending = 0;
@@ -458,6 +466,7 @@ module hacc_top_tb;
       pulse_taken = 1;
     if (reset_pending && model_reset_cycle != 0 && cycle >= model_reset_cycle) begin
       reset_pending = 0;
+      ready_check_from = cycle + 3;
       if (!pulse_watch || pulse_taken)
         model_core_reset();
     end
@@ -519,7 +528,11 @@ module hacc_top_tb;
       end
     end
 
-    // shift port
+    // shift port. shift_ready falls at the edge that takes the beat completing the shadow, not earlier or later,
+    // and rises at the edge of the switch event that drops a complete shadow.
+    if (ready_judged && !rst_n_recent() && shift_ready !== ready_expected)
+      fail($sformatf("shift_ready is %b, expected %b: the shadow holds mask %h of frame %0d, last completed at edge %0d",
+                     shift_ready, ready_expected, shadow_mask, shadow_frame, shadow_complete_cycle));
     taken = shift_valid && shift_ready === 1'b1;
     ready_seen[cycle % READY_HISTORY] = shift_ready === 1'b1;
     if (taken) begin
@@ -545,6 +558,8 @@ module hacc_top_tb;
     end else begin
       ready_low_run = 0;
     end
+    ready_expected = shadow_mask != 255;
+    ready_judged = outputs_defined && !rst_n_recent() && cycle >= ready_check_from;
     if ((edge_beat_live || timed_live) && !taken) begin
       shift_valid <= 1;
     end else if (shift_queue.size() != 0 && ((shift_valid && !taken) || !shift_pause)) begin
@@ -1181,8 +1196,9 @@ module hacc_top_tb;
 
     // bursts
     function config_t settings(input bit clear, input int decay, input int occ_mass, input int window,
-                               input int frame);
+                               input int frame, input int conf_min = 7);
       config_t value;
+      value.conf_min = 10'(conf_min);
       value.clear = clear;
       value.decay = 3'(decay);
       value.occ_mass = 10'(occ_mass);
@@ -1198,6 +1214,7 @@ module hacc_top_tb;
       bus_write(DECAY, 32'(value.decay));
       bus_write(OCC_MASS, 32'(value.occ_mass));
       bus_write(WINDOW, 32'(value.window));
+      bus_write(CONF_MIN, 32'(value.conf_min));
     endtask
 
     function logic [31:0] ctrl_word(input config_t value, input bit start = 1, input bit enable = 1);
@@ -1344,7 +1361,8 @@ module hacc_top_tb;
       for (int index = 0; index < CASE_BURSTS; index++) begin
         config_t value;
         value = settings(case_config[index][36], int'(case_config[index][34:32]), int'(case_config[index][25:16]),
-                         int'(case_config[index][15:0]), int'(case_config[index][43:40]));
+                         int'(case_config[index][15:0]), int'(case_config[index][43:40]),
+                         int'(case_config[index][57:48]));
         // The first burst after the reset runs without shifts whatever is sent, so its table is left out.
         if (index != 0) begin
           for (int beat = 0; beat < 8; beat++)
@@ -1506,10 +1524,11 @@ module hacc_top_tb;
       if (results.size() == 7 && (results[3].data !== 32'h3 || results[4].data !== 32'h0 || results[6].data !== 32'h3333))
         fail($sformatf("after hresetn DECAY reads %h, WINDOW %h and then %h: expected 3, 0 and 3333",
                        results[3].data, results[4].data, results[6].data));
-      bus_expect(ID, 32'h48414302);
+      bus_expect(ID, ID_VALUE);
       bus_expect(CTRL, 32'h0);
       bus_expect(DECAY, 32'h3);
       bus_expect(OCC_MASS, 32'd64);
+      bus_expect(CONF_MIN, 32'd7);
       configure(value);
     endtask
 
@@ -1716,12 +1735,13 @@ module hacc_top_tb;
       make_scene(0);
 
       // reset values
-      bus_expect(ID, 32'h48414302);
+      bus_expect(ID, ID_VALUE);
       bus_expect(CTRL, 32'h0);
       bus_expect(DECAY, 32'h3);
       bus_expect(OCC_MASS, 32'd64);
       bus_expect(WINDOW, 32'h0);
       bus_expect(STATUS, 32'h0);
+      bus_expect(CONF_MIN, 32'd7);
 
       // reserved bits read 0
       bus_write(DECAY, 32'hFFFF_FFFF);
@@ -1730,6 +1750,10 @@ module hacc_top_tb;
       bus_expect(OCC_MASS, 32'h3FF);
       bus_write(WINDOW, 32'hFFFF_FFFF);
       bus_expect(WINDOW, 32'hFFFF);
+      bus_write(CONF_MIN, 32'hFFFF_FFFF);
+      bus_expect(CONF_MIN, 32'h3FF);
+      bus_write(CONF_MIN, 32'hFFFF_FC00);
+      bus_expect(CONF_MIN, 32'h0);
       bus_write(CTRL, 32'hFFFF_FFF6);
       bus_expect(CTRL, 32'hF6);
       bus_write(CTRL, 32'h0);
@@ -1740,8 +1764,25 @@ module hacc_top_tb;
       if (results.size() != 6 || results[2].data !== 32'h5 || results[3].data !== 32'h155 || results[5].data !== 32'hA5A5)
         fail("back-to-back register accesses read wrong values");
 
+      // CONF_MIN, once an unmapped offset, answers OKAY and keeps each of its ten bits
+      bus_run('{op(1, CONF_MIN, 32'h2AA), op(0, CONF_MIN), op(1, CONF_MIN, 32'hFFFF_F955), op(0, CONF_MIN),
+                op(0, DECAY), op(1, CONF_MIN, 32'h7), op(0, CONF_MIN)}, results);
+      if (results.size() != 7)
+        fail($sformatf("%0d of 7 transfers to CONF_MIN completed", results.size()));
+      else begin
+        foreach (results[index])
+          if (results[index].error)
+            fail($sformatf("transfer %0d of the CONF_MIN accesses ended with ERROR", index));
+        if (results[1].data !== 32'h2AA || results[3].data !== 32'h155 || results[4].data !== 32'h5
+            || results[6].data !== 32'h7)
+          fail($sformatf("CONF_MIN reads %h, %h and %h, and DECAY %h: expected 2AA, 155, 7 and 5", results[1].data,
+                         results[3].data, results[6].data, results[4].data));
+      end
+      bus_expect(STATUS, 32'h0);
+
       // ERROR responses, each leaving the registers unchanged
-      bus_expect_error(0, 12'h018, 2);
+      bus_expect_error(0, UNMAPPED, 2);
+      bus_expect_error(1, UNMAPPED, 2);
       bus_expect_error(1, 12'h100, 2);
       bus_expect_error(0, 12'hFFC, 2);
       bus_expect_error(1, DECAY, 0);
@@ -1752,13 +1793,14 @@ module hacc_top_tb;
       bus_expect_error(1, ID, 2);
       bus_expect(DECAY, 32'h5);
       bus_expect(OCC_MASS, 32'h155);
-      bus_expect(ID, 32'h48414302);
+      bus_expect(ID, ID_VALUE);
+      bus_expect(CONF_MIN, 32'h7);
       bus_expect(STATUS, 32'h10);
       bus_write(STATUS, 32'h10);
       bus_expect(STATUS, 32'h0);
 
       // errors among back-to-back transfers: the next address phase waits through the first ERROR cycle
-      bus_run('{op(0, 12'h018), op(1, DECAY, 32'h6), op(1, ID, 32'h0), op(0, DECAY), op(1, STATUS, 32'h10), op(0, STATUS),
+      bus_run('{op(0, UNMAPPED), op(1, DECAY, 32'h6), op(1, ID, 32'h0), op(0, DECAY), op(1, STATUS, 32'h10), op(0, STATUS),
                 op(1, DECAY, 32'h5)}, results);
       if (results.size() != 7 || !results[0].two_cycle || !results[0].error || results[1].error || !results[2].two_cycle
           || !results[2].error || results[3].error || results[3].data !== 32'h6 || results[4].error || results[5].data !== 32'h0)
@@ -1778,7 +1820,7 @@ module hacc_top_tb;
       // each of them only at the edge where hready is high. Until then the other slave's hwdata (clear bits,
       // START and ENABLE) must not reach a register, and the held write to ID must not be answered.
       fill_slot(requests_of_group0, 0);
-      bus_expect_error(0, 12'h018, 2);
+      bus_expect_error(0, UNMAPPED, 2);
       for (int waits = 1; waits <= 4; waits++) begin
         bus_run('{other_write(32'h1C, waits), op(1, STATUS, 32'h0), other_write(32'h0, waits), op(0, STATUS),
                   other_write(32'h2, waits), op(1, DECAY, 32'(waits)), other_write(32'h7, waits), op(0, DECAY),
@@ -1905,10 +1947,12 @@ module hacc_top_tb;
     // Confidence scene. Block rows 0 to 3 stand still and rows 4 to 7 move one bin a burst up to the
     // probe. Each pixel is empty, tracks one count a burst at its predicted bin, holds one count until
     // decay removes it at the drop, keeps a stray count from the CLEAR burst, or tracks a peak whose count
-    // passes every power of two up to 512. Decay is off until the drop. At the probe the empty, falling
-    // and stray pixels get one count at their predicted bin, so their records show the stored confidence
-    // plus one. After the probe every block stands still and the two tracking kinds go on until their
-    // confidence has passed 128.
+    // passes every power of two up to 512. Decay is off until the drop. CONF_MIN is 1, so that one count in
+    // the window keeps a track. A still falling pixel and a stray count get no fresh count after the CLEAR
+    // burst, so their confidence stays 0, and the rising peak loses its track from burst 11 to the probe,
+    // where it gets no photons. At the probe the empty, falling and stray pixels get one count at their
+    // predicted bin, so their records show the stored confidence plus one. After the probe every block
+    // stands still, the rising peak starts again from 1, and the steady track goes on past 128.
     localparam int TRACK = 11;
     localparam int FALL = 12;
     localparam int STRAY = 13;
@@ -1976,7 +2020,7 @@ module hacc_top_tb;
       if (kind == TRACK || kind == RISING) begin
         bin = (kind == TRACK ? 3 : 5) + confidence_moved(group, step);
         count = peaks[kind == RISING];
-        confidence = step;
+        confidence = kind == TRACK || step <= 10 ? step : step > CONFIDENCE_PROBE ? step - CONFIDENCE_PROBE : 0;
       end else if (step == CONFIDENCE_PROBE) begin
         bin = moving;
         count = 1;
@@ -1984,11 +2028,10 @@ module hacc_top_tb;
       end else if (step < CONFIDENCE_DROP && kind == FALL) begin
         bin = 1 - moving;
         count = 1;
-        confidence = step;
+        confidence = moving ? step : 0;
       end else if (step < CONFIDENCE_DROP && kind == STRAY) begin
         bin = 9 + confidence_moved(group, step);
         count = 1;
-        confidence = step;
       end
       return {16'(320 + bin), 10'(count), confidence > 15 ? 4'd15 : 4'(confidence), step == 0, 1'b0};
     endfunction
@@ -1999,7 +2042,7 @@ module hacc_top_tb;
       int peaks [2];
       for (int step = 0; step <= CONFIDENCE_LAST; step++) begin
         config_t value;
-        value = settings(step == 0, step >= CONFIDENCE_DROP ? 1 : 0, 64, 320, step & 15);
+        value = settings(step == 0, step >= CONFIDENCE_DROP ? 1 : 0, 64, 320, step & 15, 1);
         if (step != 0) begin
           for (int block = 0; block < BLOCKS; block++)
             shifts[block] = confidence_shift(64 * (block / 8), step);
@@ -2050,6 +2093,297 @@ module hacc_top_tb;
           check_status();
       end
       check_status();
+    endtask
+
+    // Window scene. Nine bursts after a core reset, with decay, CONF_MIN and shifts set per burst so that each
+    // pixel kind plays one case of the confidence window. Kinds marked noisy carry the workload's background of
+    // 0 to 2 counts a bin, the full kinds 2 counts in every bin, and the rest none. Block 9 is shifted by +31
+    // and block 18 by -31 in burst 1 only, and block 27 by +1 in every burst from burst 1. Every even group of
+    // the other blocks belongs to the sweep, in which each lane has every predicted bin with six windows that
+    // sum to exactly CONF_MIN or one below it in the last burst.
+    localparam int WINDOW_BURSTS = 9;
+    localparam int LATE_BLOCK = 9;
+    localparam int EARLY_BLOCK = 18;
+    localparam int MOVING_BLOCK = 27;
+    localparam int MINIMUM_WRITE_GROUP = 200;
+
+    localparam int QUIET = 20;
+    localparam int STRAY_COUNT = 21;
+    localparam int LEAVING_STILL = 22;
+    localparam int LEAVING_DECAY = 23;
+    localparam int MISSED_CLEAN = 24;
+    localparam int MISSED_NOISY = 25;
+    localparam int PHOTON = 26;
+    localparam int PHOTON_FULL = 27;
+    localparam int FLAT = 28;
+    localparam int FLAT_PEAK = 29;
+    localparam int BACKGROUND = 30;
+    localparam int DRIFT = 31;
+    localparam int DRIFT_NOISY = 32;
+    localparam int STEADY = 33;
+    localparam int WINDOW_FULL = 34;
+    localparam int WINDOW_AT = 35;
+    localparam int WINDOW_BELOW = 36;
+    localparam int LATE_EDGE = 37;
+    localparam int LATE_NEIGHBOUR = 38;
+    localparam int LATE_WRAP = 39;
+    localparam int PAST_END = 40;
+    localparam int EARLY_EDGE = 41;
+    localparam int EARLY_NEIGHBOUR = 42;
+    localparam int EARLY_WRAP = 43;
+    localparam int BEFORE_START = 44;
+    localparam int MOVING_PHOTON = 45;
+
+    function bit special_block(input int block);
+      return block == LATE_BLOCK || block == EARLY_BLOCK || block == MOVING_BLOCK;
+    endfunction
+
+    // Place of a pixel in its lane's sweep, -1 outside it: the predicted bin is the place modulo 32, and the
+    // place divided by 32 picks one of six windows
+    function int window_sweep(input int lane, input int group);
+      int place;
+      if (group % 2 != 0 || special_block(8 * (group >> 6) + lane))
+        return -1;
+      place = group >> 1;
+      for (int row = 0; row < (group >> 6); row++)
+        if (special_block(8 * row + lane))
+          place -= 32;
+      return place % 192;
+    endfunction
+
+    function int window_kind(input int lane, input int group);
+      int kinds [15] = '{QUIET, STRAY_COUNT, LEAVING_STILL, LEAVING_DECAY, MISSED_CLEAN, MISSED_NOISY, PHOTON,
+                         PHOTON_FULL, FLAT, FLAT_PEAK, BACKGROUND, DRIFT, DRIFT_NOISY, STEADY, WINDOW_FULL};
+      int late [4] = '{LATE_EDGE, LATE_NEIGHBOUR, LATE_WRAP, PAST_END};
+      int early [4] = '{EARLY_EDGE, EARLY_NEIGHBOUR, EARLY_WRAP, BEFORE_START};
+      int block, place;
+      block = 8 * (group >> 6) + lane;
+      place = window_sweep(lane, group);
+      if (block == LATE_BLOCK)
+        return late[group % 4];
+      if (block == EARLY_BLOCK)
+        return early[group % 4];
+      if (block == MOVING_BLOCK)
+        return group % 2 ? MOVING_PHOTON : QUIET;
+      if (place >= 0)
+        return place < 96 ? WINDOW_AT : WINDOW_BELOW;
+      return kinds[((group >> 1) + 3 * lane) % 15];
+    endfunction
+
+    // Last-burst counts of a sweep pixel at f[t-1], f[t] and f[t+1]. Each window puts 255, 254 or 0 in every
+    // position, so that a bit of any window bin that is lost or gained moves the sum across CONF_MIN. At bins 0
+    // and 31 the two bins inside the zone carry the sum.
+    function void sweep_window(input int place, output int window [3]);
+      int windows [6][3] = '{'{255, 255, 0}, '{255, 0, 255}, '{0, 255, 255},
+                             '{255, 254, 0}, '{254, 0, 255}, '{0, 255, 254}};
+      int target, shape;
+      target = place % 32;
+      shape = place / 32;
+      window = windows[shape];
+      if (target == 0)
+        window = shape < 3 ? '{0, 255, 255} : shape % 2 ? '{0, 254, 255} : '{0, 255, 254};
+      else if (target == 31)
+        window = shape < 3 ? '{255, 255, 0} : shape % 2 ? '{254, 255, 0} : '{255, 254, 0};
+    endfunction
+
+    function string window_kind_name(input int kind);
+      string names [26] = '{"quiet", "stray count", "target leaving at k = 0", "target leaving at k = 3",
+                            "target missed once", "target missed once, with background", "one photon",
+                            "one photon over full background", "full background", "full background over a peak",
+                            "background", "drift", "drift with background", "steady target", "window of 765",
+                            "sweep at CONF_MIN", "sweep one below CONF_MIN", "t = 31 from +31",
+                            "t = 31 from +31, photon at 30",
+                            "t = 31 from +31, count at 0", "t = 32", "t = 0 from -31", "t = 0 from -31, photon at 1",
+                            "t = 0 from -31, count at 31", "t = -30", "moving photon"};
+      return names[kind - QUIET];
+    endfunction
+
+    // Fresh counts. A target is the echo 10, 20, 10 at bins 11 to 13. The drift holds 8 counts at bin 14 from
+    // the CLEAR burst and then gets one photon a burst at bin 15.
+    function void window_fresh(input int kind, input int lane, input int group, input int burst,
+                               output int counts [BINS]);
+      int draw;
+      bit noisy, full, target;
+      draw = int'(mix(scene_seed * 31 + burst, lane * GROUPS + group, 8));
+      noisy = kind inside {LEAVING_STILL, LEAVING_DECAY, MISSED_NOISY, BACKGROUND, DRIFT_NOISY, STEADY};
+      full = kind inside {PHOTON_FULL, FLAT, FLAT_PEAK};
+      for (int bin = 0; bin < BINS; bin++)
+        counts[bin] = noisy ? int'(mix(draw, bin, 9) % 3) : full ? 2 : 0;
+      target = kind == LEAVING_STILL && burst < 6 || kind == LEAVING_DECAY && burst < 5
+               || kind == MISSED_CLEAN && burst != 2 || kind == MISSED_NOISY && burst != 5 || kind == STEADY;
+      if (target) begin
+        counts[11] += 10;
+        counts[12] += 20;
+        counts[13] += 10;
+      end
+      case (kind)
+        STRAY_COUNT: if (burst == 0) counts[9] = 1;
+        PHOTON, PHOTON_FULL: counts[20] += 1;
+        FLAT_PEAK: if (burst == 0) counts[16] += 10;
+        DRIFT, DRIFT_NOISY: if (burst == 0) counts[14] += 8; else counts[15] += 1;
+        WINDOW_FULL:
+          if (burst == 0) begin
+            counts[16] = 255;
+          end else if (burst == 7) begin
+            counts[15] = 255;
+            counts[16] = 255;
+            counts[17] = 255;
+          end else if (burst == 8) begin
+            counts[15] = 254;
+            counts[16] = 255;
+            counts[17] = 254;
+          end
+        WINDOW_AT, WINDOW_BELOW: begin
+          int place, window [3];
+          place = window_sweep(lane, group);
+          sweep_window(place, window);
+          if (burst == 0)
+            counts[place % 32] = 255;
+          else if (burst == 8)
+            for (int offset = -1; offset <= 1; offset++)
+              if (place % 32 + offset >= 0 && place % 32 + offset < BINS)
+                counts[place % 32 + offset] = window[offset + 1];
+        end
+        LATE_EDGE, LATE_NEIGHBOUR, LATE_WRAP:
+          if (burst == 0)
+            counts[0] = 30;
+          else if (burst == 1)
+            counts[kind == LATE_EDGE ? 31 : kind == LATE_NEIGHBOUR ? 30 : 0] = kind == LATE_WRAP ? 20 : 1;
+        EARLY_EDGE, EARLY_NEIGHBOUR, EARLY_WRAP:
+          if (burst == 0)
+            counts[31] = 30;
+          else if (burst == 1)
+            counts[kind == EARLY_EDGE ? 0 : kind == EARLY_NEIGHBOUR ? 1 : 31] = kind == EARLY_WRAP ? 20 : 1;
+        PAST_END:
+          if (burst == 0) begin
+            counts[1] = 30;
+          end else if (burst == 1) begin
+            counts[0] = 20;
+            counts[1] = 10;
+          end
+        BEFORE_START:
+          if (burst == 0) begin
+            counts[1] = 30;
+          end else if (burst == 1) begin
+            counts[1] = 10;
+            counts[2] = 20;
+            counts[3] = 10;
+          end
+        MOVING_PHOTON: counts[5 + burst] = 1;
+        default: ;
+      endcase
+    endfunction
+
+    function void fill_window(input int unsigned tag, input int burst);
+      for (int lane = 0; lane < LANES; lane++)
+        for (int group = 0; group < GROUPS; group++) begin
+          int counts [BINS];
+          window_fresh(window_kind(lane, group), lane, group, burst, counts);
+          for (int bin = 0; bin < BINS; bin++)
+            fresh[tag % SLOTS][group][256 * lane + 8 * bin +: 8] = 8'(counts[bin]);
+        end
+    endfunction
+
+    // Confidence of each kind by burst, worked out by hand from the burst plan below, -1 where the background
+    // decides
+    function int window_confidence(input int kind, input int burst);
+      int expected [WINDOW_BURSTS];
+      case (kind)
+        LEAVING_STILL: expected = '{0, 1, 2, 3, 4, 5, 0, 0, 0};
+        LEAVING_DECAY, PHOTON, FLAT, FLAT_PEAK, DRIFT, MOVING_PHOTON: expected = '{0, 1, 2, 3, 4, 0, 0, 0, 0};
+        MISSED_CLEAN: expected = '{0, 1, 0, 1, 2, 3, 4, 0, 0};
+        MISSED_NOISY: expected = '{0, 1, 2, 3, 4, 0, 1, 0, 0};
+        PHOTON_FULL, STEADY: expected = '{0, 1, 2, 3, 4, 5, 6, 0, 0};
+        LATE_EDGE, LATE_NEIGHBOUR, EARLY_EDGE, EARLY_NEIGHBOUR: expected = '{0, 1, 0, 0, 0, 0, 0, 0, 0};
+        WINDOW_FULL, WINDOW_AT: expected = '{0, 0, 0, 0, 0, 0, 0, 0, 1};
+        BACKGROUND: expected = '{0, -1, -1, -1, -1, 0, 0, 0, 0};
+        DRIFT_NOISY: expected = '{0, -1, -1, -1, -1, -1, -1, 0, -1};
+        default: expected = '{0, 0, 0, 0, 0, 0, 0, 0, 0};
+      endcase
+      return expected[burst];
+    endfunction
+
+    // Records against the hand-worked confidences, and the whole record where it is fixed
+    function void check_window_records(input int burst);
+      int drift_peaks [6] = '{14, 14, 14, 14, 14, 15};
+      int drift_counts [6] = '{8, 7, 6, 5, 4, 4};
+      for (int group = 0; group < GROUPS; group++)
+        for (int lane = 0; lane < LANES; lane++) begin
+          logic [31:0] record, whole;
+          int kind, confidence, peak;
+          string where;
+          kind = window_kind(lane, group);
+          record = depth_words[group][32 * lane +: 32];
+          confidence = window_confidence(kind, burst);
+          peak = int'(record[31:16]) - 320;
+          where = $sformatf("confidence_window: burst %0d group %0d lane %0d (%s%s)", burst, group, lane,
+                            window_kind_name(kind), window_sweep(lane, group) < 0 ? ""
+                            : $sformatf(", t = %0d", window_sweep(lane, group) % 32));
+          if (confidence >= 0 && int'(record[5:2]) != confidence)
+            fail($sformatf("%s: confidence %0d, expected %0d (%s)", where, record[5:2], confidence, fields(record)));
+          if (kind == QUIET || kind == STRAY_COUNT) begin
+            whole = kind == QUIET ? 32'h0140_0000 : 32'h0149_0040;
+            whole[1] = burst == 0;
+            if (record !== whole)
+              fail($sformatf("%s: record %s, expected %h", where, fields(record), whole));
+          end
+          if (kind == DRIFT && burst < 6 && (peak != drift_peaks[burst] || int'(record[15:6]) != drift_counts[burst]))
+            fail($sformatf("%s: the drifting target peaks at bin %0d with %0d counts, expected bin %0d with %0d", where,
+                           peak, record[15:6], drift_peaks[burst], drift_counts[burst]));
+          if ((kind == LEAVING_STILL && burst == 6 || kind == LEAVING_DECAY && burst == 5
+               || kind == MISSED_CLEAN && burst == 2 || kind == MISSED_NOISY && burst == 5) && peak != 12)
+            fail($sformatf("%s: the history of a target that is not seen peaks at bin %0d, not 12", where, peak));
+        end
+    endfunction
+
+    // Burst 0 is the CLEAR burst. Bursts 1 to 4 run at k = 3 with CONF_MIN 1, 1, 1 and 0, and the first of them
+    // has dither 1, so the drift's two bins go 7-1, 6-2, 5-3 and 4-4. Burst 5 is at k = 3 and CONF_MIN 7, and
+    // bursts 6 to 8 at k = 0 with CONF_MIN 7, 1023 and 510. CONF_MIN 1023 is written at group 200 of burst 6,
+    // which keeps its own 7, and burst 7 is started without writing the configuration again.
+    task run_confidence_window();
+      int shifts [BLOCKS];
+      int decays [WINDOW_BURSTS] = '{0, 3, 3, 3, 3, 3, 0, 0, 0};
+      int minimums [WINDOW_BURSTS] = '{7, 1, 1, 1, 0, 7, 7, 1023, 510};
+      Burst burst;
+      for (int step = 0; step < WINDOW_BURSTS; step++) begin
+        config_t value;
+        $display("confidence_window: burst %0d at k = %0d and CONF_MIN %0d", step, decays[step], minimums[step]);
+        value = settings(step == 0, decays[step], 64, 320, step, minimums[step]);
+        if (step != 0) begin
+          for (int block = 0; block < BLOCKS; block++)
+            shifts[block] = block == MOVING_BLOCK ? 1 : step == 1 && block == LATE_BLOCK ? 31
+                            : step == 1 && block == EARLY_BLOCK ? -31 : 0;
+          queue_table(shifts, step);
+          wait_shift_queue_empty();
+        end
+        shift_pause = 1;
+        wait_clk(2);
+        burst = new_burst(value);
+        fill_window(burst.tag, step);
+        if (step != 7)
+          configure(value);
+        bus_write(CTRL, ctrl_word(value));
+        resume_shifts(burst);
+        if (burst.dither != step)
+          fail($sformatf("confidence_window: burst %0d has dither %0d; the drift needs the run to start at 0", step,
+                         burst.dither));
+
+        if (step == 6) begin
+          wait_group(burst, MINIMUM_WRITE_GROUP);
+          bus_write(CONF_MIN, 32'd1023);
+          bus_expect(CONF_MIN, 32'd1023);
+          if (burst.checked == GROUPS)
+            fail("confidence_window: burst 6 ended before CONF_MIN was written");
+        end
+        wait_done(burst);
+        if (step != 0 && burst.noshift)
+          fail($sformatf("confidence_window: burst %0d ran without its table", step));
+        if (burst.resets != (step == 0 ? GROUPS * LANES : 0))
+          fail($sformatf("confidence_window: %0d pixels of burst %0d took the reset path", burst.resets, step));
+        check_window_records(step);
+        check_status();
+      end
+      bus_expect(CONF_MIN, 32'd510);
     endtask
 
     // Echo pairs. Each pixel holds a winner and a runner-up that would also win if the one comparison
@@ -3681,6 +4015,7 @@ module hacc_top_tb;
         "ahb": stimulus.run_ahb();
         "decay": stimulus.run_decay();
         "confidence": stimulus.run_confidence();
+        "confidence_window": stimulus.run_confidence_window();
         "echo": stimulus.run_echo();
         "reset_edges": stimulus.run_reset_edges();
         "late_table": stimulus.run_late_table();
