@@ -235,7 +235,7 @@ slice-readme-image: $(SLICE_DEF)/final.def
 include flow/checks.mk
 include flow/macro_accept.mk
 
-# Checks of every landing: model tests and the X check, the function sign-off groups,
+# Checks of every landing: model tests, the X check and the slice bench, the function sign-off groups,
 # the slice through placement with its own checks and equivalence, and the lock and early
 # constraint checks at both levels and both speed grades.
 CI := build/ci
@@ -244,6 +244,7 @@ CI := build/ci
 test:
 	python3 -m pytest -q model
 	$(MAKE) xcheck
+	$(MAKE) slice-bench
 
 ci-function:
 	signoff run signoff/hacc_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI)/hacc_top

@@ -647,10 +647,13 @@ run passes is kept in the results table of the repository's README.
        the dither and OCC_MASS for each beat flagged 3,220 of 20,264 records. A register one stage
        behind its beat fails the top runs.
      - minor
-     - None in the RTL, which carries CONF_MIN beside WINDOW through every stage. The same gap holds
-       for every burst setting, since the top keeps them constant within a burst. The slice bench
-       stayed outside the project, so the gap is listed open in tb/pending.
-     - listed open (tb/pending); the proofs in ``formal/release14`` cover the route to the slice pins
+     - None in the RTL, which carries CONF_MIN beside WINDOW through every stage. The same gap held
+       for every burst setting, since the top keeps them constant within a burst. A slice bench
+       (``tb/hacc_slice_tb.sv``, ``make slice-bench``) now draws every setting per beat and checks
+       records, written words and collisions against the bench's reference.
+     - slice bench (fails on this fault with 6,613 errors, and on CLEAR, DECAY, the dither, WINDOW
+       or OCC_MASS one stage ahead); the proofs in ``formal/release14`` cover the route to the slice
+       pins
    * - F5
      - The maximum budget table of the beat settings left ``in_conf_min`` out.
      - The SDCs put ``in_conf_min`` in the beat settings (570 ps at 1.125 GHz, 542 ps at 1.2 GHz),
@@ -744,5 +747,5 @@ before a START, back-to-back bursts with different values, t at 0, 31 and outsid
 these held. Releases 1.3 and 1.4 run side by side at ten seeds agreed at every port except the
 record's confidence bits, ID and accesses to 0x018. A write to 0x018 is a configuration write and
 starts a reload, so a START right behind it can cross one handshake earlier or later than in
-release 1.3. Rows F4 to F7 came from this review. F4 is a gap in what the top bench can see, and F5
-to F7 were faults of the specification's wording.
+release 1.3. Rows F4 to F7 came from this review. F4 was a gap in what the top bench can see, closed by a slice bench, and
+F5 to F7 were faults of the specification's wording.
