@@ -1,4 +1,4 @@
-# Own checks that run the simulator: X check after reset, scan shift of a placed level
+# Own checks that run the simulator: X check after reset, slice bench, scan shift of a placed level
 
 FLOW_HOME ?= /opt/orfs/flow
 CHECKS_KIT := $(FLOW_HOME)/platforms/asap7
@@ -25,6 +25,26 @@ xcheck:
 	  $(XCHECK_ARGS) > $(XCHECK_DIR)/xcheck.log 2>&1 || status=$$?; \
 	grep -h '^XCHECK' $(XCHECK_DIR)/xcheck.log || tail -n 20 $(XCHECK_DIR)/xcheck.log; \
 	grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log || [ $$status -ne 0 ] || status=1; \
+	exit $$status
+
+# Slice bench, with the burst settings drawn per beat
+
+SLICE_BENCH_DIR ?= $(CHECKS_DIR)/slice_bench
+SLICE_BENCH_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+SLICE_BENCH_FILES = tb/hacc_tb_pkg.sv $(SLICE_BENCH_RTL) tb/fakeram_256x128.sv tb/ICGx1_ASAP7_75t_L.sv \
+  tb/hacc_slice_tb.sv
+SLICE_BENCH_ARGS ?=
+
+.PHONY: slice-bench
+slice-bench:
+	mkdir -p $(SLICE_BENCH_DIR)
+	printf '%s\n' $(SLICE_BENCH_FILES) > $(SLICE_BENCH_DIR)/files.f
+	status=0; \
+	$(SIM_EXE) sim -f $(SLICE_BENCH_DIR)/files.f --top hacc_slice_tb --seed $(CHECKS_SEED) +seed=$(CHECKS_SEED) \
+	  --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) --timescale 1ns/1ps \
+	  $(SLICE_BENCH_ARGS) > $(SLICE_BENCH_DIR)/slice_bench.log 2>&1 || status=$$?; \
+	grep -h '^SLICE BENCH' $(SLICE_BENCH_DIR)/slice_bench.log || tail -n 20 $(SLICE_BENCH_DIR)/slice_bench.log; \
+	grep -q '^SLICE BENCH PASS' $(SLICE_BENCH_DIR)/slice_bench.log || [ $$status -ne 0 ] || status=1; \
 	exit $$status
 
 # Scan shift of a placed level (LEVEL, the slice by default). The netlist is
