@@ -10,8 +10,9 @@ to S6, and the specification now follows them.
 Each row names the bench run or flow run that covers it. Bench runs are selected by name on the
 testbench, and a run can chain several parts with a core reset between them (workload, backpressure,
 core_reset+core_reset_short+stale_ack, ahb_reset+long_hresetn, shift_table+frame_advance+stale_table,
-clear_window, cadence+report_reset, ahb, decay+confidence, echo, reset_edges+start_reset_edge,
-late_table+switch_edges+table_after_reset). Every part also runs alone under its own name. Whether a
+clear_window+echo, cadence+report_reset, ahb, decay+confidence, confidence_window,
+reset_edges+start_reset_edge, late_table+switch_edges+table_after_reset). A slice bench
+(``make slice-bench``) drives one slice with its settings drawn per beat. Every part also runs alone under its own name. Whether a
 run passes is kept in the results table of the repository's README.
 
 .. list-table::

@@ -503,3 +503,40 @@ estimated wires and an ideal clock. A record of each run is linked from the firs
      - drc passed (sampled), lvs passed
      - 18,320 / 22,036 synthesized, 26,002 / 59,080 placed
      - slice 55.1%, top 67% utilization
+   * - `R034 <r034-release14-layouts.rst>`_
+     - e028755, bb34689
+     - both
+     - release 1.4's first layouts, timed at 1.2 GHz by the slack and electrical checks: the slice
+       kept at once; the top in three tries of the route ECO's hold margin and setup guard
+       (22/60: hold +15.2, 27/60: +15.7, 27/50: +19.7)
+     - slice +39.8, top +42.4 / +42.8 / +42.5, flat +33.8 (833.3 ps)
+     - 0
+     - slice +14.2, top +15.2 / +15.7 / +19.7, flat +14.4
+     - not read
+     - not run
+     - slice 18,682 synthesized
+     - slice 11,101.1 synthesized, die 22,826
+   * - `R035 <r036-recorded-run.rst>`_
+     - 3d44cda
+     - both
+     - ``make signoff RELEASE=1 RECORD=1`` from a fresh clone, refused at once: the sign-off command
+       writes the record only in a run without the release bars
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `R036 <r036-recorded-run.rst>`_
+     - 3d44cda
+     - both
+     - recorded run of release 1.4 from a fresh clone: SIGNOFF PASS in all four configurations
+       (slices 28 checks, tops 30), every own check and ``make handoff`` pass; record written
+     - slice +39.8 / +95.4, top +42.5 / +98.1, flat +33.8 / +89.4 (833.3 / 888.9 ps)
+     - 0
+     - slice +14.2, top +19.7, flat +14.4
+     - not run
+     - drc passed (sampled), lvs passed
+     - 18,757 / 22,201 synthesized, 26,639 / 60,923 placed
+     - slice 55.3%, top 67% utilization
