@@ -79,6 +79,12 @@ names = ["shift_data[31]", "shift_data[38]", "shift_data[39]", "shift_data[46]",
 reason = "spare bits 7 to 15 of a shift table beat, which the beat format leaves unused"
 
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_south_regs.data_*"]
+reason = "AHB-Lite releases hresetn synchronously to hclk, and the slave's address phase registers take the pin as a synchronous clear so that a transfer in the first cycles after the release is held, not lost; an assertion at any time only clears them, while the registers behind them stay reset through the two-flop hacc_sync; ahb_reset in the bench tests both edges"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 reason = "asynchronous pins, each reaching only a two-flop hacc_sync in its own clock"

@@ -1,11 +1,13 @@
 // AHB-Lite slave and register map. Transfers complete with zero wait states; unmapped offsets, non-word
 // sizes, unaligned addresses and writes to ID get the two-cycle ERROR response and set STATUS.BUSERR.
 // A CTRL write with START and ENABLE is accepted only while BUSY and CORE_RESET read 0, and the bridge
-// takes the burst snapshot from that same write.
+// takes the burst snapshot from that same write. A transfer taken while the synchronized reset still
+// lasts, after the pin has risen, waits with hreadyout low until that reset ends and is then served.
 
 module hacc_ahb_regs (
   input  logic        hclk,
   input  logic        hrst_n,
+  input  logic        hresetn,
 
   // AHB-Lite
   input  logic        hsel,
@@ -64,30 +66,47 @@ module hacc_ahb_regs (
                          (hsize != 3'b010) | (hwrite & (address_reg == REG_ID));
 
   logic       data_valid;
+  logic       data_error;
   logic       data_write;
   logic [2:0] data_reg;
-  logic       error_first;
-  logic       error_second;
+
+  // The synchronized reset ends two hclk edges after the pin rises, but AHB-Lite releases
+  // HRESETn synchronously and a master may start a transfer in the next cycle. So the address
+  // phase is cleared by the pin itself, sampled at the clock edge like any other bus input,
+  // and a transfer taken after the pin rose is held until the slave's reset has ended.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      data_valid <= 1'b0;
+      data_error <= 1'b0;
+      data_write <= 1'b0;
+      data_reg <= '0;
+    end else if (hready) begin
+      data_valid <= transfer & ~address_error;
+      data_error <= transfer & address_error;
+      data_write <= hwrite;
+      data_reg <= address_reg;
+    end
+  end
+
+  // Data phase: wait states while in reset, then either served at once or the two ERROR cycles
+  logic data_wait;
+  logic data_served;
+  logic error_first;
+  logic error_second;
+
+  assign data_wait = (data_valid | data_error) & ~hrst_n;
+  assign data_served = data_valid & hrst_n;
+  assign error_first = data_error & ~error_second & hrst_n;
 
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
-      data_valid <= 1'b0;
-      data_write <= 1'b0;
-      data_reg <= '0;
-      error_first <= 1'b0;
       error_second <= 1'b0;
     end else begin
-      if (hready) begin
-        data_valid <= transfer & ~address_error;
-        data_write <= hwrite;
-        data_reg <= address_reg;
-      end
-      error_first <= transfer & address_error;
       error_second <= error_first;
     end
   end
 
-  assign hreadyout = ~error_first;
+  assign hreadyout = ~data_wait & ~error_first;
   assign hresp = error_first | error_second;
 
   // Data phase writes
@@ -98,12 +117,12 @@ module hacc_ahb_regs (
   logic write_status;
   logic write_conf_min;
 
-  assign write_ctrl = data_valid & data_write & (data_reg == REG_CTRL);
-  assign write_decay = data_valid & data_write & (data_reg == REG_DECAY);
-  assign write_occ_mass = data_valid & data_write & (data_reg == REG_OCC_MASS);
-  assign write_window = data_valid & data_write & (data_reg == REG_WINDOW);
-  assign write_status = data_valid & data_write & (data_reg == REG_STATUS);
-  assign write_conf_min = data_valid & data_write & (data_reg == REG_CONF_MIN);
+  assign write_ctrl = data_served & data_write & (data_reg == REG_CTRL);
+  assign write_decay = data_served & data_write & (data_reg == REG_DECAY);
+  assign write_occ_mass = data_served & data_write & (data_reg == REG_OCC_MASS);
+  assign write_window = data_served & data_write & (data_reg == REG_WINDOW);
+  assign write_status = data_served & data_write & (data_reg == REG_STATUS);
+  assign write_conf_min = data_served & data_write & (data_reg == REG_CONF_MIN);
 
   assign config_write = write_ctrl | write_decay | write_occ_mass | write_window | write_conf_min;
   assign start_accept = write_ctrl & hwdata[0] & hwdata[2] & ~busy & ~core_reset & hrst_n;
@@ -169,7 +188,7 @@ module hacc_ahb_regs (
         noshift <= 1'b0;
       end
 
-      if (transfer & address_error) begin
+      if (error_first) begin
         bus_error <= 1'b1;
       end else if (write_status & hwdata[4]) begin
         bus_error <= 1'b0;
@@ -191,7 +210,7 @@ module hacc_ahb_regs (
   // Read data, driven only in the data phase of a read
   always_comb begin
     hrdata = '0;
-    if (data_valid & ~data_write) begin
+    if (data_served & ~data_write) begin
       case (data_reg)
         REG_ID:       hrdata = ID_VALUE;
         REG_CTRL:     hrdata = {24'd0, ctrl_frame, 1'b0, ctrl_enable, ctrl_clear, 1'b0};

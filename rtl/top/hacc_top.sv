@@ -87,6 +87,7 @@ module hacc_top (
   hacc_ahb_regs u_south_regs (
     .hclk         (hclk),
     .hrst_n       (bus_rst_n),
+    .hresetn      (hresetn),
     .hsel         (hsel),
     .htrans       (htrans),
     .hwrite       (hwrite),
