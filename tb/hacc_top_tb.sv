@@ -626,6 +626,7 @@ module hacc_top_tb;
     logic [2:0] size;
     int reset_cycles;
     int other_waits;
+    bit idle;
   } bus_op_t;
 
   typedef struct {
@@ -654,10 +655,27 @@ module hacc_top_tb;
     hclk_edge_ns[bus_cycle % EDGE_HISTORY] = $realtime;
   end
 
+  // hreadyout and hresp in the cycle that starts at each edge
+  bit ready_history [EDGE_HISTORY];
+  bit response_history [EDGE_HISTORY];
+
+  always @(negedge hclk) begin
+    ready_history[bus_cycle % EDGE_HISTORY] = hreadyout === 1'b1;
+    response_history[bus_cycle % EDGE_HISTORY] = hresp === 1'b1;
+  end
+
+  // hresetn rises just after this edge (H0). A transfer whose address phase is sampled at H1 is held for one
+  // wait state in the cycle from H1 to H2, while the synchronized reset still lasts.
+  int unsigned release_edge = 0;
+
+  always @(posedge hresetn)
+    release_edge = bus_cycle;
+
   // Inputs change a skew after the edge and outputs are sampled at it, so that no simulator can order the
   // bench's drives ahead of the design's flip-flops.
   task automatic run_transfers();
     int sent, waits, other_left;
+    int unsigned data_from;
     bit address_live, data_live, saw_first;
     bus_op_t address_op, data_op;
     bus_results = {};
@@ -703,6 +721,7 @@ module hacc_top_tb;
         if (address_live) begin
           data_op = address_op;
           data_live = 1;
+          data_from = bus_cycle;
           hwdata = address_op.write ? address_op.data : 32'h0;
           if (address_op.other_waits > 0) begin
             other_left = address_op.other_waits;
@@ -729,7 +748,7 @@ module hacc_top_tb;
           sent++;
           address_live = 1;
           hsel = address_op.other_waits == 0;
-          htrans = 2'b10;
+          htrans = address_op.idle ? 2'b00 : 2'b10;
           hwrite = address_op.write;
           haddr = address_op.address;
           hsize = address_op.size;
@@ -740,8 +759,9 @@ module hacc_top_tb;
           other_ready = other_left == 0;
         end else if (response === 1'b1) begin
           saw_first = 1;
-        end else begin
-          fail($sformatf("wait state on a transfer to %h: the slave has none", data_op.address));
+        end else if (data_from != release_edge + 1 || bus_cycle != release_edge + 2 || data_op.idle) begin
+          fail($sformatf("wait state on a transfer to %h: the slave has one only in the cycle after hresetn rises",
+                         data_op.address));
         end
         if (++waits > 4) begin
           fail("hreadyout stays low");
@@ -912,7 +932,7 @@ module hacc_top_tb;
           start_edge = fall_edge + int'($floor(fall_pulse_offset_ns / hclk_period)) - fall_pulse_lead;
           start_read = fall_pulse_read + int'(start_edge) - int'(fall_edge) - 1;
           if (start_edge >= bus_cycle + 3 && start_read < bus_ops.size()) begin
-            bus_ops[start_read] = '{1, CTRL, fall_pulse_start_word, 3'd2, 0, 0};
+            bus_ops[start_read] = '{1, CTRL, fall_pulse_start_word, 3'd2, 0, 0, 0};
             fall_pulse_start_read = start_read;
             quiet = 0;
           end
@@ -969,17 +989,22 @@ module hacc_top_tb;
 
     function bus_op_t op(input bit write, input logic [11:0] address, input logic [31:0] data = 0,
                          input logic [2:0] size = 3'd2);
-      return '{write, address, data, size, 0, 0};
+      return '{write, address, data, size, 0, 0, 0};
     endfunction
 
     // a write to another slave on the bus, which holds hready low for some cycles
     function bus_op_t other_write(input logic [31:0] data, input int waits);
-      return '{1, CTRL, data, 3'd2, 0, waits};
+      return '{1, CTRL, data, 3'd2, 0, waits, 0};
     endfunction
 
     // hresetn low for some cycles, released mid-cycle, so that the next transfer is in the first cycle after it
     function bus_op_t bus_reset(input int cycles);
-      return '{0, 12'h0, 32'h0, 3'd0, cycles, 0};
+      return '{0, 12'h0, 32'h0, 3'd0, cycles, 0, 0};
+    endfunction
+
+    // an IDLE transfer to this slave
+    function bus_op_t idle();
+      return '{0, 12'h0, 32'h0, 3'd2, 0, 0, 1};
     endfunction
 
     task bus_write(input logic [11:0] address, input logic [31:0] data);
@@ -1510,20 +1535,54 @@ module hacc_top_tb;
       check_status();
     endtask
 
+    // hreadyout and hresp in the cycles from the edge H0 after which hresetn rose, one character a cycle
+    function void expect_cycles(input string where, input string ready, input string response);
+      string ready_seen, response_seen;
+      ready_seen = "";
+      response_seen = "";
+      for (int index = 0; index < ready.len(); index++) begin
+        ready_seen = {ready_seen, ready_history[(release_edge + index) % EDGE_HISTORY] ? "1" : "0"};
+        response_seen = {response_seen, response_history[(release_edge + index) % EDGE_HISTORY] ? "1" : "0"};
+      end
+      if (ready_seen != ready || response_seen != response)
+        fail($sformatf("%s: hreadyout reads %s and hresp %s in the cycles from H0, expected %s and %s", where,
+                       ready_seen, response_seen, ready, response));
+    endfunction
+
+    // hresetn low for three cycles, then the transfers from the first cycle after its rise, or from the second
+    // after an IDLE transfer. The results of the reset and of the IDLE are dropped.
+    task after_release(input string where, input bit second, input bus_op_t ops [$], input string ready,
+                       input string response, output bus_result_t results [$]);
+      bus_op_t transfers [$];
+      transfers = '{bus_reset(3)};
+      if (second)
+        transfers.push_back(idle());
+      foreach (ops[index])
+        transfers.push_back(ops[index]);
+      bus_run(transfers, results);
+      if (results.size() != transfers.size()) begin
+        fail($sformatf("%s: %0d of %0d transfers completed", where, results.size(), transfers.size()));
+        return;
+      end
+      repeat (transfers.size() - ops.size())
+        void'(results.pop_front());
+      expect_cycles(where, ready, response);
+    endtask
+
     // hresetn alone at a group; the running burst keeps its snapshot and the registers return to defaults
     task bus_reset_at(Burst burst, input int group, input config_t value);
       bus_result_t results [$];
       wait_group(burst, group);
 
-      // transfers in the first two cycles after the reset are ignored, the third is served
-      bus_run('{bus_reset(3), op(1, WINDOW, 32'h1111), op(1, WINDOW, 32'h2222), op(0, DECAY), op(0, WINDOW),
-                op(1, WINDOW, 32'h3333), op(0, WINDOW)}, results);
+      // the first write waits one cycle, and the second has its address phase held until then
+      after_release("writes from the first cycle after hresetn", 0, '{op(1, WINDOW, 32'h1111), op(1, WINDOW, 32'h2222),
+                    op(0, DECAY), op(0, WINDOW), op(1, WINDOW, 32'h3333), op(0, WINDOW)}, "10111", "00000", results);
       foreach (results[index])
         if (results[index].error)
           fail($sformatf("transfer %0d after hresetn ended with ERROR", index));
-      if (results.size() == 7 && (results[3].data !== 32'h3 || results[4].data !== 32'h0 || results[6].data !== 32'h3333))
-        fail($sformatf("after hresetn DECAY reads %h, WINDOW %h and then %h: expected 3, 0 and 3333",
-                       results[3].data, results[4].data, results[6].data));
+      if (results.size() == 6 && (results[2].data !== 32'h3 || results[3].data !== 32'h2222 || results[5].data !== 32'h3333))
+        fail($sformatf("after hresetn DECAY reads %h, WINDOW %h and then %h: expected 3, 2222 and 3333",
+                       results[2].data, results[3].data, results[5].data));
       bus_expect(ID, ID_VALUE);
       bus_expect(CTRL, 32'h0);
       bus_expect(DECAY, 32'h3);
@@ -1560,6 +1619,58 @@ module hacc_top_tb;
       start_burst(burst, settings(0, 5, 30, 16'h1234, 5), 4, 0);
       wait_done(burst);
       check_status();
+      release_cases();
+    endtask
+
+    // Transfers whose address phase is in the first or the second hclk cycle after hresetn rises, with the core
+    // idle. Each is served: the first-cycle one after one wait state, the second-cycle one with none. A START
+    // there runs with the reset values and the write's own CLEAR and FRAME.
+    task release_cases();
+      string names [2] = '{"first", "second"};
+      string ready [2] = '{"1011", "111"};
+      string response [2] = '{"0000", "000"};
+      bus_result_t results [$];
+      Burst burst;
+      $display("ahb_reset: transfers in the first and in the second cycle after hresetn rises");
+      for (int second = 0; second < 2; second++) begin
+        string where;
+        where = $sformatf("ID read in the %s cycle after hresetn", names[second]);
+        after_release(where, 1'(second), '{op(0, ID)}, ready[second], response[second], results);
+        if (results.size() == 1 && (results[0].error || results[0].data !== ID_VALUE))
+          fail($sformatf("%s: reads %h (error %b), expected %h", where, results[0].data, results[0].error, ID_VALUE));
+
+        where = $sformatf("WINDOW write in the %s cycle after hresetn", names[second]);
+        after_release(where, 1'(second), '{op(1, WINDOW, 32'h2222)}, ready[second], response[second], results);
+        if (results.size() == 1 && results[0].error)
+          fail($sformatf("%s: ended with ERROR", where));
+        bus_expect(WINDOW, 32'h2222);
+        bus_expect(DECAY, 32'h3);
+        bus_expect(OCC_MASS, 32'd64);
+        bus_expect(CONF_MIN, 32'd7);
+        bus_expect(CTRL, 32'h0);
+
+        // CLEAR in the first cycle, so that the second-cycle burst merges with DECAY, OCC_MASS and CONF_MIN
+        where = $sformatf("START in the %s cycle after hresetn", names[second]);
+        burst = new_burst(settings(second == 0, 3, 64, 0, 6 + second));
+        fill_slot(burst.tag, 5 + second);
+        after_release(where, 1'(second), '{op(1, CTRL, ctrl_word(burst.settings)), op(0, STATUS), op(0, CTRL)},
+                      ready[second], response[second], results);
+        if (results.size() == 3 && (results[0].error || results[1].data[1:0] !== 2'b01
+                                    || results[2].data !== (ctrl_word(burst.settings) & ~32'h1)))
+          fail($sformatf("%s: STATUS reads %h and CTRL %h, expected BUSY 1 and CTRL %h", where, results[1].data,
+                         results[2].data, ctrl_word(burst.settings) & ~32'h1));
+        wait_done(burst);
+        check_status();
+      end
+
+      // ERROR after the wait state, and BUSERR set
+      after_release("ID write in the first cycle after hresetn", 0, '{op(1, ID, 32'h5), op(0, STATUS)}, "10011",
+                    "00110", results);
+      if (results.size() == 2 && (!results[0].error || !results[0].two_cycle || results[1].data[4] !== 1'b1))
+        fail($sformatf("ID write in the first cycle after hresetn: error %b, two cycles %b, then STATUS %h; expected a two-cycle ERROR and BUSERR 1",
+                       results[0].error, results[0].two_cycle, results[1].data));
+      bus_write(STATUS, 32'h10);
+      bus_expect(STATUS, 32'h0, 32'h10);
     endtask
 
     task run_shift_table();
@@ -2681,7 +2792,8 @@ module hacc_top_tb;
       end
       quiet_watch = 0;
 
-      // hresetn taking effect one, two and three hclk edges after the edge that accepted a START
+      // hresetn taking effect one, two and three hclk edges after the edge that ends a START. At one edge the pin
+      // is already low when the START's address phase is sampled, so the START is ignored and is written again.
       for (int after = 1; after <= 3; after++) begin
         int unsigned write_edge;
         config_t value;
@@ -2709,8 +2821,16 @@ module hacc_top_tb;
         while (bus_reset_armed || bus_reset_running)
           @(posedge hclk);
         wait_hclk(2);
-        watch_busy(burst, where);
-        shift_pause = 0;
+        if (after == 1) begin
+          read_status(status);
+          if (status[0] !== 1'b0)
+            fail($sformatf("%s: STATUS reads %h, but the START's address phase came with hresetn low", where, status));
+          drop_burst(burst);
+          start_burst(burst, value, 7 + after);
+        end else begin
+          watch_busy(burst, where);
+          shift_pause = 0;
+        end
         wait_done(burst);
         if (burst.noshift)
           fail($sformatf("%s: table %0d was not used", where, frame));
@@ -3686,7 +3806,8 @@ module hacc_top_tb;
 
     // hresetn held low for longer than a whole burst, taking effect one to three hclk edges after the START.
     // Status reports are still taken during the reset, so BUSY has fallen by the release and the first transfer
-    // served can start the next burst.
+    // served can start the next burst. At one edge the START's address phase already meets hresetn low, so
+    // that START is ignored and the next burst takes its table.
     localparam int LONG_BUS_RESET_CYCLES = 700;
     localparam int MID_BUS_RESET_CYCLES = 100;
     localparam int LONG_READS = 24;
@@ -3756,25 +3877,31 @@ module hacc_top_tb;
         burst = new_burst(value);
         fill_slot(burst.tag, frame);
         write_ctrl_at(write_edge, ctrl_word(value));
-        resume_shifts(burst);
-        wait_done(burst);
-        if (burst.noshift)
-          fail($sformatf("%s: table %0d was not used", where, frame));
+        if (after == 1) begin
+          drop_burst(burst);
+          shift_pause = 0;
+        end else begin
+          resume_shifts(burst);
+          wait_done(burst);
+          if (burst.noshift)
+            fail($sformatf("%s: table %0d was not used", where, frame));
 
-        // the next frame's table goes in while hresetn is still low
-        frame++;
-        random_shifts(shifts, frame);
-        move_targets(shifts);
-        queue_table(shifts, frame);
-        wait_shift_queue_empty();
-        if (!bus_reset_running)
-          fail($sformatf("%s: hresetn rose before the burst and the next table were done", where));
+          // the next frame's table goes in while hresetn is still low
+          frame++;
+          random_shifts(shifts, frame);
+          move_targets(shifts);
+          queue_table(shifts, frame);
+          wait_shift_queue_empty();
+          if (!bus_reset_running)
+            fail($sformatf("%s: hresetn rose before the burst and the next table were done", where));
+        end
         while (bus_reset_armed || bus_reset_running)
           @(posedge hclk);
         wait_hclk(1);
 
-        // the first transfer served is a START, or a read and then the START
-        start_read = after == 2 ? 1 : 0;
+        // The first transfer served is a START, or a read and then the START. The read shows BUSY 0 after an
+        // ignored START.
+        start_read = after == 3 ? 0 : 1;
         next = new_burst(settings(0, 3, 64, 0, frame));
         fill_slot(next.tag, frame);
         ops = {};
