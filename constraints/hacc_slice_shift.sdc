@@ -46,7 +46,10 @@ set_output_delay {*}$outside -max $budget $record_data
 set_output_delay {*}$outside -min 0 $record_data
 
 # scan
-set scan_inputs [get_ports {scan_en scan_in*}]
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$outside -max 3900 $scan_enable
+set_input_delay {*}$outside -min 0 $scan_enable
+set scan_inputs [get_ports scan_in*]
 set_input_delay {*}$outside -max 3900 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set scan_outputs [get_ports scan_out*]

@@ -6,10 +6,10 @@ create_clock -name hclk -period 5000 [get_ports hclk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# While shifting, every scan flop takes its scan input. test_mode only holds the readout
-# macro's burst request low, so the macro sees no request during test. The resets still pass
-# through their synchronizers, which are scan flops like the rest.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode only holds the readout macro's burst request low, so the macro sees no request
+# during test. scan_en is left free and timed as an input below, so that its tree to every scan
+# flop, clock gate and slice meets the shift clock. The resets still pass through their
+# synchronizers, which are scan flops like the rest.
 set_case_analysis 1 [get_ports test_mode]
 
 # port electrical
@@ -48,9 +48,20 @@ set_input_delay {*}$bus -min 0 $bus_inputs
 set_output_delay {*}$bus -max 2000 $bus_outputs
 set_output_delay {*}$bus -min 0 $bus_outputs
 
+# scan_en: one pin enables the scan flops of both clocks, so it gets the shift budget against
+# each clock and is timed at each register against that register's own clock.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core -max 2000 $scan_enable
+set_input_delay {*}$core -min 0 $scan_enable
+set_input_delay {*}$bus -max 2000 -add_delay $scan_enable
+set_input_delay {*}$bus -min 0 -add_delay $scan_enable
+
 # The chains never cross between clk and hclk, so the functional crossings that remain keep
-# the same bound as in functional mode, with latencies left out and no hold check.
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# the same bound as in functional mode, with latencies left out and no hold check. The bound
+# starts at the registers: the only port that reaches both clocks' registers is scan_en, and
+# its launch against one clock is timed at the other clock's registers as a path of the shift
+# period, which both clocks have here.
+set_max_delay 888.9 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks hclk]
+set_max_delay 888.9 -ignore_clock_latency -from [all_registers -clock hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -79,8 +79,18 @@ def group_of(pin, direction, groups):
 
 
 def untimed_at_top(mode, check, ports):
-    """The top's functional SDC times scan port setup only in shift mode (scan_en held low)."""
-    return mode == "func" and check == "setup" and all(name.startswith("scan_") for name in ports.split())
+    """Why the top's functional SDC times no path to these ports, or None where it must.
+
+    It holds scan_en at 0, and leaves the setup of the other scan ports to the shift mode.
+    """
+    names = ports.split()
+    if mode != "func":
+        return None
+    if names == ["scan_en"]:
+        return "whose SDC holds scan_en at 0"
+    if check == "setup" and all(name.startswith("scan_") for name in names):
+        return "whose SDC leaves scan port setup to the shift mode"
+    return None
 
 
 def read_table(path):
@@ -296,7 +306,7 @@ def grade_rows(grade, gds, faults, notes):
                 elif untimed_at_top(mode, check, ports):
                     row += ["-"] * 5
                     notes.append(f"{where}: {ports} {direction}s are not timed at the top in this mode, "
-                                 "whose SDC leaves scan port setup to the shift mode")
+                                 + untimed_at_top(mode, check, ports))
                 else:
                     row += ["-"] * 5
                     faults.append(f"{where}: {ports} {direction}s have no timed path in the flat run")

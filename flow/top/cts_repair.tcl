@@ -98,6 +98,30 @@ foreach buffer $port_delays {
   set_dont_touch $buffer
 }
 
+# scan_en port buffer and hold
+# The functional SDC holds scan_en at 0, so no repair sees its tree. Shift mode times it as an
+# input of both clocks with a minimum delay of 0 from the mean register arrival, and there the
+# address phase register beside the port, which the port drove directly, missed hold by 0.7 ps
+# (R037). The port gets a buffer of its own, as sign-off wants at every port that switches, and
+# from here on the repairs see the shift mode's hold terms for scan_en.
+set scan_net [get_nets scan_en]
+set scan_loads [get_pins -of_objects $scan_net -filter "direction == input"]
+set scan_tree {}
+foreach cell [get_cells -of_objects $scan_loads] {
+  if {[[$block findInst [get_name $cell]] isDoNotTouch]} {
+    lappend scan_tree $cell
+  }
+}
+set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+unset_dont_touch $scan_tree
+set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $scan_loads \
+  -location [list [expr {[$port_box xMin] / $units}] [expr {[$port_box yMax] / $units + 2.0}]] \
+  -buffer_name scan_en_port -net_name scan_en_port_net]
+set_dont_touch [concat $scan_tree $buffer]
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival hclk] -min 0 -add_delay [get_ports scan_en]
+
 detailed_placement
 estimate_parasitics -placement
 set target [expr {[mean_register_arrival] - $::env(TOP_SLICE_INSERTION)}]
