@@ -1450,8 +1450,8 @@ Host
   to the motion estimator.
 * Wait for STATUS.BUSY = 0 before the next START. A START written while BUSY = 1 is ignored.
 * After a core reset, wait for STATUS.CORE_RESET = 0 before starting a burst.
-* Start no AHB transfer in the first two ``hclk`` cycles after ``hresetn`` rises, because the slave is
-  still in reset then and ignores it.
+* A transfer may start in the first ``hclk`` cycle after ``hresetn`` rises. It gets one wait state,
+  because the slave's registers leave their reset one cycle later, and is then served.
 * Hold ``rst_n`` low for at least 8 ``clk`` periods (7.1 ns at 1.125 GHz, 6.7 ns at 1.2 GHz, so
   7.1 ns serves both grades) and ``hresetn`` for at least two ``hclk`` periods (4.0 ns), and keep
   ``test_mode`` and ``scan_en`` at 0 in functional mode.

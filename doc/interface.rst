@@ -282,6 +282,15 @@ STATUS fields:
    * - FRAME_COUNT
      - bursts completed since the core reset, modulo 256
 
+STATUS delay
+~~~~~~~~~~~~
+
+STATUS follows the core through the status handshake, so it lags the core. BUSY, FRAME_COUNT,
+NOSHIFT and CADENCE show a change in the core within 32.0 ns at 1.125 GHz (31.5 ns at 1.2 GHz).
+CORE_RESET reads 1 within 6.0 ns of the core's reset edge and reads 0 within 29.1 ns (28.2 ns at
+1.2 GHz) of the core's release, the first ``clk`` edge at which its synchronized reset has ended. The
+specification derives these bounds (Configuration and status crossing).
+
 A burst
 -------
 
@@ -297,9 +306,13 @@ and FRAME included. Writes accepted later apply from the next START.
 The depth words then come out in group order, one a cycle while ``depth_ready`` is high. The first
 carries ``depth_first``, and word g (counting that one as 0) holds the pixels of row g[8:3], columns
 8s + g[2:0] for lanes s = 0 to 7. With the FIFO empty, the first word is offered 15 cycles after group
-0's request and 12 cycles after the macro delivered it. BUSY falls and FRAME_COUNT advances a few
-``hclk`` cycles after the macro delivered group 511, which is before the burst's last words have left
-HACC. The host can start the next burst then, and its words follow the previous burst's in order.
+0's request and 12 cycles after the macro delivered it. The delay from an accepted START to group 0's
+request is not specified. It is longer while earlier configuration writes are still crossing.
+
+BUSY falls and FRAME_COUNT advances within the status delay (`STATUS delay`_) after group 511 reaches
+T1. The last word leaves HACC 11 cycles after that, so with ``depth_ready`` high BUSY usually reads 0
+only after the last words have left, but it can read 0 earlier. The host can start the next burst
+then, and its words follow the previous burst's in order.
 
 The motion estimator sends the table for frame F as eight beats on the shift port, in any order. The
 table is used if its last beat is accepted at least 3 edges before T1 captures group 0 of the burst
@@ -330,11 +343,13 @@ is not ahead of the last switched frame (see `Shift table`_) is taken and discar
 AHB-Lite port
 ~~~~~~~~~~~~~
 
-The slave answers every legal transfer with OKAY and zero wait states. A transfer is a cycle with ``hsel``,
-``hready`` and ``htrans`` = NONSEQ or SEQ. Its address phase is sampled at the end of that cycle,
-and its data phase follows. IDLE and BUSY cycles get OKAY with no effect. Read data appear in the data
-phase. An ERROR takes two cycles. In the first ``hreadyout`` = 0 and ``hresp`` = 1, and in the second
-``hreadyout`` = 1 and ``hresp`` = 1.
+The slave answers every legal transfer with OKAY. A transfer is a cycle with ``hsel``, ``hready`` and
+``htrans`` = NONSEQ or SEQ. Its address phase is sampled at the end of that cycle, together with
+``hresetn``, and its data phase follows. Transfers get no wait states, except one whose address phase
+lies in the first ``hclk`` cycle after ``hresetn`` rises, which gets one (`Resets`_). IDLE and BUSY
+cycles get OKAY with no effect. Read data appear in the data phase. A read returns the registers as
+every earlier transfer left them, STATUS.BUSERR included. An ERROR takes two cycles. In the first
+``hreadyout`` = 0 and ``hresp`` = 1, and in the second ``hreadyout`` = 1 and ``hresp`` = 1.
 
 Where requests meet
 -------------------
@@ -358,11 +373,12 @@ Control and configuration
        has reached the sequencer
      - The START is withdrawn. BUSY falls when CORE_RESET reads 1, and no burst follows the release.
        The configuration reload after the release still happens.
-   * - START accepted before ``hresetn`` takes effect (the reset's first edge is one, two or three
-       ``hclk`` edges after the acceptance)
+   * - START accepted before ``hresetn`` falls (the reset then takes effect two or more ``hclk``
+       edges after the acceptance)
      - The burst runs with the snapshot of its own write. BUSY stays 1 through the reset until the
        core reports the end of that burst.
-   * - CTRL write with START whose data phase ends at the edge where ``hresetn`` takes effect
+   * - CTRL write with START whose address phase is sampled while ``hresetn`` is low, which includes
+       one whose data phase ends at the edge where ``hresetn`` takes effect
      - Ignored, like every transfer during the reset. BUSY is not changed and no burst starts.
    * - START in the same ``hclk`` cycle as the core's end-of-burst report
      - The order is free, so the START is accepted or ignored. The next STATUS read tells which (BUSY =
@@ -461,7 +477,9 @@ Resets
 
 Each reset passes through a two-flop synchronizer in its own clock and takes effect at the third
 rising edge of that clock after the pin changes (the fourth if the pin changes within the first
-flop's setup window). ``rst_n`` must be held low for at least 8 ``clk`` periods (7.1 ns at
+flop's setup window). The AHB-Lite slave also samples ``hresetn`` with each address phase, so it
+ignores a transfer sampled while the pin is low and serves every transfer sampled after the pin has
+risen, with a wait state where its registers are still in reset. ``rst_n`` must be held low for at least 8 ``clk`` periods (7.1 ns at
 1.125 GHz, 6.7 ns at 1.2 GHz, so 7.1 ns serves both grades), and ``hresetn`` for at least two
 ``hclk`` periods (4.0 ns).
 
@@ -478,8 +496,9 @@ macro inside HACC. From that edge on they are low until the reset ends.
      - At the reset edge ``depth_valid``, ``shift_ready`` and the macro request fall, and nothing is
        transferred while the reset lasts. A depth word or shift beat whose handshake completes at or
        before the reset edge counts as transferred at the port. Every record still inside HACC is
-       lost, and every shift beat taken, also at the reset edge, is lost with the table. A few ``hclk`` cycles later STATUS.CORE_RESET
-       reads 1, BUSY and FRAME_COUNT read 0, and CADENCE and NOSHIFT are cleared. BUSERR is kept.
+       lost, and every shift beat taken, also at the reset edge, is lost with the table. Within the
+       status delay STATUS.CORE_RESET reads 1, BUSY and FRAME_COUNT read 0, and CADENCE and NOSHIFT
+       are cleared. BUSERR is kept.
    * - ``rst_n`` falls during a shift table
      - The shadow and the active table are emptied. The estimator must send all eight beats again.
    * - ``rst_n`` low for fewer than 8 ``clk`` periods
@@ -496,19 +515,29 @@ macro inside HACC. From that edge on they are low until the reset ends.
    * - First cycles after ``rst_n`` rises
      - ``shift_ready`` rises from the third edge after the pin, so a beat offered earlier waits and
        is taken at the fourth edge at the earliest. ``depth_valid`` stays low until a burst runs.
-       CORE_RESET still reads 1 for a few ``hclk`` cycles, and a START written meanwhile is ignored.
+       CORE_RESET reads 1 until the status delay after the release, and a START written meanwhile
+       is ignored.
    * - First burst after a core reset
      - Must use CLEAR, because the histories are not usable. It starts at group 0 with
        ``depth_first`` on its first word. Beats that the macro returns for requests made before the
        reset are dropped.
-   * - Transfer while ``hresetn`` is low, and in the first two ``hclk`` cycles after it rises
-     - Ignored, with ``hreadyout`` = 1 and ``hresp`` = OKAY. The transfer has no effect and read data
-       carry no meaning.
+   * - Transfer while ``hresetn`` is low
+     - A master starts no transfer while ``hresetn`` is low, because AHB-Lite resets every bus element
+       with it. A transfer whose address phase is sampled while the pin is low is ignored. From the
+       first ``hclk`` edge at which the pin is sampled low ``hreadyout`` is 1, and ``hresp`` is OKAY
+       once an ERROR already begun has ended with its second cycle.
+   * - Transfer in the first two ``hclk`` cycles after ``hresetn`` rises
+     - Served with its effect. The registers are in reset until the second edge after the rise, so
+       a transfer whose address phase is in the first cycle gets one wait state (``hreadyout`` = 0,
+       ``hresp`` = OKAY) and ends in the third cycle, and the next transfer's address phase lasts two
+       cycles. A transfer whose address phase is in the second cycle ends in the third without wait
+       states. An erroring transfer gets its ERROR after the wait state and sets BUSERR.
    * - First transfer served after ``hresetn``
-     - The one whose address phase is in the third ``hclk`` cycle after the pin rises. Registers
-       read their reset values, except BUSY, which reads 1 while a burst started before the reset
-       runs or an accepted START is on its way, and 0 otherwise. A START written while BUSY reads 1
-       is ignored.
+     - The first whose address phase follows the rise of the pin. Registers read their reset values,
+       except BUSY, which reads 1 while a burst started before the reset runs or an accepted START is
+       on its way, and 0 otherwise. A START written while BUSY reads 0 is accepted, and its burst
+       runs with the reset values and the write's own CLEAR and FRAME. A START written while BUSY
+       reads 1 is ignored.
    * - ``hresetn`` during a burst
      - The core keeps running and every record comes out as without the reset. BUSY reads 1 until
        that burst ends. FRAME_COUNT reads 0 until the core's first status report after the reset and

@@ -552,7 +552,8 @@ in T2, and the outputs come straight from the slice's record registers.
    * - ``in_group``
      - in
      - 9
-     - its group g
+     - its group g. A group is not sent again within 7 edges of its previous beat (the top sends 0 to
+       511 in order).
    * - ``in_shift``
      - in
      - 6
@@ -580,7 +581,7 @@ in T2, and the outputs come straight from the slice's record registers.
    * - ``collision``
      - out
      - 1
-     - a read was dropped this cycle (one-cycle pulse)
+     - high for the cycle after edge t + 1 when the read of a beat captured at edge t was dropped
 
 Top function
 ------------
@@ -804,6 +805,21 @@ again. A report holds the busy flag and the frame count as they leave the contro
 and the CADENCE and NOSHIFT events gathered since the previous report. The ``hclk`` side takes each
 report once, in order.
 
+The status delay follows from the handshake. We allow each crossing three edges of the receiving
+clock up to the synchronizer's output, one more than its two flops because the first can go
+metastable, and the receiving side acts at the next edge. A report is then taken at most 4 ``hclk``
+periods (8 ns) after it is sent. Its acknowledge reaches the sender and drops the request within
+4 ``clk`` periods, the acknowledge falls 4 ``hclk`` periods later, and the next report goes within
+4 more ``clk`` periods, so reports go at most 8 ``hclk`` and 8 ``clk`` periods apart. A change that
+just misses a report also passes the control stage (1 ``clk`` period) and waits for the next report to
+be taken, so STATUS shows it within 12 ``hclk`` and 9 ``clk`` periods, 32.0 ns at 1.125 GHz and
+31.5 ns at 1.2 GHz. For example, BUSY falls and FRAME_COUNT advances within that bound after group
+511 reaches T1. CORE_RESET rises once the alive flag, cleared at the core's reset edge, has crossed
+(3 ``hclk`` periods, 6.0 ns). It falls after the 12 quiet edges and the first report's round trip
+(4 ``hclk`` periods to its acknowledge and 4 ``clk`` periods to the alive flag) and the flag's
+crossing (3 ``hclk`` periods), within 17 ``clk`` and 7 ``hclk`` periods of the core's release,
+29.1 ns at 1.125 GHz and 28.2 ns at 1.2 GHz.
+
 STATUS.BUSY is kept in ``hclk``. It is set in the cycle in which a START write is accepted. After that
 it falls at the first report that says the core is idle following a report that says a burst runs, so
 the reports sampled before the START reached the sequencer do not clear it. It is also cleared while
@@ -839,12 +855,13 @@ the crossing of an accepted START (the waiting START, the request and its held s
 reset clears them. The ``hclk`` side of both handshakes, the core-alive synchronizer, BUSY and its flag
 keep running while ``hresetn`` is low, so status reports are still taken then and BUSY follows the core
 through a reset of any length. FRAME_COUNT, CADENCE and NOSHIFT are registers and stay at 0 while
-``hresetn`` is low. A START accepted in a data phase that ends before the edge at which ``hresetn``
-takes effect therefore crosses with the snapshot of its own write and runs, and BUSY stays 1 until the
-core reports the end of that burst. This holds for a reset that takes effect one, two or three
-``hclk`` edges after the acceptance, and for a reset that lasts longer than the burst (BUSY falls during
-the reset, at the core's first idle report after a busy one). A CTRL write whose data phase ends at the edge where the reset
-takes effect is ignored, like every transfer during the reset. After ``hresetn`` BUSY reads 1 exactly
+``hresetn`` is low. A START accepted before the pin falls therefore crosses with the snapshot of its
+own write and runs, and BUSY stays 1 until the core reports the end of that burst. This holds however
+soon after the acceptance the reset takes effect (two ``hclk`` edges at the earliest), and for a reset
+that lasts longer than the burst (BUSY falls during the reset, at the core's first idle report after
+a busy one). A CTRL write whose address phase is sampled while the pin is low is ignored, like every
+transfer during the reset, and this includes one whose data phase ends at the edge where the reset
+takes effect. After ``hresetn`` BUSY reads 1 exactly
 while a burst or an accepted START is in progress, so it never stays at 1 and a START is never
 accepted while a burst started before the reset still runs.
 
@@ -938,7 +955,7 @@ reset of exactly 8 periods that falls just after edge 0:
      - released
 
 After the release, ``shift_ready`` rises at the third edge after ``rst_n`` rises, so the first shift
-beat can be taken at the fourth. STATUS.CORE_RESET falls in ``hclk`` a few cycles later, and only
+beat can be taken at the fourth. STATUS.CORE_RESET falls in ``hclk`` within the status delay, and only
 then is a START accepted.
 
 .. list-table::
@@ -961,10 +978,15 @@ AHB reset
 ~~~~~~~~~
 
 ``hresetn`` takes effect and is released at the third rising edge of ``hclk`` after its pin changes.
-It returns every register to its reset value, including the sticky STATUS bits and FRAME_COUNT, and
-the slave ignores transfers while it lasts. A transfer in the first two ``hclk`` cycles after the pin
-rises is therefore ignored, and the first one served has its address phase in the third. ``hresetn``
-must be held low for at least two ``hclk`` periods. The core keeps running, and a burst in progress
+It returns every register to its reset value, including the sticky STATUS bits and FRAME_COUNT.
+AHB-Lite releases HRESETn just after an ``hclk`` edge, and a master may start a transfer in the very
+next cycle, while the registers are still in reset. So the slave samples the pin itself with each
+address phase. It ignores a transfer sampled while the pin is low, and from the first edge at which it
+samples the pin low ``hreadyout`` stays 1. A transfer sampled after the pin rose is taken and held
+with ``hreadyout`` low until the registers' reset has ended, and is then served. This costs one wait
+state for a transfer in the first cycle after the rise and none for one in the second, so every
+transfer whose address phase follows the rise is served with its effect. An erroring one sets BUSERR
+at the end of its first ERROR cycle. ``hresetn`` must be held low for at least two ``hclk`` periods. The core keeps running, and a burst in progress
 completes with its snapshot. STATUS.BUSY and an accepted START that is still crossing are kept, as
 described under `Configuration and status crossing`_. FRAME_COUNT reads 0 until the core's first
 status report after the reset. After the release the bridge reloads the core's configuration copy
@@ -1467,10 +1489,9 @@ chain wires:
 The integration notes give the margins that each side keeps in the release run, group by group
 and for each grade (Slice port budgets).
 
-On the hold side the budget allows the macro 20 ps hold on its inputs and at least 50 ps
-clock-to-output. The top's hold was closed against the stand-in's own, slower minimum (301.0 ps at
-FF), so that is the floor that a delivered macro must keep (``doc/integration.rst``, Drop-in
-contract).
+On the hold side the budget allows the macro 20 ps hold on its inputs. The top's hold was closed
+against the stand-in's minimum clock-to-output of 580.0, 407.7 and 301.0 ps at SS, TT and FF, so that
+is the floor that a delivered macro must keep (HACC integration notes, Drop-in contract).
 
 Power
 -----
