@@ -73,7 +73,9 @@ set_max_delay 833.3 -ignore_clock_latency -from [get_clocks hclk] -to [get_clock
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
-# rst_n and hresetn are asynchronous pins that only reach a two-flop synchronizer each, so
-# their wire to the first stage is bounded to one core period and has no hold check.
+# rst_n and hresetn are asynchronous pins. rst_n reaches only its two-flop synchronizer, and
+# hresetn its synchronizer and the AHB slave's address phase registers, which take its
+# synchronous release as a clear. Each wire is bounded to one core period and has no hold
+# check. With the bus's 1.0 ns input budget that bound still fits the 2.0 ns hclk period.
 set_max_delay 833.3 -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]

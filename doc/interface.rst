@@ -46,8 +46,8 @@ capture edge. The minimum (hold) external delay is 0 ps on every port. Inputs ar
      - 1
      - in
      - async
-     - synchronized in ``hclk``
-     - AHB reset, active low
+     - synchronized in ``hclk``, released within 1.0 ns of an ``hclk`` edge
+     - AHB reset, active low, released synchronously
    * - ``hsel``
      - 1
      - in

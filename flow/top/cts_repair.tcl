@@ -61,7 +61,8 @@ foreach inst [$block getInsts] {
 # hresetn reaches its synchronizer in the south strip through the pin's own buffer alone.
 # It has no hold check in functional mode, where it is asynchronous, but in scan shift it
 # is an input of hclk timed from the mean register arrival, and there hold missed by 11 ps
-# at every corner. Three buffers ahead of the first stage give about 30 ps at FF.
+# at every corner. Three buffers ahead of the first stage give about 30 ps at FF. The
+# slave's address phase registers, which take the pin as a clear, are left to the repairs.
 set first_stage [get_pins u_south_bus_reset.first_stage*/D]
 set box [[[$block findInst [get_name [get_cells -of_objects $first_stage]]] findITerm D] getBBox]
 for {set count 0} {$count < 3} {incr count} {

@@ -1,8 +1,9 @@
-// AHB-Lite slave and register map. Transfers complete with zero wait states; unmapped offsets, non-word
-// sizes, unaligned addresses and writes to ID get the two-cycle ERROR response and set STATUS.BUSERR.
-// A CTRL write with START and ENABLE is accepted only while BUSY and CORE_RESET read 0, and the bridge
-// takes the burst snapshot from that same write. A transfer taken while the synchronized reset still
-// lasts, after the pin has risen, waits with hreadyout low until that reset ends and is then served.
+// AHB-Lite slave and register map. Transfers complete with zero wait states, apart from one taken
+// after hresetn rose while the synchronized reset still lasts, which waits with hreadyout low until
+// that reset ends and is then served. Unmapped offsets, non-word sizes, unaligned addresses and writes
+// to ID get the two-cycle ERROR response and set STATUS.BUSERR. A CTRL write with START and ENABLE is
+// accepted only while BUSY and CORE_RESET read 0, and the bridge takes the burst snapshot from that
+// same write.
 
 module hacc_ahb_regs (
   input  logic        hclk,
