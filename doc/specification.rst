@@ -1351,8 +1351,8 @@ short. We therefore set each budget between two figures from that flat timing, b
 each copy's own mean clock arrival. The first is the top's worst delay to or from the group's
 pins over the eight copies. The second is the least room that the slice's own port paths leave
 (the budget at which the worst pin of the group would have no slack inside the slice), or the
-slice's own sign-off figure where that is less or where the flat run has no path (``scan_en``,
-which the top holds by case analysis in both modes). The budget is the midpoint, rounded to 5 ps,
+slice's own sign-off figure where that is less or where the flat run had no path (``scan_en``,
+which the top then held by case analysis in both modes). The budget is the midpoint, rounded to 5 ps,
 so that each side keeps about the same margin.
 
 One figure for all beat inputs, or for all record outputs, does not fit, because the top's worst
@@ -1436,7 +1436,9 @@ derivation at 1.125 GHz, which those budgets replace.
 
 The scan ports keep half the period in functional mode. The top's SDC holds ``scan_en`` low there
 and times scan port setup only in shift mode, so these paths have no setup check at the top in
-functional mode.
+functional mode, and ``scan_en`` has no path at the top at all. ``scan_en`` is a port group of its
+own in every slice SDC, with the same budgets as ``scan_in``, so that the budget table shows its
+own margins and fails a shift-mode group that no flat path reaches.
 
 The hold budgets (the SDCs' minimum delays, at FF) are the same at both grades and in shift mode:
 
@@ -1466,9 +1468,11 @@ own side of every hold budget. Both levels repair hold to 10 ps before routing. 
 slice repairs to 16 ps and the top to 22 ps, because the router's single extraction, which serves
 both corners, read hold at FF 2 to 7 ps higher than sign-off's (R026).
 
-In shift mode the functional ports keep half of the 5.0 ns period. The scan ports need more at the
-top, because ``scan_en`` and the chains cross the die through the top's own scan enable tree and
-chain wires:
+In shift mode the functional ports keep half of the 5.0 ns period. The top times ``scan_en`` there
+as an input of both clocks with the shift budget, and only ``test_mode`` is held. The scan ports
+need more at the top, because ``scan_en`` and the chains cross the die through the top's own scan
+enable tree and chain wires. The budgets below were set when the top still held ``scan_en`` by case
+analysis, so the top's worst figure is of ``scan_in``:
 
 .. list-table:: Shift mode at both grades, setup at SS (ps)
    :header-rows: 1

@@ -540,3 +540,16 @@ estimated wires and an ideal clock. A record of each run is linked from the firs
      - drc passed (sampled), lvs passed
      - 18,757 / 22,201 synthesized, 26,639 / 60,923 placed
      - slice 55.3%, top 67% utilization
+   * - `R037 <r037-ahb-reset-scan-en.rst>`_
+     - 64670f2 (tries a and b on its tree before the last SDC fix)
+     - top
+     - three layouts of the top from scratch trees, each judged by ``signoff run --only`` at 1.2 GHz:
+       a fails port_buffers and shift hold on ``scan_en`` (-0.7), b fails constrained (false paths
+       between the clocks), c passes slack, exceptions, constrained and sdc
+     - top +22.1 (833.3 ps, try c)
+     - 0
+     - top +22.1 (try c)
+     - not run
+     - not run
+     - not read
+     - not read
