@@ -460,10 +460,10 @@ the eight copies, setup at SS and hold at FF. The two margins split that slack a
 each copy's budget counted from the mean clock arrival at its own registers in the flat run, and
 each is the least over every pin and copy. Times are in ps. ``make handoff`` writes the table for
 both grades to ``hacc_slice/hacc_slice_budgets.txt`` and fails if any margin or slack is negative.
-The table below is the hand-off's from the release run R033 (``make handoff HANDOFF_RUN=R033``),
-with both grades; the recorded run R031 gave the same table. Its least margins are 3.3 ps on the slice's side and 19.1 ps on the top's side,
-both at the hold of ``scan_en`` and ``scan_in``, and the same at both grades because hold does not
-depend on the period.
+The table below is the hand-off's from the recorded run R038 (``make handoff HANDOFF_RUN=R038``),
+with both grades. Its least margins are 7.2 ps on the slice's side, at the hold of ``scan_in``, and
+21.5 ps on the top's side, at the hold of ``in_fresh``, the same at both grades because hold does
+not depend on the period.
 
 .. list-table::
    :header-rows: 1
@@ -488,849 +488,972 @@ depend on the period.
      - func
      - setup SS
      - input 519.0
-     - 188.2
+     - 187.7
      - 29
-     - 181.6
-     - 7.7
-     - 1122.0
-     - 1400.5
-     - 278.5
-     - 109.3
-     - 119.6
-     - 113.1
+     - 176.6
+     - 12.5
+     - 1032.0
+     - 1319.5
+     - 287.5
+     - 131.9
+     - 122.9
+     - 115.1
    * - 1125
      - in_fresh[*]
      - func
      - setup SS
      - input 548.0
-     - 188.2
+     - 187.7
      - 256
-     - 180.0
-     - 9.5
-     - 1137.1
-     - 1394.6
-     - 257.5
-     - 147.7
-     - 88.7
-     - 105.8
+     - 178.4
+     - 6.1
+     - 1060.1
+     - 1300.5
+     - 240.4
+     - 119.2
+     - 92.6
+     - 101.8
    * - 1125
-     - in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] rst_n
+     - in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] in_conf_min[*] rst_n
      - func
      - setup SS
      - input 570.0
-     - 188.2
-     - 44
-     - 181.1
-     - 8.6
-     - 1125.9
-     - 1418.3
-     - 292.4
-     - 156.4
-     - 108.6
-     - 109.4
+     - 187.7
+     - 54
+     - 180.6
+     - 12.9
+     - 1105.2
+     - 1341.4
+     - 236.2
+     - 103.6
+     - 94.0
+     - 103.8
    * - 1125
      - rec_valid rec_first collision
      - func
      - setup SS
      - output 563.0
-     - 188.2
+     - 187.7
      - 3
-     - 176.6
-     - 0.3
-     - 909.2
-     - 1141.3
-     - 232.1
-     - 111.4
-     - 89.2
-     - 129.8
+     - 170.3
+     - 0.4
+     - 889.0
+     - 1182.4
+     - 293.4
+     - 183.8
+     - 95.2
+     - 135.9
    * - 1125
      - rec_data[0:5,16:31]
      - func
      - setup SS
      - output 520.0
-     - 188.2
+     - 187.7
      - 22
-     - 187.1
+     - 187.0
      - 2.0
-     - 923.9
-     - 1210.7
-     - 286.8
-     - 135.4
-     - 114.8
-     - 165.3
+     - 862.8
+     - 1169.8
+     - 307.0
+     - 138.6
+     - 115.3
+     - 172.7
    * - 1125
      - rec_data[6:15]
      - func
      - setup SS
      - output 445.0
-     - 188.2
+     - 187.7
      - 10
-     - 184.5
-     - 4.2
-     - 1020.3
-     - 1254.6
-     - 234.3
-     - 104.0
-     - 98.8
-     - 149.4
+     - 180.8
+     - 6.0
+     - 990.7
+     - 1238.5
+     - 247.8
+     - 131.5
+     - 83.2
+     - 128.8
    * - 1125
-     - scan_en scan_in*
+     - scan_en
      - func
      - setup SS
      - input 444.4
-     - 188.2
-     - 4521
-     - 188.2
-     - 21.8
+     - 187.7
+     - 4581
+     - 187.7
+     - 27.9
      - -
      - -
      - -
      - -
      - -
-     - 109.1
+     - 99.1
+   * - 1125
+     - scan_in*
+     - func
+     - setup SS
+     - input 444.4
+     - 187.7
+     - 4
+     - 180.6
+     - 11.0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 247.0
    * - 1125
      - scan_out*
      - func
      - setup SS
      - output 444.4
-     - 188.2
+     - 187.7
      - 4
-     - 180.3
-     - 7.3
+     - 181.5
+     - 8.0
      - -
      - -
      - -
      - -
      - -
-     - 239.6
+     - 204.9
    * - 1125
      - in_valid in_group[*]
      - func
      - hold FF
      - input 0.0
-     - 110.8
+     - 109.2
      - 29
-     - 108.7
-     - 3.9
-     - 535.0
-     - 431.1
-     - 103.9
-     - 58.9
-     - 25.3
-     - 14.8
+     - 104.8
+     - 6.1
+     - 488.3
+     - 404.2
+     - 84.1
+     - 57.5
+     - 25.2
+     - 16.3
    * - 1125
      - in_fresh[*]
      - func
      - hold FF
      - input -10.0
-     - 110.8
+     - 109.2
      - 256
-     - 105.4
-     - 9.0
-     - 458.5
-     - 400.1
-     - 58.4
-     - 21.9
-     - 24.0
-     - 14.7
+     - 103.4
+     - 5.9
+     - 464.6
+     - 407.8
+     - 56.8
+     - 21.5
+     - 28.4
+     - 16.5
    * - 1125
-     - in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] rst_n
+     - in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] in_conf_min[*] rst_n
      - func
      - hold FF
      - input 0.0
-     - 110.8
-     - 44
-     - 106.3
-     - 8.1
-     - 484.3
-     - 397.9
-     - 86.4
-     - 34.8
-     - 22.9
-     - 14.9
+     - 109.2
+     - 54
+     - 105.5
+     - 6.6
+     - 485.2
+     - 400.7
+     - 84.5
+     - 36.6
+     - 26.0
+     - 16.6
    * - 1125
      - rec_valid rec_first collision
      - func
      - hold FF
      - output 0.0
-     - 110.8
+     - 109.2
      - 3
-     - 105.8
-     - 0.3
-     - 489.8
-     - 410.1
-     - 79.7
-     - 47.1
-     - 25.7
-     - 63.5
+     - 101.2
+     - 0.5
+     - 464.3
+     - 367.7
+     - 96.6
+     - 67.0
+     - 26.9
+     - 61.6
    * - 1125
      - rec_data[0:5,16:31]
      - func
      - hold FF
      - output 0.0
-     - 110.8
+     - 109.2
      - 22
-     - 111.9
-     - 2.0
-     - 478.3
-     - 400.9
-     - 77.4
-     - 52.3
-     - 16.1
-     - 56.2
+     - 110.1
+     - 1.9
+     - 464.4
+     - 378.9
+     - 85.5
+     - 58.5
+     - 17.6
+     - 56.8
    * - 1125
      - rec_data[6:15]
      - func
      - hold FF
      - output 0.0
-     - 110.8
+     - 109.2
      - 10
-     - 107.8
-     - 4.0
-     - 516.4
-     - 408.1
-     - 108.3
-     - 50.2
-     - 47.6
-     - 84.4
+     - 102.9
+     - 6.0
+     - 507.4
+     - 395.0
+     - 112.4
+     - 47.5
+     - 51.6
+     - 88.7
    * - 1125
-     - scan_en scan_in*
+     - scan_en
      - func
      - hold FF
      - input 0.0
-     - 110.8
-     - 4521
-     - 110.8
-     - 17.0
-     - 490.5
-     - 456.5
-     - 34.0
-     - 19.1
-     - 3.3
-     - 15.3
+     - 109.2
+     - 4581
+     - 109.2
+     - 16.3
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24.0
+   * - 1125
+     - scan_in*
+     - func
+     - hold FF
+     - input 0.0
+     - 109.2
+     - 4
+     - 104.8
+     - 9.4
+     - 445.3
+     - 405.2
+     - 40.1
+     - 25.1
+     - 7.2
+     - 17.5
    * - 1125
      - scan_out*
      - func
      - hold FF
      - output 0.0
-     - 110.8
+     - 109.2
      - 4
-     - 105.6
-     - 6.4
-     - 492.6
-     - 418.1
-     - 74.5
-     - 49.7
-     - 20.7
-     - 57.8
+     - 105.9
+     - 6.8
+     - 463.0
+     - 391.5
+     - 71.5
+     - 30.7
+     - 26.3
+     - 64.2
    * - 1125
      - in_fresh[*]
      - shift
      - setup SS
      - input 2500.0
-     - 188.2
+     - 187.7
      - 256
-     - 180.0
-     - 9.5
-     - 1137.1
-     - 5505.7
-     - 4368.6
-     - 2099.7
-     - 2247.8
-     - 2264.9
+     - 178.4
+     - 6.1
+     - 1060.1
+     - 5411.6
+     - 4351.5
+     - 2071.2
+     - 2251.7
+     - 2260.9
    * - 1125
-     - in_valid in_group[*] in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] rst_n
+     - in_valid in_group[*] in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] in_conf_min[*] rst_n
      - shift
      - setup SS
      - input 2500.0
-     - 188.2
-     - 73
-     - 181.3
-     - 9.2
-     - 1122.0
-     - 5511.6
-     - 4389.6
-     - 2086.4
-     - 2249.7
-     - 2243.2
+     - 187.7
+     - 83
+     - 179.2
+     - 12.9
+     - 1105.2
+     - 5452.5
+     - 4347.3
+     - 2033.6
+     - 2253.0
+     - 2245.2
    * - 1125
      - rec_valid rec_first collision
      - shift
      - setup SS
      - output 2500.0
-     - 188.2
+     - 187.7
      - 3
-     - 176.6
-     - 0.3
-     - 909.2
-     - 5252.4
-     - 4343.2
-     - 2048.4
-     - 2263.3
-     - 2303.9
+     - 170.3
+     - 0.4
+     - 889.0
+     - 5293.5
+     - 4404.5
+     - 2120.8
+     - 2269.3
+     - 2310.0
    * - 1125
      - rec_data[*]
      - shift
      - setup SS
      - output 2500.0
-     - 188.2
+     - 187.7
      - 32
-     - 186.3
-     - 6.1
-     - 1020.3
-     - 5365.7
-     - 4345.4
-     - 2115.4
-     - 2154.9
-     - 2205.5
+     - 185.1
+     - 8.1
+     - 990.7
+     - 5349.6
+     - 4358.9
+     - 2118.6
+     - 2139.3
+     - 2184.9
    * - 1125
-     - scan_en scan_in*
+     - scan_en
      - shift
      - setup SS
      - input 3900.0
-     - 188.2
-     - 4521
-     - 188.2
-     - 21.8
-     - 3818.6
-     - 5502.3
-     - 1683.7
-     - 810.4
-     - 858.2
-     - 764.6
+     - 187.7
+     - 4581
+     - 187.7
+     - 27.9
+     - 4381.8
+     - 5283.1
+     - 901.3
+     - 171.9
+     - 727.3
+     - 754.6
+   * - 1125
+     - scan_in*
+     - shift
+     - setup SS
+     - input 3900.0
+     - 187.7
+     - 4
+     - 180.6
+     - 11.0
+     - 3879.5
+     - 5453.1
+     - 1573.6
+     - 707.8
+     - 865.8
+     - 902.5
    * - 1125
      - scan_out*
      - shift
      - setup SS
      - output 3815.0
-     - 188.2
+     - 187.7
      - 4
-     - 180.3
-     - 7.3
-     - 956.3
-     - 2836.9
-     - 1880.6
-     - 947.9
-     - 913.5
-     - 980.1
+     - 181.5
+     - 8.0
+     - 930.1
+     - 2886.2
+     - 1956.1
+     - 1016.0
+     - 910.3
+     - 945.4
    * - 1125
      - in_fresh[*]
      - shift
      - hold FF
      - input -10.0
-     - 110.8
+     - 109.2
      - 256
-     - 105.4
-     - 9.0
-     - 458.5
-     - 400.1
-     - 58.4
-     - 21.9
-     - 24.0
-     - 14.7
+     - 103.4
+     - 5.9
+     - 464.6
+     - 407.8
+     - 56.8
+     - 21.5
+     - 28.4
+     - 16.5
    * - 1125
-     - in_valid in_group[*] in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] rst_n
+     - in_valid in_group[*] in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] in_conf_min[*] rst_n
      - shift
      - hold FF
      - input 0.0
-     - 110.8
-     - 73
-     - 107.2
-     - 8.6
-     - 484.3
-     - 397.9
-     - 86.4
-     - 34.8
-     - 22.9
-     - 14.8
+     - 109.2
+     - 83
+     - 105.2
+     - 6.6
+     - 488.3
+     - 404.2
+     - 84.1
+     - 36.6
+     - 25.2
+     - 16.3
    * - 1125
      - rec_valid rec_first collision
      - shift
      - hold FF
      - output 0.0
-     - 110.8
+     - 109.2
      - 3
-     - 105.8
-     - 0.3
-     - 489.8
-     - 410.1
-     - 79.7
-     - 47.1
-     - 25.7
-     - 63.5
+     - 101.2
+     - 0.5
+     - 464.3
+     - 367.7
+     - 96.6
+     - 67.0
+     - 26.9
+     - 61.6
    * - 1125
      - rec_data[*]
      - shift
      - hold FF
      - output 0.0
-     - 110.8
+     - 109.2
      - 32
-     - 110.6
-     - 7.5
-     - 478.3
-     - 400.9
-     - 77.4
-     - 50.2
-     - 16.1
-     - 56.2
+     - 107.9
+     - 9.0
+     - 464.4
+     - 378.9
+     - 85.5
+     - 47.5
+     - 17.6
+     - 56.8
    * - 1125
-     - scan_en scan_in*
+     - scan_en
      - shift
      - hold FF
      - input 0.0
-     - 110.8
-     - 4521
-     - 110.8
-     - 17.0
-     - 490.5
-     - 456.5
-     - 34.0
-     - 19.1
-     - 3.3
-     - 15.3
+     - 109.2
+     - 4581
+     - 109.2
+     - 16.3
+     - 565.7
+     - 413.9
+     - 151.8
+     - 132.2
+     - 18.3
+     - 24.0
+   * - 1125
+     - scan_in*
+     - shift
+     - hold FF
+     - input 0.0
+     - 109.2
+     - 4
+     - 104.8
+     - 9.4
+     - 445.3
+     - 405.2
+     - 40.1
+     - 25.1
+     - 7.2
+     - 17.5
    * - 1125
      - scan_out*
      - shift
      - hold FF
      - output 0.0
-     - 110.8
+     - 109.2
      - 4
-     - 105.6
-     - 6.4
-     - 492.6
-     - 418.1
-     - 74.5
-     - 49.7
-     - 20.7
-     - 57.8
+     - 105.9
+     - 6.8
+     - 463.0
+     - 391.5
+     - 71.5
+     - 30.7
+     - 26.3
+     - 64.2
    * - 1200
      - in_valid in_group[*]
      - func
      - setup SS
      - input 491.0
-     - 188.2
+     - 187.7
      - 29
-     - 181.6
-     - 7.7
-     - 1122.0
-     - 1344.9
-     - 222.9
-     - 81.3
-     - 92.0
-     - 85.5
+     - 176.6
+     - 12.5
+     - 1032.0
+     - 1263.9
+     - 231.9
+     - 103.9
+     - 95.3
+     - 87.5
    * - 1200
      - in_fresh[*]
      - func
      - setup SS
      - input 520.0
-     - 188.2
+     - 187.7
      - 256
-     - 180.0
-     - 9.5
-     - 1137.1
-     - 1339.0
-     - 201.9
-     - 119.7
-     - 61.1
-     - 78.2
+     - 178.4
+     - 6.1
+     - 1060.1
+     - 1244.9
+     - 184.8
+     - 91.2
+     - 65.0
+     - 74.2
    * - 1200
-     - in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] rst_n
+     - in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] in_conf_min[*] rst_n
      - func
      - setup SS
      - input 542.0
-     - 188.2
-     - 44
-     - 181.1
-     - 8.6
-     - 1125.9
-     - 1362.7
-     - 236.8
-     - 128.4
-     - 81.0
-     - 81.8
+     - 187.7
+     - 54
+     - 180.6
+     - 12.9
+     - 1105.2
+     - 1285.8
+     - 180.6
+     - 75.6
+     - 66.4
+     - 76.2
    * - 1200
      - rec_valid rec_first collision
      - func
      - setup SS
      - output 535.0
-     - 188.2
+     - 187.7
      - 3
-     - 176.6
-     - 0.3
-     - 909.2
-     - 1085.7
-     - 176.5
-     - 83.4
-     - 61.6
-     - 102.2
+     - 170.3
+     - 0.4
+     - 889.0
+     - 1126.8
+     - 237.8
+     - 155.8
+     - 67.6
+     - 108.3
    * - 1200
      - rec_data[0:5,16:31]
      - func
      - setup SS
      - output 492.0
-     - 188.2
+     - 187.7
      - 22
-     - 187.1
+     - 187.0
      - 2.0
-     - 923.9
-     - 1155.1
-     - 231.2
-     - 107.4
-     - 87.2
-     - 137.7
+     - 862.8
+     - 1114.2
+     - 251.4
+     - 110.6
+     - 87.7
+     - 145.1
    * - 1200
      - rec_data[6:15]
      - func
      - setup SS
      - output 417.0
-     - 188.2
+     - 187.7
      - 10
-     - 184.5
-     - 4.2
-     - 1020.3
-     - 1199.0
-     - 178.7
-     - 76.0
-     - 71.2
-     - 121.8
+     - 180.8
+     - 6.0
+     - 990.7
+     - 1182.9
+     - 192.2
+     - 103.5
+     - 55.6
+     - 101.2
    * - 1200
-     - scan_en scan_in*
+     - scan_en
      - func
      - setup SS
      - input 416.7
-     - 188.2
-     - 4521
-     - 188.2
-     - 21.8
+     - 187.7
+     - 4581
+     - 187.7
+     - 27.9
      - -
      - -
      - -
      - -
      - -
-     - 81.2
+     - 71.2
+   * - 1200
+     - scan_in*
+     - func
+     - setup SS
+     - input 416.7
+     - 187.7
+     - 4
+     - 180.6
+     - 11.0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 219.1
    * - 1200
      - scan_out*
      - func
      - setup SS
      - output 416.7
-     - 188.2
+     - 187.7
      - 4
-     - 180.3
-     - 7.3
+     - 181.5
+     - 8.0
      - -
      - -
      - -
      - -
      - -
-     - 211.7
+     - 177.0
    * - 1200
      - in_valid in_group[*]
      - func
      - hold FF
      - input 0.0
-     - 110.8
+     - 109.2
      - 29
-     - 108.7
-     - 3.9
-     - 535.0
-     - 431.1
-     - 103.9
-     - 58.9
-     - 25.3
-     - 14.8
+     - 104.8
+     - 6.1
+     - 488.3
+     - 404.2
+     - 84.1
+     - 57.5
+     - 25.2
+     - 16.3
    * - 1200
      - in_fresh[*]
      - func
      - hold FF
      - input -10.0
-     - 110.8
+     - 109.2
      - 256
-     - 105.4
-     - 9.0
-     - 458.5
-     - 400.1
-     - 58.4
-     - 21.9
-     - 24.0
-     - 14.7
+     - 103.4
+     - 5.9
+     - 464.6
+     - 407.8
+     - 56.8
+     - 21.5
+     - 28.4
+     - 16.5
    * - 1200
-     - in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] rst_n
+     - in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] in_conf_min[*] rst_n
      - func
      - hold FF
      - input 0.0
-     - 110.8
-     - 44
-     - 106.3
-     - 8.1
-     - 484.3
-     - 397.9
-     - 86.4
-     - 34.8
-     - 22.9
-     - 14.9
+     - 109.2
+     - 54
+     - 105.5
+     - 6.6
+     - 485.2
+     - 400.7
+     - 84.5
+     - 36.6
+     - 26.0
+     - 16.6
    * - 1200
      - rec_valid rec_first collision
      - func
      - hold FF
      - output 0.0
-     - 110.8
+     - 109.2
      - 3
-     - 105.8
-     - 0.3
-     - 489.8
-     - 410.1
-     - 79.7
-     - 47.1
-     - 25.7
-     - 63.5
+     - 101.2
+     - 0.5
+     - 464.3
+     - 367.7
+     - 96.6
+     - 67.0
+     - 26.9
+     - 61.6
    * - 1200
      - rec_data[0:5,16:31]
      - func
      - hold FF
      - output 0.0
-     - 110.8
+     - 109.2
      - 22
-     - 111.9
-     - 2.0
-     - 478.3
-     - 400.9
-     - 77.4
-     - 52.3
-     - 16.1
-     - 56.2
+     - 110.1
+     - 1.9
+     - 464.4
+     - 378.9
+     - 85.5
+     - 58.5
+     - 17.6
+     - 56.8
    * - 1200
      - rec_data[6:15]
      - func
      - hold FF
      - output 0.0
-     - 110.8
+     - 109.2
      - 10
-     - 107.8
-     - 4.0
-     - 516.4
-     - 408.1
-     - 108.3
-     - 50.2
-     - 47.6
-     - 84.4
+     - 102.9
+     - 6.0
+     - 507.4
+     - 395.0
+     - 112.4
+     - 47.5
+     - 51.6
+     - 88.7
    * - 1200
-     - scan_en scan_in*
+     - scan_en
      - func
      - hold FF
      - input 0.0
-     - 110.8
-     - 4521
-     - 110.8
-     - 17.0
-     - 490.5
-     - 456.5
-     - 34.0
-     - 19.1
-     - 3.3
-     - 15.3
+     - 109.2
+     - 4581
+     - 109.2
+     - 16.3
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24.0
+   * - 1200
+     - scan_in*
+     - func
+     - hold FF
+     - input 0.0
+     - 109.2
+     - 4
+     - 104.8
+     - 9.4
+     - 445.3
+     - 405.2
+     - 40.1
+     - 25.1
+     - 7.2
+     - 17.5
    * - 1200
      - scan_out*
      - func
      - hold FF
      - output 0.0
-     - 110.8
+     - 109.2
      - 4
-     - 105.6
-     - 6.4
-     - 492.6
-     - 418.1
-     - 74.5
-     - 49.7
-     - 20.7
-     - 57.8
+     - 105.9
+     - 6.8
+     - 463.0
+     - 391.5
+     - 71.5
+     - 30.7
+     - 26.3
+     - 64.2
    * - 1200
      - in_fresh[*]
      - shift
      - setup SS
      - input 2500.0
-     - 188.2
+     - 187.7
      - 256
-     - 180.0
-     - 9.5
-     - 1137.1
-     - 5505.7
-     - 4368.6
-     - 2099.7
-     - 2247.8
-     - 2264.9
+     - 178.4
+     - 6.1
+     - 1060.1
+     - 5411.6
+     - 4351.5
+     - 2071.2
+     - 2251.7
+     - 2260.9
    * - 1200
-     - in_valid in_group[*] in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] rst_n
+     - in_valid in_group[*] in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] in_conf_min[*] rst_n
      - shift
      - setup SS
      - input 2500.0
-     - 188.2
-     - 73
-     - 181.3
-     - 9.2
-     - 1122.0
-     - 5511.6
-     - 4389.6
-     - 2086.4
-     - 2249.7
-     - 2243.2
+     - 187.7
+     - 83
+     - 179.2
+     - 12.9
+     - 1105.2
+     - 5452.5
+     - 4347.3
+     - 2033.6
+     - 2253.0
+     - 2245.2
    * - 1200
      - rec_valid rec_first collision
      - shift
      - setup SS
      - output 2500.0
-     - 188.2
+     - 187.7
      - 3
-     - 176.6
-     - 0.3
-     - 909.2
-     - 5252.4
-     - 4343.2
-     - 2048.4
-     - 2263.3
-     - 2303.9
+     - 170.3
+     - 0.4
+     - 889.0
+     - 5293.5
+     - 4404.5
+     - 2120.8
+     - 2269.3
+     - 2310.0
    * - 1200
      - rec_data[*]
      - shift
      - setup SS
      - output 2500.0
-     - 188.2
+     - 187.7
      - 32
-     - 186.3
-     - 6.1
-     - 1020.3
-     - 5365.7
-     - 4345.4
-     - 2115.4
-     - 2154.9
-     - 2205.5
+     - 185.1
+     - 8.1
+     - 990.7
+     - 5349.6
+     - 4358.9
+     - 2118.6
+     - 2139.3
+     - 2184.9
    * - 1200
-     - scan_en scan_in*
+     - scan_en
      - shift
      - setup SS
      - input 3900.0
-     - 188.2
-     - 4521
-     - 188.2
-     - 21.8
-     - 3818.6
-     - 5502.3
-     - 1683.7
-     - 810.4
-     - 858.2
-     - 764.6
+     - 187.7
+     - 4581
+     - 187.7
+     - 27.9
+     - 4381.8
+     - 5283.1
+     - 901.3
+     - 171.9
+     - 727.3
+     - 754.6
+   * - 1200
+     - scan_in*
+     - shift
+     - setup SS
+     - input 3900.0
+     - 187.7
+     - 4
+     - 180.6
+     - 11.0
+     - 3879.5
+     - 5453.1
+     - 1573.6
+     - 707.8
+     - 865.8
+     - 902.5
    * - 1200
      - scan_out*
      - shift
      - setup SS
      - output 3815.0
-     - 188.2
+     - 187.7
      - 4
-     - 180.3
-     - 7.3
-     - 956.3
-     - 2836.9
-     - 1880.6
-     - 947.9
-     - 913.5
-     - 980.1
+     - 181.5
+     - 8.0
+     - 930.1
+     - 2886.2
+     - 1956.1
+     - 1016.0
+     - 910.3
+     - 945.4
    * - 1200
      - in_fresh[*]
      - shift
      - hold FF
      - input -10.0
-     - 110.8
+     - 109.2
      - 256
-     - 105.4
-     - 9.0
-     - 458.5
-     - 400.1
-     - 58.4
-     - 21.9
-     - 24.0
-     - 14.7
+     - 103.4
+     - 5.9
+     - 464.6
+     - 407.8
+     - 56.8
+     - 21.5
+     - 28.4
+     - 16.5
    * - 1200
-     - in_valid in_group[*] in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] rst_n
+     - in_valid in_group[*] in_shift[*] in_clear in_decay[*] in_dither[*] in_occ_mass[*] in_window[*] in_conf_min[*] rst_n
      - shift
      - hold FF
      - input 0.0
-     - 110.8
-     - 73
-     - 107.2
-     - 8.6
-     - 484.3
-     - 397.9
-     - 86.4
-     - 34.8
-     - 22.9
-     - 14.8
+     - 109.2
+     - 83
+     - 105.2
+     - 6.6
+     - 488.3
+     - 404.2
+     - 84.1
+     - 36.6
+     - 25.2
+     - 16.3
    * - 1200
      - rec_valid rec_first collision
      - shift
      - hold FF
      - output 0.0
-     - 110.8
+     - 109.2
      - 3
-     - 105.8
-     - 0.3
-     - 489.8
-     - 410.1
-     - 79.7
-     - 47.1
-     - 25.7
-     - 63.5
+     - 101.2
+     - 0.5
+     - 464.3
+     - 367.7
+     - 96.6
+     - 67.0
+     - 26.9
+     - 61.6
    * - 1200
      - rec_data[*]
      - shift
      - hold FF
      - output 0.0
-     - 110.8
+     - 109.2
      - 32
-     - 110.6
-     - 7.5
-     - 478.3
-     - 400.9
-     - 77.4
-     - 50.2
-     - 16.1
-     - 56.2
+     - 107.9
+     - 9.0
+     - 464.4
+     - 378.9
+     - 85.5
+     - 47.5
+     - 17.6
+     - 56.8
    * - 1200
-     - scan_en scan_in*
+     - scan_en
      - shift
      - hold FF
      - input 0.0
-     - 110.8
-     - 4521
-     - 110.8
-     - 17.0
-     - 490.5
-     - 456.5
-     - 34.0
-     - 19.1
-     - 3.3
-     - 15.3
+     - 109.2
+     - 4581
+     - 109.2
+     - 16.3
+     - 565.7
+     - 413.9
+     - 151.8
+     - 132.2
+     - 18.3
+     - 24.0
+   * - 1200
+     - scan_in*
+     - shift
+     - hold FF
+     - input 0.0
+     - 109.2
+     - 4
+     - 104.8
+     - 9.4
+     - 445.3
+     - 405.2
+     - 40.1
+     - 25.1
+     - 7.2
+     - 17.5
    * - 1200
      - scan_out*
      - shift
      - hold FF
      - output 0.0
-     - 110.8
+     - 109.2
      - 4
-     - 105.6
-     - 6.4
-     - 492.6
-     - 418.1
-     - 74.5
-     - 49.7
-     - 20.7
-     - 57.8
+     - 105.9
+     - 6.8
+     - 463.0
+     - 391.5
+     - 71.5
+     - 30.7
+     - 26.3
+     - 64.2
 
-In that run every margin is positive, on both sides, in every group, mode and corner, so either
-level can be changed and closed against the budgets alone: the slice against its SDCs, the top
-against the budget views. The hand-off fails unless this holds at both grades. Flat
-timing (``make flat-timing``) stays a check of the pair, not a cover for a budget. The scan ports
-have no setup path at the top in functional mode, where the top's SDC holds ``scan_en`` low and
-leaves their setup to the shift mode. The slice's own run times them there against half the
-period.
+In that run every margin that the flat run measures is positive, on both sides, in every group,
+mode and corner, so either level can be changed and closed against the budgets alone: the slice
+against its SDCs, the top against the budget views. The hand-off fails unless this holds at both
+grades, and it fails a group that has no flat path where the top's SDC times one. Flat timing
+(``make flat-timing``) stays a check of the pair, not a cover for a budget. In functional mode the
+top's SDC holds ``scan_en`` low, so ``scan_en`` has no path there at all, and it leaves the other
+scan ports' setup to the shift mode; those rows show only the slice's own slack, which its run
+times against half the period. In shift mode the top times ``scan_en`` against both clocks, and its
+rows give 171.9 ps (top) and 727.3 ps (slice) of setup margin and 132.2 ps and 18.3 ps of hold
+margin.
 
 Hand-off files
 --------------

@@ -12,7 +12,10 @@ it targets that were not there.
 Both levels are laid out anew from the changed RTL, closed at 833.3 ps and signed at both speed
 grades by release 1.3's four configurations and limits.
 
-Release 1.4 is not released yet. The recorded run R036, from a fresh clone of 3d44cda, signed both
+The release also mends the AHB-Lite port's reset release and times ``scan_en`` in the top's shift
+mode (see "Bus reset and scan enable" below).
+
+Release 1.4 is not released yet. The recorded run R038, from a fresh clone of 7d6e5e8, signed both
 levels at both grades (SIGNOFF PASS in all four configurations) and renewed the record. The release
 run under the release bars, which compares the figures with that record, has not been run.
 
@@ -109,6 +112,24 @@ control stage, the register file away from offset 0x018, and the bridge. Each fa
 fault. Release 1.3's own proofs (``formal/release13``) compare with release 1.2, so they were run
 on release 1.3's tree at 7836ac6, where all seven passed.
 
+Bus reset and scan enable
+-------------------------
+
+In release 1.3 the register file saw ``hresetn`` only through its two-flop synchronizer, so for two
+``hclk`` edges after the pin rose the slave answered transfers with ``hreadyout`` 1 and OKAY and
+dropped them: an ID read returned 0, a write was lost and a START never ran. The slave now samples
+the pin with each address phase; a transfer taken while the synchronized reset still lasts waits
+with ``hreadyout`` low and is then served with its effect, an erroring one with its ERROR and
+BUSERR. ``hreadyout`` stays high while the pin is low. The ``ahb_reset`` run checks an ID read, a
+configuration write and a CTRL write with START in the first and second cycle after the rise, cycle
+by cycle; it failed on the slave before the mend.
+
+The top's shift-mode SDCs held ``scan_en`` at 1, so nothing timed the scan enable tree from the port
+to the top's scan flops, its clock gates' test enables and the slices' ``scan_en`` pins. They now
+time it as an input of both clocks, with the shift budget, and hold only ``test_mode``. The top's
+flow gives the port a buffer and repairs its hold (R037), and the slice's SDCs give ``scan_en`` a
+port group of its own, so that the budget check fails where no flat path reaches it.
+
 Layouts
 -------
 
@@ -117,14 +138,14 @@ the top the route ECO aims at 27 ps of hold in place of 22 ps and skips endpoint
 50 ps of setup in place of 60 ps (R034). At release 1.3's settings the FIFO's scan hops read 15.2
 ps in sign-off where the router had read 21.6 ps, and at 27 ps with the 60 ps guard
 ``depth_ready``'s path to one count register read 15.7 ps while it kept 63.7 ps of setup. The ECO
-now puts about 5,400 delay cells into the top, where release 1.3's settings put about 2,400 into the
-same layout.
+put about 5,400 delay cells into the top (R034), where release 1.3's settings put about 2,400 into the
+same layout; with the scan enables' hold repaired too it puts about 7,300 (R037).
 
 Sign-off
 --------
 
-The recorded run R036 (``runs/r036-recorded-run.rst``) made ``make signoff RECORD=1 THREADS=8``
-from a fresh clone of 3d44cda with ``build/`` linked to an empty folder. It signed all four
+The recorded run R038 (``runs/r038-recorded-run.rst``) made ``make signoff RECORD=1 THREADS=8``
+from a fresh clone of 7d6e5e8 with ``build/`` linked to an empty folder. It signed all four
 configurations without the release bars and wrote ``runs/signoff.csv``. Release 1.3's figures
 (R033) stand in brackets.
 
@@ -145,26 +166,31 @@ configurations without the release bars and wrote ``runs/signoff.csv``. Release 
      - +14.2 ps (+13.5)
    * - ``hacc_top``
      - SIGNOFF PASS, 30 checks
-     - +98.1 ps at 888.9 ps (+89.7)
-     - +19.7 ps (+19.7)
+     - +77.7 ps at 888.9 ps (+89.7)
+     - +22.1 ps (+19.7)
    * - ``hacc_top_1200``
      - SIGNOFF PASS, 30 checks
-     - +42.5 ps at 833.3 ps (+34.1)
-     - +19.7 ps (+19.7)
+     - +22.1 ps at 833.3 ps (+34.1)
+     - +22.1 ps (+19.7)
 
-Flat timing reads +33.8 and +14.4 ps at 1.2 GHz and +89.4 and +14.4 ps at 1.125 GHz (setup and hold; R033: +31.6 and
-+14.0 ps at 1.2 GHz). The new term keeps +52.0 ps through the window sum and +313.1 ps through the
-comparison at 833.3 ps. Power is 53.8 mW a slice and 498.6 mW at the top at 1.2 GHz, and 50.3
-and 466.5 mW at 1.125 GHz (R033: 53.5, 498.2, 50.1 and 466.2 mW). Every own check passed.
+Flat timing reads +7.1 and +14.4 ps at 1.2 GHz and +62.7 and +14.4 ps at 1.125 GHz (setup and hold;
+R033: +31.6 and +14.0 ps at 1.2 GHz). The top's worst setup path at both grades is the port path
+``shift_data[14]`` to ``shift_ready``. The new term keeps +52.0 ps through the window sum and +313.1
+ps through the comparison at 833.3 ps (R034). Power is 53.8 mW a slice and 498.9 mW at the top at
+1.2 GHz, and 50.3 and 466.9 mW at 1.125 GHz (R033: 53.5, 498.2, 50.1 and 466.2 mW). Every own check
+passed.
 
 Open items
 ----------
 
 * The release run under the release bars has not been run, so release 1.4 has no release commit.
-  ``make handoff HANDOFF_RUN=R036`` passed in R036's clone, and its slice budget table keeps 8.6 ps
-  on the slice's side and 19.1 ps on the top's, least at the hold of ``scan_en`` and ``scan_in``.
-* The 1.2 GHz grade depends on the readout macro's contract at 833.3 ps, until the sensor team
-  confirms it.
+  ``make handoff HANDOFF_RUN=R038`` passed in R038's clone, and its slice budget table keeps 7.2 ps
+  on the slice's side (hold of ``scan_in``) and 21.5 ps on the top's (hold of ``in_fresh``).
+* The 1.2 GHz grade depends on the readout macro's contract at 833.3 ps, and the top's hold on the
+  macro's minimum clock-to-output of 580.0, 407.7 and 301.0 ps at SS, TT and FF, until the sensor
+  team confirms them.
+* The top keeps +22.1 ps of setup at 833.3 ps, on a port path with four delay cells of the hold
+  repairs.
 * The SRAM and macro figures are estimates, as in release 1.3.
 * CONF_MIN is snapshotted twice on its way, in the control stage and in the sequencer's burst copy,
   so a fault in one of them alone is masked and no run sees it. No run drives a confidence to 255.

@@ -1472,7 +1472,9 @@ In shift mode the functional ports keep half of the 5.0 ns period. The top times
 as an input of both clocks with the shift budget, and only ``test_mode`` is held. The scan ports
 need more at the top, because ``scan_en`` and the chains cross the die through the top's own scan
 enable tree and chain wires. The budgets below were set when the top still held ``scan_en`` by case
-analysis, so the top's worst figure is of ``scan_in``:
+analysis, so the top's worst figure is of ``scan_in``. Timed since, ``scan_en`` reaches the slices'
+pins at most 3,728.1 ps after their clock (the top's 2,000 ps input budget included), 171.9 ps
+inside its 3,900 ps budget, and the slice keeps 727.3 ps of room beyond it (R038, both grades):
 
 .. list-table:: Shift mode at both grades, setup at SS (ps)
    :header-rows: 1
@@ -1490,7 +1492,7 @@ analysis, so the top's worst figure is of ``scan_in``:
      - 4,776.1
      - 3,815
 
-The integration notes give the margins that each side keeps in the release run, group by group
+The integration notes give the margins that each side keeps in the last recorded run, group by group
 and for each grade (Slice port budgets).
 
 On the hold side the budget allows the macro 20 ps hold on its inputs. The top's hold was closed

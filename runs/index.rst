@@ -553,3 +553,15 @@ estimated wires and an ideal clock. A record of each run is linked from the firs
      - not run
      - not read
      - not read
+   * - `R038 <r038-recorded-run.rst>`_
+     - 7d6e5e8
+     - both
+     - recorded run from a fresh clone: SIGNOFF PASS in all four configurations (slices 28 checks,
+       tops 30), every own check and ``make handoff`` pass; record written
+     - slice +39.8 / +95.4, top +22.1 / +77.7, flat +7.1 / +62.7 (833.3 / 888.9 ps)
+     - 0
+     - slice +14.2, top +22.1, flat +14.4
+     - not run
+     - drc passed (sampled), lvs passed
+     - 18,757 / 22,226 synthesized, 26,639 / 59,321 placed
+     - slice 55.3%, top 67% utilization

@@ -29,31 +29,31 @@ hacc_slice_1200,timed_endpoints,29184
 hacc_slice_1200,wire_length_um,267193
 hacc_top,bench_latency_cycles,12
 hacc_top,bench_merge_cycles,512
-hacc_top,cell_area_um2,8601.05
+hacc_top,cell_area_um2,8554.86
 hacc_top,core_area_um2,294185
 hacc_top,die_area_um2,296998
-hacc_top,excepted_endpoints,330
-hacc_top,exceptions,16
-hacc_top,hold_slack_ns,0.019733
+hacc_top,excepted_endpoints,12153
+hacc_top,exceptions,15
+hacc_top,hold_slack_ns,0.022063
 hacc_top,max_delays_ns,0.8889
 hacc_top,period_ns,0.8889
-hacc_top,power_mw,466.538
-hacc_top,setup_slack_ns,0.098146
-hacc_top,synth_cells,22201
-hacc_top,timed_endpoints,52847
-hacc_top,wire_length_um,1.99818e+06
+hacc_top,power_mw,466.885
+hacc_top,setup_slack_ns,0.077727
+hacc_top,synth_cells,22226
+hacc_top,timed_endpoints,64658
+hacc_top,wire_length_um,1.99083e+06
 hacc_top_1200,bench_latency_cycles,12
 hacc_top_1200,bench_merge_cycles,512
-hacc_top_1200,cell_area_um2,8601.05
+hacc_top_1200,cell_area_um2,8554.86
 hacc_top_1200,core_area_um2,294185
 hacc_top_1200,die_area_um2,296998
-hacc_top_1200,excepted_endpoints,330
-hacc_top_1200,exceptions,16
-hacc_top_1200,hold_slack_ns,0.019733
+hacc_top_1200,excepted_endpoints,12153
+hacc_top_1200,exceptions,15
+hacc_top_1200,hold_slack_ns,0.022063
 hacc_top_1200,max_delays_ns,0.8333
 hacc_top_1200,period_ns,0.8333
-hacc_top_1200,power_mw,498.565
-hacc_top_1200,setup_slack_ns,0.042546
-hacc_top_1200,synth_cells,22201
-hacc_top_1200,timed_endpoints,52847
-hacc_top_1200,wire_length_um,1.99818e+06
+hacc_top_1200,power_mw,498.939
+hacc_top_1200,setup_slack_ns,0.022127
+hacc_top_1200,synth_cells,22226
+hacc_top_1200,timed_endpoints,64658
+hacc_top_1200,wire_length_um,1.99083e+06
