@@ -97,9 +97,9 @@ at both grades (SIGNOFF PASS in all four configurations, writing `runs/signoff.c
 check passed, and `make handoff HANDOFF_RUN=R038` passed in that clone. The release run under the
 release bars, which compares the figures with that record, has not been run; it is the next step.
 Release 1.3 stays released at 7836ac6 (R033). CI (`.ci/run` with an empty HOME, on a fresh clone
-with no build folder, started with an emptied environment) passed at 0cd1e9b in 18 minutes 9
-seconds at THREADS=4; the commits after it change runs/, doc/, the top's picture and README.md
-only.
+with no build folder, started with an emptied environment that held only the system's PATH)
+passed at 8089143 in 16 minutes 9 seconds at THREADS=4, installing pytest and tkinter for the
+system's Python from apt; the commits after it change README.md only.
 
 Closed in release 1.4:
 
